@@ -1,0 +1,12 @@
+# IHP SG13G2 views used by every stage
+PDK_ROOT      ?= /opt/pdk
+KIT            = $(PDK_ROOT)/ihp-sg13g2
+CELL_LEF       = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF       = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LIB_SLOW       = $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_TYP        = $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_FAST       = $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_GDS       = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_DIR       = $(KIT)/libs.ref/sg13g2_sram
+SRAM_2P        = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P        = RM_IHPSG13_1P_256x64_c2_bm_bist
