@@ -1,0 +1,11 @@
+# Team tool commands; every other make file uses only these variables
+SYNTH      ?= gatesyn
+PNR        ?= laypnr
+SIM        ?= poppy
+EQUIV      ?= eqcheck
+
+# Synthesis and place-and-route command lines
+SYNTH_RUN   = $(SYNTH)
+PNR_RUN     = $(PNR) -no_init -exit
+SIM_RUN     = $(SIM) sim
+EQUIV_RUN   = $(EQUIV) --config
