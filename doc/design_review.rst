@@ -1,0 +1,201 @@
+=========================
+Dentil-CGRA design review
+=========================
+
+The plan was reviewed before any design work by reading it against the
+requirements, from three sides: ordinary operation, limits and mode changes, and
+the budgets. Each finding below came with a failing case worked through the
+plan, and each is fixed in the plan as it now stands. A second review, again by
+reading alone, found six more cases (S1 to S6), and all six held for the plan.
+
+The last column names the testbench run (``+test=NAME``) or the project script
+that shows the case. Scripts marked planned are not built yet.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The stall was raised two cycles ahead but passed three registers before
+       it held a PE slice. After an input gap a feeder read a word that was not
+       yet written, and under output backpressure a collector overwrote an
+       unread word, so results stopped being bit-exact.
+     - The stall depth L = 4 is stated. Array control plans each array cycle
+       four edges ahead and grants it only when the feeders' next sample is in
+       a complete buffer word and each selected output buffer has 7 free
+       entries, and the feeders and collectors act on the plan at the same edge
+       as the PEs.
+     - ``stream_gaps`` (random ``s_axis_tvalid`` gaps and ``m_axis_tready``
+       backpressure, including a gap that starts with exactly L samples left),
+       bit-exact against the model
+   * - R2
+     - high
+     - The retired column was clock-gated during BIST too, so column 5 kept its
+       reset signature, failed every sweep and never came into service. One real
+       fault then left only four working columns.
+     - All columns are clocked during a sweep, each sweep rebuilds the fault map
+       from its results, and the remap retires the one failed column or
+       column 5. Two or more failed columns are fatal.
+     - ``bist``: a clean sweep after reset keeps column 5 as spare, a fault
+       injected in column 2 retires it and brings column 5 into service with
+       bit-exact results, faults in two columns give the fatal status and a
+       refused kernel, and a clean sweep restores service
+   * - R3
+     - high
+     - In shift mode the reset stage is a scan flop, so a 0 shifted through it
+       reset every tile and cleared the chains mid-shift.
+     - In test mode a multiplexer after the stage drives every reset pin from
+       ``rst_n``.
+     - scan shift simulation through every chain with random data, on the
+       stitched netlist (planned)
+   * - R4
+     - medium
+     - After a block's last sample the feeders ran dry, the empty stall froze the
+       array with the last results inside, and the kernel never completed,
+       never sent ``m_axis_tlast`` and never raised its interrupt.
+     - End of input is explicit (``KERNEL_COUNT`` or ``s_axis_tlast``), the
+       feeders then send invalid zeros, the empty stall is masked for the drain,
+       and ``ctx_sel`` changes only after it.
+     - ``back_to_back``: kernels with a context change between them, each block
+       complete and bit-exact, ``m_axis_tlast`` and the interrupt on the last
+       beat
+   * - R5
+     - medium
+     - Contexts loaded before a sweep kept the old column map, so after a remap
+       change the next kernel ran on a gated column without an error.
+     - A change of the retired column marks all contexts not loaded, and a
+       kernel on such a context is refused until it is reloaded.
+     - ``bist``: load, sweep with an injected fault, start without a reload
+       (refused, ``ERROR.not_loaded``), reload, start (bit-exact)
+   * - R6
+     - medium
+     - Case analysis held the BIST-active flag at 0 in ``func`` and 1 in
+       ``bist``, so no mode timed the paths it launches, and a late flag at a
+       far tile could retire a healthy column.
+     - Case analysis is applied only to ``scan_en`` and ``test_mode``, and the
+       flag is free in ``func``.
+     - sign-off timing in the ``func`` mode, whose reports show paths from the
+       flag timed
+   * - R7
+     - medium
+     - With ``presetn`` alone asserted during an APB write, a request already in
+       the core synchronizer completed with address and data that the reset had
+       just cleared.
+     - The held address and data have no reset and load only while the request
+       is low. A request past the synchronizer completes with its own data, and
+       after ``presetn`` the APB side waits for the acknowledge to fall.
+     - ``reset_apb`` and ``reset_both``: ``presetn`` asserted in each cycle of
+       a core register write, alone and with ``rst_n``, the register checked
+       afterwards, and an access in the first cycle after the reset ends
+   * - R8
+     - medium
+     - Adjacent tiles could differ by the whole skew budget, and a neighbor link
+       then missed hold by about 0.2 ns at the slow corner and 0.1 ns at the fast
+       one, in channels that take no delay cells.
+     - Adjacent tile clock pins arrive within 0.15 ns, and the tile constrains
+       its link inputs 0.3 ns early so that it pads them itself.
+     - flat timing across the hierarchy at both corners, with hold on every
+       tile-to-tile link (planned)
+   * - R9
+     - low
+     - A software word that selected a feedthrough input could not be remapped
+       correctly once a column moved.
+     - Only the loader's rewrite sets the feedthrough bits. A software word with
+       either bit set is an error word, its context fails, and a kernel on it is
+       refused.
+     - ``config_load``: words with either feedthrough bit, or with column 5 to
+       7, fail their context, the kernel is refused with
+       ``ERROR.context_failed``, and a later good load clears the mark
+   * - R10
+     - low
+     - A 32-bit carry-save product can't be sign-extended into the 40-bit add
+       (S = C = 0x8000_0000 gave -4.0 for a product of 0).
+     - The product is resolved in S1.
+     - ``arith``: products at the extremes (-32768 x -32768, -32768 x 32767)
+       and accumulator wrap, bit-exact
+   * - R11
+     - low
+     - The clock pin at the middle of the south edge sat on the seam of the two
+       configuration SRAMs, which block Metal1 to Metal4, and the detour cost
+       0.5 to 1 ns of insertion.
+     - The two SRAMs stand 40 um apart, and ``clk`` and ``rst_n`` enter between
+       them.
+     - floorplan check of macro positions and pin sides (planned), insertion
+       delay measured at both corners (planned)
+   * - R12
+     - low
+     - The tile registered its reset again, so tile flops left reset one cycle
+       after the top's.
+     - The tile does not register its reset.
+     - ``reset_core``: an access in the first cycle after ``rst_n`` ends, and
+       the first kernel's first result as many cycles after its first beat as
+       in steady operation
+   * - S1
+     - high
+     - A stuck product bit in PE (2, 1) reached its neighbors through the
+       switch during a sweep, so columns 1, 2 and 3 failed and the sweep was
+       fatal where only column 2 should retire. Injection alone never showed
+       this, because it flips only the chosen PE's signature.
+     - During a sweep each PE takes its four links from the pattern bus,
+       ahead of the operand select, and never from a neighbor.
+     - ``bist`` covers retirement by injection only. A run with a stuck
+       product bit forced in PE (2, 1), where only column 2 may fail, is
+       planned
+   * - S2
+     - high
+     - After a fatal sweep, a pulse on ``rst_n`` brought back the reset remap with
+       only column 5 retired, and a reloaded kernel ran on the failed columns
+       without an error.
+     - ``rst_n`` leaves the array untested, and kernels are refused until a
+       sweep ends with at most one failed column.
+     - ``bist``: ``rst_n`` after a fatal sweep, then a reload and a start
+       (refused, ``ERROR.untested``), then a clean sweep and a bit-exact
+       kernel
+   * - S3
+     - high
+     - With the output blocked, ``s_axis_tlast`` arrived while the input buffer
+       held 300 samples. A drain count started at end of input ran out first,
+       the empty stall returned with samples unread and the kernel hung.
+     - The empty stall is masked from the arrival of the last sample, and the
+       drain count starts only when the feeder has fed it.
+     - ``stream_gaps``: backpressure holds the output while the source
+       finishes, so the last beat arrives with the input buffer well filled
+   * - S4
+     - medium
+     - After a kernel with an odd sample count the next kernel's first sample
+       shared an SRAM word with the last one, so both ports could meet on that
+       word, or the feeder read a stale half.
+     - Each kernel starts on a new word in the input and output buffers, and
+       the reader skips the unused half of a last word.
+     - ``back_to_back`` with odd sample counts, and the buffer wrapper's
+       assertion that the two ports never address one word in a cycle
+   * - S5
+     - medium
+     - ``rst_n`` falling close to a clock edge cleared the registers on a
+       configuration SRAM's address and enable inside its setup window, which
+       can disturb stored words, and software then reloaded from the same words.
+     - Each SRAM input pin is driven from a register without asynchronous
+       reset, so ``rst_n`` never moves a pin between edges and the
+       configuration SRAMs keep their contents, as the plan states.
+     - ``config_load``: the SRAM words survive ``rst_n``, one asserted in
+       mid-load included, and ``reset_core`` reloads from the words written
+       before the reset and runs bit-exact
+   * - S6
+     - medium
+     - A kernel with results on row 0 only left the other output buffers empty.
+       Stream out waited for all four rows, row 0 filled, the full stall held
+       the array and the kernel never completed.
+     - ``OUT_ROW_MASK`` selects the rows that stream out. Only they are waited
+       for, other lanes are zero, and the selected rows must produce equal
+       counts.
+     - ``back_to_back`` with a kernel that streams out row 0 only
+       (``OUT_ROW_MASK`` = 1)

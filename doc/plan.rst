@@ -1,0 +1,875 @@
+================
+Dentil-CGRA plan
+================
+
+Dentil-CGRA is the signal-processing array of a radiation-tolerant payload
+processor. It is a grid of six columns of four processing elements (PEs) on IHP
+SG13G2, clocked at 155 MHz. Five columns do the work and one is a spare, so 20
+PEs each do one multiply-accumulate a cycle. Samples arrive on a 64-bit
+AXI4-Stream at the west edge, one 16-bit sample per PE row per beat, pass through
+an input buffer per row into the array and leave through an output buffer per row
+on a 64-bit AXI4-Stream at the east edge. Software loads the configuration, runs
+the self-test and starts kernels over APB.
+
+The block is hardened in two levels. Each PE column is one partition,
+``dentil_tile``, placed six times (``u_tile_0`` in the west to ``u_tile_5`` in
+the east). The top, ``dentil_cgra``, holds the stream ports, the row feeders and
+collectors, the configuration loader, the BIST sequencer, array control, the APB
+register block and all ten SRAMs. This document is the specification: the RTL,
+the reference model and the testbench are checked against it, and each port and
+register is listed in "Dentil-CGRA interface". The requirements are in "Dentil-CGRA
+requirements" and the fixed names and first budgets in "Dentil-CGRA
+architecture".
+
+Numbers and names
+=================
+
+Samples and results are Q1.15. A product is exact (Q2.30, 32 bits), the
+accumulator is 40 bits wide (Q10.30) and wraps, and a result is rounded half up
+at bit 15 and saturated to 16 bits::
+
+    result = clamp((acc + 2**14) >>> 15, -32768, 32767)
+
+The addition of 2**14 is exact and never wraps. For example an accumulator of
+0x00_0000_4000 (half an LSB of the result) rounds up to 1, and 0x7F_FFFF_FFFF
+saturates to 32767.
+
+``PE_ROWS``, the number of PE rows, is 4, and the requirements allow 2 to 4. It
+is set once in ``dentil_pkg``, and both ``dentil_tile`` and ``dentil_cgra`` take
+their ``PE_ROWS`` parameter from it by default. The top instantiates the tiles
+without a parameter override, as a hardened block must be. Physical columns are numbered 0 to 5 from the
+west, logical columns 0 to 4, and rows 0 to ``PE_ROWS``-1 from the south. PE
+(c, r) is row r of physical column c. A link between PEs is 17 bits, a valid
+bit (16) above the data (15:0). Row r of a tile edge bus is bits
+``[17*r +: 17]``.
+
+Processing element
+==================
+
+A PE has a 16x16 signed multiplier, a 40-bit accumulator, a 16-bit ALU, a
+four-entry register file, four configuration contexts and a switch to its four
+neighbors. It is a four-stage pipeline. Each register below belongs to one bit
+slice (the slice placement is described under `Floorplan`_).
+
+===== ============================================ ====================================
+stage work                                         registers
+===== ============================================ ====================================
+S0    operand select                               ``operand_a``, ``operand_b``, ``valid0``
+S1    multiply, ALU                                ``product``, ``alu_result``, ``valid1``
+S2    accumulate                                   ``accumulator``, ``count``, ``valid2``
+S3    round, saturate, switch, register file write ``out_east``, ``out_west``,
+                                                   ``out_north``, ``out_south``, ``rf``
+===== ============================================ ====================================
+
+The accumulate loop (S2 into itself) is the critical path, and the multiplier has
+S1 to itself before it. The product is a resolved two's-complement value because
+two carry-save vectors can't be sign-extended into the 40-bit add.
+
+Control
+-------
+
+The tile registers its south-edge inputs once in its control band (the ``_band``
+registers), and each PE registers its controls again on each edge in
+``control_q``, which is never stalled:
+
+=============== ===================================================================
+register        next value
+=============== ===================================================================
+``stall_q``     ``stall_band``
+``bist_q``      ``bist_en_band``
+``capture_q``   ``bist_capture_band``
+``inject_q``    this PE's bit of ``bist_inject_band``
+``ctl_q``       ``bist_control(bist_pattern_band)`` while ``bist_en_band`` is 1,
+                else ``context[ctx_sel_band]`` (57 bits)
+=============== ===================================================================
+
+A context register is written when ``config_valid_band`` is 1 and the word's
+column and row fields equal ``col_id_band`` and the PE's row. It takes bits 56:0
+of the word, is written whether or not the array is stalled, and resets to 0.
+
+The datapath registers of S0 to S3 update only on an edge where ``stall_q`` is
+0. Such an edge is an *array cycle*.
+
+Operands
+--------
+
+Each operand has a 3-bit source code and a 2-bit register file index.
+
+==== ======================= ===========
+code source                  valid bit
+==== ======================= ===========
+0    zero                    1
+1    W (west link)           link bit 16
+2    E (east link)           link bit 16
+3    N (north link)          link bit 16
+4    S (south link)          link bit 16
+5    ``rf[index]``           1
+6    ``imm``                 1
+7    zero                    1
+==== ======================= ===========
+
+W is ``west_ft_in`` when the context's ``west_ft`` bit is set and ``west_data_in``
+otherwise, and E likewise with ``east_ft``. N is ``out_south`` of the PE above
+(invalid zero for the top row) and S is ``out_north`` of the PE below (invalid
+zero for row 0).
+
+The PE *fires* when all links that the two operands select are valid. On a firing
+array cycle S0 loads both operands and sets ``valid0``. Otherwise the operands
+hold and ``valid0`` clears. S1 computes ``product = operand_a * operand_b`` and
+``alu_result`` only when ``valid0`` is set, and ``valid1`` follows ``valid0``.
+
+ALU
+---
+
+The ALU takes the two operands as signed 16-bit values.
+
+== ============================= == =================================
+op result                        op result
+== ============================= == =================================
+0  a                             8  a xor b
+1  b                             9  signed minimum
+2  a + b, saturated              10 signed maximum
+3  a - b, saturated              11 \|a\|, saturated (-32768 gives 32767)
+4  a + b, wrapping               12 -a, saturated
+5  a - b, wrapping               13 a >>> b[3:0] (arithmetic)
+6  a and b                       14 a << b[3:0], wrapping
+7  a or b                        15 not a
+== ============================= == =================================
+
+Accumulate
+----------
+
+S2 acts only when ``valid1`` is set. All sums are 40 bits and wrap, and
+``sext40`` is sign extension to 40 bits.
+
+====== ======== =====================================================================
+mode   name     next accumulator
+====== ======== =====================================================================
+0      hold     unchanged
+1      mac      ``acc + sext40(product)``, or ``sext40(product)`` on the first firing
+                of a period
+2      add      ``(sext40(alu_result) << 15) + sext40(product)``
+3      load     ``sext40(alu_result) << 15``
+====== ======== =====================================================================
+
+``acc_period`` (6 bits) sets the period. With 0 the mac never restarts, ``count``
+stays 0 and every firing is the last of its period. With N the 6-bit ``count``
+runs 0 to N-1 on firings, the mac restarts when ``count`` is 0, and the firing
+with ``count`` = N-1 is the last. ``count`` steps on each array cycle with
+``valid1`` set, in all modes, hold included. If a new context leaves ``count``
+at N or above, it counts on and wraps from 63 to 0. ``valid2`` is set after a
+firing, but when ``emit_last`` is 1 only after the last firing of a period.
+
+For example a 16-tap dot product uses mode 1, ``acc_period`` 16 and
+``emit_last`` 1. It emits one valid result every 16 firings and restarts the sum
+without a separate clear.
+
+Switch and register file
+------------------------
+
+Each of the four output registers has its own 3-bit select:
+
+==== ===================================
+sel  next output register
+==== ===================================
+0    invalid zero
+1    ``{valid2, result}``
+2    ``{valid1, alu_result}``
+3    W link
+4    E link
+5    N link
+6    S link
+7    invalid zero
+==== ===================================
+
+A select of 3 to 6 is a route-through and takes one array cycle. ``out_east``
+drives the tile's ``east_data_out`` row, ``out_west`` its ``west_data_out`` row,
+``out_north`` the S input of the PE above and ``out_south`` the N input of the PE
+below.
+
+With ``rf_we`` set, ``rf[rf_wi]`` takes ``alu_result`` when ``rf_wsrc`` is 0 and
+``valid1`` is set, or ``result`` when ``rf_wsrc`` is 1 and ``valid2`` is set.
+
+Latency
+-------
+
+A sample that enters column 0 in array cycle k and is routed straight east
+reaches the collector's input in array cycle k+5 whichever column is retired,
+because the feedthrough hop past the retired column adds no register. A mac in
+one column adds three array cycles to that (S0 to S3 instead of one output
+register). Software sets ``DRAIN_LENGTH`` from these counts.
+
+Configuration word
+==================
+
+A configuration word is 64 bits. Software writes it with logical column numbers,
+and the loader rewrites the column and routing fields before it leaves the top.
+
+======= ============== ================================================================
+bits    field          meaning
+======= ============== ================================================================
+63:61   column         logical 0 to 4 in the SRAM, physical 0 to 5 after the rewrite
+60:59   row            0 to ``PE_ROWS``-1
+58:57   context        0 to 3
+56      ``east_ft``    E reads ``east_ft_in`` (set only by the rewrite)
+55      ``west_ft``    W reads ``west_ft_in`` (set only by the rewrite)
+54      ``emit_last``  result valid only on the last firing of a period
+53:48   ``acc_period`` firings per period, 0 for no restart
+47      ``rf_wsrc``    register file writes ``alu_result`` (0) or ``result`` (1)
+46:45   ``rf_wi``      register file write index
+44      ``rf_we``      register file write enable
+43:41   ``sel_south``  output select of ``out_south``
+40:38   ``sel_north``  output select of ``out_north``
+37:35   ``sel_west``   output select of ``out_west``
+34:32   ``sel_east``   output select of ``out_east``
+31:30   ``acc_mode``   accumulate mode
+29:26   ``alu_op``     ALU operation
+25:24   ``rf_b``       register file index of operand b
+23:21   ``src_b``      source of operand b
+20:19   ``rf_a``       register file index of operand a
+18:16   ``src_a``      source of operand a
+15:0    ``imm``        Q1.15 immediate
+======= ============== ================================================================
+
+A context holds bits 56:0 of the word it was loaded from.
+
+A word is an *error word* when its column is 5 to 7, its row is ``PE_ROWS`` or
+more, or either routing bit is set. An error word is not sent to the array, and it
+marks its context as failed (see `Configuration load`_).
+
+Remap rewrite
+-------------
+
+With ``retired`` the physical column that the remap table retires, the loader
+sets::
+
+    physical = logical < retired ? logical : logical + 1
+    west_ft  = (physical - 1 == retired)
+    east_ft  = (physical + 1 == retired)
+
+and leaves the other fields unchanged. For example, with column 2 retired, a
+word for logical column 2 goes to physical column 3 with ``west_ft`` set, so its
+W input is column 1's output carried across tile 2. A word for logical column 1
+stays in column 1 and gets ``east_ft`` set. With column 5 retired (the reset
+state) logical and physical columns are the same, and only column 4 gets
+``east_ft``.
+
+Tile
+====
+
+A tile is one column of ``PE_ROWS`` PEs, row 0 at the south, with its control
+band along the south edge. At each east and west edge a row has four 17-bit
+links: data out, data in and the two directions of the feedthrough bus. The
+feedthrough is a buffered wire with no register (``east_ft_out = west_data_in``
+and ``west_ft_out = east_data_in``), so a retired column k is skipped by one hop
+from column k-1's output register, through tile k, into column k+1's operand
+register.
+
+The band registers ``config_data``, ``config_valid``, ``stall``, ``ctx_sel``,
+``column_active``, ``bist_en``, ``bist_capture``, ``bist_pattern``,
+``bist_inject`` and ``col_id`` once, on the ungated tile clock. The reset is not
+registered in the tile (see `Resets`_), and ``scan_en`` and ``test_mode`` go
+straight to the cells.
+
+Each PE has its own clock gate (``dentil_clock_gate``) on all its registers. It
+is open while ``column_active_band`` or ``bist_en_band`` is 1 and for two more
+cycles after ``bist_en_band`` falls, and ``test_mode`` forces it open. A retired
+column is therefore stopped except during a sweep, while its feedthrough stays
+live. The two extra edges let a retired PE first clear ``bist_q`` and then its
+MISR before its clock stops.
+
+Top
+===
+
+============================ ===================================================== ===========
+unit                         job                                                   place
+============================ ===================================================== ===========
+stream in                    AXI4-Stream slave, writes sample r of a beat into     west strip
+                             input buffer r (port A)
+row feeder (4)               reads input buffer r (port B), feeds row r of         west strip
+                             ``u_tile_0``
+row collector (4)            takes row r of the east edge of ``u_tile_5``, writes  east strip
+                             output buffer r (port A)
+stream out                   reads the output buffers (port B), AXI4-Stream master east strip
+configuration loader         reads the configuration SRAMs, checks and rewrites    south strip
+                             each word, broadcasts it to the tiles
+remap table, fault map       retired column, 24 pass or fail bits                  south strip
+BIST sequencer               pattern bus, capture window, signature compare        south strip
+array control                kernels, stall, ``ctx_sel``, drain, refusals,         south strip
+                             interrupt
+APB register block           ``pclk`` domain, handshake to the core registers      south strip
+============================ ===================================================== ===========
+
+Buffers
+-------
+
+Each input buffer and each output buffer is a circular FIFO of 512 samples in one
+``RM_IHPSG13_2P_256x32_c2_bm_bist``, two samples a word (sample 2w in bits 15:0
+of word w, sample 2w+1 in bits 31:16). Port A writes with the bit mask selecting
+the half word, and port B reads.
+
+Every kernel starts its samples at word 0 of both the input and the output
+buffers, because the pointers return to 0 when a kernel starts, and the reader
+skips the unused half of a kernel's half-filled last word. The feeder reads a
+word only when both its halves are written or the word is sealed by end of input,
+and a writer reaches a word again only after the reader has finished with it.
+Port A and port B therefore never address the same word in one cycle, and an
+assertion in ``dentil_sram_2p`` checks this in every simulation.
+
+Stream in accepts a beat when the core is out of reset, a kernel has been
+started, its end of input has not been reached, and every row has room for one
+sample. It writes the beat into all four buffers at once (port A, bit mask on the
+half word), so all rows advance in lockstep. With ``PE_ROWS`` below 4, lanes
+``PE_ROWS`` and above are ignored on the way in and are zero on the way out.
+
+Feeder r reads one word every two array cycles, captures ``B_DOUT`` in the
+register at the SRAM pins, and presents one sample per array cycle on row r of
+``u_tile_0`` ``west_data_in`` through its output register.
+
+Collector r takes row r of ``u_tile_5`` ``east_data_out``, or of ``east_ft_out``
+(which is column 4's output) when column 5 is retired, and writes each valid
+value into output buffer r on array cycles. A collector whose row is not in
+``OUT_ROW_MASK`` discards its values.
+
+Stream out reads one word from all output buffers at once and sends its two
+samples as two beats, with zero in the lanes of rows outside ``OUT_ROW_MASK``.
+Until the kernel is complete it reads a word only when each selected row holds
+at least one sample beyond it, so that it knows whether the word holds the last
+beat. Once the kernel is complete it also sends the last word, and a half-filled
+one as a single beat. Software must make the selected rows produce the same
+number of results. If they differ, stream out sends as many beats as the shortest
+row fills and drops the rest.
+
+Kernel
+======
+
+A kernel is started by ``KERNEL_START``. Array control refuses the start, sets
+the cause in ``ERROR`` and changes nothing else, when any of these holds:
+
+* a kernel, a configuration load or a BIST sweep is running,
+* the array is untested (from ``rst_n`` until a sweep ends with at most one failed
+  column),
+* the last sweep was fatal,
+* the selected context has not been loaded since the last remap change or reset,
+* the selected context received an error word in its last load.
+
+An accepted kernel takes ``ctx_sel``, ``OUT_ROW_MASK``, ``KERNEL_COUNT`` and
+``DRAIN_LENGTH`` from the registers at the start, and stream in then accepts
+beats. Array control waits until the first word is in the input buffers, loads
+sample 0 into the feeders' output registers without moving the array, and then
+runs the array cycles below. After the last array cycle it waits eight cycles for
+the last results to reach the output buffers, and the kernel is then complete.
+It stays busy until stream out has sent the last beat.
+
+Context select
+--------------
+
+``ctx_sel`` comes from array control, which takes it from ``KERNEL_CONFIG`` when
+a kernel is accepted and keeps it until the next accepted start. It passes the
+south strip stage and the tile band, and ``control_q`` picks
+``context[ctx_sel_band]`` on each edge, stalled or not. The array is stalled
+between kernels, so the new context is in ``control_q`` long before the first
+array cycle, and a context can't change in the middle of a kernel because loads
+are refused while one runs.
+
+Array cycles of a kernel
+------------------------
+
+While idle the array is stalled. A kernel of N samples a row runs exactly
+N + ``DRAIN_LENGTH`` array cycles, then the array is stalled again. In array
+cycle k of the kernel, row r of ``u_tile_0`` ``west_data_in`` carries
+``{1, x_r[k]}`` for k < N and ``{0, 0}`` from k = N on. The collector takes the
+value that the east output register of row r holds during array cycle k, if it is
+valid, for k < N + ``DRAIN_LENGTH``. The reference model runs exactly this, in
+array cycles, and keeps the PE state from one kernel to the next.
+
+The drain must be long enough to empty the pipeline. A valid value still on the
+east edge after the last array cycle is not collected, and the model rejects such
+a kernel.
+
+End of input and drain
+----------------------
+
+Input ends after ``KERNEL_COUNT`` samples a row, or with the beat that carries
+``s_axis_tlast``, whichever comes first. ``KERNEL_COUNT`` = 0 waits for
+``s_axis_tlast``. From the moment the kernel's last sample is written into the
+input buffer, the empty-buffer stall is masked, while the full-buffer stall still
+applies. The drain count starts on the array cycle in which the PEs take that last
+sample, so the kernel runs exactly N + ``DRAIN_LENGTH`` array cycles.
+
+``m_axis_tlast`` marks the kernel's last output beat. The kernel-done interrupt
+is raised when that beat is accepted, or at completion if the kernel sent no
+result. ``ctx_sel`` changes only after the drain, at the next accepted start.
+
+Stall
+-----
+
+The stall passes L = 4 registers before it holds a PE slice: the array control
+register, a repeat in the south strip under each tile, the tile band and
+``control_q``. Array control plans each array cycle in its stage-1 register (stage
+1), and the feeders and collectors take the same plan through three more
+registers, so all units move on the same edge, four edges after the plan.
+
+Because of that delay the stall can't simply follow the buffer levels. Array
+control grants an array cycle at stage 1 only when both of these hold:
+
+* The sample the feeders load on that edge is already safe: it is the second half
+  of a word the feeders hold, or it sits in a complete word of the input buffers
+  (at least two samples written and not yet claimed by the feeders), or in a last
+  word sealed by end of input, or the kernel has no samples left.
+* Each output buffer in ``OUT_ROW_MASK`` has at least 7 free samples (it holds
+  505 or fewer), as stream out registered them in the cycle before.
+
+The feeders read a word in the cycle of the plan itself, so the input side needs
+no margin beyond one word. The output side needs seven: a result planned at
+stage 1 shows in the collector's write pointer five edges later, stream out
+registers the level one edge after that, and array control decides one edge
+later again, so up to seven planned results can be missing from the level it
+sees. The array is also stalled while no kernel runs.
+
+With these rules results stay bit-exact under any pattern of gaps on
+``s_axis_tvalid`` and any backpressure on ``m_axis_tready``.
+
+Configuration load
+==================
+
+``LOAD_START`` makes the loader read ``LOAD_COUNT`` words (1 to 512) from
+``LOAD_ADDRESS`` on, one word a cycle, from the two configuration SRAMs
+(``u_config_ram_0`` holds words 0 to 255 and ``u_config_ram_1`` words 256 to
+511). The address wraps from 511 to 0.
+
+The loader checks and rewrites each word and broadcasts it to all tiles. Each
+word meets its context register within the six-cycle cap of the requirements,
+with one cycle to spare:
+
+==== ==============================================================
+edge register
+==== ==============================================================
+-1   the SRAM pin registers (address, enable) in ``dentil_sram_1p``
+0    the SRAM read (``A_CLK``)
+1    ``A_DOUT`` captured in the flop at the SRAM pins
+2    the rewritten word and its valid in the loader
+3    a repeat in the south strip under each tile
+4    the tile band (``config_data_band``)
+5    the PE context register
+==== ==============================================================
+
+A word whose SRAM read starts at edge e is in its context register after edge
+e+5. The load ends, and ``load_done`` is raised, one edge after the last context
+write. When the load ends, each context that received at least one word in it is
+marked *loaded*, and marked *failed* if any of its words was an error word. A
+change of the retired column clears both marks of all contexts, and so does
+``rst_n``.
+
+While a load runs, an APB write of a configuration word is refused (see
+"Dentil-CGRA interface", section "Where requests meet"), so the loader owns the
+single port of the SRAMs. Words that software writes stay in the SRAMs across
+``rst_n``.
+
+BIST sweep
+==========
+
+A sweep is started by ``BIST_START``, and it is refused while a kernel or a load
+runs. It clocks all six columns, the retired one too, and sets ``bist_en`` for its
+whole length. While ``bist_q`` is 1 a PE takes its links from the pattern bus
+(``p`` is ``bist_pattern_band`` in the same cycle) instead of its neighbors, so a
+faulty PE never spoils a neighbor's signature:
+
+==== ===============================
+link value during a sweep
+==== ===============================
+W    ``{1, p[15:0]}``
+E    ``{1, p[31:16]}``
+N    ``{1, p[7:0], p[15:8]}``
+S    ``{1, ~p[15:0]}``
+==== ===============================
+
+and ``ctl_q`` takes ``bist_control(p)``, a context built from the pattern:
+``imm`` = p[15:0], ``src_a`` = p[18:16], ``rf_a`` = p[20:19], ``src_b`` =
+p[23:21], ``rf_b`` = p[25:24], ``alu_op`` = p[29:26], ``acc_mode`` = p[31:30],
+``sel_east`` = 1, ``sel_west`` = 2, ``sel_north`` = {p[0], p[5], p[10]},
+``sel_south`` = {p[3], p[8], p[13]}, ``rf_we`` = 1, ``rf_wi`` = p[1:0] xor
+p[17:16], ``rf_wsrc`` = p[4], and 0 in the other fields.
+
+Counted in cycles t of the tile band from the first pattern, the band sees
+``bist_en`` = 1 and ``stall`` = 0 throughout, the pattern
+``s_0 = 0x1D872B41``, ``s_(t+1) = (s_t >> 1) xor (s_t[0] ? 0x80200003 : 0)``
+(the Galois form of x^32 + x^22 + x^2 + x + 1), and ``bist_capture`` = 1 for
+32 <= t < 288. The first 32 cycles flush whatever state the PE had before the
+sweep.
+
+Each PE keeps a 16-bit MISR, which is never stalled and resets to 0:
+
+* while ``bist_q`` is 0 it clears,
+* while ``capture_q`` is 1 it becomes ``{misr[14:0], 0} xor (misr[15] ? 0x002D :
+  0) xor in``,
+* otherwise it holds.
+
+``in`` is the xor of the four output registers' data, their four valid bits in
+bits 3:0 (east, west, north, south from bit 3 down), and ``inject_q`` in bit 0.
+All PEs see the same patterns, so each fault-free PE ends with the same
+signature, ``BIST_GOLDEN`` in ``dentil_bist_pkg`` (written by the model's
+generator).
+
+After the capture window the sequencer reads the 24 signatures, rebuilds the
+fault map from them and then lowers ``bist_en``:
+
+=============== ==========================================================
+failed columns  outcome
+=============== ==========================================================
+0               column 5 is retired, the array is tested
+1               that column is retired, the array is tested
+2 or more       fatal: the remap table and ``untested`` are unchanged, and
+                kernels are refused
+=============== ==========================================================
+
+During a sweep a PE fires on each cycle, so its output registers end it
+holding valid values that are not results. A PE therefore clears ``valid0``,
+``valid1``, ``valid2`` and the valid bits of its four output registers on its
+last BIST edge, where ``bist_q`` is 1 and ``bist_en_band`` is 0. The sweep's
+stall release ends on the same edge, so ``stall_q`` is still 0 there. The data in the datapath registers and the register file stay
+undefined, so a kernel after a sweep must set up whatever state it reads (the
+reference model holds it as unknown and rejects a result that depends on it).
+
+A sweep takes about 300 core cycles (2 us) from ``BIST_START`` to
+``sweep_done``.
+
+The fault-injection register ``BIST_INJECT`` holds one bit per PE, bit 4c + r for
+PE (c, r) in physical numbering. During a sweep it flips bit 0 of the MISR input
+of each marked PE on each capture cycle, which makes that PE fail. It lets
+software and the testbench exercise retirement without a real fault.
+
+Resets
+======
+
+``rst_n`` resets the core (``clk``) domain and ``presetn`` the APB (``pclk``)
+domain. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The synchronized core reset passes one more
+register stage and then drives all core reset pins, the tiles' included, and
+the tile does not register it again, so all core flops leave reset on the same
+edge. In test mode a multiplexer after that stage drives the reset pins straight
+from ``rst_n``, because the stage is a scan flop and would clear the chains
+while they shift.
+
+A register that drives an SRAM input pin (address, enables, data, bit mask)
+has no asynchronous reset. An asynchronous ``rst_n`` therefore never moves an SRAM
+pin between clock edges, and the configuration SRAMs keep their contents across
+``rst_n``.
+
+========================== ==========================================================
+reset                      effect
+========================== ==========================================================
+``rst_n`` alone            Every core register takes its reset value: kernels, loads
+                           and sweeps stop, the buffers are emptied, contexts are 0
+                           and not loaded, column 5 is retired, the fault map is clear
+                           and the array is untested. ``s_axis_tready``,
+                           ``m_axis_tvalid`` and ``m_axis_tlast`` are low. An APB
+                           access to a core register ends with ``apb_pslverr`` and no
+                           effect. The configuration SRAMs keep their words.
+``presetn`` alone          The APB block resets and its outputs are low. A running
+                           kernel, load or sweep goes on. A request that has already
+                           reached the core synchronizer completes in the core
+                           domain with its own held address and data. After
+                           ``presetn`` the APB side waits for the synchronized
+                           acknowledge to fall before its next request.
+both                       Both of the above, released in either order.
+========================== ==========================================================
+
+The core leaves reset on the third or fourth ``clk`` edge after ``rst_n`` rises
+(two synchronizer stages and the distribution stage), and the APB block on the
+second or third ``pclk`` edge after ``presetn`` rises. The APB side learns that the core is in or
+out of reset through a ``pclk`` synchronizer on the distributed core reset.
+
+Minimum lengths
+---------------
+
+A reset must be held long enough for the synchronizers, pipelines and handshakes
+it clears, counted in the slower of the clocks involved. The core reset is seen by
+the APB side through a ``pclk`` synchronizer, and the handshake runs in both
+clocks, so both resets are measured in ``pclk`` cycles.
+
+=========== ============================ ===========================================
+reset       minimum length               reason
+=========== ============================ ===========================================
+``rst_n``   4 ``pclk`` cycles (80 ns)    the APB side must see the core in reset
+                                         and drop its request before the core leaves
+                                         reset
+``presetn`` 4 ``pclk`` cycles (80 ns)    the ``pclk`` reset synchronizer and the
+                                         request line must clear
+both        4 ``pclk`` cycles each       as above, with any overlap
+=========== ============================ ===========================================
+
+Both clocks must run during a reset.
+
+Clocks and timing
+=================
+
+=========== ====================== ============ ======================================
+clock       period                 modes        use
+=========== ====================== ============ ======================================
+``clk``     6.45 ns (155 MHz)      func, bist   core: array, buffers, loader, BIST,
+                                                array control
+``pclk``    20 ns (50 MHz)         func, bist   APB register block, asynchronous to
+                                                ``clk``
+both        40 ns (25 MHz)         shift        scan shift
+=========== ====================== ============ ======================================
+
+Setup uncertainty is 0.2 ns on ``clk`` and 0.6 ns on ``pclk``, hold uncertainty
+50 ps, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) and for hold
+also at the fast corner. The ``func`` mode sets ``scan_en`` and ``test_mode`` to 0
+and leaves the BIST-active flag free, so the paths from it are timed. The
+``bist`` mode also holds that flag at 1 (the sequencer's ``bist_en`` register at
+the top, the ``bist_en`` port in a tile). The ``shift`` mode sets ``scan_en`` and
+``test_mode`` to 1.
+
+Insertion and skew
+------------------
+
+``clk`` enters at the middle of the south edge, between the two configuration
+SRAMs. The top builds a balanced trunk along the south strip with one tap per tile
+clock pin (the middle of each tile's south edge), and each tile builds its own
+tree. The budget at the slow corner is:
+
+============================================= ========= ========
+segment                                       insertion skew
+============================================= ========= ========
+block pin to tile clock pins (top trunk)      2.8 ns    0.35 ns
+tile clock pin to every tile flop             1.8 ns    0.2 ns
+block pin to every flop and SRAM              4.6 ns    0.55 ns
+cap of the requirements                       5.1 ns    0.7 ns
+============================================= ========= ========
+
+The top's own flops and SRAMs are balanced to the tile flops, so they arrive
+within the same 0.55 ns window. That leaves 0.5 ns of insertion and 0.15 ns of
+skew against the caps. We plan no useful skew.
+
+The clock pins of adjacent tiles must arrive within 0.15 ns of each other.
+Links between tiles cross plain channels that take no delay cells, so a hold
+fix must sit inside the tile. The tile's constraints let each link and feedthrough
+input change 0.30 ns before the tile's own clock edge (a minimum input delay of
+-0.30 ns), which makes the tile pad its inputs, and they require each link
+and feedthrough output to hold for 0.20 ns after it.
+
+Both insertion and skew are measured at both corners, to all flop and SRAM
+clock pins, by a project script.
+
+SRAM read margin
+----------------
+
+Read data settles late, so ``B_DOUT`` and ``A_DOUT`` go straight into a flop at
+the SRAM pins with no logic between. From the kit's slow-corner tables for
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (clock slew 0.11 ns, 5 fF load):
+
+=========================================== ==========
+item                                        ns
+=========================================== ==========
+period                                      6.45
+setup uncertainty                           -0.20
+clock to ``B_DOUT`` (5.31 ns) with 5% OCV   -5.58
+scan flop setup (``sg13g2_sdfrbpq_1``)      -0.34
+margin                                      0.33
+=========================================== ==========
+
+The margin must also cover the skew between the SRAM clock pin and its capture
+flop, which sit side by side. The single-port configuration SRAM is about 0.1 ns
+faster. This is a hand calculation, and timing after routing replaces it.
+
+Bypass hop
+----------
+
+The longest link is the hop past a retired column: from column k's ``out_east``
+register, across tile k+1 and two channels (about 780 um), into column k+2's
+operand register, in one cycle. After the uncertainty, the two channels and the
+skew of two neighbor pairs, 5.85 ns is left, which we share among the three
+tiles:
+
+============================================================= ====
+segment                                                       ns
+============================================================= ====
+tile k: clock to ``out_east`` and wire to the east pin        1.30
+channel                                                       0.05
+clock skew between tiles k and k+1                            0.15
+tile k+1: feedthrough, west pin to east pin                   1.95
+channel                                                       0.05
+clock skew between tiles k+1 and k+2                          0.15
+tile k+2: west pin through the W and operand selects to setup 2.60
+setup uncertainty                                             0.20
+total                                                         6.45
+============================================================= ====
+
+Each tile meets its share with on-chip variation applied, so the shares become
+the tile's port budgets. A link output must be valid 4.95 ns before the next edge,
+a link input arrives 1.50 ns after it, a feedthrough input 3.65 ns after it, and
+a feedthrough output must leave 2.80 ns before the next edge, all counted from the
+mean clock arrival at the tile's registers. A direct link between neighbors uses
+the same launch budget and leaves the capture side 4.75 ns. The whole hop is also
+timed as one path across three tiles by the flat timing script, at both corners.
+
+Clock-domain crossings
+----------------------
+
+========================= ================ ========================================
+signal                    from to          crossing
+========================= ================ ========================================
+request                   ``pclk`` ``clk`` ``dentil_sync2``
+acknowledge               ``clk`` ``pclk`` ``dentil_sync2``
+core reset status         ``clk`` ``pclk`` ``dentil_sync2``
+interrupt                 ``clk`` ``pclk`` ``dentil_sync2``
+held address, data, write ``pclk`` ``clk`` stable while the request is high
+read data                 ``clk`` ``pclk`` stable while the acknowledge is high
+========================= ================ ========================================
+
+A crossing, or an asynchronous input, must settle within one core period (6.45 ns).
+
+Test
+====
+
+Every flop is a scan flop. The chains are stitched by location, never mix clocks
+and never end on the first stage of a synchronizer. ``scan_in[4k+3:4k]`` and
+``scan_out[4k+3:4k]`` belong to ``u_tile_k``, bits 24 to 30 to the top's core
+chains and bit 31 to the chain of the APB block's ``pclk`` flops. ``test_mode``
+bypasses the reset synchronizers and opens every clock gate
+(``dentil_clock_gate``, which holds ``sg13g2_slgcp_1``). A tile has about 2,400
+flops, so its four chains are about 600 long and a full load at 25 MHz takes
+about 24 us.
+
+Floorplan
+=========
+
+Cells
+-----
+
+A PE holds 566 flops:
+
+============================================== ======
+registers                                      flops
+============================================== ======
+four contexts (4 x 57)                         228
+``control_q``                                  61
+operands, product, ALU result, valid bits      83
+accumulator and ``count``                      46
+output registers (4 x 17)                      68
+register file (4 x 16)                         64
+MISR                                           16
+============================================== ======
+
+With its multiplier, accumulate adder, ALU, context multiplexer and switch this
+comes to about 4,000 cells. A tile adds 112 band flops, the clock gates and the
+feedthrough buffers, about 1,000 cells.
+
+================ ========= ==============================================
+level            planned   basis
+================ ========= ==============================================
+``dentil_tile``  17,000    four PEs of about 4,000, band and feedthrough
+``dentil_cgra``  25,000    the top's own logic, SRAMs not counted
+block            127,000   six tiles and the top
+================ ========= ==============================================
+
+Measured synthesis counts
+-------------------------
+
+The counts below exclude buffers and tie cells and are filled in from the named
+synthesis run. ``PE_ROWS`` is chosen, within 2 to 4, to come nearest the planned
+size.
+
+================ ========= ========== ======== =====
+level            planned   measured   run      ratio
+================ ========= ========== ======== =====
+``dentil_tile``  17,000
+``dentil_cgra``  25,000
+block            127,000
+================ ========= ========== ======== =====
+
+Areas and utilization
+---------------------
+
+A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um2 and the datapath gates average
+about 11.5 um2, so we plan with 18.8 um2 a cell. That gives 320,000 um2 of cells
+in a tile and 470,000 um2 in the top.
+
+The SRAMs take their kit sizes:
+
+=================================== ===== ================= ==========
+macro                               count size (um)         area (um2)
+=================================== ===== ================= ==========
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97   770,133
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` 2     784.48 x 118.78   186,361
+total                                                       956,494
+=================================== ===== ================= ==========
+
+Utilization is the standard-cell area over the rows left free by macros and
+their 5 um halos. It is 68% in a tile and 62% in the top.
+
+Tile
+----
+
+In a PE, bit slice b is one placement row, so a PE is 40 rows (151.2 um) tall and
+four PEs are 160 rows. The control band takes 8 more rows at the south, so a tile
+is 168 rows, 635.04 um. At 68% the tile needs 470,000 um2, which at that height is
+740.16 um (1,542 sites) wide.
+
+The scripted registers of slice b stand in that row in data-flow order, west to
+east, and 16-bit registers fill slices 0 to 15. Each PE's control nets (``stall``,
+``ctx_sel`` and its decoded controls) run up the 40 slices on a spine of strap
+buffers placed by script, after "Improved control signal distribution for very
+wide VLSI data buses", section 2.3.
+
+West and east pins for bit b of row r sit on Metal3 at the middle of that slice,
+at the same height on both edges, so each link crosses a channel as a straight
+wire. The clock pin is at the middle of the south edge, with the other control
+inputs along the south edge.
+
+Die and strips
+--------------
+
+The tiles abut west to east with plain 20 um channels, a row 4,540.96 um wide and
+635.04 um tall. The top's logic sits in three strips:
+
+* The west strip holds the input buffers stacked four high, each level with its
+  PE row at the 151.2 um pitch, pins facing a logic channel below it. Stream in
+  and the feeders sit in that channel and in a column beside ``u_tile_0``.
+* The east strip mirrors it with the output buffers, the collectors and stream
+  out.
+* The south strip runs under the whole width. It holds the configuration SRAMs in
+  the middle, flipped so that their pins face north, 40 um apart so that ``clk``
+  and ``rst_n`` enter between them, with the loader, array control, BIST and APB
+  logic around them.
+
+The top needs 470,000 / 0.62 = 758,000 um2 of free rows. With each end strip
+780 um wide (an SRAM, its halos and a 67 um logic column) the end strips leave
+152,500 um2 free, so the south strip must supply the rest. Across a die width of
+6,141 um, less the two configuration SRAMs with their halos (204,600 um2), it
+needs to be 132 um tall, which is 35 rows (132.3 um). The die is then
+
+    6,141 um x 767.3 um = 4.71 mm2,
+
+within the 7 mm2 cap of the requirements. That is smaller than the first outline
+in "Dentil-CGRA architecture" (about 6,160 x 830 um), whose 170 um south strip
+would leave the top below 50% utilization. It also leaves only 13.5 um over the
+configuration SRAMs, so their pin registers stand beside them, at the ends of the
+pin edge. The outline is fixed at RTL freeze from the measured cell area by the
+same steps.
+
+Pins
+----
+
+Stream in (``s_axis_*``) is on the west edge and stream out (``m_axis_*``) on the
+east edge, each at the height of the buffers it serves. APB, the clocks, the
+resets and the scan ports are on the south edge, with ``clk`` and ``rst_n``
+between the two configuration SRAMs and the APB pins beside the APB block.
+
+Power
+-----
+
+A tile routes signals on Metal1 to Metal4. Its grid has Metal1 rails and Metal4
+stripes, and those stripes are its supply pins. The top routes on Metal1 to
+Metal5, and its grid is Metal5, TopMetal1 and TopMetal2, with Metal5 stripes
+joining the tiles' Metal4 pins and the SRAMs' ``VDD!``, ``VDDARRAY!`` and
+``VSS!``. The block's supply pins are its TopMetal2 stripes.
+
+Static IR drop is at most 3% per rail. A tile's drop and the top's drop add,
+because a tile's supply pins sit on the top grid, so the limit is split: 1.0% in a
+tile (12 mV of the nominal 1.2 V), with its supply pins taken as ideal, and 2.0%
+(24 mV) in the top from the block's pins to the tile pins and the top's cells.
+The top gets the larger share because its grid carries the whole block's current
+over 6 mm.
