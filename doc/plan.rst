@@ -35,7 +35,7 @@ The addition of 2**14 is exact and never wraps. For example an accumulator of
 saturates to 32767.
 
 ``PE_ROWS``, the number of PE rows, is 4, and the requirements allow 2 to 4. It
-is set once in ``dentil_pkg``, and both ``dentil_tile`` and ``dentil_cgra`` take
+is set once in ``dentil_pkg`` (``ARRAY_ROWS``), and both ``dentil_tile`` and ``dentil_cgra`` take
 their ``PE_ROWS`` parameter from it by default. The top instantiates the tiles
 without a parameter override, as a hardened block must be. Physical columns are numbered 0 to 5 from the
 west, logical columns 0 to 4, and rows 0 to ``PE_ROWS``-1 from the south. PE

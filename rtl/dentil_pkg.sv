@@ -4,6 +4,9 @@ package dentil_pkg;
   // Not every unit uses every constant
   /* verilator lint_off UNUSEDPARAM */
 
+  // Array size
+  // Every level takes its PE_ROWS from here, so the hardened tile is never instantiated with an override.
+  localparam int ARRAY_ROWS = 4;
   localparam int NUM_COLUMNS = 6;
   localparam int NUM_LOGICAL_COLUMNS = 5;
   localparam int DATA_WIDTH = 16;

@@ -5,7 +5,7 @@
 module dentil_tile
   import dentil_pkg::*;
 #(
-  parameter int PE_ROWS = 4
+  parameter int PE_ROWS = ARRAY_ROWS
 ) (
   input  logic clk,
   input  logic rst_n,
