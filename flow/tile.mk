@@ -1,0 +1,90 @@
+# Column tile: synthesis, floorplan and placement, timing views
+
+TILE         = dentil_tile
+TILE_DIR     = $(BUILD)/tile
+TILE_THREADS = 6
+TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_pe_alu.sv rtl/dentil_pe.sv \
+               rtl/dentil_tile.sv
+TILE_SDC     = constraints/dentil_tile_func.sdc
+TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC)
+TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
+TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def
+TILE_VIEWS   = $(TILE_DIR)/views
+
+export LIB_SLOW LIB_TYP LIB_FAST TECH_LEF CELL_LEF
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TILE_DIR TILE_SDC PLATFORM_DIR
+
+TILE_PNR = $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
+
+.PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early \
+        image-tile
+
+synth-tile: $(TILE_NETLIST)
+floorplan-tile: $(TILE_DIR)/2_pins.odb
+place-tile: $(TILE_PLACED_DEF)
+timing-tile: $(TILE_DIR)/reports/8_placed_slow_timing.txt $(TILE_DIR)/reports/8_placed_fast_timing.txt
+abstract-tile: $(TILE_VIEWS)/$(TILE).lef
+views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_typ.lib \
+            $(TILE_VIEWS)/$(TILE)_fast.lib
+image-tile: doc/images/$(TILE)_placed.png
+
+# Synthesis
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
+	mkdir -p $(TILE_DIR)/synth $(TILE_DIR)/logs
+	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$(TILE_DIR)/synth \
+	SYNTH_THREADS=$(TILE_THREADS) $(SYNTH_RUN) tools/synth.tcl > $(TILE_DIR)/logs/synth.log 2>&1
+	cat $(TILE_DIR)/synth/summary.txt
+
+# Layout stages, each from the database of the one before
+$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC_ALL) flow/tile/common.tcl flow/tile/floorplan.tcl
+	mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
+	$(call TILE_PNR,floorplan)
+
+$(TILE_DIR)/2_pins.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/pins.tcl
+	$(call TILE_PNR,pins)
+
+$(TILE_DIR)/3_scan.odb: $(TILE_DIR)/2_pins.odb flow/tile/scan.tcl
+	$(call TILE_PNR,scan)
+
+$(TILE_DIR)/4_grid.odb: $(TILE_DIR)/3_scan.odb flow/tile/grid.tcl
+	$(call TILE_PNR,grid)
+
+$(TILE_DIR)/5_slices.odb: $(TILE_DIR)/4_grid.odb flow/tile/slices.tcl
+	$(call TILE_PNR,slices)
+
+$(TILE_DIR)/6_global.odb: $(TILE_DIR)/5_slices.odb flow/tile/global.tcl
+	$(call TILE_PNR,global)
+
+$(TILE_DIR)/7_spines.odb: $(TILE_DIR)/6_global.odb flow/tile/spines.tcl
+	$(call TILE_PNR,spines)
+
+$(TILE_DIR)/8_placed.odb $(TILE_PLACED_DEF) &: $(TILE_DIR)/7_spines.odb flow/tile/detail.tcl
+	$(call TILE_PNR,detail)
+
+$(TILE_DIR)/reports/8_placed_%_timing.txt: $(TILE_DIR)/8_placed.odb flow/tile/timing.tcl $(TILE_SDC_ALL)
+	TILE_CORNER=$* $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/timing_$*.log flow/tile/timing.tcl
+
+# Views for the top, each corner in a session of its own and without the input drivers
+$(TILE_VIEWS)/$(TILE)_views.sdc: $(TILE_SDC)
+	mkdir -p $(TILE_VIEWS)
+	sed -e '/dentil_tile_drivers.sdc/d' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
+
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/8_placed.odb flow/tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	TILE_STAGE=8_placed $(call TILE_PNR,abstract)
+
+# A first abstract from the floorplan with its pins and grid, before placement
+abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	TILE_STAGE=4_grid $(call TILE_PNR,abstract)
+
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/8_placed.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
+	TILE_CORNER=$* TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
+	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
+
+# Picture
+doc/images/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_PLACED_DEF) LAYOUT_IMAGE=$@ \
+	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image.log 2>&1
