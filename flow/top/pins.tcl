@@ -1,0 +1,76 @@
+# Pin plan: stream in on the west edge, stream out on the east edge, the rest on the south edge
+
+proc bus_bits {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+proc box_of {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+proc south_region {pins low high} {
+    set_io_pin_constraint -pin_names $pins -region "bottom:[expr {round($low)}]-[expr {round($high)}]"
+}
+
+# Stream lanes
+# Lane r enters (or leaves) at the height of the logic channel under the buffer of row r, so
+# its port buffers and registers sit at the west (east) end of that channel.
+foreach row {0 1 2 3} {
+    set first [expr {16 * $row}]
+    set last [expr {$first + 15}]
+    set y0 [lindex [box_of [dict get $in_buffers $row]] 1]
+    set_io_pin_constraint -pin_names [bus_bits s_axis_tdata $first $last] \
+        -region "left:[expr {round($y0 - 27)}]-[expr {round($y0 - 3)}]"
+    set y0 [lindex [box_of [dict get $out_buffers $row]] 1]
+    set_io_pin_constraint -pin_names [bus_bits m_axis_tdata $first $last] \
+        -region "right:[expr {round($y0 - 27)}]-[expr {round($y0 - 3)}]"
+}
+
+# Stream handshakes, below the lowest lane
+set lowest_lane [lindex [box_of [dict get $in_buffers 0]] 1]
+set handshake "[expr {round($lowest_lane - 70)}]-[expr {round($lowest_lane - 40)}]"
+set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tready s_axis_tlast} -region "left:$handshake"
+set_io_pin_constraint -pin_names {m_axis_tvalid m_axis_tready m_axis_tlast} -region "right:$handshake"
+
+# Core clock and reset
+# Both come in through the gap between the configuration SRAMs, right under the clock trunk.
+set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+place_pin -pin_name clk -layer Metal4 -location [list $middle 0] -pin_size {0.4 2.0}
+place_pin -pin_name rst_n -layer Metal4 -location [list [expr {$middle + 8.64}] 0] -pin_size {0.4 2.0}
+
+# Tile scan chains
+# Chain bits 4k to 4k+3 enter under the west quarter of tile k, or beside the configuration
+# SRAMs where those lie under it.
+set sram_west [lindex [box_of [dict get $config_rams 0]] 0]
+set sram_east [lindex [box_of [dict get $config_rams 1]] 2]
+dict for {index tile} $tiles {
+    lassign [box_of $tile] x0 y0 x1
+    set centre [expr {$x0 + ($x1 - $x0) / 4}]
+    if {$centre > $sram_west - 60 && $centre < $sram_east + 60} {
+        set centre [expr {$centre < $middle ? $sram_west - 60 : $sram_east + 60}]
+    }
+    dict set scan_centre $index $centre
+    set first [expr {4 * $index}]
+    set chains [concat [bus_bits scan_in $first [expr {$first + 3}]] [bus_bits scan_out $first [expr {$first + 3}]]]
+    south_region $chains [expr {$centre - 40}] [expr {$centre + 40}]
+}
+
+# Top chains and test pins
+# Chains 24 and 25 serve the west strip, 26 and 27 the east strip and 28 to 30 the south strip.
+south_region [concat [bus_bits scan_in 24 25] [bus_bits scan_out 24 25]] \
+    [expr {$tile_left - 300}] [expr {$tile_left - 200}]
+south_region [concat [bus_bits scan_in 26 27] [bus_bits scan_out 26 27]] \
+    [expr {$tile_right + 200}] [expr {$tile_right + 300}]
+south_region [concat {scan_en test_mode} [bus_bits scan_in 28 30] [bus_bits scan_out 28 30]] \
+    [expr {[dict get $scan_centre 2] - 200}] [expr {[dict get $scan_centre 2] - 60}]
+
+# APB, its clock and reset, and its own scan chain
+# The APB block sits in the south strip between the scan pins of the two eastern tiles.
+set apb_pins [concat {pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_irq} \
+    [bus_bits apb_paddr 0 11] [bus_bits apb_pwdata 0 31] [bus_bits apb_prdata 0 31] {scan_in[31] scan_out[31]}]
+south_region $apb_pins [expr {[dict get $scan_centre 4] + 60}] [expr {[dict get $scan_centre 5] - 60}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 3 -min_distance_in_tracks

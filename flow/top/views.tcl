@@ -1,0 +1,20 @@
+# Physical and timing views of the top, read by every stage
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach sram [list $::env(SRAM_2P) $::env(SRAM_1P)] {
+    read_lef $::env(SRAM_DIR)/lef/$sram.lef
+}
+read_lef $::env(TILE_LEF)
+
+read_liberty $::env(LIB_SLOW)
+foreach sram [list $::env(SRAM_2P) $::env(SRAM_1P)] {
+    read_liberty $::env(SRAM_DIR)/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# Until the tile flow has written its timing view, paths into the tiles are not timed.
+if {$::env(TILE_LIB) ne ""} {
+    read_liberty $::env(TILE_LIB)
+} else {
+    puts "WARNING: no timing view of dentil_tile, paths into the tiles are not timed"
+}
