@@ -44,6 +44,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 
+# Signals stay on Metal1 to Metal4, so the top keeps Metal5 for its own grid and wires
+set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+
 # Synthesis buffers go; repair rebuilds them from the placement
 remove_buffers
 

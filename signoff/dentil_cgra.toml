@@ -1,0 +1,49 @@
+# Block top: sign-off configuration that follows the implementation
+include = "signoff/dentil_cgra.limits.toml"
+design = "designs/dentil_cgra.json"
+
+[files]
+synth = "build/top/synth/dentil_cgra.v"
+def = "build/top/6_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dentil_cgra_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dentil_cgra_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dentil_cgra_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Hardened column tile
+[[macro]]
+name = "dentil_tile"
+lef = "build/tile/views/dentil_tile.lef"
+gds = "build/tile/final/dentil_tile.gds"
+lib = { slow = "build/tile/views/dentil_tile_slow.lib", typical = "build/tile/views/dentil_tile_typ.lib", fast = "build/tile/views/dentil_tile_fast.lib" }
+
+# Ports without a budget of the specification's: clocks, resets and test pins, and the stream, APB
+# and scan ports in the modes that the locked entries leave out. Each still gets the driver and load.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with the outputs tied low; the chains are stitched after placement"
