@@ -768,17 +768,27 @@ block            127,000   six tiles and the top
 Measured synthesis counts
 -------------------------
 
-The counts below exclude buffers and tie cells and are filled in from the named
-synthesis run. ``PE_ROWS`` is chosen, within 2 to 4, to come nearest the planned
-size.
+The counts below exclude buffers and tie cells. The tile's come from the run in
+``runs/tile_01_synthesis.rst`` and the top's from the synthesis of
+``runs/top_placement.rst`` (both at the slow corner, 6.45 ns, registers kept).
 
-================ ========= ========== ======== =====
-level            planned   measured   run      ratio
-================ ========= ========== ======== =====
-``dentil_tile``  17,000
-``dentil_cgra``  25,000
-block            127,000
-================ ========= ========== ======== =====
+================ ========= ========== ========================= =====
+level            planned   measured   run                       ratio
+================ ========= ========== ========================= =====
+``dentil_tile``  17,000    18,597     tile_01_synthesis         1.09
+``dentil_cgra``  25,000    8,916      top_placement             0.36
+block            127,000   120,498    six tiles and the top     0.95
+================ ========= ========== ========================= =====
+
+``PE_ROWS`` stays at 4. It is the value within 2 to 4 nearest the planned size:
+three rows give 13,464 cells a tile and about 89,700 for the block, and two rows
+9,366 and about 65,100, both much further from 127,000 than four rows. The
+planned sizes are therefore corrected to the measured ones: a tile is about 18,600
+cells and the top about 8,900. The tile's flops (566 a PE and 112 in the band)
+match the plan, and the extra 9% is select logic around the contexts and the
+operands. The top comes out at about a third of its plan because its FIFOs live in
+the SRAMs and the remap table, fault map and loader are small. Nothing was added
+or removed to move either count.
 
 Areas and utilization
 ---------------------
@@ -805,8 +815,10 @@ Tile
 
 In a PE, bit slice b is one placement row, so a PE is 40 rows (151.2 um) tall and
 four PEs are 160 rows. The control band takes 8 more rows at the south, so a tile
-is 168 rows, 635.04 um. At 68% the tile needs 470,000 um2, which at that height is
-740.16 um (1,542 sites) wide.
+is 168 rows, 635.04 um. At 68% the planned 320,000 um2 of cells need 470,000 um2,
+which at that height is 740.16 um (1,542 sites) wide. The measured cell area with
+every flop counted as its scan flop is 320,292 um2, so the tile is 742.08 um (1,546
+sites) wide (``runs/tile_01_synthesis.rst``).
 
 The scripted registers of slice b stand in that row in data-flow order, west to
 east, and 16-bit registers fill slices 0 to 15. Each PE's control nets (``stall``,
@@ -835,20 +847,24 @@ The tiles abut west to east with plain 20 um channels, a row 4,540.96 um wide an
   and ``rst_n`` enter between them, with the loader, array control, BIST and APB
   logic around them.
 
-The top needs 470,000 / 0.62 = 758,000 um2 of free rows. With each end strip
-780 um wide (an SRAM, its halos and a 67 um logic column) the end strips leave
-152,500 um2 free, so the south strip must supply the rest. Across a die width of
-6,141 um, less the two configuration SRAMs with their halos (204,600 um2), it
-needs to be 132 um tall, which is 35 rows (132.3 um). The die is then
+The end strips are set by the buffers they hold. An input buffer is 702.83 um
+wide, so with its halo and a column of logic beside ``u_tile_0`` the west strip is
+about 800 um wide, and the east strip mirrors it. Four buffers at the 151.2 um row
+pitch, each over a 30 um logic channel, fill the height of the tile row. The south
+strip holds the configuration SRAMs (118.78 um tall) and the pin registers beside
+them, which with halos and the pin rows needs about 170 um. The die is then
 
-    6,141 um x 767.3 um = 4.71 mm2,
+    6,160 um x 830 um = 5.11 mm2,
 
-within the 7 mm2 cap of the requirements. That is smaller than the first outline
-in "Dentil-CGRA architecture" (about 6,160 x 830 um), whose 170 um south strip
-would leave the top below 50% utilization. It also leaves only 13.5 um over the
-configuration SRAMs, so their pin registers stand beside them, at the ends of the
-pin edge. The outline is fixed at RTL freeze from the measured cell area by the
-same steps.
+within the 7 mm2 cap of the requirements, with the tiles at y = 170.10 um and
+x = 803.04 + 762.24 k um (20.16 um channels, 42 sites).
+
+At the measured size the top's own cells (about 236,000 um2 before scan and repair,
+360,000 um2 after placement in ``runs/top_placement.rst``) fill about 31% of the
+free rows, against the planned 62%. The strips cannot shrink below the SRAMs that
+they hold, so this is a miss of the utilization target that no change of the
+outline can mend without padding the design. It is listed as open. The outline is
+fixed at RTL freeze from the measured cell areas by the same steps.
 
 Pins
 ----
