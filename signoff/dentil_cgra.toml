@@ -2,6 +2,9 @@
 include = "signoff/dentil_cgra.limits.toml"
 design = "designs/dentil_cgra.json"
 
+# The bench of six tiles takes minutes to build, so every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/top/synth/dentil_cgra.v"
 def = "build/top/6_placed.def"

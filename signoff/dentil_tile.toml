@@ -2,9 +2,19 @@
 include = "signoff/dentil_tile.limits.toml"
 design = "designs/dentil_tile.json"
 
+# The bench of six tiles takes minutes to build, so every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/tile/synth/dentil_tile.v"
 def = "build/tile/8_placed.def"
+
+# Memories of the top, which the bench around the tile needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[mode]]
 name = "func"

@@ -20,4 +20,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
 
+# Supplies of the repair buffers
+global_connect
+
 save_stage 8_placed

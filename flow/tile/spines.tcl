@@ -117,7 +117,7 @@ foreach item $spine_nets {
             set size [expr {$distance * 3 < $reach ? 1 : ($distance * 3 < 2 * $reach ? 2 : 4)}]
             set strap_name "${name}_strap_${group_index}_$strap_index"
             set segment_net [odb::dbNet_create $block $strap_name]
-            set inst [odb::dbInst_create $block [$db findMaster [dict get $master_by_size $size]] $strap_name]
+            set inst [odb::dbInst_create $block [$db findMaster [dict get $master_by_size $size]] "${strap_name}_inverter"]
             [$inst findITerm A] connect $shunt
             [$inst findITerm Y] connect $segment_net
             foreach iterm $loads { $iterm connect $segment_net }
@@ -166,7 +166,7 @@ proc build_level {name loads} {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / double([llength $loads]))}]
     set master [expr {[llength [lindex $loads 0]] == 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_tree_$tree_count"]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_tree_buffer_$tree_count"]
     set net [odb::dbNet_create $block "${name}_tree_$tree_count"]
     incr tree_count
     [$buffer findITerm X] connect $net
@@ -195,5 +195,8 @@ foreach port {rst_n scan_en} {
     [lindex $top 0] connect $net
     puts "Built the $port tree: [llength $loads] loads, $tree_count buffers"
 }
+
+# Supplies of the new straps and buffers
+global_connect
 
 save_stage 7_spines
