@@ -37,7 +37,7 @@ mutants:
 	signoff run signoff/dentil_cgra.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
 
 # Constraints and taps on the placed levels
-early: place-tile place-top
+early: place-tile views-tile place-top
 	signoff run signoff/dentil_tile.toml --early $(TILE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/tile-early
 	signoff run signoff/dentil_cgra.toml --early $(TOP_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/cgra-early
 
