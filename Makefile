@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 include flow/tile.mk
 include flow/top.mk
 
-.PHONY: all test model-test cases-check bench mutants early floorplan-check signoff clean
+.PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check signoff clean
 
 all: place-tile place-top
 
@@ -36,6 +36,10 @@ bench:
 mutants:
 	signoff run signoff/dentil_cgra.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
 
+# Real stuck faults in one PE during a sweep
+fault-test:
+	JOBS=$(JOBS) tests/fault/run.sh
+
 # Constraints and taps on the placed levels
 early: place-tile views-tile place-top
 	signoff run signoff/dentil_tile.toml --early $(TILE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/tile-early
@@ -44,7 +48,7 @@ early: place-tile views-tile place-top
 floorplan-check: place-tile place-top
 	scripts/check_floorplan.sh
 
-test: model-test cases-check bench mutants early floorplan-check
+test: model-test cases-check bench mutants fault-test early floorplan-check
 
 signoff:
 	signoff run signoff/dentil_tile.toml -j $(JOBS)

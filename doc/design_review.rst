@@ -129,8 +129,9 @@ Findings
        0.5 to 1 ns of insertion.
      - The two SRAMs stand 40 um apart, and ``clk`` and ``rst_n`` enter between
        them.
-     - floorplan check of macro positions and pin sides (planned), insertion
-       delay measured at both corners (planned)
+     - ``scripts/check_floorplan.sh`` (macro positions, orientation, pin
+       sides, ``clk`` and ``rst_n`` between the SRAMs), insertion delay
+       measured at both corners (planned)
    * - R12
      - low
      - The tile registered its reset again, so tile flops left reset one cycle
@@ -147,9 +148,10 @@ Findings
        this, because it flips only the chosen PE's signature.
      - During a sweep each PE takes its four links from the pattern bus,
        ahead of the operand select, and never from a neighbor.
-     - ``bist`` covers retirement by injection only. A run with a stuck
-       product bit forced in PE (2, 1), where only column 2 may fail, is
-       planned
+     - ``tests/fault/run.sh``: stuck bits forced in PE (2, 1) on ``product``,
+       ``out_east`` and ``out_west`` each retire column 2 alone, and stuck bits
+       in columns 2 and 3 give the fatal status. ``bist`` covers retirement
+       by injection
    * - S2
      - high
      - After a fatal sweep, a pulse on ``rst_n`` brought back the reset remap with
@@ -199,3 +201,17 @@ Findings
        counts.
      - ``back_to_back`` with a kernel that streams out row 0 only
        (``OUT_ROW_MASK`` = 1)
+
+Found since
+-----------
+
+A stuck-fault scan of PE (2, 1) with ``tests/fault/stuck_product_tb.sv``, one sweep for
+each of 386 faults on nine datapath registers, found no fault that reached another
+column, but some that the sweep misses altogether. Bits 0 to 13 of ``product`` and of
+``accumulator`` stuck at 0, and bits 0 to 10 (product) or 0 to 11 (accumulator) stuck
+at 1, never reach the signature, because they sit below the rounding point and the
+256 patterns rarely carry out of them. The valid bits of ``out_east`` and ``out_west``
+stuck at 1 are missed too, because they are high throughout the capture window. The
+sweep therefore does not test every PE completely. This is open: the fix belongs in
+what the signature takes in (the raw low accumulator bits, for example) and is not made
+yet.
