@@ -13,9 +13,9 @@ figure             before (+0.333)   after
 setup WNS, slow    +0.333 ns         +0.351 ns
 setup TNS, slow    0                 0
 hold WNS, slow     +0.281 ns         +0.289 ns
-hold WNS, fast     -0.003 ns         -0.034 ns
-cell area          341,655 um2       347,987 um2
-utilization        72.5%             73.8%
+hold WNS, fast     -0.003 ns         -0.008 ns
+cell area          341,655 um2       345,852 um2
+utilization        72.5%             73.4%
 =================  ================  ================
 
 The fast-corner hold miss is on the link inputs (``east_ft_in`` into the output registers of a
