@@ -205,13 +205,28 @@ Findings
 Found since
 -----------
 
-A stuck-fault scan of PE (2, 1) with ``tests/fault/stuck_product_tb.sv``, one sweep for
-each of 386 faults on nine datapath registers, found no fault that reached another
-column, but some that the sweep misses altogether. Bits 0 to 13 of ``product`` and of
-``accumulator`` stuck at 0, and bits 0 to 10 (product) or 0 to 11 (accumulator) stuck
-at 1, never reach the signature, because they sit below the rounding point and the
-256 patterns rarely carry out of them. The valid bits of ``out_east`` and ``out_west``
-stuck at 1 are missed too, because they are high throughout the capture window. The
-sweep therefore does not test every PE completely. This is open: the fix belongs in
-what the signature takes in (the raw low accumulator bits, for example) and is not made
-yet.
+A stuck-fault scan of PE (2, 1), one sweep for each of 376 faults (every bit of nine
+datapath registers stuck at 0 and at 1), found no fault that reached another column, but
+some that the sweep missed altogether. Bits 0 to 13 of ``product`` and ``accumulator``
+stuck at 0, and bits 0 to 10 (product) or 0 to 11 (accumulator) stuck at 1, never
+reached the signature, because they sit below the rounding point and the 256 patterns
+rarely carry out of them. The valid bits of ``out_east`` and ``out_west`` stuck at 1
+were missed too, because every link was valid throughout the sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - A PE with a stuck low product or accumulator bit, or a stuck valid bit,
+       passed the sweep and stayed in service.
+     - The signature takes the accumulator folded to 16 bits, and three of the
+       sweep's pattern links are invalid about one cycle in four.
+     - ``tests/fault/run.sh``: all 376 stuck faults retire column 2 alone
+       (``make fault-test``)

@@ -475,14 +475,14 @@ whole length. While ``bist_q`` is 1 a PE takes its links from the pattern bus
 (``p`` is ``bist_pattern_band`` in the same cycle) instead of its neighbors, so a
 faulty PE never spoils a neighbor's signature:
 
-==== ===============================
+==== ====================================
 link value during a sweep
-==== ===============================
-W    ``{1, p[15:0]}``
-E    ``{1, p[31:16]}``
+==== ====================================
+W    ``{~(p[2] & p[7]), p[15:0]}``
+E    ``{~(p[18] & p[23]), p[31:16]}``
 N    ``{1, p[7:0], p[15:8]}``
-S    ``{1, ~p[15:0]}``
-==== ===============================
+S    ``{~(p[11] & p[29]), ~p[15:0]}``
+==== ====================================
 
 and ``ctl_q`` takes ``bist_control(p)``, a context built from the pattern:
 ``imm`` = p[15:0], ``src_a`` = p[18:16], ``rf_a`` = p[20:19], ``src_b`` =
@@ -506,7 +506,11 @@ Each PE keeps a 16-bit MISR, which is never stalled and resets to 0:
 * otherwise it holds.
 
 ``in`` is the xor of the four output registers' data, their four valid bits in
-bits 3:0 (east, west, north, south from bit 3 down), and ``inject_q`` in bit 0.
+bits 3:0 (east, west, north, south from bit 3 down), the accumulator folded to 16
+bits (``acc[15:0] xor acc[31:16] xor acc[39:32]``) and ``inject_q`` in bit 0.
+The three links whose valid bit falls now and then (about one cycle in four) make
+stuck valid bits show, and the folded accumulator makes its low bits show, which
+reach the outputs only through rounding carries.
 All PEs see the same patterns, so each fault-free PE ends with the same
 signature, ``BIST_GOLDEN`` in ``dentil_bist_pkg`` (written by the model's
 generator).

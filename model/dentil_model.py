@@ -184,10 +184,11 @@ def bist_control(pattern):
 
 def bist_links(pattern):
     p = pattern
-    west = (1, p & 0xFFFF)
-    east = (1, (p >> 16) & 0xFFFF)
+    bit = lambda n: (p >> n) & 1
+    west = (1 - (bit(2) & bit(7)), p & 0xFFFF)
+    east = (1 - (bit(18) & bit(23)), (p >> 16) & 0xFFFF)
     north = (1, ((p & 0xFF) << 8) | ((p >> 8) & 0xFF))
-    south = (1, ~p & 0xFFFF)
+    south = (1 - (bit(11) & bit(29)), ~p & 0xFFFF)
     return west, east, north, south
 
 
@@ -403,6 +404,10 @@ class PE:
                 if valid is X or data is X:
                     raise UnknownResult("MISR input depends on unknown state")
                 signature_in ^= data ^ (valid << position)
+            if self.acc is X:
+                raise UnknownResult("MISR input depends on unknown state")
+            accumulator = self.acc & ((1 << 40) - 1)
+            signature_in ^= (accumulator & 0xFFFF) ^ ((accumulator >> 16) & 0xFFFF) ^ (accumulator >> 32)
             misr = ((self.misr << 1) & 0xFFFF) ^ (MISR_FEEDBACK if self.misr & 0x8000 else 0)
             misr ^= signature_in
         else:

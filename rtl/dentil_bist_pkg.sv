@@ -4,6 +4,6 @@ package dentil_bist_pkg;
   localparam logic [31:0] BIST_SEED   = 32'h1D872B41;
   localparam int          BIST_WARMUP = 32;
   localparam int          BIST_LENGTH = 256;
-  localparam logic [15:0] BIST_GOLDEN = 16'h19B7;
+  localparam logic [15:0] BIST_GOLDEN = 16'h1BCD;
 
 endpackage

@@ -137,12 +137,13 @@ module dentil_pe
   assign control = control_q.fields;
 
   // Link inputs
+  // In a sweep some pattern links are invalid now and then, so that stuck valid bits show.
   always_comb begin
     if (control_q.bist) begin
-      west_link = {1'b1, pattern_b[15:0]};
-      east_link = {1'b1, pattern_b[31:16]};
+      west_link = {~(pattern_b[2] & pattern_b[7]), pattern_b[15:0]};
+      east_link = {~(pattern_b[18] & pattern_b[23]), pattern_b[31:16]};
       north_link = {1'b1, pattern_b[7:0], pattern_b[15:8]};
-      south_link = {1'b1, ~pattern_b[15:0]};
+      south_link = {~(pattern_b[11] & pattern_b[29]), ~pattern_b[15:0]};
     end else begin
       west_link = control.west_ft ? west_ft_in : west_data_in;
       east_link = control.east_ft ? east_ft_in : east_data_in;
@@ -333,8 +334,11 @@ module dentil_pe
   end
 
   // Signature register
+  // The whole accumulator is folded in, because its low bits reach the outputs only through
+  // rounding carries, which a short sweep seldom makes.
   assign misr_input = out_east[DATA_WIDTH-1:0] ^ out_west[DATA_WIDTH-1:0] ^ out_north[DATA_WIDTH-1:0] ^ out_south[DATA_WIDTH-1:0]
                     ^ {12'h000, out_east[LINK_VALID], out_west[LINK_VALID], out_north[LINK_VALID], out_south[LINK_VALID]}
+                    ^ accumulator[15:0] ^ accumulator[31:16] ^ {8'h00, accumulator[39:32]}
                     ^ {15'h0000, control_q.inject};
 
   always_ff @(posedge clk or negedge rst_n) begin

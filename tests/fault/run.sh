@@ -17,7 +17,7 @@ mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 start=$(date +%s)
 if ! verilator --binary --timing -j "$JOBS" --build-jobs "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-INITIALDLY \
-    --timescale 1ns/1ps -DFUNCTIONAL \
+    --timescale 1ns/1ps -DFUNCTIONAL -Itests/fault \
     --Mdir "$BUILD/obj" --top-module stuck_product_tb -o stuck_product_tb \
     "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -68,6 +68,20 @@ run_case out_west pass +fault=out_west
 run_case two_columns fatal +fault=two_columns
 # A wrong expectation must be caught
 run_case product_expect_clean fail +fault=product +expect=clean
+
+# Every bit of the datapath registers stuck at 0 and at 1: each must retire column 2 alone
+scan_missed=0
+while read -r fault; do
+  case $fault in //*) continue ;; esac
+  "$BUILD/obj/stuck_product_tb" +fault="$fault" > "$BUILD/scan.log" 2>&1
+  if ! grep -q '^FAULT TEST PASS' "$BUILD/scan.log" || grep -q '^FAULT TEST FAIL' "$BUILD/scan.log"; then
+    scan_missed=$((scan_missed + 1))
+    echo "scan: $fault $(grep -m1 'FAULT_MAP' "$BUILD/scan.log")"
+  fi
+done < tests/fault/scan_faults.txt
+scan_total=$(grep -vc '^//' tests/fault/scan_faults.txt)
+echo "fault scan: $((scan_total - scan_missed)) of $scan_total stuck faults retire column 2 alone"
+[ $scan_missed -eq 0 ] || failed=$((failed + 1))
 
 echo "fault test: $passed of $((passed + failed)) cases as required$([ $failed -eq 0 ] || echo ", $failed wrong")"
 [ $failed -eq 0 ]

@@ -149,8 +149,6 @@ module stuck_product_tb;
 
   // Faults
   // A force on one bit of a flop output holds that bit while the flop keeps loading the others.
-  // Product bits 0 to 10 stuck at one, and 0 to 13 stuck at zero, reach no signature in the
-  // sweep, since only carries carry them past the rounding point; bit 20 always does.
   task automatic force_faults();
     case (fault_name)
       "none": ;
@@ -167,6 +165,7 @@ module stuck_product_tb;
         force dut.u_tile_2.g_row[1].u_pe.product[20] = 1'b1;
         force dut.u_tile_3.g_row[1].u_pe.product[20] = 1'b1;
       end
+`include "scan_faults.svh"
       default: fail($sformatf("unknown fault %s", fault_name));
     endcase
   endtask
@@ -230,7 +229,8 @@ module stuck_product_tb;
     case (fault_name)
       "product", "out_east", "out_west": expect_name = "column";
       "two_columns": expect_name = "fatal";
-      default: expect_name = "clean";
+      "none": expect_name = "clean";
+      default: expect_name = "column";
     endcase
     void'($value$plusargs("expect=%s", expect_name));
     set_expectation();

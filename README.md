@@ -22,13 +22,13 @@ The figures below are from the commit that carries this README, and each names i
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.351 ns, top +0.38 ns after placement, ideal clocks | runs/tile_03_sweep_exit.rst, runs/top_placement.rst |
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.242 ns, top +0.38 ns after placement, ideal clocks | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
 | APB clock | 20 ns | timed in the top's func mode, no miss after placement | runs/top_placement.rst |
-| hold at the fast corner | >= 0 | tile -0.008 ns, top -0.70 ns (slow, ideal clocks), before hold repair | runs/tile_03_sweep_exit.rst, runs/top_placement.rst |
+| hold at the fast corner | >= 0 | tile +0.030 ns, top -0.70 ns (slow, ideal clocks), before hold repair | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
 | insertion delay, skew | 5.1 ns, 0.7 ns | not measured: no clock tree yet | |
 | port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | constraints pass the early sign-off at both levels | build by `make early` |
 | throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run, 480 beats) | `make bench` |
-| utilization | tile 68%, top 62% | tile 68% at the floorplan, 73.4% placed; top 31% of its free rows | runs/tile_03_sweep_exit.rst, doc/plan.rst |
+| utilization | tile 68%, top 62% | tile 68% at the floorplan, 74.0% placed; top 31% of its free rows | runs/tile_04_bist_coverage.rst, doc/plan.rst |
 | channels between tiles | at most 25 um | 20.16 um | floorplan check |
 | routing layers | tile Metal1-4, top Metal1-5 | set in the flow, pins checked | floorplan check |
 | static IR drop | 3% per rail (1% tile, 2% top) | not run | |
@@ -39,9 +39,7 @@ The figures below are from the commit that carries this README, and each names i
 
 The testbench passes all nine runs at both levels, but the mutant check has not yet judged a
 mutant: with no mutant on, the runs stop at their first APB read on the RTL as the mutant flow
-reads it, while they pass on the RTL itself. The BIST sweep misses stuck-at faults on the low
-product and accumulator bits and on two valid bits, which a stuck-fault scan found
-([doc/design_review.rst](doc/design_review.rst)). Everything after placement is still to come: clock trees, scan stitching in the tiles, routing,
+reads it, while they pass on the RTL itself. Everything after placement is still to come: clock trees, scan stitching in the tiles, routing,
 GDS, the tile's routed views, the whole sign-off at both levels, flat timing, the clock
 measurements and coverage. The top's utilization target of 62% is missed (31%), because its strips
 are sized by the SRAMs they hold and the top's own logic came out at a third of its plan. The
