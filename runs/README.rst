@@ -14,7 +14,7 @@ tile_01_synthesis          tile      synthesis   -0.11 est  ..         ..       
 tile_02_placement, chain   tile      placement   -0.293 ns  -14.12 ns  +0.281 ns  ..        ..     342,593   fe262ec
 tile_02_placement, tree    tile      placement   +0.333 ns  0          +0.281 ns  ..        ..     341,655   fe262ec
 tile_03_sweep_exit         tile      placement   +0.351 ns  0          +0.289 ns  ..        ..     345,852   a973501
-tile_04_bist_coverage      tile      placement   +0.242 ns  0          +0.288 ns  ..        ..     348,786   this one
+tile_04_bist_coverage      tile      placement   +0.242 ns  0          +0.288 ns  ..        ..     348,786   00a8f41
 top_placement A            top       placement   -0.74 ns   -4.67 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement B            top       placement   -0.58 ns   -2.12 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement C            top       placement   -1.96 ns   -2.50 ns   -0.68 ns   ..        ..     ..        6bd59c1
