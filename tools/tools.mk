@@ -9,3 +9,10 @@ SYNTH_RUN   = $(SYNTH)
 PNR_RUN     = $(PNR) -no_init -exit
 SIM_RUN     = $(SIM) sim
 EQUIV_RUN   = $(EQUIV) --config
+
+# Every team tool present
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
