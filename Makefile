@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/tile.mk
 include flow/top.mk
+include tools/equiv.mk
 
 .PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check signoff clean
 
@@ -48,7 +49,7 @@ early: place-tile views-tile place-top
 floorplan-check: place-tile place-top
 	scripts/check_floorplan.sh
 
-test: model-test cases-check bench mutants fault-test early floorplan-check
+test: tools-check model-test cases-check bench mutants fault-test early floorplan-check equiv
 
 signoff:
 	signoff run signoff/dentil_tile.toml -j $(JOBS)

@@ -88,3 +88,7 @@ doc/images/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_PLACED_DEF) LAYOUT_IMAGE=$@ \
 	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image.log 2>&1
+
+# Placed netlist for the equivalence check
+$(TILE_DIR)/8_placed.v: $(TILE_DIR)/8_placed.odb flow/tile/netlist.tcl
+	$(call TILE_PNR,netlist)

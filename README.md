@@ -58,8 +58,9 @@ The test command is
 which `.ci/run` calls after installing what it uses. It runs the model's self-test, checks that the
 generated golden signature and test vectors equal what their generators write, runs
 `signoff run --only lock,design,bench` at both levels and the mutants at the top, places both levels
-at full size, runs `signoff run --early` on each placed level, and holds the placed levels to the
-floorplan and scan targets with `scripts/check_floorplan.sh`.
+at full size, runs `signoff run --early` on each placed level, holds the placed levels to the
+floorplan and scan targets with `scripts/check_floorplan.sh`, and proves each level's placed netlist
+equal to the RTL with the equivalence checker (`make equiv`).
 
 Other targets: `make place-tile`, `make views-tile`, `make place-top`, `make image-tile`,
 `make image-top`, and `make signoff`, which runs the whole sign-off at both levels.
