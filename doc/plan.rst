@@ -821,8 +821,11 @@ In a PE, bit slice b is one placement row, so a PE is 40 rows (151.2 um) tall an
 four PEs are 160 rows. The control band takes 8 more rows at the south, so a tile
 is 168 rows, 635.04 um. At 68% the planned 320,000 um2 of cells need 470,000 um2,
 which at that height is 740.16 um (1,542 sites) wide. The measured cell area with
-every flop counted as its scan flop is 320,292 um2, so the tile is 742.08 um (1,546
-sites) wide (``runs/tile_01_synthesis.rst``).
+every flop counted as its scan flop was 320,292 um2 at the first synthesis
+(``runs/tile_01_synthesis.rst``), a tile 742.08 um wide, and is 323,863 um2 since the
+signature takes the folded accumulator (``runs/tile_04_bist_coverage.rst``), so the
+tile is now 750.24 um (1,563 sites) wide. The width follows the RTL until the
+outline is fixed at RTL freeze.
 
 The scripted registers of slice b stand in that row in data-flow order, west to
 east, and 16-bit registers fill slices 0 to 15. Each PE's control nets (``stall``,
@@ -860,8 +863,9 @@ them, which with halos and the pin rows needs about 170 um. The die is then
 
     6,160 um x 830 um = 5.11 mm2,
 
-within the 7 mm2 cap of the requirements, with the tiles at y = 170.10 um and
-x = 803.04 + 762.24 k um (20.16 um channels, 42 sites).
+within the 7 mm2 cap of the requirements. The tile row is centred in the die at
+y = 170.10 um with 20.16 um channels (42 sites), so the end strips take what the
+row leaves, about 779 um each with the 750.24 um tiles.
 
 At the measured size the top's own cells (about 236,000 um2 before scan and repair,
 360,000 um2 after placement in ``runs/top_placement.rst``) fill about 31% of the
