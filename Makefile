@@ -11,6 +11,7 @@ export TMPDIR ?= /tmp
 include flow/tile.mk
 include flow/top.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 .PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check signoff clean
 
@@ -49,7 +50,7 @@ early: place-tile views-tile place-top
 floorplan-check: place-tile place-top
 	scripts/check_floorplan.sh
 
-test: tools-check model-test cases-check bench mutants fault-test early floorplan-check equiv
+test: tools-check model-test cases-check bench mutants fault-test four-state early floorplan-check equiv
 
 signoff:
 	signoff run signoff/dentil_tile.toml -j $(JOBS)
