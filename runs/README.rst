@@ -24,3 +24,6 @@ top_placement E            top       placement   +0.38 ns   0          -0.69 ns 
 
 ".." is a figure that the stage does not give. The top's hold figures are with ideal clocks and
 before hold repair, which waits for the clock tree.
+
+Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
+testbench against the mutant flow).
