@@ -18,6 +18,10 @@ hold WNS, fast     -0.008 ns         +0.030 ns
 cell area          345,852 um2       348,786 um2
 =================  ================  ================
 
+Synthesis (``build/tile/synth/summary.txt``) grew by the xor tree and the valid gating: 20,364 cells,
+19,167 without buffers and ties (18,597 before), 2,376 flops, 289,277 um2, or 323,863 um2 with every
+flop counted as its scan flop. The outline follows at 68%: 750.24 x 635.04 um (1,563 sites).
+
 The worst setup path is now the reset recovery from ``rst_n`` (3.0 ns of input budget) into an
 output register of PE 2, not the signature logic. The xor tree in front of the signature register
 has more than 2 ns to spare. Hold repair is still not run.

@@ -33,7 +33,7 @@ The figures below are from the commit that carries this README, and each names i
 | routing layers | tile Metal1-4, top Metal1-5 | set in the flow, pins checked | floorplan check |
 | static IR drop | 3% per rail (1% tile, 2% top) | not run | |
 | outline | 7 mm2 | 5.11 mm2 (6,160 x 830 um) | runs/top_placement.rst |
-| cells | tile 17,000, top 25,000, block 127,000 | 18,597, 8,916, 120,498 | runs/tile_01_synthesis.rst, doc/plan.rst |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,916, 123,918 | runs/tile_04_bist_coverage.rst, doc/plan.rst |
 
 ## Open
 
