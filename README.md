@@ -28,7 +28,7 @@ The figures below are from the commit that carries this README, and each names i
 | insertion delay, skew | 5.1 ns, 0.7 ns | not measured: no clock tree yet | |
 | port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | constraints pass the early sign-off at both levels | build by `make early` |
 | throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run, 480 beats) | `make bench` |
-| utilization | tile 68%, top 62% | tile 68% at the floorplan, 74.0% placed; top 31% of its free rows | runs/tile_04_bist_coverage.rst, doc/plan.rst |
+| utilization | tile 68%, top 62% | tile 68% at the floorplan, 73.2% placed; top 31% of its free rows | runs/tile_04_bist_coverage.rst, doc/plan.rst |
 | channels between tiles | at most 25 um | 20.16 um | floorplan check |
 | routing layers | tile Metal1-4, top Metal1-5 | set in the flow, pins checked | floorplan check |
 | static IR drop | 3% per rail (1% tile, 2% top) | not run | |
