@@ -18,7 +18,7 @@ export TILE_DIR TILE_SDC PLATFORM_DIR
 TILE_PNR = $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
 
 .PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early \
-        image-tile
+        image-tile cts-tile groute-tile
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE_DIR)/2_pins.odb
@@ -28,6 +28,8 @@ abstract-tile: $(TILE_VIEWS)/$(TILE).lef
 views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_typ.lib \
             $(TILE_VIEWS)/$(TILE)_fast.lib
 image-tile: doc/images/$(TILE)_placed.png
+cts-tile: $(TILE_DIR)/9_cts.def
+groute-tile: $(TILE_DIR)/10_groute.def
 
 # Synthesis
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
@@ -61,6 +63,13 @@ $(TILE_DIR)/7_spines.odb: $(TILE_DIR)/6_global.odb flow/tile/spines.tcl
 
 $(TILE_DIR)/8_placed.odb $(TILE_PLACED_DEF) &: $(TILE_DIR)/7_spines.odb flow/tile/detail.tcl
 	$(call TILE_PNR,detail)
+
+# Clock tree and global route, timed at the slow and fast corners together
+$(TILE_DIR)/9_cts.odb $(TILE_DIR)/9_cts.def &: $(TILE_DIR)/8_placed.odb flow/tile/cts.tcl $(TILE_SDC_ALL)
+	$(call TILE_PNR,cts)
+
+$(TILE_DIR)/10_groute.odb $(TILE_DIR)/10_groute.def &: $(TILE_DIR)/9_cts.odb flow/tile/groute.tcl $(TILE_SDC_ALL)
+	$(call TILE_PNR,groute)
 
 $(TILE_DIR)/reports/8_placed_%_timing.txt: $(TILE_DIR)/8_placed.odb flow/tile/timing.tcl $(TILE_SDC_ALL)
 	TILE_CORNER=$* $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/timing_$*.log flow/tile/timing.tcl

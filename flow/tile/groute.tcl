@@ -1,0 +1,59 @@
+# Global route on Metal1 to Metal4 with antenna repair, timed at the slow and fast corners
+
+source flow/tile/common.tcl
+read_liberty $::env(LIB_FAST)
+open_stage 9_cts
+define_scene slow -liberty $::env(LIB_SLOW)
+define_scene fast -liberty $::env(LIB_FAST)
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+
+# Capacity kept back where the cells' pins crowd Metal2
+set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3-Metal4 0.15
+# The routes are kept with their overflow, so that the stage records where the tile is short of tracks
+global_route -congestion_report_file $tile_dir/reports/10_congestion.rpt -verbose -allow_congestion
+
+# Repair on the routed wires
+# Detours around the crowded Metal3 load some gates far beyond their placement estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $tile_dir/reports/10_congestion_repaired.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+check_placement -verbose
+
+estimate_parasitics -global_routing
+# Clock and worst paths by corner
+set report [open $tile_dir/reports/10_groute_corners.txt w]
+foreach scene {slow fast} {
+    puts $report "== $scene"
+    foreach command [list \
+        "report_clock_latency -scenes $scene -digits 3" \
+        "report_checks -path_delay max -scenes $scene -digits 3 -format end" \
+        "report_checks -path_delay min -scenes $scene -digits 3 -format end" \
+        "report_checks -path_delay max -scenes $scene -digits 3 -fields {fanout cap slew}"] {
+        with_output_to_variable text $command
+        puts $report $text
+    }
+}
+close $report
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+# Supplies of the diodes
+global_connect
+
+save_stage 10_groute
