@@ -15,6 +15,8 @@ tile_02_placement, chain   tile      placement   -0.293 ns  -14.12 ns  +0.281 ns
 tile_02_placement, tree    tile      placement   +0.333 ns  0          +0.281 ns  ..        ..     341,655   fe262ec
 tile_03_sweep_exit         tile      placement   +0.351 ns  0          +0.289 ns  ..        ..     345,852   a973501
 tile_04_bist_coverage      tile      placement   +0.242 ns  0          +0.288 ns  ..        ..     348,786   00a8f41
+tile_05_clock_tree, cts    tile      clock tree  +0.059 ns  0          +0.050 f   ..        ..     358,043   6c73645
+tile_05_clock_tree, route  tile      glob. rte   -0.380 ns  -4.59 ns   -0.013 f   2,623     ..     365,553   6c73645
 top_placement A            top       placement   -0.74 ns   -4.67 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement B            top       placement   -0.58 ns   -2.12 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement C            top       placement   -1.96 ns   -2.50 ns   -0.68 ns   ..        ..     ..        6bd59c1
@@ -22,7 +24,8 @@ top_placement D            top       placement   +0.38 ns   0          -0.70 ns 
 top_placement E            top       placement   +0.38 ns   0          -0.69 ns   ..        ..     356,364   a973501
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
-".." is a figure that the stage does not give. The top's hold figures are with ideal clocks and
+".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
+overflow of tile_05 counts the tracks over capacity on the first global route. The top's hold figures are with ideal clocks and
 before hold repair, which waits for the clock tree.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
