@@ -25,7 +25,7 @@ The figures below are from the commit that carries this README, and each names i
 | core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.242 ns, top +0.38 ns after placement, ideal clocks | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
 | APB clock | 20 ns | timed in the top's func mode, no miss after placement | runs/top_placement.rst |
 | hold at the fast corner | >= 0 | tile +0.030 ns, top -0.70 ns (slow, ideal clocks), before hold repair | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
-| insertion delay, skew | 5.1 ns, 0.7 ns | not measured: no clock tree yet | |
+| insertion delay, skew | 5.1 ns, 0.7 ns | tile tree only: 1.29 to 1.52 ns, spread 0.23 ns at the slow corner with derates; the top has no tree yet, and the block figure is not measured | runs/tile_05_clock_tree.rst |
 | port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | constraints pass the early sign-off at both levels | build by `make early` |
 | throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run, 480 beats) | `make bench` |
 | utilization | tile 68%, top 62% | tile 68% at the floorplan, 73.2% placed; top 31% of its free rows | runs/tile_04_bist_coverage.rst, doc/plan.rst |
@@ -40,8 +40,10 @@ The figures below are from the commit that carries this README, and each names i
 The testbench passes all nine runs at both levels, and the mutant check passes its bars at the top
 (30 of 30 drawn mutants caught overall and 19 of 20 in control logic). The one survivor keeps a
 retired column's clock running, which changes power only and shows at no port. Each level's placed netlist is proved
-equal to the RTL. Everything after placement is still to come: clock trees, scan stitching in the
-tiles, routing, GDS, the tile's routed views, the whole sign-off at both levels, flat timing, the
+equal to the RTL. The tile's clock tree is built and meets its budget, but its first global route overflows on
+Metal3 (2,623 tracks) because the bit slices run east to west and the tile keeps to Metal1 to
+Metal4, and setup then misses by 0.38 ns (runs/tile_05_clock_tree.rst). Still to come: the top's
+clock trunk, scan stitching in the tiles, a routable tile placement, routing, GDS, the tile's routed views, the whole sign-off at both levels, flat timing, the
 clock measurements and coverage. The top's utilization target of 62% is missed (31%), because its
 strips are sized by the SRAMs they hold and the top's own logic came out at a third of its plan.
 The misses with their figures are listed in [signoff/pending](signoff/pending).
