@@ -3,10 +3,12 @@
 TILE         = dentil_tile
 TILE_DIR     = $(BUILD)/tile
 TILE_THREADS = 6
+TILE_ROUTE_THREADS = 8
 TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_pe_alu.sv rtl/dentil_pe.sv \
                rtl/dentil_tile.sv
 TILE_SDC     = constraints/dentil_tile_func.sdc
-TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC)
+TILE_FLOW_SDC = constraints/dentil_tile_flow.sdc
+TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC) $(TILE_FLOW_SDC)
 TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
 TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def
 TILE_VIEWS   = $(TILE_DIR)/views
@@ -15,9 +17,9 @@ export LIB_SLOW LIB_TYP LIB_FAST TECH_LEF CELL_LEF
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export TILE_DIR TILE_SDC PLATFORM_DIR
 
-TILE_PNR = $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
+TILE_PNR = TILE_SDC=$(TILE_FLOW_SDC) $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
 
-.PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early \
+.PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early route-tile final-tile \
         image-tile cts-tile groute-tile
 
 synth-tile: $(TILE_NETLIST)
@@ -30,6 +32,7 @@ views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEW
 image-tile: doc/images/$(TILE)_placed.png
 cts-tile: $(TILE_DIR)/9_cts.def
 groute-tile: $(TILE_DIR)/10_groute.def
+route-tile: $(TILE_DIR)/11_route.def
 
 # Synthesis
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
@@ -55,7 +58,7 @@ $(TILE_DIR)/4_grid.odb: $(TILE_DIR)/3_scan.odb flow/tile/grid.tcl
 $(TILE_DIR)/5_slices.odb: $(TILE_DIR)/4_grid.odb flow/tile/slices.tcl
 	$(call TILE_PNR,slices)
 
-$(TILE_DIR)/6_global.odb: $(TILE_DIR)/5_slices.odb flow/tile/global.tcl
+$(TILE_DIR)/6_global.odb: $(TILE_DIR)/5_slices.odb flow/tile/global.tcl flow/tile/stitch.tcl
 	$(call TILE_PNR,global)
 
 $(TILE_DIR)/7_spines.odb: $(TILE_DIR)/6_global.odb flow/tile/spines.tcl
@@ -79,17 +82,17 @@ $(TILE_VIEWS)/$(TILE)_views.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
 	sed -e '/dentil_tile_drivers.sdc/d' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
 
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/8_placed.odb flow/tile/abstract.tcl
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/11_route.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
-	TILE_STAGE=8_placed $(call TILE_PNR,abstract)
+	TILE_STAGE=11_route $(call TILE_PNR,abstract)
 
 # A first abstract from the floorplan with its pins and grid, before placement
 abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	TILE_STAGE=4_grid $(call TILE_PNR,abstract)
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/8_placed.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
-	TILE_CORNER=$* TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
+	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
 # Picture
@@ -101,3 +104,22 @@ doc/images/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
 # Placed netlist for the equivalence check
 $(TILE_DIR)/8_placed.v: $(TILE_DIR)/8_placed.odb flow/tile/netlist.tcl
 	$(call TILE_PNR,netlist)
+
+# Detailed route
+TILE_ROUTE_SECONDS ?= 3600
+$(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb flow/tile/route.tcl $(TILE_SDC_ALL)
+	TILE_ROUTE_SECONDS=$(TILE_ROUTE_SECONDS) TILE_SDC=$(TILE_FLOW_SDC) $(PNR_RUN) -threads $(TILE_ROUTE_THREADS) \
+	    -log $(TILE_DIR)/logs/route.log flow/tile/route.tcl
+
+# Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+TILE_FINAL = $(TILE_DIR)/final
+final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
+
+$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
+	$(call TILE_PNR,final)
+
+$(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --gds $(CELL_GDS) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
+	cat $(TILE_DIR)/logs/gds.log

@@ -1,4 +1,4 @@
-# Tile outline from the synthesized cell area
+# Tile outline, frozen with the RTL
 
 source flow/tile/common.tcl
 
@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Height is set by the slices, width by 68% utilization
+# Height is set by the slices. The width is frozen: the routed tile's cell area of run tile_05
+# (365,553 um2, with scan flops, clock tree, repair and hold buffers) at 68% utilization.
 foreach lib [$db getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
@@ -32,10 +33,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set rows [expr {$band_rows + $slice_rows * $pe_rows}]
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($cell_area / 0.68 / $height / $site_width))}]
+set routed_area 365553.0
+set sites [expr {int(ceil($routed_area / 0.68 / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
-puts [format "Cell area with scan flops %.0f um2, %d rows of %d sites, outline %.2f x %.2f um" \
-    $cell_area $rows $sites $width $height]
+puts [format "Cell area with scan flops %.0f um2 (%.1f%% of the core), %d rows of %d sites, outline %.2f x %.2f um" \
+    $cell_area [expr {100.0 * $cell_area / $width / $height}] $rows $sites $width $height]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 

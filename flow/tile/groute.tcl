@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Capacity kept back where the cells' pins crowd Metal2
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3-Metal4 0.15
 # The routes are kept with their overflow, so that the stage records where the tile is short of tracks
 global_route -congestion_report_file $tile_dir/reports/10_congestion.rpt -verbose -allow_congestion

@@ -1,0 +1,55 @@
+# Detailed route on Metal1 to Metal4, repair on extracted wires, fill
+
+source flow/tile/common.tcl
+read_liberty $::env(LIB_FAST)
+open_stage 10_groute
+define_scene slow -liberty $::env(LIB_SLOW)
+define_scene fast -liberty $::env(LIB_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# Guides, as the global route stage left them
+set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3-Metal4 0.15
+global_route -allow_congestion
+
+# The global route reads overflow on Metal3, but the detailed router finds room beside the tracks
+detailed_route -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1 \
+    -droute_time_limit $::env(TILE_ROUTE_SECONDS)
+
+# Setup and hold on extracted wires, at both corners
+set_dont_touch [get_cells input*]
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
+
+# Fill, no decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas
+detailed_route -check_only -output_drc $tile_dir/reports/11_route_drc.rpt
+
+extract_parasitics -for_timing -ext_model_file $rules
+set report [open $tile_dir/reports/11_route_corners.txt w]
+foreach scene {slow fast} {
+    puts $report "== $scene"
+    foreach command [list \
+        "report_clock_latency -scenes $scene -digits 3" \
+        "report_checks -path_delay max -scenes $scene -digits 3 -format end -group_path_count 5" \
+        "report_checks -path_delay min -scenes $scene -digits 3 -format end -group_path_count 5" \
+        "report_checks -path_delay max -scenes $scene -digits 3 -fields {fanout cap slew}"] {
+        with_output_to_variable text $command
+        puts $report $text
+    }
+}
+close $report
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 11_route
