@@ -12,8 +12,9 @@ include flow/tile.mk
 include flow/top.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/scan.mk
 
-.PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check signoff clean
+.PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check slice-check signoff clean
 
 all: place-tile place-top
 
@@ -49,6 +50,10 @@ early: place-tile views-tile place-top
 
 floorplan-check: place-tile place-top
 	scripts/check_floorplan.sh
+
+# Every scripted register of the routed tile within two rows of its site, in slice and bit order
+slice-check: $(TILE_DIR)/11_route.def
+	$(PYTHON) scripts/check_slice_sites.py --sites $(TILE_DIR)/reports/slice_sites.tsv --def $<
 
 test: tools-check model-test cases-check bench mutants fault-test four-state early floorplan-check equiv
 
