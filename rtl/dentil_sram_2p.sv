@@ -81,8 +81,9 @@ module dentil_sram_2p (
     .B_BIST_BM   (32'h0000_0000)
   );
 
-  // the ports never meet on one word
+  // The ports never meet on one word. The requests are checked rather than the pins, since the
+  // pin registers hold anything until their first edge after power-up.
   a_ports_apart: assert property (@(posedge clk)
-    !(write_enable_pin === 1'b1 && read_enable_pin === 1'b1 && write_address_pin === read_address_pin));
+    !(write_request === 1'b1 && read_request === 1'b1 && write_address === read_address));
 
 endmodule
