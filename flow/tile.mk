@@ -120,6 +120,6 @@ $(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: 
 	$(call TILE_PNR,final)
 
 $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --gds $(CELL_GDS) \
-	    --map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(TILE) --lef $(TECH_LEF) $(CELL_LEF) --gds $(CELL_GDS) \
+	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log

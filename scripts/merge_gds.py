@@ -1,55 +1,75 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS and merge in the drawn layouts of every cell and macro."""
+"""Stream a routed DEF to GDS and merge in the layouts of every cell it places.
 
+Every master that the DEF instantiates must find its layout in one of the GDS files given;
+one that does not stops the merge, unless it is named with --missing, in which case it stays an
+empty cell and the merge says so.
+"""
 import argparse
+import os
 import sys
 
-import klayout.db as db
+import klayout.db as kdb
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
-    parser.add_argument("--gds", action="append", default=[], help="cell and macro layouts")
-    parser.add_argument("--map", required=True, help="layer map of the DEF's layers")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--missing", nargs="*", default=[],
+                        help="masters that may stay empty, for a merge known to be partial")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # Routed design, with the LEF abstracts standing in for the cells
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.map_file = args.map
-    config.lef_files = args.lef
-    config.read_lef_with_def = False
-    config.produce_lef_pins = True
-    layout = db.Layout()
+    for path in [args.def_file, args.layer_map] + args.lef + args.gds:
+        if not os.path.isfile(path):
+            sys.exit(f"missing input: {path}")
+
+    # DEF and LEF, with absolute paths so that no technology file moves them
+    options = kdb.LoadLayoutOptions()
+    lefdef = options.lefdef_config
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
+    lefdef.read_lef_with_def = False
+    lefdef.map_file = os.path.abspath(args.layer_map)
+    lefdef.produce_cell_outlines = True
+    lefdef.produce_fills = True
+    layout = kdb.Layout()
     layout.read(args.def_file, options)
-    top = layout.top_cell()
-    used = {layout.cell(index).name for index in top.called_cells()}
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"{args.def_file}: no cell {args.top}")
 
-    # Drawn layouts replace the abstracts
-    drawn = set()
-    merge = db.LoadLayoutOptions()
-    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    # Masters placed by the DEF, each emptied for its real layout
+    masters = {}
+    for instance in top.each_inst():
+        cell = instance.cell
+        masters[cell.name] = cell
+    for cell in masters.values():
+        if not cell.name.startswith("VIA"):
+            cell.clear()
+
+    # Cells' layouts: a cell of the same name replaces the empty master
     for path in args.gds:
-        library = db.Layout()
-        library.read(path)
-        drawn.update(cell.name for cell in library.each_cell())
-        layout.read(path, merge)
+        layout.read(path)
 
-    # The DEF reader draws each via it meets as a cell of its own, named VIA_ and the via's name.
-    missing = sorted(name for name in used if name not in drawn and not name.startswith("VIA_"))
-    if missing:
-        print(f"error: no drawn layout for {len(missing)} cells: {' '.join(missing[:20])}", file=sys.stderr)
-        return 1
+    missing = sorted(name for name, cell in masters.items()
+                     if not name.startswith("VIA") and cell.is_empty() and cell.child_cells() == 0)
+    unexpected = [name for name in missing if name not in args.missing]
+    if unexpected:
+        sys.exit(f"no layout for {len(unexpected)} master(s): {' '.join(unexpected[:20])}")
 
-    save = db.SaveLayoutOptions()
-    save.select_cell(top.cell_index())
-    layout.write(args.output, save)
-    print(f"wrote {args.output}: top {top.name}, {len(used)} cells below it, {len(args.gds)} layout files merged")
-    return 0
+    # Only what the top uses goes out
+    output = kdb.Layout()
+    output.dbu = layout.dbu
+    output.create_cell(args.top).copy_tree(top)
+    output.write(args.output)
+    print(f"{args.output}: {len(masters)} masters merged from {len(args.gds)} layouts")
+    for name in missing:
+        print(f"WARNING: {name} has no layout; the GDS is not complete")
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    main()

@@ -7,7 +7,8 @@ patience = 4
 
 [files]
 synth = "build/tile/synth/dentil_tile.v"
-def = "build/tile/8_placed.def"
+def = "build/tile/final/dentil_tile.def"
+gds = "build/tile/final/dentil_tile.gds"
 
 # Memories of the top, which the bench around the tile needs
 [[macro]]

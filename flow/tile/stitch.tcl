@@ -62,8 +62,16 @@ for {set chain 0} {$chain < $pe_rows} {incr chain} {
     set part [lrange $band [expr {$chain * $band_part}] [expr {($chain + 1) * $band_part - 1}]]
     set order [concat [serpentine $part 20.0] [serpentine [dict get $pe_flops $chain] 20.0]]
 
+    # A buffer at the input port, like every other port
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    [$input_buffer findITerm A] connect [$scan_in getNet]
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    [$input_buffer findITerm X] connect $previous
+    set pin_box [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
+    $input_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
+    $input_buffer setPlacementStatus PLACED
+
     foreach inst $order {
         connect_pin $inst SCD $previous
         set previous [[$inst findITerm Q] getNet]
