@@ -12,6 +12,7 @@ TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $
 TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
 TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def
 TILE_VIEWS   = $(TILE_DIR)/views
+TILE_FINAL   = $(TILE_DIR)/final
 
 export LIB_SLOW LIB_TYP LIB_FAST TECH_LEF CELL_LEF
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,7 +20,7 @@ export TILE_DIR TILE_SDC PLATFORM_DIR
 
 TILE_PNR = TILE_SDC=$(TILE_FLOW_SDC) $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
 
-.PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early route-tile final-tile \
+.PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early route-tile final-tile check-tile \
         image-tile cts-tile groute-tile
 
 synth-tile: $(TILE_NETLIST)
@@ -29,7 +30,7 @@ timing-tile: $(TILE_DIR)/reports/8_placed_slow_timing.txt $(TILE_DIR)/reports/8_
 abstract-tile: $(TILE_VIEWS)/$(TILE).lef
 views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_typ.lib \
             $(TILE_VIEWS)/$(TILE)_fast.lib
-image-tile: doc/images/$(TILE)_placed.png
+image-tile: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
 cts-tile: $(TILE_DIR)/9_cts.def
 groute-tile: $(TILE_DIR)/10_groute.def
 route-tile: $(TILE_DIR)/11_route.def
@@ -101,6 +102,11 @@ doc/images/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_PLACED_DEF) LAYOUT_IMAGE=$@ \
 	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image.log 2>&1
 
+doc/images/$(TILE)_routed.png: $(TILE_FINAL)/$(TILE).def scripts/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image_routed.log 2>&1
+
 # Placed netlist for the equivalence check
 $(TILE_DIR)/8_placed.v: $(TILE_DIR)/8_placed.odb flow/tile/netlist.tcl
 	$(call TILE_PNR,netlist)
@@ -113,7 +119,6 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
-TILE_FINAL = $(TILE_DIR)/final
 final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
 
 $(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
@@ -123,3 +128,15 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(TILE) --lef $(TECH_LEF) $(CELL_LEF) --gds $(CELL_GDS) \
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log
+
+# Checks of the routed tile, in each mode; a constraint that matches nothing shows as a warning in the log
+check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl scripts/layout_checks.tcl signoff/pending
+	@for mode in func bist shift; do \
+	    TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
+	        -log $(TILE_DIR)/logs/check_$$mode.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
+	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$mode.txt; \
+	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$mode.log; exit 1; }; \
+	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$mode.log; then \
+	        echo "check-tile $$mode: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-tile $$mode: PASS"; \
+	done

@@ -1,0 +1,149 @@
+# Checks of a routed level, shared by the tile's and the top's check stages
+
+set ::layout_faults {}
+
+proc layout_fault {text} {
+    lappend ::layout_faults $text
+    puts "FAULT: $text"
+}
+
+# Rows of the pending list: name, then the reason
+proc pending_rows {path} {
+    set rows {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
+            close $file
+            error "$path: unreadable row '$line'"
+        }
+        dict set rows $name $reason
+    }
+    close $file
+    return $rows
+}
+
+# Timing gaps: unconstrained endpoints, unclocked registers, ports without budgets, loops
+proc check_constraints {} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
+            -generated_clocks
+    }
+    if {[string trim $text] ne ""} {
+        layout_fault "constraints leave gaps:\n$text"
+    }
+}
+
+# Every instance placed and legal; hard macros fixed, inside the die and on the manufacturing grid
+proc check_instances {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status in {NONE UNPLACED}} {
+            layout_fault "[$inst getName] is not placed"
+            continue
+        }
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        if {$status ne "FIRM" && $status ne "FIXED" && $status ne "LOCKED"} {
+            layout_fault "macro [$inst getName] is $status, not fixed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] ||
+            [$box yMax] > [$die yMax]} {
+            layout_fault "macro [$inst getName] leaves the die"
+        }
+        lassign [$inst getLocation] x y
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            layout_fault "macro [$inst getName] is off the manufacturing grid"
+        }
+    }
+    if {[catch {check_placement -verbose} message]} {
+        layout_fault "placement: $message"
+    }
+}
+
+# Every supply pin of every instance on a supply net
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                if {$open < 10} {
+                    layout_fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open >= 10} { layout_fault "$open supply pins are not connected in all" }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        if {[catch {check_power_grid -net [$net getName]} message]} {
+            layout_fault "supply net [$net getName] is not joined: $message"
+        }
+    }
+}
+
+# Every signal net with two pins or more carries wire, and the wire is whole
+proc check_wires {} {
+    set block [ord::get_db_block]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            if {$unrouted < 10} { layout_fault "net [$net getName] has no wire" }
+            incr unrouted
+        }
+    }
+    if {$unrouted >= 10} { layout_fault "$unrouted nets have no wire in all" }
+    set faults [check_wiring]
+    if {$faults > 0} { layout_fault "the wiring has $faults opens or dead ends" }
+}
+
+# The router's own rule check of the routed database
+proc check_rules {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {[string trim $text] ne ""} {
+        set count [regexp -all -line {violation type} $text]
+        layout_fault "rule violations in $report ($count marked by type)"
+    }
+}
+
+# Negative slack fails unless the pending list holds the level's row for it
+proc check_slack {level pending scenes} {
+    set rows [pending_rows $pending]
+    foreach scene $scenes {
+        foreach {kind delay} {setup max hold min} {
+            set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene] 0] slack]
+            if {$slack eq "" || $slack >= 0} continue
+            set row "${kind}_$level"
+            if {[dict exists $rows $row]} {
+                puts "pending: $kind slack [format %.3f $slack] ns at $scene is listed as $row"
+            } else {
+                layout_fault "$kind slack [format %.3f $slack] ns at $scene, and signoff/pending has no row $row"
+            }
+        }
+    }
+}
+
+proc layout_verdict {level report} {
+    set file [open $report w]
+    if {[llength $::layout_faults]} {
+        puts $file "FAIL $level: [llength $::layout_faults] faults"
+        foreach fault $::layout_faults { puts $file $fault }
+        close $file
+        error "$level layout check: [llength $::layout_faults] faults, see $report"
+    }
+    puts $file "PASS $level"
+    close $file
+    puts "layout check of $level passed"
+}
