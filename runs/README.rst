@@ -17,6 +17,8 @@ tile_03_sweep_exit         tile      placement   +0.351 ns  0          +0.289 ns
 tile_04_bist_coverage      tile      placement   +0.242 ns  0          +0.288 ns  ..        ..     348,786   00a8f41
 tile_05_clock_tree, cts    tile      clock tree  +0.059 ns  0          +0.050 f   ..        ..     358,043   6c73645
 tile_05_clock_tree, route  tile      glob. rte   -0.380 ns  -4.59 ns   -0.013 f   2,623     ..     365,553   6c73645
+tile_06_routing, first     tile      det. route  -0.448 ns  -3.59 ns   +0.076 f   6,412 gr  0      365,491   c525db7
+tile_06_routing            tile      det. route  +0.110 ns  0          +0.053 f   6,445 gr  0      364,241   b1fc17d
 top_placement A            top       placement   -0.74 ns   -4.67 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement B            top       placement   -0.58 ns   -2.12 ns   -0.67 ns   ..        ..     ..        6bd59c1
 top_placement C            top       placement   -1.96 ns   -2.50 ns   -0.68 ns   ..        ..     ..        6bd59c1
@@ -25,7 +27,9 @@ top_placement E            top       placement   +0.38 ns   0          -0.69 ns 
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
-overflow of tile_05 counts the tracks over capacity on the first global route. The top's hold figures are with ideal clocks and
+overflow of tile_05 counts the tracks over capacity on the first global route; "gr" marks the
+global route's overflow on a tile whose detailed route then closed with no violations. The two
+tile_06 rows are sign-off's own timing (runs tile-full-1 and tile-slack-2). The top's hold figures are with ideal clocks and
 before hold repair, which waits for the clock tree.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
