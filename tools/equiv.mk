@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists with the RTL, by gatesyn's reference and eqcheck
+# Equivalence of the last netlists with the RTL, by gatesyn's reference and eqcheck
 
 EQUIV_DIR     = $(BUILD)/equiv
 EQUIV_THREADS ?= 6
@@ -17,11 +17,11 @@ equiv: equiv-tile equiv-top
 equiv-tile: $(EQUIV_DIR)/tile/pass
 equiv-top: $(EQUIV_DIR)/top/pass
 
-# Tile: scan flops with scan_en held low; its scan outputs are zero in both
-$(EQUIV_DIR)/tile/pass: $(TILE_DIR)/8_placed.v $(TILE_NETLIST) designs/$(TILE).json $(wildcard rtl/*.sv) \
+# Tile: the routed netlist with scan_en held low; the stitched scan outputs leave both sides
+$(EQUIV_DIR)/tile/pass: $(TILE_FINAL)/$(TILE).v $(TILE_NETLIST) designs/$(TILE).json $(wildcard rtl/*.sv) \
                         tools/equiv_job.py
-	$(EQUIV_JOB) --design designs/$(TILE).json --netlist $(TILE_DIR)/8_placed.v --stages $(TILE_DIR)/synth/stages \
-	    --work $(EQUIV_DIR)/tile --clock clk --constant scan_en=0
+	$(EQUIV_JOB) --design designs/$(TILE).json --netlist $(TILE_FINAL)/$(TILE).v --stages $(TILE_DIR)/synth/stages \
+	    --work $(EQUIV_DIR)/tile --clock clk --constant scan_en=0 --remove-output scan_out
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/tile)
 	touch $@
 
