@@ -13,6 +13,7 @@ TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
 TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def
 TILE_VIEWS   = $(TILE_DIR)/views
 TILE_FINAL   = $(TILE_DIR)/final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 export LIB_SLOW LIB_TYP LIB_FAST TECH_LEF CELL_LEF
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -83,14 +84,20 @@ $(TILE_VIEWS)/$(TILE)_views.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
 	sed -e '/dentil_tile_drivers.sdc/d' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
 
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/11_route.odb flow/tile/abstract.tcl
+# The abstract blocks Metal2 to Metal4 out to the Metal1 rails, half a rail past the outline, which
+# would short every wire into a south pin at the top. The view is clipped to the outline, with the
+# real shapes of the tile's GDS around each edge pin and where they reach past the outline.
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE).gds flow/tile/abstract.tcl \
+                           scripts/clip_abstract.py
 	mkdir -p $(TILE_VIEWS)
-	TILE_STAGE=11_route $(call TILE_PNR,abstract)
+	TILE_STAGE=11_route ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE)_abstract.lef $(call TILE_PNR,abstract)
+	$(KLAYOUT_PYTHON) scripts/clip_abstract.py $(TILE_VIEWS)/$(TILE)_abstract.lef $(PLATFORM_DIR)/sg13g2.map $@ \
+	    --layers Metal2 Metal3 Metal4 --gds $(TILE_FINAL)/$(TILE).gds
 
 # A first abstract from the floorplan with its pins and grid, before placement
 abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
-	TILE_STAGE=4_grid $(call TILE_PNR,abstract)
+	TILE_STAGE=4_grid ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE).lef $(call TILE_PNR,abstract)
 
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
 	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
@@ -118,7 +125,6 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 	    -log $(TILE_DIR)/logs/route.log flow/tile/route.tcl
 
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
 
 $(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl

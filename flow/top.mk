@@ -1,4 +1,4 @@
-# Block top: synthesis, floorplan, scan, power grid and placement, picture
+# Block top: synthesis, floorplan, scan, power grid, placement, clock tree, routing, GDS and pictures
 
 ifndef KIT
 include mk/pdk.mk
@@ -17,29 +17,42 @@ TOP_SDC        = constraints/$(TOP)_func.sdc
 TOP_SDC_ALL    = constraints/$(TOP).sdc $(TOP_SDC)
 TOP_NETLIST    = $(TOP_DIR)/synth/$(TOP).v
 TOP_PLACED_DEF = $(TOP_DIR)/6_placed.def
+TOP_FINAL_DEF  = $(TOP_DIR)/10_final.def
+TOP_GDS        = $(TOP_DIR)/10_final.gds
 TOP_IMAGE      = doc/images/$(TOP)_placed.png
+TOP_ROUTED_IMAGE = doc/images/$(TOP)_routed.png
 
 # The tile enters as a hardened block, by its own views
 TILE_VIEWS     ?= $(BUILD)/tile/views
 TILE_LEF       ?= $(TILE_VIEWS)/dentil_tile.lef
 TILE_LIB       ?= $(TILE_VIEWS)/dentil_tile_slow.lib
+TILE_LIB_FAST  ?= $(TILE_VIEWS)/dentil_tile_fast.lib
+TILE_GDS       ?= $(TILE_FINAL)/dentil_tile.gds
+TOP_TILE_LEF   = $(TILE_LEF)
 
 # Sign-off reads the flow platform's technology LEF, whose via rules for the top metals are named
 # apart from the kit's. The top's grid uses those vias, so the top is built on the same LEF.
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_TECH_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-export CELL_LEF LIB_SLOW SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR TILE_LEF TILE_LIB
+export CELL_LEF LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR TILE_LEF TILE_LIB TILE_LIB_FAST
 
-TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports \
+TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports \
           THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top image-top \
+        image-routed-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 place-top: $(TOP_PLACED_DEF)
+cts-top: $(TOP_DIR)/7_cts.def
+groute-top: $(TOP_DIR)/8_groute.def
+route-top: $(TOP_DIR)/9_route.def
+final-top: $(TOP_FINAL_DEF)
+gds-top: $(TOP_GDS)
 image-top: $(TOP_IMAGE)
+image-routed-top: $(TOP_ROUTED_IMAGE)
 
 # Synthesis
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
@@ -48,7 +61,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 
 # Layout stages, each from the database of the one before
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) flow/top/views.tcl flow/top/floorplan.tcl \
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) flow/top/views.tcl flow/top/floorplan.tcl \
                             flow/top/pins.tcl
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	$(call TOP_PNR,floorplan)
@@ -68,8 +81,38 @@ $(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/4_global.odb flow/top/stitch.tcl
 $(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl
 	$(call TOP_PNR,place)
 
-# Picture, drawn by OpenROAD from the DEF
+# Clock trees and routing, timed at the slow and fast corners together
+TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl $(TILE_LIB_FAST)
+
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl $(TOP_TIMING_TCL)
+	$(call TOP_PNR,cts)
+
+$(TOP_DIR)/8_groute.odb $(TOP_DIR)/8_groute.def &: $(TOP_DIR)/7_cts.odb flow/top/groute.tcl \
+                                                    flow/top/diodes.tcl $(TOP_TIMING_TCL)
+	$(call TOP_PNR,groute)
+
+$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.def &: $(TOP_DIR)/8_groute.odb flow/top/route.tcl $(TOP_TIMING_TCL)
+	$(call TOP_PNR,route)
+
+$(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_route.odb flow/top/final.tcl \
+                                                                 $(TOP_TIMING_TCL)
+	$(call TOP_PNR,final)
+
+# GDS, merged by KLayout from the cells' own layouts; a master without a layout stops the merge
+TOP_CELL_GDS = $(CELL_GDS) $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds $(TILE_GDS)
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_LEF) $(TOP_CELL_GDS) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --top $(TOP) \
+	    --lef $(TOP_TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef $(TOP_TILE_LEF) \
+	    --layer-map $(PLATFORM_DIR)/sg13g2.map --gds $(TOP_CELL_GDS) \
+	    --output $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Pictures, drawn by OpenROAD from the DEF
 $(TOP_IMAGE): $(TOP_PLACED_DEF) flow/top/picture.tcl
 	mkdir -p doc/images
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_PLACED_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+$(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
+	mkdir -p doc/images
+	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1

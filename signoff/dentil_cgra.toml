@@ -7,7 +7,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth/dentil_cgra.v"
-def = "build/top/6_placed.def"
+def = "build/top/10_final.def"
+gds = "build/top/10_final.gds"
 
 [[mode]]
 name = "func"

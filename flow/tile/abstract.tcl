@@ -3,4 +3,4 @@
 source flow/tile/common.tcl
 open_stage $::env(TILE_STAGE)
 
-write_abstract_lef -bloat_occupied_layers $tile_dir/views/$tile_top.lef
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)

@@ -6,15 +6,39 @@ link_design dentil_cgra
 read_sdc $::env(SDC)
 
 # Die and rows
-# The tile row and the two SRAM strips set the width, the south strip and a tile the height.
+# The width is the tile row plus a strip at each end. A strip holds the core margin, a 10 um lane
+# for wires between the channels of the memory column, a stream buffer and a column of logic
+# beside the tile row: 90 um for the feeders in the west, 180 um in the east, where the
+# stream-out queue (about 40,000 um2 of cells) joins the collectors.
+# The height is the memory column at each end: a configuration SRAM at the core bottom with its
+# pins north, a 74 um channel that its pin registers share with the lowest buffer's, and four
+# buffers, each over a 30 um channel but the lowest. The tile row stands as far below the core
+# top as the core top is below the die edge, and the south strip takes the rest.
 set site_width 0.48
 set row_height 3.78
-set die_width 6160.0
-set die_height 830.0
 set core_left [expr {20 * $site_width}]
 set core_bottom [expr {3 * $row_height}]
+set db [ord::get_db]
+proc master_size {db name} {
+    set master [$db findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size $db dentil_tile] tile_width tile_height
+lassign [master_size $db $::env(SRAM_2P)] buffer_width buffer_height
+lassign [master_size $db $::env(SRAM_1P)] config_width config_height
+set channel [expr {ceil(20.0 / $site_width) * $site_width}]
+set row_width [expr {6 * $tile_width + 5 * $channel}]
+set lane 10.08
+set west_strip [expr {ceil(($core_left + $lane + $buffer_width + 90.0) / $site_width) * $site_width}]
+set east_strip [expr {ceil(($core_left + $lane + $buffer_width + 180.0) / $site_width) * $site_width}]
+set die_width [expr {$west_strip + $row_width + $east_strip}]
+set column_height [expr {$config_height + 74.0 + 4 * $buffer_height + 3 * 30.0}]
+set core_rows [expr {int(ceil($column_height / $row_height))}]
+set die_height [expr {2 * $core_bottom + $core_rows * $row_height}]
+puts [format "die %.2f x %.2f um: tile row %.2f, strips %.2f and %.2f, memory column %.2f" \
+    $die_width $die_height $row_width $west_strip $east_strip $column_height]
 set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
-set core_top [expr {$core_bottom + floor(($die_height - 2 * $core_bottom) / $row_height) * $row_height}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -51,18 +75,12 @@ foreach {kind set count} [list tiles $tiles 6 in_buffers $in_buffers 4 out_buffe
 }
 
 # Tile row
-# Tiles stand 20 um apart (rounded up to whole sites) and the row is centred, so that the
-# west and east strips come out equal. All tiles face the same way, so the link pins of
-# neighbours meet at the same heights.
-set tile_master [[dict get $tiles 0] getMaster]
-set tile_width [microns [$tile_master getWidth]]
-set tile_height [microns [$tile_master getHeight]]
-set channel [expr {ceil(20.0 / $site_width) * $site_width}]
-set row_width [expr {6 * $tile_width + 5 * $channel}]
-set tile_left [expr {$core_left + round(($core_right - $core_left - $row_width) / 2 / $site_width) * $site_width}]
-set tile_bottom [expr {$core_bottom + 42 * $row_height}]
-if {$tile_bottom + $tile_height > $core_top} {
-    error "tile row of height $tile_height does not fit under the core top $core_top"
+# Tiles stand 20 um apart (rounded up to whole sites). All tiles face the same way, so the link
+# pins of neighbours meet at the same heights.
+set tile_left $west_strip
+set tile_bottom [expr {$core_top - $core_bottom - $tile_height}]
+if {abs(fmod($tile_bottom - $core_bottom + 1e-6, $row_height)) > 1e-3} {
+    error "tile row at $tile_bottom is off the rows"
 }
 dict for {index inst} $tiles {
     set x [expr {$tile_left + $index * ($tile_width + $channel)}]
@@ -73,12 +91,9 @@ set tile_right [expr {$tile_left + $row_width}]
 # Stream buffers
 # Each buffer's pins are on its south edge and face a 30 um logic channel under it. The stack
 # starts at the core top, so that each buffer stays level with its PE row, within 30 um.
-set buffer_master [[dict get $in_buffers 0] getMaster]
-set buffer_width [microns [$buffer_master getWidth]]
-set buffer_height [microns [$buffer_master getHeight]]
 set buffer_pitch [expr {$buffer_height + 30.0}]
-set west_buffer_x $core_left
-set east_buffer_x [expr {$core_right - $buffer_width}]
+set west_buffer_x [expr {$core_left + $lane}]
+set east_buffer_x [expr {$core_right - $lane - $buffer_width}]
 if {$west_buffer_x + $buffer_width + 40.0 > $tile_left || $east_buffer_x - 40.0 < $tile_right} {
     error "strips are too narrow for the stream buffers and their feeder column"
 }
@@ -89,16 +104,13 @@ foreach row {0 1 2 3} {
 }
 
 # Configuration SRAMs
-# Flipped so that their pins face the tiles, and 40 um apart about the middle of the die,
-# where clk and rst_n come in.
-set config_master [[dict get $config_rams 0] getMaster]
-set config_width [microns [$config_master getWidth]]
-set middle [expr {$die_width / 2}]
-set clock_gap 40.0
+# One under each buffer stack, in the corners of the die, flipped so that their pins face north
+# into the channel under the lowest buffer. In the middle of the south strip they left a 40 um
+# channel under tiles 2 and 3 for every net along the strip, which global routing could not fit.
 place_macro -macro_name [[dict get $config_rams 0] getName] \
-    -location [list [expr {$middle - $clock_gap / 2 - $config_width}] $core_bottom] -orientation MX -exact
+    -location [list $west_buffer_x $core_bottom] -orientation MX -exact
 place_macro -macro_name [[dict get $config_rams 1] getName] \
-    -location [list [expr {$middle + $clock_gap / 2}] $core_bottom] -orientation MX -exact
+    -location [list [expr {$core_right - $lane - $config_width}] $core_bottom] -orientation MX -exact
 
 # Keep-outs
 # Rows stop 4 um short of every macro, and the channels between tiles stay plain: the

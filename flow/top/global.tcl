@@ -5,10 +5,19 @@ read_db $::env(RESULTS)/3_pdn.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock gates come only from the RTL, and the two-output flop has no scan twin.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Clock gates come only from the RTL, and the two-output flop has no scan twin. The smallest
+# buffer is left out too: on the top's long wires it switched with 1 ns edges, whose delay grew
+# by half a nanosecond over five stages once the slow corner's extraction added its 11%.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 source [file dirname [info script]]/sram_registers.tcl
+
+# Tie cells
+# Every flop without a reset holds RESET_B high from a tie cell. With one tie cell for hundreds of
+# pins, the placer's own repair built a fanout tree of buffers on that constant across the strips.
+# Each load gets its own tie cell first, which the placer puts beside it.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 
 # The strips hold far less logic than room, so the target density keeps each unit compact
 # around its macros and pins instead of spreading it over the whole strip.

@@ -29,29 +29,23 @@ foreach row {0 1 2 3} {
         -region "right:[expr {round($y0 - 27)}]-[expr {round($y0 - 3)}]"
 }
 
-# Stream handshakes, below the lowest lane
+# Stream handshakes, below the lowest lane and above the configuration SRAM in the corner
 set lowest_lane [lindex [box_of [dict get $in_buffers 0]] 1]
-set handshake "[expr {round($lowest_lane - 70)}]-[expr {round($lowest_lane - 40)}]"
+set handshake "[expr {round($lowest_lane - 40)}]-[expr {round($lowest_lane - 30)}]"
 set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tready s_axis_tlast} -region "left:$handshake"
 set_io_pin_constraint -pin_names {m_axis_tvalid m_axis_tready m_axis_tlast} -region "right:$handshake"
 
 # Core clock and reset
-# Both come in through the gap between the configuration SRAMs, right under the clock trunk.
-set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
-place_pin -pin_name clk -layer Metal4 -location [list $middle 0] -pin_size {0.4 2.0}
-place_pin -pin_name rst_n -layer Metal4 -location [list [expr {$middle + 8.64}] 0] -pin_size {0.4 2.0}
+# Both come in under the middle of the tile row, right under the clock trunk.
+set middle [expr {round(($tile_left + $tile_right) / 2 / 0.48) * 0.48}]
+place_pin -pin_name clk -layer Metal4 -location [list $middle 1.0] -pin_size {0.4 2.0}
+place_pin -pin_name rst_n -layer Metal4 -location [list [expr {$middle + 8.64}] 1.0] -pin_size {0.4 2.0}
 
 # Tile scan chains
-# Chain bits 4k to 4k+3 enter under the west quarter of tile k, or beside the configuration
-# SRAMs where those lie under it.
-set sram_west [lindex [box_of [dict get $config_rams 0]] 0]
-set sram_east [lindex [box_of [dict get $config_rams 1]] 2]
+# Chain bits 4k to 4k+3 enter under the west quarter of tile k.
 dict for {index tile} $tiles {
     lassign [box_of $tile] x0 y0 x1
     set centre [expr {$x0 + ($x1 - $x0) / 4}]
-    if {$centre > $sram_west - 60 && $centre < $sram_east + 60} {
-        set centre [expr {$centre < $middle ? $sram_west - 60 : $sram_east + 60}]
-    }
     dict set scan_centre $index $centre
     set first [expr {4 * $index}]
     set chains [concat [bus_bits scan_in $first [expr {$first + 3}]] [bus_bits scan_out $first [expr {$first + 3}]]]
@@ -60,10 +54,13 @@ dict for {index tile} $tiles {
 
 # Top chains and test pins
 # Chains 24 and 25 serve the west strip, 26 and 27 the east strip and 28 to 30 the south strip.
+# The end strips' chains enter beside the configuration SRAMs, which fill the corners.
+set sram_west_end [lindex [box_of [dict get $config_rams 0]] 2]
+set sram_east_end [lindex [box_of [dict get $config_rams 1]] 0]
 south_region [concat [bus_bits scan_in 24 25] [bus_bits scan_out 24 25]] \
-    [expr {$tile_left - 300}] [expr {$tile_left - 200}]
+    [expr {$sram_west_end + 20}] [expr {$sram_west_end + 80}]
 south_region [concat [bus_bits scan_in 26 27] [bus_bits scan_out 26 27]] \
-    [expr {$tile_right + 200}] [expr {$tile_right + 300}]
+    [expr {$sram_east_end - 80}] [expr {$sram_east_end - 20}]
 south_region [concat {scan_en test_mode} [bus_bits scan_in 28 30] [bus_bits scan_out 28 30]] \
     [expr {[dict get $scan_centre 2] - 200}] [expr {[dict get $scan_centre 2] - 60}]
 

@@ -4,12 +4,27 @@ source [file dirname [info script]]/views.tcl
 read_db $::env(RESULTS)/5_stitch.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Port buffers
 # Every port that switches gets its own buffer, placed by the pin: stream in at the west edge,
 # stream out at the east edge, the rest on the south edge.
 buffer_ports -buffer_cell sg13g2_buf_4
+# rst_n is left out, and would reach the reset synchronizer and the test-mode mux straight from
+# the pin. Its own buffer is kept from later repairs, which remove buffers put in by hand.
+set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_4 -net rst_n -buffer_name rst_n_port \
+    -net_name rst_n_buffered]
+# Later setup repair removed a port's buffer now and then, so every buffer at a port other than
+# a clock is kept as it is. A port that the placer had already buffered keeps that buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 
 # Tie cells
 # One tie cell held the reset pins of every flop without a reset. Each load gets its own.
@@ -17,8 +32,10 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
 # Electrical repair
+# A fifth of each slew and load limit stays in hand for the slow corner's extraction, which
+# reads about 11% more wire than the estimates.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
 detailed_placement

@@ -1,0 +1,54 @@
+# Global route on Metal1 to Metal5 with antenna diodes, repaired on the routed wires at both corners
+
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/reports.tcl
+read_db $::env(RESULTS)/7_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+
+# Constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+define_corner_scenes
+set_propagated_clock [all_clocks]
+
+source [file dirname [info script]]/diodes.tcl
+detailed_placement
+global_connect
+
+# Routing capacity
+# Metal2 is held back most, where the cells' pins crowd it. The tiles keep Metal1 to Metal4 inside
+# their outline, so over them only Metal5 is open to the top.
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $::env(REPORTS)/8_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 8_unrepaired
+
+# Repair on the routed wires
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
+
+# Antennas on the routes
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $::env(REPORTS)/8_antennas.txt
+check_placement -verbose
+
+# Supplies of the diodes and repair cells
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_figures $::env(REPORTS)/8_groute_clock.txt
+report_stage 8_groute
+
+write_db $::env(RESULTS)/8_groute.odb
+write_def $::env(RESULTS)/8_groute.def
