@@ -13,6 +13,7 @@ include flow/top.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/checks.mk
 
 .PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check slice-check signoff clean
 

@@ -1,0 +1,291 @@
+# Setup and hold across both levels by mode and corner, and the summary of the six sessions
+
+set modes {func bist shift}
+set corners {slow fast}
+set pairs {0-1 1-2 2-3 3-4 4-5}
+set hops {0-2 1-3 2-4 3-5}
+
+if {![info exists ::env(FLAT_SUMMARY)] || $::env(FLAT_SUMMARY) ne "1"} {
+    source [file join [file dirname [info script]] flat_design.tcl]
+
+    proc ns {seconds} { sta::time_sta_ui $seconds }
+
+    # Worst path between two sets of pins, as slack and the path's ends; "none" where no path is timed
+    proc worst {side from to} {
+        set worst none
+        set options [list -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $from]} {
+            lappend options -from $from -to $to
+        }
+        foreach end [find_timing_paths {*}$options] {
+            set slack [get_property $end slack]
+            if {$worst eq "none" || $slack < [lindex $worst 0]} {
+                set start [get_full_name [get_property $end startpoint]]
+                set worst [list $slack $start [get_full_name [get_property $end endpoint]]]
+            }
+        }
+        return $worst
+    }
+
+    set figures {}
+    dict set figures setup_wns [ns [sta::worst_slack_cmd max]]
+    dict set figures setup_tns [ns [sta::total_negative_slack_cmd max]]
+    dict set figures setup_failing [sta::endpoint_violation_count max]
+    dict set figures hold_wns [ns [sta::worst_slack_cmd min]]
+    dict set figures hold_tns [ns [sta::total_negative_slack_cmd min]]
+    dict set figures hold_failing [sta::endpoint_violation_count min]
+
+    # Worst paths of the session
+    dict set figures setup_path [worst max {} {}]
+    dict set figures hold_path [worst min {} {}]
+    set paths $checks_dir/flat/${mode}_${corner}_paths.txt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
+        -digits 3 > $paths
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
+        -digits 3 >> $paths
+
+    # Register pins by part: each tile, and the top with its SRAMs
+    set launch {}
+    set capture {}
+    foreach pin [all_registers -clock_pins] {
+        dict lappend launch [part_of [get_full_name $pin]] $pin
+    }
+    foreach pin [all_registers -data_pins] {
+        dict lappend capture [part_of [get_full_name $pin]] $pin
+    }
+    foreach part [concat $tiles top] {
+        if {![dict exists $launch $part] || ![dict exists $capture $part]} {
+            fail "no registers found in $part"
+        }
+    }
+
+    # Tile-to-tile links
+    # A link pair k-j holds the paths both ways between neighbours, a hop k-j those that cross
+    # tile k+1 on its feedthrough. The worst path of each direction is kept.
+    set links {}
+    foreach pair [concat $pairs $hops] {
+        lassign [split $pair -] west east
+        foreach {from to} [list $west $east $east $west] {
+            foreach side {min max} {
+                set path [worst $side [dict get $launch u_tile_$from] [dict get $capture u_tile_$to]]
+                dict set links $pair $from>$to $side $path
+            }
+        }
+    }
+
+    # Between the top and the tiles
+    set all_tile_launch [concat {*}[lmap tile $tiles {dict get $launch $tile}]]
+    set all_tile_capture [concat {*}[lmap tile $tiles {dict get $capture $tile}]]
+    foreach side {min max} {
+        dict set links top top>tiles $side [worst $side [dict get $launch top] $all_tile_capture]
+        dict set links top tiles>top $side [worst $side $all_tile_launch [dict get $capture top]]
+    }
+
+    set output [open $checks_dir/flat/${mode}_${corner}.txt w]
+    puts $output [list notes $flat_notes]
+    puts $output [list figures $figures]
+    puts $output [list links $links]
+    close $output
+
+    puts [format "flat timing %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner \
+        [dict get $figures setup_wns] [dict get $figures setup_tns] \
+        [dict get $figures hold_wns] [dict get $figures hold_tns]]
+    exit 0
+}
+
+# Summary of the six sessions
+proc fail {message} {
+    puts "error: $message"
+    exit 1
+}
+if {![info exists ::env(CHECKS_DIR)] || $::env(CHECKS_DIR) eq ""} {
+    fail "CHECKS_DIR is not set"
+}
+set checks_dir $::env(CHECKS_DIR)
+
+# Pending misses: a row name, then the figure and cause
+set pending {}
+set pending_file signoff/pending
+if {[info exists ::env(FLAT_PENDING)] && $::env(FLAT_PENDING) ne ""} {
+    set pending_file $::env(FLAT_PENDING)
+}
+if {![file readable $pending_file]} {
+    fail "missing $pending_file"
+}
+set input [open $pending_file]
+foreach line [split [read $input] \n] {
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> row text]} {
+        fail "unparsed line of $pending_file: $line"
+    }
+    dict set pending $row $text
+}
+close $input
+
+set results {}
+foreach mode $modes {
+    foreach corner $corners {
+        set file $checks_dir/flat/${mode}_${corner}.txt
+        if {![file readable $file]} {
+            fail "missing result $file: its session did not run"
+        }
+        set input [open $file]
+        set content [read $input]
+        close $input
+        if {[catch {dict size $content}] || ![dict exists $content notes] || ![dict exists $content figures]
+            || ![dict exists $content links]} {
+            fail "unparsed result $file"
+        }
+        dict set results $mode $corner $content
+    }
+}
+
+set report {}
+lappend report "Flat setup and hold of dentil_cgra, the six tiles by their own netlists and parasitics"
+set first [dict get $results func slow]
+foreach note [dict get $first notes] {
+    if {![string match constraints:* $note]} {
+        lappend report $note
+    }
+}
+lappend report "Clocks propagated, derates and uncertainty as the mode's SDC sets them. Slack in ns."
+lappend report "Port delays count from the mean clock arrival of all the block's registers, the tiles' included."
+lappend report ""
+lappend report [format "%-6s %-5s %9s %11s %8s %9s %11s %8s" mode corner "setup WNS" "setup TNS" failing \
+    "hold WNS" "hold TNS" failing]
+foreach mode $modes {
+    foreach corner $corners {
+        set figures [dict get $results $mode $corner figures]
+        lappend report [format "%-6s %-5s %9.3f %11.3f %8d %9.3f %11.3f %8d" $mode $corner \
+            [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures setup_failing] \
+            [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures hold_failing]]
+    }
+}
+lappend report ""
+
+# Worst link hold by pair, both directions together
+proc slack_of {path} {
+    if {$path eq "none"} {
+        return none
+    }
+    format %.3f [lindex $path 0]
+}
+proc pair_worst {links pair side} {
+    set worst none
+    dict for {direction sides} [dict get $links $pair] {
+        set path [dict get $sides $side]
+        if {$path ne "none" && ($worst eq "none" || [lindex $path 0] < [lindex $worst 0])} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+foreach {side title} {min "Worst hold on tile-to-tile links" max "Worst setup on tile-to-tile links"} {
+    lappend report "$title (pairs of neighbours, hops across a feedthrough, the top to and from the tiles)"
+    set heading [format "%-6s %-5s" mode corner]
+    foreach pair [concat $pairs $hops] {
+        append heading [format " %7s" $pair]
+    }
+    append heading [format " %9s %9s" top>tiles tiles>top]
+    lappend report $heading
+    foreach mode $modes {
+        foreach corner $corners {
+            set links [dict get $results $mode $corner links]
+            set line [format "%-6s %-5s" $mode $corner]
+            foreach pair [concat $pairs $hops] {
+                append line [format " %7s" [slack_of [pair_worst $links $pair $side]]]
+            }
+            append line [format " %9s %9s" [slack_of [dict get $links top top>tiles $side]] \
+                [slack_of [dict get $links top tiles>top $side]]]
+            lappend report $line
+        }
+    }
+    lappend report ""
+}
+
+lappend report "Worst path of each session"
+foreach mode $modes {
+    foreach corner $corners {
+        set figures [dict get $results $mode $corner figures]
+        foreach check {setup hold} {
+            set path [dict get $figures ${check}_path]
+            if {$path eq "none"} {
+                fail "no timed $check path in $mode $corner"
+            }
+            lassign $path slack start end
+            lappend report [format "  %-6s %-5s %-5s %8.3f  %s -> %s" $mode $corner $check $slack $start $end]
+        }
+    }
+}
+lappend report ""
+
+lappend report "Worst link hold path by pair, over every mode and corner"
+foreach pair [concat $pairs $hops] {
+    set worst none
+    foreach mode $modes {
+        foreach corner $corners {
+            set path [pair_worst [dict get $results $mode $corner links] $pair min]
+            if {$path ne "none" && ($worst eq "none" || [lindex $path 0] < [lindex $worst 0])} {
+                set worst [concat $path $mode $corner]
+            }
+        }
+    }
+    if {$worst eq "none"} {
+        lappend report [format "  %-4s no timed path" $pair]
+    } else {
+        lassign $worst slack start end mode corner
+        lappend report [format "  %-4s %8.3f  %s %s  %s -> %s" $pair $slack $mode $corner $start $end]
+    }
+}
+lappend report ""
+
+# Misses
+# A miss is covered by the most specific pending row of flat_CHECK_MODE_CORNER, flat_CHECK_MODE,
+# flat_CHECK and flat_timing.
+set open_misses 0
+set lines {}
+foreach mode $modes {
+    foreach corner $corners {
+        set figures [dict get $results $mode $corner figures]
+        foreach check {setup hold} {
+            set wns [dict get $figures ${check}_wns]
+            if {$wns >= 0} continue
+            set covered ""
+            foreach row [list flat_${check}_${mode}_${corner} flat_${check}_${mode} flat_${check} flat_timing] {
+                if {[dict exists $pending $row]} {
+                    set covered $row
+                    break
+                }
+            }
+            if {$covered eq ""} {
+                incr open_misses
+                lappend lines [format "  %-5s %-6s %-5s %9.3f  not in %s" $check $mode $corner $wns $pending_file]
+            } else {
+                lappend lines [format "  %-5s %-6s %-5s %9.3f  pending as %s: %s" $check $mode $corner $wns \
+                    $covered [dict get $pending $covered]]
+            }
+        }
+    }
+}
+if {[llength $lines]} {
+    lappend report "Negative slack"
+    set report [concat $report $lines]
+} else {
+    lappend report "No negative slack in any mode or corner."
+}
+lappend report ""
+lappend report "Worst paths of each session: $checks_dir/flat/MODE_CORNER_paths.txt"
+set listed [expr {[llength $lines] - $open_misses}]
+if {$open_misses} {
+    lappend report "flat timing: FAIL ($open_misses misses not in $pending_file, $listed listed there)"
+} elseif {$listed} {
+    lappend report "flat timing: PASS with $listed misses listed in $pending_file"
+} else {
+    lappend report "flat timing: PASS"
+}
+
+set output [open $checks_dir/flat_timing.txt w]
+puts $output [join $report \n]
+close $output
+puts [join $report \n]
+exit [expr {$open_misses ? 1 : 0}]
