@@ -25,10 +25,10 @@ $(EQUIV_DIR)/tile/pass: $(TILE_FINAL)/$(TILE).v $(TILE_NETLIST) designs/$(TILE).
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/tile)
 	touch $@
 
-# Top: tiles and SRAMs compared at their pins; the stitched scan outputs leave both sides
-$(EQUIV_DIR)/top/pass: $(TOP_PLACED_DEF) $(TOP_NETLIST) $(TILE_LIB) designs/$(TOP).json $(wildcard rtl/*.sv) \
+# Top: the routed netlist; tiles and SRAMs compared at their pins; the stitched scan outputs leave both sides
+$(EQUIV_DIR)/top/pass: $(TOP_DIR)/10_final.v $(TOP_NETLIST) $(TILE_LIB) designs/$(TOP).json $(wildcard rtl/*.sv) \
                        tools/equiv_job.py
-	$(EQUIV_JOB) --design designs/$(TOP).json --netlist $(TOP_DIR)/6_placed.v --stages $(TOP_DIR)/synth/stages \
+	$(EQUIV_JOB) --design designs/$(TOP).json --netlist $(TOP_DIR)/10_final.v --stages $(TOP_DIR)/synth/stages \
 	    --work $(EQUIV_DIR)/top $(foreach lib,$(EQUIV_SRAM_LIBS) $(TILE_LIB),--box-lib $(lib)) --blackbox dentil_tile \
 	    --clock clk --clock pclk --constant scan_en=0 --remove-output scan_out
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/top)

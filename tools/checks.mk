@@ -1,0 +1,69 @@
+# Flat checks of both levels together: clock arrival and timing, in laypnr's timer
+
+ifndef KIT
+include mk/pdk.mk
+endif
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+BUILD           ?= build
+CHECKS_DIR       = $(BUILD)/checks
+CHECKS_THREADS   = 2
+CHECK_MODES      = func bist shift
+
+# Databases of the last stage of each level; laypnr reads them, plain OpenROAD can't
+CHECK_TILE_ODB  ?= $(BUILD)/tile/11_route.odb
+CHECK_TOP_ODB   ?= $(BUILD)/top/10_final.odb
+
+# Extracted parasitics by corner; where one is left empty, the placement estimate stands in
+# The platform's rules hold one model, so both corners read the same extraction.
+CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile.spef
+CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile.spef
+CHECK_TOP_SPEF_SLOW  ?= $(BUILD)/top/10_final_slow.spef
+CHECK_TOP_SPEF_FAST  ?= $(BUILD)/top/10_final_fast.spef
+
+# Netlists are written from the same databases, so that they match the parasitics
+CHECK_TILE_NETLIST ?= $(CHECKS_DIR)/levels/dentil_tile.v
+CHECK_TOP_NETLIST  ?= $(CHECKS_DIR)/levels/dentil_cgra.v
+
+export LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
+
+CHECK_PNR  = CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+             CHECK_TILE_ESTIMATE=$(CHECKS_DIR)/levels/dentil_tile_estimated.spef \
+             CHECK_TOP_ESTIMATE=$(CHECKS_DIR)/levels/dentil_cgra_estimated.spef \
+             $(PNR_RUN) -threads $(CHECKS_THREADS)
+CHECK_SLOW = CHECK_CORNER=slow CHECK_TILE_SPEF=$(CHECK_TILE_SPEF_SLOW) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_SLOW)
+CHECK_FAST = CHECK_CORNER=fast CHECK_TILE_SPEF=$(CHECK_TILE_SPEF_FAST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_FAST)
+
+.PHONY: flat-checks check-levels clock-report flat-timing
+
+flat-checks: clock-report flat-timing
+
+# Netlist and placement estimate of each level
+check-levels:
+	mkdir -p $(CHECKS_DIR)/levels $(CHECKS_DIR)/logs
+	LEVEL_ODB=$(CHECK_TILE_ODB) LEVEL_OUT=$(CHECKS_DIR)/levels/dentil_tile $(PNR_RUN) -threads $(CHECKS_THREADS) \
+	    -log $(CHECKS_DIR)/logs/level_tile.log scripts/level_netlist.tcl
+	LEVEL_ODB=$(CHECK_TOP_ODB) LEVEL_OUT=$(CHECKS_DIR)/levels/dentil_cgra $(PNR_RUN) -threads $(CHECKS_THREADS) \
+	    -log $(CHECKS_DIR)/logs/level_top.log scripts/level_netlist.tcl
+
+# Clock arrival at both corners, one session each; both run before a failure counts
+clock-report: check-levels
+	rm -f $(CHECKS_DIR)/clock_slow.* $(CHECKS_DIR)/clock_fast.*
+	status=0; \
+	$(CHECK_SLOW) CHECK_MODE=func $(CHECK_PNR) -log $(CHECKS_DIR)/logs/clock_slow.log scripts/clock_report.tcl || status=1; \
+	$(CHECK_FAST) CHECK_MODE=func $(CHECK_PNR) -log $(CHECKS_DIR)/logs/clock_fast.log scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# Setup and hold in every mode at both corners, then the summary against signoff/pending
+flat-timing: check-levels
+	rm -rf $(CHECKS_DIR)/flat $(CHECKS_DIR)/flat_timing.txt
+	mkdir -p $(CHECKS_DIR)/flat
+	for mode in $(CHECK_MODES); do \
+	    $(CHECK_SLOW) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_slow.log \
+	        scripts/flat_timing.tcl || exit 1; \
+	    $(CHECK_FAST) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_fast.log \
+	        scripts/flat_timing.tcl || exit 1; \
+	done
+	FLAT_SUMMARY=1 $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_summary.log scripts/flat_timing.tcl
