@@ -40,7 +40,7 @@ TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIS
           THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top image-top \
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top check-top image-top \
         image-routed-top
 
 synth-top: $(TOP_NETLIST)
@@ -116,3 +116,15 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 	mkdir -p doc/images
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+
+# Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
+check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
+	@for mode in func bist shift; do \
+	    $(TOP_ENV) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
+	        -log $(TOP_DIR)/logs/check_$$mode.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
+	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$mode.log; exit 1; }; \
+	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$mode.txt; \
+	    if grep -E "not found|matches no" $(TOP_DIR)/logs/check_$$mode.log; then \
+	        echo "check-top $$mode: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-top $$mode: PASS"; \
+	done

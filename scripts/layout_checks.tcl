@@ -29,9 +29,31 @@ proc check_constraints {} {
         check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
             -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        layout_fault "constraints leave gaps:\n$text"
+    # Each gap is a warning line with its pins below it. An input port wired to nothing is listed
+    # as an unconstrained endpoint; it only gets a note.
+    set gaps {}
+    set header ""
+    set names {}
+    foreach line [concat [split $text "\n"] [list "Warning: end"]] {
+        if {[regexp {^Warning} $line]} {
+            if {$header ne "" && ([llength $names] > 0 || ![string match "*endpoints*" $header])} {
+                lappend gaps "$header [join $names {, }]"
+            }
+            set header $line
+            set names {}
+        } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+                ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+                puts "note: input $name is wired to nothing"
+            } else {
+                lappend names $name
+            }
+        } elseif {[string trim $line] ne "" && ![regexp {^\[INFO} $line]} {
+            layout_fault "unparsed line of check_setup: $line"
+        }
     }
+    foreach gap $gaps { layout_fault "constraints leave a gap: $gap" }
 }
 
 # Every instance placed and legal; hard macros fixed, inside the die and on the manufacturing grid
@@ -102,8 +124,15 @@ proc check_wires {} {
         }
     }
     if {$unrouted >= 10} { layout_fault "$unrouted nets have no wire in all" }
-    set faults [check_wiring]
-    if {$faults > 0} { layout_fault "the wiring has $faults opens or dead ends" }
+    # A ring of wire on one net is no open, so it is listed and not counted.
+    with_output_to_variable text { set faults [check_wiring -verbose] }
+    set rings [regexp -all -line {^Loop } $text]
+    foreach line [split $text "\n"] {
+        if {[string match "Loop *" $line]} { puts "note: ring of wire: $line" }
+    }
+    if {$faults - $rings > 0} {
+        layout_fault "the wiring has [expr {$faults - $rings}] opens, dead ends or joints:\n$text"
+    }
 }
 
 # The router's own rule check of the routed database

@@ -25,6 +25,9 @@ detailed_route -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1 \
 set_dont_touch [get_cells input*]
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
 
+# Rings of wire left by the router; one that stays is no open, and the layout check lists it
+puts "rings or markers left: [finish_route]"
+
 # Fill, no decap cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -30,6 +30,9 @@ if {[check_antennas -report_file $::env(REPORTS)/9_antennas.txt] != 0} {
     error "antenna violations remain after three rounds of repair"
 }
 
+# Rings of wire left by the router; one that stays is no open, and the layout check lists it
+puts "rings or markers left: [finish_route]"
+
 # Fill
 # Filler cells only: the kit's decap cells break the Metal1 spacing rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

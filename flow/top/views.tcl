@@ -12,9 +12,4 @@ foreach sram [list $::env(SRAM_2P) $::env(SRAM_1P)] {
     read_liberty $::env(SRAM_DIR)/lib/${sram}_slow_1p08V_125C.lib
 }
 
-# Until the tile flow has written its timing view, paths into the tiles are not timed.
-if {$::env(TILE_LIB) ne ""} {
-    read_liberty $::env(TILE_LIB)
-} else {
-    puts "WARNING: no timing view of dentil_tile, paths into the tiles are not timed"
-}
+read_liberty $::env(TILE_LIB)
