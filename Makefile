@@ -15,9 +15,13 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
 
-.PHONY: all test model-test cases-check bench mutants fault-test early floorplan-check slice-check signoff clean
+.PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
+        layout-checks signoff clean
 
-all: place-tile place-top
+all: flow
+
+# Both levels at full size through detailed routing, with their GDS, views and checks
+flow: final-tile check-tile gds-top check-top
 
 # Reference model and generated files
 model-test:
@@ -37,7 +41,11 @@ bench:
 	signoff run signoff/dentil_tile.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/tile-bench
 	signoff run signoff/dentil_cgra.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/cgra-bench
 
+coverage:
+	signoff run signoff/dentil_cgra.toml --only lock,design,coverage -j $(JOBS) --out $(BUILD)/signoff/cgra-coverage
+
 mutants:
+	signoff run signoff/dentil_tile.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/tile-mutants
 	signoff run signoff/dentil_cgra.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
 
 # Real stuck faults in one PE during a sweep
@@ -56,11 +64,19 @@ floorplan-check: place-tile place-top
 slice-check: $(TILE_DIR)/11_route.def
 	$(PYTHON) scripts/check_slice_sites.py --sites $(TILE_DIR)/reports/slice_sites.tsv --def $<
 
-test: tools-check model-test cases-check bench mutants fault-test four-state early floorplan-check equiv
+# Our own checks of the routed levels
+layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks
 
-signoff:
-	signoff run signoff/dentil_tile.toml -j $(JOBS)
-	signoff run signoff/dentil_cgra.toml -j $(JOBS)
+test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
+      early floorplan-check
+
+# The whole sign-off of each level, the tile first so that the top's levels check has it
+signoff: flow
+	status=0; \
+	$(MAKE) -k layout-checks equiv || status=1; \
+	signoff run signoff/dentil_tile.toml -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
+	signoff run signoff/dentil_cgra.toml -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff
