@@ -629,10 +629,10 @@ the top, the ``bist_en`` port in a tile). The ``shift`` mode sets ``scan_en`` an
 Insertion and skew
 ------------------
 
-``clk`` enters at the middle of the south edge, between the two configuration
-SRAMs. The top builds a balanced trunk along the south strip with one tap per tile
-clock pin (the middle of each tile's south edge), and each tile builds its own
-tree. The budget at the slow corner is:
+``clk`` enters at the south edge under the middle of the tile row. The top builds
+a balanced trunk along the south strip with one tap per tile clock pin (the middle
+of each tile's south edge), and each tile builds its own tree. The budget at the
+slow corner is:
 
 ============================================= ========= ========
 segment                                       insertion skew
@@ -655,7 +655,26 @@ input change 0.30 ns before the tile's own clock edge (a minimum input delay of
 and feedthrough output to hold for 0.20 ns after it.
 
 Both insertion and skew are measured at both corners, to all flop and SRAM
-clock pins, by a project script.
+clock pins, by ``scripts/clock_report.tcl`` on the routed databases of both
+levels together (``make clock-report``). The top's tree builder reads each tile's
+tree latency from its timing view, so the top's flops and SRAMs line up with the
+tile flops rather than with the tile pins. Measured on the routed block (no
+derates, extracted wires):
+
+============================================= =========== =========== ========
+figure                                        slow        fast        limit
+============================================= =========== =========== ========
+block pin to tile clock pins                  0.96-1.00   0.42-0.48   2.8
+tile tree (pin to its flops)                  1.55        0.68        1.8
+skew inside a tile                            0.16        0.06        0.2
+adjacent tile clock pins                      0.03        0.04        0.15
+insertion to any flop or SRAM                 2.56        1.15        5.1
+skew across the block                         0.51        0.25        0.7
+read capture against its SRAM                 0.10        0.04        0.3
+============================================= =========== =========== ========
+
+The figures are from the routed databases of the commit that declares RTL freeze
+(``build/checks/clock_slow.txt`` and ``clock_fast.txt``).
 
 SRAM read margin
 ----------------
@@ -821,12 +840,19 @@ Tile
 In a PE, bit slice b is one placement row, so a PE is 40 rows (151.2 um) tall and
 four PEs are 160 rows. The control band takes 8 more rows at the south, so a tile
 is 168 rows, 635.04 um. At 68% the planned 320,000 um2 of cells need 470,000 um2,
-which at that height is 740.16 um (1,542 sites) wide. The measured cell area with
-every flop counted as its scan flop was 320,292 um2 at the first synthesis
-(``runs/tile_01_synthesis.rst``), a tile 742.08 um wide, and is 323,863 um2 since the
-signature takes the folded accumulator (``runs/tile_04_bist_coverage.rst``), so the
-tile is now 750.24 um (1,563 sites) wide. The width follows the RTL until the
-outline is fixed at RTL freeze.
+which at that height is 740.16 um (1,542 sites) wide.
+
+The outline is fixed at RTL freeze from the measured cell area of a routed tile,
+because the clock tree, repair and hold buffers add about 13% to the synthesized
+area and the specification's 68% is the routed figure. The tile of
+``runs/tile_05_clock_tree.rst`` held 365,553 um2 of cells after its tree, repair
+and hold padding, so the core is
+
+    365,553 um2 / 0.68 / 635.04 um = 846.5 um, rounded up to 1,764 sites = 846.72 um,
+
+and a tile is 846.72 x 635.04 um (0.538 mm2). The routed tile of
+``runs/tile_06_routing.rst`` holds 364,241 um2, 67.7% of it. The die and the core
+are the same, since a tile has no margin inside its outline.
 
 The scripted registers of slice b stand in that row in data-flow order, west to
 east, and 16-bit registers fill slices 0 to 15. Each PE's control nets (``stall``,
@@ -842,46 +868,57 @@ inputs along the south edge.
 Die and strips
 --------------
 
-The tiles abut west to east with plain 20 um channels, a row 4,540.96 um wide and
-635.04 um tall. The top's logic sits in three strips:
+The six tiles stand in one row with plain 20.16 um channels (42 sites), so the
+row is 6 x 846.72 + 5 x 20.16 = 5,181.12 um wide and 635.04 um tall. The top's
+logic and SRAMs sit in three strips:
 
-* The west strip holds the input buffers stacked four high, each level with its
-  PE row at the 151.2 um pitch, pins facing a logic channel below it. Stream in
-  and the feeders sit in that channel and in a column beside ``u_tile_0``.
-* The east strip mirrors it with the output buffers, the collectors and stream
-  out.
-* The south strip runs under the whole width. It holds the configuration SRAMs in
-  the middle, flipped so that their pins face north, 40 um apart so that ``clk``
-  and ``rst_n`` enter between them, with the loader, array control, BIST and APB
-  logic around them.
+* Each end strip holds a memory column and a column of logic beside the tile row.
+  The memory column is a configuration SRAM (784.48 x 118.78 um) at the core
+  bottom, flipped so that its pins face north, then a 74 um channel that its pin
+  registers share with the lowest stream buffer, then the four stream buffers
+  (702.83 x 136.97 um), each over a 30 um channel but the lowest. Each buffer
+  stays level with its PE row within 30 um. A 10.08 um lane between the column
+  and the die edge carries wires between the channels.
+* The logic column beside the tile row is 90 um wide in the west, for the feeders
+  and stream in, and 180 um in the east, where the stream-out queue (about
+  40,000 um2 of cells) sits beside the collectors and stream out.
+* The south strip under the tile row holds the loader, array control, the strip
+  stages, BIST and the APB block. The configuration SRAMs were planned in its
+  middle with ``clk`` between them, but the 40 um channel above them could not
+  carry the strip's nets (the global route asked 359% of the tracks there,
+  ``runs/top_routing.rst``), so they moved to the corners.
 
-The end strips are set by the buffers they hold. An input buffer is 702.83 um
-wide, so with its halo and a column of logic beside ``u_tile_0`` the west strip is
-about 800 um wide, and the east strip mirrors it. Four buffers at the 151.2 um row
-pitch, each over a 30 um logic channel, fill the height of the tile row. The south
-strip holds the configuration SRAMs (118.78 um tall) and the pin registers beside
-them, which with halos and the pin rows needs about 170 um. The die is then
+With the 9.6 um core margin the west strip is 9.6 + 10.08 + 702.83 + 90 =
+812.64 um and the east strip 902.88 um (whole sites), so the die is
 
-    6,160 um x 830 um = 5.11 mm2,
+    812.64 + 5,181.12 + 902.88 = 6,896.64 um wide.
 
-within the 7 mm2 cap of the requirements. The tile row is centred in the die at
-y = 170.10 um with 20.16 um channels (42 sites), so the end strips take what the
-row leaves, about 779 um each with the 750.24 um tiles.
+The memory column is 118.78 + 74 + 4 x 136.97 + 3 x 30 = 830.66 um, which is 220
+rows (831.60 um), so the core runs from 11.34 to 842.94 um and the die is
+854.28 um tall. The tile row stands 11.34 um below the core top, at
+y = 196.56 um, and the south strip takes the 196.56 um below it. The die is
 
-At the measured size the top's own cells (about 236,000 um2 before scan and repair,
-360,000 um2 after placement in ``runs/top_placement.rst``) fill about 31% of the
-free rows, against the planned 62%. The strips cannot shrink below the SRAMs that
-they hold, so this is a miss of the utilization target that no change of the
-outline can mend without padding the design. It is listed as open. The outline is
-fixed at RTL freeze from the measured cell areas by the same steps.
+    6,896.64 um x 854.28 um = 5.89 mm2,
+
+within the 7 mm2 cap of the requirements, and the core is 9.60 to 6,887.04 um by
+11.34 to 842.94 um (5.72 mm2). These sizes are fixed at RTL freeze; the
+floorplan script derives them from the tile's abstract and the SRAM sizes, so a
+change of either shows in the die.
+
+The macros leave 1.29 mm2 of rows, of which the top's routed cells (413,700 um2
+with scan, tree, repair and antenna diodes) fill 32%, against the planned 62%.
+The strips cannot shrink below the SRAMs that they hold, so this is a miss of the
+utilization target that no change of the outline can mend without padding the
+design. It is listed as open.
 
 Pins
 ----
 
 Stream in (``s_axis_*``) is on the west edge and stream out (``m_axis_*``) on the
 east edge, each at the height of the buffers it serves. APB, the clocks, the
-resets and the scan ports are on the south edge, with ``clk`` and ``rst_n``
-between the two configuration SRAMs and the APB pins beside the APB block.
+resets and the scan ports are on the south edge, with ``clk`` and ``rst_n`` under
+the middle of the tile row (x = 3,403.20 um) and the APB pins beside the APB
+block.
 
 Power
 -----

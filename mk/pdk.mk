@@ -1,5 +1,6 @@
 # IHP SG13G2 views used by every stage
 PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
 KIT            = $(PDK_ROOT)/ihp-sg13g2
 CELL_LEF       = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 TECH_LEF       = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
