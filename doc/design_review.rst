@@ -9,7 +9,7 @@ plan, and each is fixed in the plan as it now stands. A second review, again by
 reading alone, found six more cases (S1 to S6), and all six held for the plan.
 
 The last column names the testbench run (``+test=NAME``) or the project script
-that shows the case. Scripts marked planned are not built yet.
+that shows the case.
 
 Findings
 ========
@@ -55,8 +55,9 @@ Findings
        reset every tile and cleared the chains mid-shift.
      - In test mode a multiplexer after the stage drives every reset pin from
        ``rst_n``.
-     - scan shift simulation through every chain with random data, on the
-       stitched netlist (planned)
+     - ``make scan-shift``: random data through all 32 chains of the routed
+       block with the resets held released; with the multiplexer's select tied
+       off in a scratch copy, 31 of 32 chains fail
    * - R4
      - medium
      - After a block's last sample the feeders ran dry, the empty stall froze the
@@ -103,8 +104,9 @@ Findings
        one, in channels that take no delay cells.
      - Adjacent tile clock pins arrive within 0.15 ns, and the tile constrains
        its link inputs 0.3 ns early so that it pads them itself.
-     - flat timing across the hierarchy at both corners, with hold on every
-       tile-to-tile link (planned)
+     - ``make flat-timing``: every mode at both corners across both levels,
+       with the worst hold on each tile-to-tile link (0.67 ns or more), and
+       ``make clock-report`` (adjacent tile pins within 0.04 ns)
    * - R9
      - low
      - A software word that selected a feedthrough input could not be remapped
@@ -127,11 +129,12 @@ Findings
      - The clock pin at the middle of the south edge sat on the seam of the two
        configuration SRAMs, which block Metal1 to Metal4, and the detour cost
        0.5 to 1 ns of insertion.
-     - The two SRAMs stand 40 um apart, and ``clk`` and ``rst_n`` enter between
-       them.
+     - The two SRAMs stand apart, and ``clk`` and ``rst_n`` enter between
+       them. Since routing they stand in the bottom corners of the die, so no
+       macro lies near the clock pin (``runs/top_routing.rst``).
      - ``scripts/check_floorplan.sh`` (macro positions, orientation, pin
-       sides, ``clk`` and ``rst_n`` between the SRAMs), insertion delay
-       measured at both corners (planned)
+       sides, ``clk`` and ``rst_n`` between the SRAMs), ``make clock-report``
+       (insertion 2.56 ns at the slow corner and 1.15 ns at the fast one)
    * - R12
      - low
      - The tile registered its reset again, so tile flops left reset one cycle
