@@ -51,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with the outputs tied low; the chains are stitched after placement"
+
+# APB byte address bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words and the byte address bits are ignored, as the APB register map states"
