@@ -57,3 +57,31 @@ reason = "the RTL declares the scan ports with the outputs tied low; the chains 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words and the byte address bits are ignored, as the APB register map states"
+
+# Crossings between pclk and clk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge", "u_core_regs.irq", "u_core_regs.core_ready"]
+reason = "the APB request and its acknowledge toggle as a four-phase handshake; the interrupt and the core-ready flag are levels; each enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.g_stage.staged", "u_core_reset.u_sync.first_stage", "u_core_reset.u_sync.q"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.first_stage", "u_apb_reset.u_sync.q"]
+reason = "presetn is asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_address", "u_apb_regs.hold_write", "u_apb_regs.hold_write_data"]
+reason = "held on the APB side from the request's rise until the acknowledge falls; the core reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data_hold", "u_core_regs.error_hold"]
+reason = "held on the core side from the acknowledge's rise until the request falls; the APB side reads them only on its synchronized acknowledge"
