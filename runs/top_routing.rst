@@ -2,8 +2,8 @@ Top clock tree, routing and GDS
 ===============================
 
 The top now goes on from placement to a routed database and a GDS in four more stages, each one
-restartable from its own database (``make -f flow/top.mk TILE_VIEWS=build/tile_release/v1
-gds-top image-routed-top``):
+restartable from its own database (``make gds-top image-routed-top``; the runs below read frozen
+copies of the tile's views, named v0 and v1):
 
 * ``7_cts`` builds the trees of ``clk`` and ``pclk``, reads the constraints again with propagated
   clocks and repairs setup and hold with the slow and fast views loaded together.
@@ -93,8 +93,8 @@ clipped, with windows around the pins                            0
 
 The 24 spacing markers sat beside four pins of each tile (``config_data[37]``,
 ``config_data[44]``, ``bist_pattern[18]``, ``bist_signature[29]``) against the blanket, where
-the GDS has no metal within 1.5 um of the pin. The proper fix is an abstract that follows the
-tile's shapes; until then the copy is what the top's layout and its sign-off must read.
+the GDS has no metal within 1.5 um of the pin. The clip has since moved into the tile's own view
+(``make views-tile``), so the top's layout and its sign-off read one and the same LEF.
 
 Clock tree
 ----------
