@@ -21,6 +21,11 @@ register is listed in "Dentil-CGRA interface". The requirements are in "Dentil-C
 requirements" and the fixed names and first budgets in "Dentil-CGRA
 architecture".
 
+The RTL is frozen at commit ``07dee3e``, and the outline with it: a tile is
+846.72 x 635.04 um and the die 6,896.64 x 854.28 um (5.89 mm2), as derived in
+the floorplan sections below. Since the freeze an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
+
 Numbers and names
 =================
 
