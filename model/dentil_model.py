@@ -353,7 +353,8 @@ class PE:
                 count_next = X
             else:
                 last = 1 if count == period - 1 else 0
-                count_next = 0 if count == period - 1 else count + 1
+                # The 6-bit counter wraps from 63, as the plan states for a count left above the period.
+                count_next = 0 if count == period - 1 else (count + 1) % 64
             if self.valid1 == 1:
                 if ctl.acc_mode == ACC_MAC:
                     self.macs += 1

@@ -9,7 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dentil_model as model
 from dentil_model import (SRC_W, SRC_N, SRC_S, SRC_RF, SRC_IMM, SEL_ZERO, SEL_RESULT,
-                          SEL_ALU, SEL_W, SEL_N, ACC_HOLD, ACC_MAC, ACC_ADD, ACC_LOAD)
+                          SEL_ALU, SEL_W, SEL_E, SEL_N, SEL_S, ACC_HOLD, ACC_MAC, ACC_ADD,
+                          ACC_LOAD)
 
 GENERATOR = "model/gen_cases.py"
 SETUP_CONTEXT = 3
@@ -289,6 +290,163 @@ def case_tlast_end(rows):
                           tlast=True)]
 
 
+# every field of every context
+
+# Row roles of the four designs. A main row is collected. Its lane row takes the
+# main row's stream in column 0, works on it eastward, turns it round in column 4 and
+# brings it back west and into the main row's column 0, so the vertical selects, the
+# west selects and the links in both directions carry data. Across the four designs
+# each vertical select sends both a W link (011) and an E link (100).
+FIELD_ROLES = [
+    {0: ("main", 1), 1: ("lane", 0), 2: ("main", 3), 3: ("lane", 2)},
+    {0: ("lane", 1), 1: ("main", 0), 2: ("lane", 3), 3: ("main", 2)},
+    {0: ("straight", None), 1: ("main", 2), 2: ("lane", 1), 3: ("straight", None)},
+    {0: ("straight", None), 1: ("lane", 2), 2: ("main", 1), 3: ("straight", None)},
+]
+
+# Register file entry that each design writes in columns 0 to 4. Design 3 reads
+# entries 1 and 2, and by then the designs before it have written the entry it reads
+# and both entries one index bit away.
+FIELD_WRITES = [[0, 1, 2, 1, 2], [0, 0, 0, 0, 0], [3, 3, 3, 3, 3], [0, 1, 2, 1, 2]]
+
+ALU_ADD_WRAP, ALU_SUB_WRAP, ALU_OR, ALU_XOR, ALU_NOT = 4, 5, 7, 8, 15
+
+
+def field_role(design, row, rows):
+    """With fewer rows a row whose partner is missing works alone and is not collected."""
+    role, partner = FIELD_ROLES[design][row]
+    if partner is not None and partner >= rows:
+        return "idle", None
+    return role, partner
+
+
+def coefficient(row, index):
+    """A Q1.15 constant of 0.25 to 0.5 with mixed bits; its complement is -0.5 to -0.25."""
+    return 0x2000 | random.Random(97 * row + index).randrange(0x2000)
+
+
+def field_work(design, column, row):
+    """What a PE does with the stream through it. Design 0 runs straight after a sweep,
+    so it reads no accumulator, counter or register file entry."""
+    first_key = coefficient(row, 0)
+    second_key = coefficient(row, 1)
+    gain = 0x0800 + 0x100 * row
+    if design == 0:
+        work = [
+            dict(src_a=SRC_W, alu_op=ALU_NOT, acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=first_key, alu_op=ALU_XOR, acc_mode=ACC_ADD,
+                 sel_east=SEL_RESULT),
+            dict(src_a=SRC_IMM, imm=first_key ^ 0xFFFF, src_b=SRC_W, alu_op=ALU_OR,
+                 acc_mode=ACC_LOAD, rf_wsrc=1, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=coefficient(row, 2), alu_op=ALU_ADD_WRAP,
+                 acc_mode=ACC_LOAD, sel_east=SEL_ALU),
+            dict(src_a=SRC_W, alu_op=ALU_NOT, acc_mode=ACC_LOAD, sel_east=SEL_ALU),
+        ]
+    elif design == 1:
+        work = [
+            dict(src_a=SRC_W, alu_op=ALU_NOT, acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=gain, acc_mode=ACC_MAC, acc_period=2,
+                 emit_last=1, rf_wsrc=1, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=coefficient(row, 3), alu_op=ALU_XOR,
+                 acc_mode=ACC_ADD, sel_east=SEL_RESULT),
+            # the unused indices name a written entry, for a source that turns into a read
+            dict(src_a=SRC_W, rf_a=1, src_b=SRC_W, rf_b=1, alu_op=ALU_ADD_WRAP,
+                 acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, alu_op=ALU_NOT, sel_east=SEL_ALU),
+        ]
+    elif design == 2:
+        work = [
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=coefficient(row, 5), alu_op=ALU_ADD_WRAP,
+                 acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=gain // 2, acc_mode=ACC_MAC, acc_period=61,
+                 sel_east=SEL_RESULT),
+            dict(src_a=SRC_IMM, imm=second_key ^ 0xFFFF, src_b=SRC_W, alu_op=ALU_OR,
+                 acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=second_key, alu_op=ALU_XOR, acc_mode=ACC_ADD,
+                 sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_IMM, imm=coefficient(row, 6), alu_op=ALU_XOR,
+                 acc_mode=ACC_LOAD, sel_east=SEL_ALU),
+        ]
+    else:
+        # running sums in the register file; column 3 reads its entry as a constant
+        work = [
+            dict(src_a=SRC_W, alu_op=ALU_NOT, acc_mode=ACC_LOAD, sel_east=SEL_RESULT),
+            dict(src_a=SRC_RF, rf_a=1, src_b=SRC_W, alu_op=ALU_SUB_WRAP, acc_mode=ACC_LOAD,
+                 sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_RF, rf_b=2, alu_op=ALU_ADD_WRAP, acc_mode=ACC_LOAD,
+                 rf_wsrc=1, sel_east=SEL_RESULT),
+            dict(src_a=SRC_W, src_b=SRC_RF, rf_b=1, alu_op=ALU_XOR, acc_mode=ACC_LOAD,
+                 sel_east=SEL_ALU),
+            dict(src_a=SRC_RF, rf_a=2, src_b=SRC_W, alu_op=ALU_ADD_WRAP, acc_mode=ACC_LOAD,
+                 sel_east=SEL_RESULT),
+        ]
+    fields = dict(work[column])
+    fields["rf_we"] = int(not (design == 3 and column == 3))
+    fields["rf_wi"] = FIELD_WRITES[design][column]
+    return fields
+
+
+def field_mapping(design, rows):
+    def mapping(column, row):
+        fields = field_work(design, column, row)
+        role, partner = field_role(design, row, rows)
+        if role == "idle" and column == 4:
+            fields["sel_east"] = SEL_ZERO
+        if role in ("straight", "idle"):
+            return fields
+        upward = partner > row
+        if column == 0:
+            fields["sel_east"] = SEL_N if upward else SEL_S
+            fields["sel_north" if upward else "sel_south"] = SEL_W if role == "main" else SEL_E
+        elif role == "lane" and column == 4:
+            fields["sel_east"] = SEL_ZERO
+            fields["sel_west"] = SEL_RESULT if design == 3 else SEL_W
+        elif role == "lane":
+            fields["sel_west"] = SEL_E
+        return fields
+    return mapping
+
+
+def case_fields(rows):
+    rng = random.Random(111)
+    words = []
+    kernels = []
+    for design in range(len(FIELD_ROLES)):
+        words += words_for(design, field_mapping(design, rows), rows)
+        mask = sum(1 << row for row in range(rows)
+                   if field_role(design, row, rows)[0] in ("main", "straight"))
+        count = 72 if design else 40
+        kernels.append(Kernel(design, random_rows(rng, rows, count, -12000, 12000), drain=48,
+                              mask=mask))
+    return words, kernels
+
+
+def case_count_wrap(rows):
+    rng = random.Random(122)
+
+    # Context 0 leaves each counter of column 0 at 30 with a period of 40, and
+    # context 1 has a period of 8, so its counters count on, wrap from 63 to 0 and
+    # restart the sum on the firing after.
+    def first(column, row):
+        if column == 0:
+            return dict(src_a=SRC_W, src_b=SRC_IMM, imm=0x1000, acc_mode=ACC_MAC,
+                        acc_period=40, sel_east=SEL_RESULT)
+        return route_east(column, row)
+
+    def second(column, row):
+        if column == 0:
+            return dict(src_a=SRC_W, src_b=SRC_IMM, imm=0x1000, acc_mode=ACC_MAC,
+                        acc_period=8, sel_east=SEL_RESULT)
+        return route_east(column, row)
+
+    words = words_for(0, first, rows) + words_for(1, second, rows)
+    kernels = [
+        Kernel(0, random_rows(rng, rows, 30, -4000, 4000), drain=12),
+        Kernel(1, random_rows(rng, rows, 48, -4000, 4000), drain=12),
+    ]
+    return words, kernels
+
+
 CASES = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -299,7 +457,12 @@ CASES = {
     "stream_gaps": case_stream_gaps,
     "bist_kernel": case_bist_kernel,
     "tlast_end": case_tlast_end,
+    "fields": case_fields,
+    "count_wrap": case_count_wrap,
 }
+
+# Cases that run straight after a sweep, with no setup kernel
+AFTER_SWEEP = {"fields"}
 
 
 # simulation
@@ -321,8 +484,9 @@ def build(name, rows):
     made = CASES[name](rows)
     words, kernels = made[0], made[1]
     error_mask = made[2] if len(made) > 2 else 0
-    words = words_for(SETUP_CONTEXT, setup_mapping, rows) + words
-    kernels = [setup_kernel(rows)] + kernels
+    if name not in AFTER_SWEEP:
+        words = words_for(SETUP_CONTEXT, setup_mapping, rows) + words
+        kernels = [setup_kernel(rows)] + kernels
     full = (1 << rows) - 1
     for kernel in kernels:
         if kernel.mask is None:
