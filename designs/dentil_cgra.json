@@ -72,7 +72,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=arith"
+      "+test=arith",
+      "+test=registers",
+      "+test=fields",
+      "+test=count_wrap"
     ],
     "timescale": "1ns/1ps"
   },
