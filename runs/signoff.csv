@@ -1,4 +1,21 @@
 name,figure,value
+dentil_cgra,bench_cycles,3611
+dentil_cgra,bench_macs_per_cycle,20
+dentil_cgra,bench_steady_end_ns,22378.3
+dentil_cgra,bench_steady_start_ns,20062.7
+dentil_cgra,cell_area_um2,411510
+dentil_cgra,core_area_um2,5.71928e+06
+dentil_cgra,die_area_um2,5.89166e+06
+dentil_cgra,excepted_endpoints,4028
+dentil_cgra,exceptions,14
+dentil_cgra,hold_slack_ns,0.056973
+dentil_cgra,max_delays_ns,6.45
+dentil_cgra,period_ns,6.45
+dentil_cgra,power_mw,184.75
+dentil_cgra,setup_slack_ns,0.218347
+dentil_cgra,synth_cells,9590
+dentil_cgra,timed_endpoints,33645
+dentil_cgra,wire_length_um,2.77244e+06
 dentil_tile,bench_cycles,3611
 dentil_tile,bench_macs_per_cycle,20
 dentil_tile,bench_steady_end_ns,22378.3

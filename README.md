@@ -8,45 +8,64 @@ AXI4-Stream ports, one Q1.15 sample per row per beat, through ten SRAMs, and sof
 tests the array over APB. A BIST sweep between kernels finds a failed column, and the configuration
 loader then routes around it on the feedthrough buses.
 
-The block is hardened in two levels: six identical column tiles (`dentil_tile`) and the top
-(`dentil_cgra`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst).
+The block is hardened in two levels: six identical column tiles (`dentil_tile`, 846.72 x 635.04 um)
+and the top (`dentil_cgra`, 6,896.64 x 854.28 um). The specification is [doc/plan.rst](doc/plan.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with
+their tests are in [doc/design_review.rst](doc/design_review.rst).
 
-![Placed top, 6,160 x 830 um](doc/images/dentil_cgra_placed.png)
+![Routed top, 6,896.64 x 854.28 um](doc/images/dentil_cgra_routed.png)
+
+## RTL freeze
+
+The RTL is frozen at commit `07dee3e` (the last change to `rtl/`, which moved the SRAM wrapper's
+two-port assertion onto the requests). The outline is fixed with it, from the measured cell areas:
+each tile at 68% of its routed cell area and the die from the tile row and the SRAM columns, as
+derived in the plan (Tile, and Die and strips). From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Status
 
-Both levels are placed at full size at 6.45 ns. Nothing is routed yet, so nothing is signed off.
-The figures below are from the commit that carries this README, and each names its run record.
+Both levels are routed at full size with their GDS and pass their whole sign-off runs, which ran
+on commit `bf0327a` (the layout is the same at the commit that carries this README). Each figure below
+names the run or record that made it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.242 ns, top +0.38 ns after placement, ideal clocks | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
-| APB clock | 20 ns | timed in the top's func mode, no miss after placement | runs/top_placement.rst |
-| hold at the fast corner | >= 0 | tile +0.030 ns, top -0.70 ns (slow, ideal clocks), before hold repair | runs/tile_04_bist_coverage.rst, runs/top_placement.rst |
-| insertion delay, skew | 5.1 ns, 0.7 ns | tile tree only: 1.29 to 1.52 ns, spread 0.23 ns at the slow corner with derates; the top has no tree yet, and the block figure is not measured | runs/tile_05_clock_tree.rst |
-| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | constraints pass the early sign-off at both levels | build by `make early` |
-| throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run, 480 beats) | `make bench` |
-| utilization | tile 68%, top 62% | tile 68% at the floorplan, 73.2% placed; top 31% of its free rows | runs/tile_04_bist_coverage.rst, doc/plan.rst |
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.110 ns, top +0.218 ns (sign-off); flat across both levels +0.094 ns | sign-off runs, `make flat-timing` |
+| hold, every corner | >= 0 | tile +0.053 ns, top +0.057 ns (sign-off); flat +0.039 ns; every tile-to-tile link +0.67 ns or more | sign-off runs, `make flat-timing` |
+| APB clock | 20 ns | met in every mode (sign-off slack group) | sign-off run of the top |
+| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.56 ns slow, 1.15 ns fast | `make clock-report` |
+| skew across the block | 0.7 ns | 0.51 ns slow, 0.25 ns fast | `make clock-report` |
+| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.55 ns, 0.16 ns (slow) | `make clock-report` |
+| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 1.00 ns, 0.03 ns (slow) | `make clock-report` |
+| SRAM read capture against its SRAM's clock | 0.3 ns | 0.10 ns | `make clock-report` |
+| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off's sdc and slack groups pass at both levels | sign-off runs |
+| throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run) | `make bench` |
+| utilization | tile 68%, top 62% | tile 67.7% routed; top 32% of its free rows (open) | runs/tile_06_routing.rst, runs/top_routing.rst |
 | channels between tiles | at most 25 um | 20.16 um | floorplan check |
-| routing layers | tile Metal1-4, top Metal1-5 | set in the flow, pins checked | floorplan check |
-| static IR drop | 3% per rail (1% tile, 2% top) | not run | |
-| outline | 7 mm2 | 5.11 mm2 (6,160 x 830 um) | runs/top_placement.rst |
-| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,916, 123,918 | runs/tile_04_bist_coverage.rst, doc/plan.rst |
+| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | sign-off runs |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.08% | sign-off runs |
+| outline | 7 mm2 | 5.89 mm2 | doc/plan.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, sign-off runs |
+| mutants caught | 85% of all, 70% in control logic | tile 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | `make mutants` |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,923, 123,925 (open) | sign-off size group, doc/plan.rst |
 
 ## Open
 
-The testbench passes all nine runs at both levels, and the mutant check passes its bars at the top
-(30 of 30 drawn mutants caught overall and 19 of 20 in control logic). The one survivor keeps a
-retired column's clock running, which changes power only and shows at no port. Each level's placed netlist is proved
-equal to the RTL. The tile's clock tree is built and meets its budget, but its first global route overflows on
-Metal3 (2,623 tracks) because the bit slices run east to west and the tile keeps to Metal1 to
-Metal4, and setup then misses by 0.38 ns (runs/tile_05_clock_tree.rst). Still to come: the top's
-clock trunk, scan stitching in the tiles, a routable tile placement, routing, GDS, the tile's routed views, the whole sign-off at both levels, flat timing, the
-clock measurements and coverage. The top's utilization target of 62% is missed (31%), because its
-strips are sized by the SRAMs they hold and the top's own logic came out at a third of its plan.
-The misses with their figures are listed in [signoff/pending](signoff/pending).
+The last whole sign-off runs of this commit pass at both levels (`SIGNOFF PASS dentil_tile`,
+`SIGNOFF PASS dentil_cgra`; runs/signoff_whole.rst). Three targets of the plan stay open, each
+listed with its figure in [signoff/pending](signoff/pending): the top's utilization is 32% of its
+free rows against 62%, because its strips are sized by the SRAMs they hold and its own logic came
+out at a third of its planned size (nothing was padded); the cell counts differ from the plan; and
+the top's equivalence proof leaves the whole scan output port out.
+
+Weak points that no check fails on, listed so they are not lost: both global routes report
+overflow against their held-back capacity, which only the detailed router resolves; our flow's
+extraction has one RC model, so its slow and fast parasitics are the same and read about 11% less
+wire than sign-off's slow corner; the top's `scan_en` is buffered by repair (678 buffers, depth
+20) rather than as a balanced tree; one strip net keeps a ring of wire that the router could not
+open (no open, listed by the layout check); and sign-off's RTL check rests 103 of the tile's 7,464
+compare points, all product bits, on random cycles.
 
 ## Building and testing
 
@@ -60,13 +79,19 @@ The test command is
 
 which `.ci/run` calls after installing what it uses. It runs the model's self-test, checks that the
 generated golden signature and test vectors equal what their generators write, runs
-`signoff run --only lock,design,bench` at both levels and the mutants at the top, places both levels
-at full size, runs `signoff run --early` on each placed level, holds the placed levels to the
-floorplan and scan targets with `scripts/check_floorplan.sh`, and proves each level's placed netlist
-equal to the RTL with the equivalence checker (`make equiv`).
+`signoff run --only lock,design,bench` at both levels, sign-off's coverage group and the mutants at
+both levels, the stuck-fault test and the four-state reset runs. It then builds both levels at full
+size through detailed routing, with their GDS and the tile's views (`make flow`), and runs our own
+checks of the routed levels (`make layout-checks`): each level's layout check in every mode (timing
+gaps, constraints that match nothing, macros, supplies, unrouted nets, router violations, and negative
+slack that `signoff/pending` does not list), the slice-site check of the routed tile, the scan shift
+through every chain of the routed netlists, the clock measurement and flat timing. Last come the
+equivalence proofs of both routed netlists, `signoff run --early` on each placed level and the
+floorplan check. On the build machine the whole run takes about ten minutes.
 
-Other targets: `make place-tile`, `make views-tile`, `make place-top`, `make image-tile`,
-`make image-top`, and `make signoff`, which runs the whole sign-off at both levels.
+`make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
+of the top, in that order. Other targets: `make final-tile`, `make gds-top`, `make image-tile`,
+`make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
 
 ## Layout
 
@@ -75,10 +100,10 @@ Other targets: `make place-tile`, `make views-tile`, `make place-top`, `make ima
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the generators of the golden signature and vectors |
-| tests/cases/ | test vectors written by the model |
-| constraints/ | SDC by level and mode |
-| flow/ | floorplan, placement and view scripts of each level |
-| scripts/ | the floorplan check and the layout picture |
+| tests/ | test vectors written by the model, the stuck-fault test and the scan shift test |
+| constraints/ | SDC by level and mode, and the tile's layout SDC |
+| flow/ | the layout stages of each level |
+| scripts/ | checks of our own, the GDS merge, the abstract clip and the layout picture |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | runs/ | the run table and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
