@@ -798,15 +798,16 @@ Measured synthesis counts
 
 The counts below exclude buffers and tie cells. The tile's come from the run in
 ``runs/tile_04_bist_coverage.rst`` (18,597 at the first synthesis,
-``runs/tile_01_synthesis.rst``) and the top's from the synthesis of
-``runs/top_placement.rst`` (both at the slow corner, 6.45 ns, registers kept).
+``runs/tile_01_synthesis.rst``) and the top's from the whole sign-off run of the
+frozen RTL (``runs/signoff_whole.rst``, 8,916 at ``runs/top_placement.rst``), both
+synthesized at the slow corner, 6.45 ns, registers kept.
 
 ================ ========= ========== ========================= =====
 level            planned   measured   run                       ratio
 ================ ========= ========== ========================= =====
 ``dentil_tile``  17,000    19,167     tile_04_bist_coverage     1.13
-``dentil_cgra``  25,000    8,916      top_placement             0.36
-block            127,000   123,918    six tiles and the top     0.98
+``dentil_cgra``  25,000    8,923      top sign-off              0.36
+block            127,000   123,925    six tiles and the top     0.98
 ================ ========= ========== ========================= =====
 
 ``PE_ROWS`` stays at 4. It is the value within 2 to 4 nearest the planned size:
