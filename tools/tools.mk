@@ -4,6 +4,10 @@ PNR        ?= laypnr
 SIM        ?= poppy
 EQUIV      ?= eqcheck
 
+# Hooks that hold the router's own commands, sourced by every layout script
+PNR_HOOKS  ?= $(CURDIR)/tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # Synthesis and place-and-route command lines
 SYNTH_RUN   = $(SYNTH)
 PNR_RUN     = $(PNR) -no_init -exit
