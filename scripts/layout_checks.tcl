@@ -125,7 +125,7 @@ proc check_wires {} {
     }
     if {$unrouted >= 10} { layout_fault "$unrouted nets have no wire in all" }
     # A ring of wire on one net is no open, so it is listed and not counted.
-    with_output_to_variable text { set faults [check_wiring -verbose] }
+    lassign [wiring_faults] faults text
     set rings [regexp -all -line {^Loop } $text]
     foreach line [split $text "\n"] {
         if {[string match "Loop *" $line]} { puts "note: ring of wire: $line" }
@@ -137,7 +137,7 @@ proc check_wires {} {
 
 # The router's own rule check of the routed database
 proc check_rules {report} {
-    detailed_route -check_only -output_drc $report
+    check_route_rules $report
     set file [open $report]
     set text [read $file]
     close $file

@@ -9,7 +9,7 @@ define_scene fast -liberty $::env(LIB_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timer $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 check_constraints
 check_instances

@@ -1,5 +1,6 @@
 # Settings shared by the tile's stages
 
+source $::env(PNR_HOOKS)
 set tile_dir $::env(TILE_DIR)
 set tile_top dentil_tile
 

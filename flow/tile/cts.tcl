@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # Tree within the tile's budget
 # Leaves of eight for the kit's fanout limit. The bound on skew keeps the builder from spending
 # skew on timing; 50 ps of the 0.2 ns budget stay for the routed wires.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -may_skew 0 -useful_skew 0
+build_clock_tree 0.15 -sink_clustering_size 8
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -18,24 +18,23 @@ set_global_routing_layer_adjustment Metal3-Metal4 0.15
 global_route -allow_congestion
 
 # The global route reads overflow on Metal3, but the detailed router finds room beside the tracks
-detailed_route -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1 \
-    -droute_time_limit $::env(TILE_ROUTE_SECONDS)
+route_in_detail $::env(TILE_ROUTE_SECONDS) -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1
 
 # Setup and hold on extracted wires, at both corners
 set_dont_touch [get_cells input*]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
+repair_on_extracted_wires 0.05 0.05 $rules
 
 # Rings of wire left by the router; one that stays is no open, and the layout check lists it
-puts "rings or markers left: [finish_route]"
+puts "rings or markers left: [open_wire_rings]"
 
 # Fill, no decap cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas
-detailed_route -check_only -output_drc $tile_dir/reports/11_route_drc.rpt
+check_route_rules $tile_dir/reports/11_route_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timer $rules
 set report [open $tile_dir/reports/11_route_corners.txt w]
 foreach scene {slow fast} {
     puts $report "== $scene"

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # line up with the tiles' registers, not with their pins, and the trunk reaches the tile pins
 # earlier by the tile's own insertion. Leaves drive eight sinks at most for the kit's fanout
 # limit, and no skew is spent on timing.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -may_skew 0 -useful_skew 0
+build_clock_tree 0.15 -sink_clustering_size 8
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

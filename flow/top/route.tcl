@@ -31,7 +31,7 @@ if {[check_antennas -report_file $::env(REPORTS)/9_antennas.txt] != 0} {
 }
 
 # Rings of wire left by the router; one that stays is no open, and the layout check lists it
-puts "rings or markers left: [finish_route]"
+puts "rings or markers left: [open_wire_rings]"
 
 # Fill
 # Filler cells only: the kit's decap cells break the Metal1 spacing rule M1.b.

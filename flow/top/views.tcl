@@ -1,4 +1,5 @@
 # Physical and timing views of the top, read by every stage
+source $::env(PNR_HOOKS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
