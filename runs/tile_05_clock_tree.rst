@@ -33,7 +33,9 @@ The tree
 ::
 
     [INFO CTS-0016]     Fanout distribution for the current clock = 3:1, 4:3, 5:3, 6:11, 7:32, 8:257..
-    [INFO CTS-0901]  Latency 1402.7 - 1448.8 ps, skew 46.0 ps, largest slew at a register 112.3 ps, wire 42880 um
+
+The tree builder reports latencies of 1402.7 to 1448.8 ps, 46.0 ps of skew and 42,880 um of wire
+(its line is in ``tools/log_excerpts.rst``).
 
 385 buffers, 8 to 10 levels; the first clock gate is reached 1.17 ns before the last register. The
 latency reports include the 5% early and late derates, which by themselves make about 0.14 ns of the
@@ -74,7 +76,9 @@ Global route overflows
     Metal2           38106         30903           81.10%             0 /  3 / 368
     Metal3          124267        110122           88.62%             3 /  0 / 2200
     Metal4          112317         57213           50.94%             0 /  2 / 55
-    [WARNING GRT-9012] 61% of the die asks for more than detailed routing can fill, up to 137% near (475.2, 216.0) um.
+
+The router adds that 61% of the die asks for more than detailed routing can fill, up to 137% near
+(475.2, 216.0) um (``tools/log_excerpts.rst``).
 
 Overflow is 2,623 tracks on gcell edges, 2,200 of them on Metal3. After the repair on routed wires
 the second route reports 2,677 tracks over 115% and up to 141%, around the same spot. The slices run

@@ -23,13 +23,10 @@ The floorplan had to change
 
 The first global route, with the configuration SRAMs in the middle of the south strip as planned,
 did not finish. Under tiles 2 and 3 the strip keeps only a 40 um channel above the SRAMs, and every
-net along the strip has to pass there::
-
-    [WARNING GRT-1285] 985 nets must cross the edge of the area from (2592.0, 122.4) to (3369.6,
-    172.8) um, but at these settings the router counts 304 tracks across it, so the route can't
-    finish. Macros there: u_config_ram_0.u_sram, u_tile_2.
-    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 359% near
-    (2980.8, 172.8) um.
+net along the strip has to pass there. The router found 985 nets that must cross the edge of the
+area from (2592.0, 122.4) to (3369.6, 172.8) um over ``u_config_ram_0`` and ``u_tile_2``, against
+304 tracks, and up to 359% of what detailed routing can fill near (2980.8, 172.8) um (its lines are
+in ``tools/log_excerpts.rst``).
 
 We moved each configuration SRAM under a buffer stack, into a corner of the die, still flipped so
 that its pins face north (run B). The strip under the tiles is then free for logic and wires, but
@@ -106,15 +103,15 @@ registers and SRAMs up with the tiles' registers, not with their pins. We checke
 scratch copy of the v0 view with 1.45 ns set there: the tile pins moved from 1.75 ns to 0.67 to
 0.89 ns, the top's registers stayed near 2.4 ns. A hand-built trunk with taps per tile and delay
 towards the top's flops would do the same by hand and needs rebuilding for every new tile view, so
-we let the builder read the view. Leaves drive at most eight sinks, ``-max_skew 0.15`` and no
+we let the builder read the view. Leaves drive at most eight sinks, skew is bounded at 0.15 ns and no
 useful skew. ``pclk`` gets its own tree of 15 buffers (428 ps).
 
 ::
 
     [INFO CTS-0018]     Created 619 clock buffers.
-    [INFO CTS-0901]  Latency 1173.3 - 2331.9 ps, skew 1158.7 ps, largest slew at a register 93.7 ps
 
-The skew in that line counts the tile pins as plain sinks. ``flow/top/clock_report.tcl`` measures
+The builder reports latencies of 1173.3 to 2331.9 ps and 1158.7 ps of skew
+(``tools/log_excerpts.rst``). That skew counts the tile pins as plain sinks. ``flow/top/clock_report.tcl`` measures
 each sink with the timer, and the block-wide figures add the tile's tree as its view gives it
 (``report_clock_latency -include_internal_latency``). At ``10_final``, extracted, with derates:
 
