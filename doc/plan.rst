@@ -875,56 +875,161 @@ Die and strips
 --------------
 
 The six tiles stand in one row with plain 20.16 um channels (42 sites), so the
-row is 6 x 846.72 + 5 x 20.16 = 5,181.12 um wide and 635.04 um tall. The top's
-logic and SRAMs sit in three strips:
+row is 6 x 846.72 + 5 x 20.16 = 5,181.12 um wide and 635.04 um tall. Everything
+else sits in a strip at each end and a strip under the tile row. The outline is
+set by the SRAMs, so we start from them.
 
-* Each end strip holds a memory column and a column of logic beside the tile row.
-  The memory column is a configuration SRAM (784.48 x 118.78 um) at the core
-  bottom, flipped so that its pins face north, then a 74 um channel that its pin
-  registers share with the lowest stream buffer, then the four stream buffers
-  (702.83 x 136.97 um), each over a 30 um channel but the lowest. Each buffer
-  stays level with its PE row within 30 um. A 10.08 um lane between the column
-  and the die edge carries wires between the channels.
-* The logic column beside the tile row is 90 um wide in the west, for the feeders
-  and stream in, and 180 um in the east, where the stream-out queue (about
-  40,000 um2 of cells) sits beside the collectors and stream out.
-* The south strip under the tile row holds the loader, array control, the strip
-  stages, BIST and the APB block. The configuration SRAMs were planned in its
-  middle with ``clk`` between them, but the 40 um channel above them could not
-  carry the strip's nets (the global route asked 359% of the tracks there,
-  ``runs/top_routing.rst``), so they moved to the corners.
+What the SRAMs ask
+~~~~~~~~~~~~~~~~~~
 
-With the 9.6 um core margin the west strip is 9.6 + 10.08 + 702.83 + 90 =
-812.64 um and the east strip 902.88 um (whole sites), so the die is
+Every pin of both SRAM kinds is on one long edge (the south edge unrotated), on
+Metal1 to Metal4, and the macros block Metal1 to Metal4 over their whole area.
+Metal5 runs over them, east to west only. So each SRAM needs a channel of rows
+against its pin edge, and every net between that channel and the rest of the
+design leaves through one of the channel's two ends.
 
-    812.64 + 5,181.12 + 902.88 = 6,896.64 um wide.
+================================ ======= ========= ============== ==============
+SRAM                             pins    captures  pin registers  nets out of
+                                 used    at pins   (inputs)       the channel
+================================ ======= ========= ============== ==============
+stream buffer (2P, 702.83 wide)  about   32        about 80       about 110
+                                 120
+configuration (1P, 784.48 wide)  about   64        about 140      about 200
+                                 200
+================================ ======= ========= ============== ==============
 
-The memory column is 118.78 + 74 + 4 x 136.97 + 3 x 30 = 830.66 um, which is 220
-rows (831.60 um), so the core runs from 11.34 to 842.94 um and the die is
-854.28 um tall. The tile row stands 11.34 um below the core top, at
-y = 196.56 um, and the south strip takes the 196.56 um below it. The die is
+Only the read captures must stand at the pins (read data arrive 5.2 to 5.4 ns
+after the clock, see SRAM read margin). The wrapper's input registers, the hold
+cells in front of the inputs and the port logic go wherever the placer finds
+room, and that is mostly the channel. In the first routed top a single buffer's
+30 um channel held about 14,000 um2 of cells, and the channel shared by the
+configuration SRAM and the lowest buffer (74 um) about 32,000 um2
+(``runs/top_floorplan.rst``).
 
-    6,896.64 um x 854.28 um = 5.89 mm2,
+The binding figure is not the channel's area but its ends. A channel of h um
+offers h / 0.42 tracks on each of Metal1, Metal3 and Metal5, and after the cells'
+own use of Metal1 and the global router's reserve on Metal3 and Metal5 about 3
+tracks per um in all. Two SRAMs whose pin edges
+face each other can share one channel, which saves a halo and a channel, but
+the channel then carries both SRAMs' nets through the same ends.
 
-within the 7 mm2 cap of the requirements, and the core is 9.60 to 6,887.04 um by
-11.34 to 842.94 um (5.72 mm2). These sizes are fixed at RTL freeze; the
-floorplan script derives them from the tile's abstract and the SRAM sizes, so a
-change of either shows in the die.
+Two more facts shape the strips:
 
-The macros leave 1.29 mm2 of rows, of which the top's routed cells (413,700 um2
-with scan, tree, repair and antenna diodes) fill 32%, against the planned 62%.
-The strips cannot shrink below the SRAMs that they hold, so this is a miss of the
-utilization target that no change of the outline can mend without padding the
-design. It is listed as open.
+* Each stream buffer stays level with its PE row, so that stream data run west to
+  east from the west edge through the input buffers, the tiles and the output
+  buffers to the east edge. The four buffers of a column therefore stand in
+  order, with the lowest next to the south strip.
+* The configuration SRAM is 81.65 um wider than a buffer. A strip is at least a
+  core margin and a configuration SRAM wide, and anything that the tile row does
+  not cover must join the south strip through rows, not through a gap of a few
+  microns between an SRAM corner and a tile.
+
+Smallest outline
+~~~~~~~~~~~~~~~~
+
+With a core margin of 4.8 um at the sides and one row (3.78 um) at the top and
+bottom, the narrowest strip is 4.8 + 784.48 + 4 (halo) = 793.28 um, and the die
+is at least 5,181.12 + 2 x 793.44 = 6,768 um wide. The column holds 118.78 +
+4 x 136.97 = 666.66 um of SRAMs, and at least three channels, with pairs
+sharing. At the 30 um that a single buffer's channel needed, the column is about
+760 um and the die 6,768 x 771 um = 5.22 mm2. That is the smallest outline that
+the macros allow, and it lies under the 5.27 mm2 goal. It does not route
+(attempt 1 below), so the outline is set by routing, not by area.
+
+Attempts
+~~~~~~~~
+
+Three arrangements were laid out and judged at global route
+(``runs/top_floorplan.rst`` has the figures and pictures):
+
+1. The configuration SRAM at the core bottom with its pins north, sharing a
+   channel with the lowest buffer; the buffers in facing pairs (rows 1 and 2
+   share a channel, row 3 alone at the top); strips only as wide as the
+   configuration SRAM; 30 to 34 um channels; 5.22 to 5.27 mm2. Global routing
+   overflowed on about 10,000 to 14,000 gcell edges. The channel ends could not
+   carry two SRAMs' nets, and where the configuration SRAM reached under the
+   end tile, every net between the column and the south strip had to pass a
+   10 um window.
+2. As attempt 1, with channels of 48, 40 and 28 um and every register that
+   drives an SRAM input placed against its pin, so that only the registers' own
+   inputs leave the channel (5.44 mm2). The overflow rose to about 22,600: the
+   registers' data, scan and clock nets filled the middle of each shared
+   channel. Without the pin registers the same outline overflowed on about
+   4,600 edges and missed setup at global route.
+3. The configuration SRAM at the core bottom with its pins south, over a channel
+   that runs straight into the south strip, so that the loader and the APB
+   block reach it along the bottom rows. Above it the buffers stand in two
+   facing pairs (rows 0 and 1, rows 2 and 3), each pair over one 46 um channel.
+   Each strip has a corridor of rows between its configuration SRAM and the
+   tile row, which joins the south strip to the logic beside the buffers. The
+   stream-out queue sits in a 70 um lane at the east edge, beside its pins and
+   its buffers' read ports, so that the output buffers' read data and the
+   ``m_axis`` lanes leave their channels at the die edge and not at the tile
+   side. 5.55 mm2; the global route overflowed on about 2,200 edges, the
+   detailed router finished with no violation and the flow met timing at both
+   corners.
+
+Attempt 3 is the floorplan. Its column, from the core bottom up:
+
+======================================== ========= ================================
+item                                     height    pins
+======================================== ========= ================================
+channel                                  30        configuration SRAM's
+configuration SRAM (R0)                  118.78    south
+gap                                      1         none (Metal4 shapes touch)
+input or output buffer, row 0 (MX)       136.97    north
+channel                                  46        rows 0 and 1
+buffer, row 1 (R0)                       136.97    south
+gap                                      1
+buffer, row 2 (MX)                       136.97    north
+channel                                  46        rows 2 and 3
+buffer, row 3 (R0)                       136.97    south
+total                                    790.66
+======================================== ========= ================================
+
+Two SRAMs that stand back to back keep 1 um apart: with their outlines touching,
+their Metal4 shapes shorted in 100 places. The column is 210 rows (793.8 um), so
+the core runs from 3.78 to 797.58 um and the die is 801.36 um tall. The tile row
+stands at the core top, from 162.54 to 797.58 um, and the south strip takes the
+158.76 um under it. The buffer of row r is level with PE row r to within 46 um
+(the centre of each buffer lies inside its PE row).
+
+The strips are a core margin, a lane at the die edge, the configuration SRAM and
+a corridor to the tile row:
+
+* west: 4.8 + 10 + 784.48 + 40 = 839.52 um (whole sites). The feeders and stream
+  in fill the corridor and the 81.65 um beside the narrower buffers.
+* east: 4.8 + 70 + 784.48 + 40 = 899.52 um. The 70 um lane holds the stream-out
+  queue (about 40,000 um2 of cells) by the ``m_axis`` pins.
+
+So the die is
+
+    839.52 + 5,181.12 + 899.52 = 6,920.16 um by 801.36 um = 5.546 mm2,
+
+6% less than the first routed floorplan (5.89 mm2) and within the 7 mm2 cap, but
+above the 5.27 mm2 goal. The goal is listed as missed, with this figure and its
+cause: the column's channels, not its SRAMs, set the height, and channels narrow
+enough to reach the goal did not route. The floorplan script derives every size
+from the tile's abstract, the SRAM sizes and the column list, so a change of any
+of them shows in the die.
+
+The macros leave 1.125 mm2 of rows. The top's routed cells (about 420,000 um2
+with scan, tree, repair and antenna diodes) fill 37% of them, against the
+specification's 62%. The south strip is the cause: the column sets the die
+height, and the south strip under the 635 um tile row is then 158.76 um tall
+(0.82 mm2 of rows) for about 200,000 um2 of logic. Nothing is padded to move
+the figure, and it stays listed as open.
 
 Pins
 ----
 
 Stream in (``s_axis_*``) is on the west edge and stream out (``m_axis_*``) on the
-east edge, each at the height of the buffers it serves. APB, the clocks, the
-resets and the scan ports are on the south edge, with ``clk`` and ``rst_n`` under
-the middle of the tile row (x = 3,403.20 um) and the APB pins beside the APB
-block.
+east edge. The 16 data pins of row r sit at the height of the channel of the
+buffer of row r, in the half of a shared channel next to that buffer's pins, and
+the handshakes in the configuration SRAM's channel at the bottom. APB, the
+clocks, the resets and the scan ports are on the south edge, with ``clk`` and
+``rst_n`` under the middle of the tile row (x = 3,430.08 um) and the APB pins
+beside the APB block.
 
 Power
 -----

@@ -262,11 +262,15 @@ if {$level eq "tile"} {
         pass "channels: no cell between tiles"
     }
 
-    # Memories: buffers in the end strips, configuration RAMs in the south strip with pins north
+    # Memories: each buffer in its end strip and level with its PE row, each configuration RAM
+    # under a buffer column with its pins south
     set west_edge [[lindex $tiles 0] getBBox]
     set east_edge [[lindex $tiles end] getBBox]
+    set pe_bottom [expr {[um [$west_edge yMin]] + 8 * 3.78}]
     set misplaced {}
     for {set r 0} {$r < 4} {incr r} {
+        set row_low [expr {$pe_bottom + $r * 151.2}]
+        set row_high [expr {$row_low + 151.2}]
         foreach {pattern side} [list "u_in_buffer_$r*" west "u_out_buffer_$r*" east] {
             set found 0
             foreach inst [$block getInsts] {
@@ -275,35 +279,36 @@ if {$level eq "tile"} {
                 set box [$inst getBBox]
                 if {$side eq "west" && [$box xMax] > [$west_edge xMin]} { lappend misplaced [$inst getName] }
                 if {$side eq "east" && [$box xMin] < [$east_edge xMax]} { lappend misplaced [$inst getName] }
+                set centre [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {$centre < $row_low || $centre > $row_high} {
+                    lappend misplaced [format "%s centre at %.1f, PE row %d at %.1f to %.1f" \
+                        [$inst getName] $centre $r $row_low $row_high]
+                }
             }
             if {!$found} { lappend misplaced "$pattern missing" }
         }
     }
-    set config_boxes {}
+    set configs 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || ![string match u_config_ram_* [$inst getName]]} continue
+        incr configs
         set box [$inst getBBox]
-        if {[$box yMax] > [$west_edge yMin]} { lappend misplaced [$inst getName] }
-        if {[$inst getOrient] ni {MX R180}} { lappend misplaced "[$inst getName] [$inst getOrient]" }
-        lappend config_boxes [list [$box xMin] [$box xMax]]
-    }
-    set config_boxes [lsort -integer -index 0 $config_boxes]
-    if {[llength $config_boxes] != 2} {
-        lappend misplaced "[llength $config_boxes] configuration RAMs"
-    } else {
-        set gap_min [lindex $config_boxes 0 1]
-        set gap_max [lindex $config_boxes 1 0]
-        set spacing [um [expr {$gap_max - $gap_min}]]
-        if {$spacing < 40.0} { lappend misplaced [format "configuration RAMs %.1f um apart" $spacing] }
-        foreach port {clk rst_n} {
-            set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-            if {[$box xMin] < $gap_min || [$box xMax] > $gap_max} { lappend misplaced "$port not between the RAMs" }
+        if {[$box xMax] > [$west_edge xMin] && [$box xMin] < [$east_edge xMax]} {
+            lappend misplaced "[$inst getName] under the tile row"
         }
+        if {[$inst getOrient] ni {R0 MY}} { lappend misplaced "[$inst getName] [$inst getOrient], pins not south" }
+    }
+    if {$configs != 2} { lappend misplaced "$configs configuration RAMs" }
+    set middle [um [expr {([$west_edge xMin] + [$east_edge xMax]) / 2}]]
+    foreach port {clk rst_n} {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($x - $middle) > 20.0} { lappend misplaced [format "%s at x = %.1f, not under the middle of the tile row" $port $x] }
     }
     if {[llength $misplaced]} {
         fail "memories: $misplaced"
     } else {
-        pass "memories: buffers in the end strips, configuration RAMs 40 um apart with pins north, clk and rst_n between"
+        pass "memories: buffers in the end strips level with their PE rows, configuration RAMs in the end strips with pins south, clk and rst_n under the middle of the tile row"
     }
 }
 

@@ -5,19 +5,37 @@ read_verilog $::env(NETLIST)
 link_design dentil_cgra
 read_sdc $::env(SDC)
 
+# Memory columns
+# Each end strip holds a column of SRAMs, listed from the core bottom up. An SRAM's pins are on
+# one long edge, so a channel of rows lies against that edge for its pin registers, and two
+# SRAMs whose pin edges face each other share one channel. MX turns the pins north; the east
+# column mirrors the west one. A channel's height comes from the registers and hold cells that
+# it holds (see the plan, Die and strips). SRAMs that stand back to back keep a gap of 1 um,
+# since their Metal4 shapes run up to the outline and short where the outlines touch.
+set column {
+    {channel 30}
+    {config_ram 0 R0}
+    {gap 1.0}
+    {buffer 0 MX}
+    {channel 46}
+    {buffer 1 R0}
+    {gap 1.0}
+    {buffer 2 MX}
+    {channel 46}
+    {buffer 3 R0}
+}
+
 # Die and rows
-# The width is the tile row plus a strip at each end. A strip holds the core margin, a 10 um lane
-# for wires between the channels of the memory column, a stream buffer and a column of logic
-# beside the tile row: 90 um for the feeders in the west, 180 um in the east, where the
-# stream-out queue (about 40,000 um2 of cells) joins the collectors.
-# The height is the memory column at each end: a configuration SRAM at the core bottom with its
-# pins north, a 74 um channel that its pin registers share with the lowest buffer's, and four
-# buffers, each over a 30 um channel but the lowest. The tile row stands as far below the core
-# top as the core top is below the die edge, and the south strip takes the rest.
+# A strip is its configuration SRAM and a corridor of rows between that SRAM and the tile row.
+# The corridor joins the south strip to the logic column beside the narrower buffers, and holds
+# logic of its own: 40 um in the west for the feeders, 90 um in the east for the collectors and
+# the stream-out queue. The core keeps a margin of ten sites at the sides and one row at the top
+# and bottom for the pins. The height is the memory column, and the tile row stands at the core
+# top.
 set site_width 0.48
 set row_height 3.78
-set core_left [expr {20 * $site_width}]
-set core_bottom [expr {3 * $row_height}]
+set core_left [expr {10 * $site_width}]
+set core_bottom $row_height
 set db [ord::get_db]
 proc master_size {db name} {
     set master [$db findMaster $name]
@@ -26,17 +44,30 @@ proc master_size {db name} {
 lassign [master_size $db dentil_tile] tile_width tile_height
 lassign [master_size $db $::env(SRAM_2P)] buffer_width buffer_height
 lassign [master_size $db $::env(SRAM_1P)] config_width config_height
+set macro_height [dict create buffer $buffer_height config_ram $config_height]
 set channel [expr {ceil(20.0 / $site_width) * $site_width}]
 set row_width [expr {6 * $tile_width + 5 * $channel}]
-set lane 10.08
-set west_strip [expr {ceil(($core_left + $lane + $buffer_width + 90.0) / $site_width) * $site_width}]
-set east_strip [expr {ceil(($core_left + $lane + $buffer_width + 180.0) / $site_width) * $site_width}]
+proc strip_width {core_left lane sram_width corridor} {
+    expr {ceil(($core_left + $lane + $sram_width + $corridor) / 0.48) * 0.48}
+}
+set west_lane 10.0
+set east_lane 70.0
+set west_strip [strip_width $core_left $west_lane $config_width 40.0]
+set east_strip [strip_width $core_left $east_lane $config_width 40.0]
 set die_width [expr {$west_strip + $row_width + $east_strip}]
-set column_height [expr {$config_height + 74.0 + 4 * $buffer_height + 3 * 30.0}]
+set column_height 0
+foreach entry $column {
+    lassign $entry kind value
+    if {$kind in {channel gap}} {
+        set column_height [expr {$column_height + $value}]
+    } else {
+        set column_height [expr {$column_height + [dict get $macro_height $kind]}]
+    }
+}
 set core_rows [expr {int(ceil($column_height / $row_height))}]
 set die_height [expr {2 * $core_bottom + $core_rows * $row_height}]
-puts [format "die %.2f x %.2f um: tile row %.2f, strips %.2f and %.2f, memory column %.2f" \
-    $die_width $die_height $row_width $west_strip $east_strip $column_height]
+puts [format "die %.2f x %.2f um = %.3f mm2: tile row %.2f, strips %.2f and %.2f, memory column %.2f" \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}] $row_width $west_strip $east_strip $column_height]
 set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
 set core_top [expr {$core_bottom + $core_rows * $row_height}]
 initialize_floorplan -site CoreSite \
@@ -78,7 +109,7 @@ foreach {kind set count} [list tiles $tiles 6 in_buffers $in_buffers 4 out_buffe
 # Tiles stand 20 um apart (rounded up to whole sites). All tiles face the same way, so the link
 # pins of neighbours meet at the same heights.
 set tile_left $west_strip
-set tile_bottom [expr {$core_top - $core_bottom - $tile_height}]
+set tile_bottom [expr {$core_top - $tile_height}]
 if {abs(fmod($tile_bottom - $core_bottom + 1e-6, $row_height)) > 1e-3} {
     error "tile row at $tile_bottom is off the rows"
 }
@@ -88,29 +119,49 @@ dict for {index inst} $tiles {
 }
 set tile_right [expr {$tile_left + $row_width}]
 
-# Stream buffers
-# Each buffer's pins are on its south edge and face a 30 um logic channel under it. The stack
-# starts at the core top, so that each buffer stays level with its PE row, within 30 um.
-set buffer_pitch [expr {$buffer_height + 30.0}]
-set west_buffer_x [expr {$core_left + $lane}]
-set east_buffer_x [expr {$core_right - $lane - $buffer_width}]
-if {$west_buffer_x + $buffer_width + 40.0 > $tile_left || $east_buffer_x - 40.0 < $tile_right} {
-    error "strips are too narrow for the stream buffers and their feeder column"
-}
-foreach row {0 1 2 3} {
-    set y [expr {$core_top - $buffer_height - (3 - $row) * $buffer_pitch}]
-    place_macro -macro_name [[dict get $in_buffers $row] getName] -location [list $west_buffer_x $y] -orientation R0 -exact
-    place_macro -macro_name [[dict get $out_buffers $row] getName] -location [list $east_buffer_x $y] -orientation MY -exact
+# Memory columns, bottom up
+# The west column stands at the core's west edge, the east one mirrors it. The column fills the
+# core height, so each buffer stays level with its PE row.
+set west_column_x [expr {$core_left + $west_lane}]
+set mirrored [dict create R0 MY MX R180]
+set y $core_bottom
+foreach entry $column {
+    lassign $entry kind index orient
+    if {$kind in {channel gap}} {
+        set y [expr {$y + $index}]
+        continue
+    }
+    if {$kind eq "buffer"} {
+        set west [dict get $in_buffers $index]
+        set east [dict get $out_buffers $index]
+        set width $buffer_width
+    } else {
+        set west [dict get $config_rams 0]
+        set east [dict get $config_rams 1]
+        set width $config_width
+    }
+    set east_x [expr {$core_right - $east_lane - $width}]
+    place_macro -macro_name [$west getName] -location [list $west_column_x $y] -orientation $orient -exact
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation [dict get $mirrored $orient] -exact
+    set y [expr {$y + [dict get $macro_height $kind]}]
 }
 
-# Configuration SRAMs
-# One under each buffer stack, in the corners of the die, flipped so that their pins face north
-# into the channel under the lowest buffer. In the middle of the south strip they left a 40 um
-# channel under tiles 2 and 3 for every net along the strip, which global routing could not fit.
-place_macro -macro_name [[dict get $config_rams 0] getName] \
-    -location [list $west_buffer_x $core_bottom] -orientation MX -exact
-place_macro -macro_name [[dict get $config_rams 1] getName] \
-    -location [list [expr {$core_right - $lane - $config_width}] $core_bottom] -orientation MX -exact
+# A configuration SRAM is wider than the buffers and may reach under the end tiles, but no SRAM
+# comes within a halo of a tile.
+proc boxes_meet {a b gap} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set gap [ord::microns_to_dbu $gap]
+    expr {[$box_a xMin] < [$box_b xMax] + $gap && [$box_b xMin] < [$box_a xMax] + $gap &&
+          [$box_a yMin] < [$box_b yMax] + $gap && [$box_b yMin] < [$box_a yMax] + $gap}
+}
+foreach sram [concat [dict values $in_buffers] [dict values $out_buffers] [dict values $config_rams]] {
+    foreach tile [dict values $tiles] {
+        if {[boxes_meet $sram $tile 4.0]} {
+            error "[$sram getName] comes within 4 um of [$tile getName]"
+        }
+    }
+}
 
 # Keep-outs
 # Rows stop 4 um short of every macro, and the channels between tiles stay plain: the

@@ -15,25 +15,53 @@ proc south_region {pins low high} {
     set_io_pin_constraint -pin_names $pins -region "bottom:[expr {round($low)}]-[expr {round($high)}]"
 }
 
+# The rows against an SRAM's pin edge, as a low and high height. The channel runs from that edge
+# to the next macro or the core edge; where the next SRAM's pins face the same channel, each
+# SRAM takes the half next to its own edge.
+proc pins_up {inst} { expr {[$inst getOrient] in {MX R180}} }
+proc pin_channel {inst} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set up [pins_up $inst]
+    set core [[ord::get_db_block] getCoreArea]
+    set reach [expr {$up ? [ord::dbu_to_microns [$core yMax]] - $y1 : $y0 - [ord::dbu_to_microns [$core yMin]]}]
+    set shared 0
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+        lassign [box_of $other] u0 v0 u1 v1
+        if {$u1 <= $x0 || $u0 >= $x1} continue
+        set gap [expr {$up ? $v0 - $y1 : $y0 - $v1}]
+        if {$gap < 0 || $gap >= $reach} continue
+        set reach $gap
+        set shared [expr {[string match RM_* [[$other getMaster] getName]] && [pins_up $other] != $up}]
+    }
+    set depth [expr {$shared ? $reach / 2 : min($reach - 3, 24)}]
+    if {$up} {
+        return [list [expr {$y1 + 1}] [expr {$y1 + $depth}]]
+    }
+    return [list [expr {$y0 - $depth}] [expr {$y0 - 1}]]
+}
+proc side_region {side range} {
+    lassign $range low high
+    return "$side:[expr {round($low)}]-[expr {round($high)}]"
+}
+
 # Stream lanes
-# Lane r enters (or leaves) at the height of the logic channel under the buffer of row r, so
-# its port buffers and registers sit at the west (east) end of that channel.
+# Lane r enters (or leaves) at the height of the pin channel of the buffer of row r, so its port
+# buffers and registers sit at the outer end of that channel.
 foreach row {0 1 2 3} {
     set first [expr {16 * $row}]
     set last [expr {$first + 15}]
-    set y0 [lindex [box_of [dict get $in_buffers $row]] 1]
     set_io_pin_constraint -pin_names [bus_bits s_axis_tdata $first $last] \
-        -region "left:[expr {round($y0 - 27)}]-[expr {round($y0 - 3)}]"
-    set y0 [lindex [box_of [dict get $out_buffers $row]] 1]
+        -region [side_region left [pin_channel [dict get $in_buffers $row]]]
     set_io_pin_constraint -pin_names [bus_bits m_axis_tdata $first $last] \
-        -region "right:[expr {round($y0 - 27)}]-[expr {round($y0 - 3)}]"
+        -region [side_region right [pin_channel [dict get $out_buffers $row]]]
 }
 
-# Stream handshakes, below the lowest lane and above the configuration SRAM in the corner
-set lowest_lane [lindex [box_of [dict get $in_buffers 0]] 1]
-set handshake "[expr {round($lowest_lane - 40)}]-[expr {round($lowest_lane - 30)}]"
-set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tready s_axis_tlast} -region "left:$handshake"
-set_io_pin_constraint -pin_names {m_axis_tvalid m_axis_tready m_axis_tlast} -region "right:$handshake"
+# Stream handshakes, in the configuration SRAM's channel under the lowest lane
+set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tready s_axis_tlast} \
+    -region [side_region left [pin_channel [dict get $config_rams 0]]]
+set_io_pin_constraint -pin_names {m_axis_tvalid m_axis_tready m_axis_tlast} \
+    -region [side_region right [pin_channel [dict get $config_rams 1]]]
 
 # Core clock and reset
 # Both come in under the middle of the tile row, right under the clock trunk.
@@ -70,4 +98,4 @@ set apb_pins [concat {pclk presetn apb_psel apb_penable apb_pwrite apb_pready ap
     [bus_bits apb_paddr 0 11] [bus_bits apb_pwdata 0 31] [bus_bits apb_prdata 0 31] {scan_in[31] scan_out[31]}]
 south_region $apb_pins [expr {[dict get $scan_centre 4] + 60}] [expr {[dict get $scan_centre 5] - 60}]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 3 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
