@@ -233,3 +233,86 @@ were missed too, because every link was valid throughout the sweep.
        sweep's pattern links are invalid about one cycle in four.
      - ``tests/fault/run.sh``: all 376 stuck faults retire column 2 alone
        (``make fault-test``)
+
+Review of the top's second floorplan
+------------------------------------
+
+The top was laid out again to bring its outline toward the locked area goal (plan, Die and
+strips). Before the detailed layout, the new floorplan was reviewed by reading alone, against the
+requirements and the plan, with the kit's LEF and Liberty files for figures. The review found the
+cases below. Densities in the last column are measured on the routed top of commit ``a23f50b``
+(cells over the rows of that region).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - T1
+     - high
+     - The 30 um channel under each configuration SRAM holds about 204 pin
+       registers and 140 hold cells (about 91% of its six rows), and 139 to 200
+       nets must leave it through its ends against about 90 to 140 tracks.
+     - None in the plan. The channel's east end opens into the corridor and
+       the full height of the south strip, so the nets leave over 160 um and
+       not 30. Only the 64 read captures are fixed at the pins, and the placer
+       places the rest. The channels hold 47% (east) and 54% (west) of their
+       rows. They carry the global route's largest
+       overflow, which the detailed router closes.
+     - ``make check-top`` (no router violation, no unrouted net in any mode),
+       ``runs/top_floorplan.rst`` (attempt 3)
+   * - T2
+     - high
+     - The 46 um channel that two input buffers share sends about 188 nets out
+       of its east end, against 138 to 219 tracks.
+     - None in the plan. The wrapper's input registers and hold cells fill the
+       channel (75% west, 70% east), and the nets leave at both ends and over
+       Metal5. The routed top has no router violation there.
+     - ``make check-top``, ``runs/top_floorplan.rst``
+   * - T3
+     - high
+     - The plan's opening still gave the first outline (6,896.64 x 854.28 um) as
+       frozen with the RTL, while the floorplan derives 6,920.16 x 801.36 um.
+     - The opening now says that the tile's outline is frozen with the RTL and
+       that the top was laid out again on the frozen RTL for the locked area
+       goal. The RTL did not change.
+     - ``scripts/check_floorplan.sh`` reads the die from the placed top
+   * - T4
+     - medium
+     - The east lane holds the 40,000 um2 stream-out queue in about 52,600 um2
+       of rows (76%), with 128 read-data nets and 67 ``m_axis`` pins beside it.
+     - None. The placer spread the queue over the lane and the corridor; the
+       lane holds 48% of its rows.
+     - ``make check-top``, ``runs/top_floorplan.rst``
+   * - T5
+     - medium
+     - The plan gave no stripe widths, pitches or block current, so the IR split
+       could not be checked, and TopMetal2 fed only at its ends drops about 24 mV
+       in the stripes alone (the reviewer's estimate with eight stripes a rail
+       was 48 mV).
+     - The plan (Power) gives the grid and the current, and requires the chip
+       to feed every TopMetal2 stripe at its ends and at least once between
+       them, no more than 3.46 mm apart. Sign-off's IR check feeds the stripes
+       there.
+     - sign-off ``ir`` of ``dentil_cgra`` with those feed points
+   * - T6
+     - medium
+     - With the SRAM column setting the height, the south strip is at least
+       155 um tall, and the top cannot reach 62% utilization in any of the
+       arrangements tried.
+     - None: nothing is padded or removed to move the figure. The miss is
+       listed in ``signoff/pending`` with its cause.
+     - ``runs/top_floorplan.rst``
+   * - T7
+     - low
+     - Stale figures: the bypass hop given as about 780 um (887 um now), halos
+       of 5 um (4 um), buffer levels within 46 um (46.3 um), ``clk`` and
+       ``rst_n`` at one x, SRAM pins on Metal1 to Metal4 (Metal2), and the
+       clock table from the first floorplan.
+     - Each corrected in the plan; the clock table is measured again on the
+       routed top.
+     - ``make clock-report``

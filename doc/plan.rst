@@ -21,10 +21,13 @@ register is listed in "Dentil-CGRA interface". The requirements are in "Dentil-C
 requirements" and the fixed names and first budgets in "Dentil-CGRA
 architecture".
 
-The RTL is frozen at commit ``07dee3e``, and the outline with it: a tile is
-846.72 x 635.04 um and the die 6,896.64 x 854.28 um (5.89 mm2), as derived in
-the floorplan sections below. Since the freeze an RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit ``07dee3e``, and the tile's outline with it:
+846.72 x 635.04 um. The top's first outline (6,896.64 x 854.28 um, 5.89 mm2)
+filled only 32% of its rows, and the locked limits then set a goal of
+5,270,000 um2 on the die. The top was laid out again on the frozen RTL, and its
+outline is now 6,920.16 x 801.36 um (5.55 mm2), as derived in the floorplan
+sections below. Since the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 Numbers and names
 =================
@@ -706,7 +709,7 @@ Bypass hop
 ----------
 
 The longest link is the hop past a retired column: from column k's ``out_east``
-register, across tile k+1 and two channels (about 780 um), into column k+2's
+register, across tile k+1 and two channels (about 887 um), into column k+2's
 operand register, in one cycle. After the uncertainty, the two channels and the
 skew of two neighbor pairs, 5.85 ns is left, which we share among the three
 tiles:
@@ -838,7 +841,7 @@ total                                                       956,494
 =================================== ===== ================= ==========
 
 Utilization is the standard-cell area over the rows left free by macros and
-their 5 um halos. It is 68% in a tile and 62% in the top.
+their 4 um halos. The specification asks for 68% in a tile and 62% in the top.
 
 Tile
 ----
@@ -882,8 +885,9 @@ set by the SRAMs, so we start from them.
 What the SRAMs ask
 ~~~~~~~~~~~~~~~~~~
 
-Every pin of both SRAM kinds is on one long edge (the south edge unrotated), on
-Metal1 to Metal4, and the macros block Metal1 to Metal4 over their whole area.
+Every signal pin of both SRAM kinds is on one long edge (the south edge
+unrotated), on Metal2, and the macros block Metal1 to Metal4 over their whole
+area. Their supply pins run upright on Metal4 over the macro.
 Metal5 runs over them, east to west only. So each SRAM needs a channel of rows
 against its pin edge, and every net between that channel and the rest of the
 design leaves through one of the channel's two ends.
@@ -991,8 +995,8 @@ Two SRAMs that stand back to back keep 1 um apart: with their outlines touching,
 their Metal4 shapes shorted in 100 places. The column is 210 rows (793.8 um), so
 the core runs from 3.78 to 797.58 um and the die is 801.36 um tall. The tile row
 stands at the core top, from 162.54 to 797.58 um, and the south strip takes the
-158.76 um under it. The buffer of row r is level with PE row r to within 46 um
-(the centre of each buffer lies inside its PE row).
+158.76 um under it. The buffer of row r is level with PE row r: its centre lies
+inside the PE row, at most 46.3 um from the row's centre (row 0).
 
 The strips are a core margin, a lane at the die edge, the configuration SRAM and
 a corridor to the tile row:
@@ -1027,9 +1031,9 @@ Stream in (``s_axis_*``) is on the west edge and stream out (``m_axis_*``) on th
 east edge. The 16 data pins of row r sit at the height of the channel of the
 buffer of row r, in the half of a shared channel next to that buffer's pins, and
 the handshakes in the configuration SRAM's channel at the bottom. APB, the
-clocks, the resets and the scan ports are on the south edge, with ``clk`` and
-``rst_n`` under the middle of the tile row (x = 3,430.08 um) and the APB pins
-beside the APB block.
+clocks, the resets and the scan ports are on the south edge, with ``clk`` under
+the middle of the tile row (x = 3,430.08 um), ``rst_n`` 8.64 um east of it and
+the APB pins beside the APB block.
 
 Power
 -----
@@ -1039,6 +1043,28 @@ stripes, and those stripes are its supply pins. The top routes on Metal1 to
 Metal5, and its grid is Metal5, TopMetal1 and TopMetal2, with Metal5 stripes
 joining the tiles' Metal4 pins and the SRAMs' ``VDD!``, ``VDDARRAY!`` and
 ``VSS!``. The block's supply pins are its TopMetal2 stripes.
+
+============ ================= ======== ======== ===========================
+layer        where             width    pitch    joins
+============ ================= ======== ======== ===========================
+Metal1       top's rows        0.44     3.78     cell rails
+Metal4       tile              2.0      40.0     tile rails, tile's pins
+Metal5       over tiles        2.0      20.16    tile pins to TopMetal1
+Metal5       over SRAMs        2.0      15.12    SRAM pins to TopMetal1
+TopMetal1    die, upright      2.2      50.4     Metal1 rails, Metal5
+TopMetal2    die, along        5.0      50.0     block pins
+============ ================= ======== ======== ===========================
+
+The TopMetal2 stripes run the whole 6.92 mm width, sixteen for each rail. At
+0.0145 ohm a square they are 20 ohm each end to end, 1.25 ohm for a rail's
+sixteen in parallel. The block draws about 154 mA (185 mW at 1.2 V in sign-off's
+power run of the first top), so fed at the two ends only, a rail would drop about
+154 mA x 1.25 ohm / 8 = 24 mV (2%) in the stripes alone, the top's whole share.
+Fed also at the middle, the stripes' part falls to a quarter, 6 mV (0.5%). The
+chip must therefore feed every TopMetal2 stripe at its ends and at least once
+between them, no more than 3.46 mm apart (integration notes), and sign-off's IR
+check of the top is fed at exactly those points: the two ends and the middle of
+each stripe.
 
 Static IR drop is at most 3% per rail. A tile's drop and the top's drop add,
 because a tile's supply pins sit on the top grid, so the limit is split: 1.0% in a
