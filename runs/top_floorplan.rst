@@ -36,7 +36,7 @@ Attempts
    die edges and corridors of 24 and 50 um, and every register that drives an SRAM input placed
    against its pin as the read captures are (1,190 registers), so that only their own inputs
    would leave the channels. The overflow rose to about 27,000, up to 408% in the middle of the
-   west channel of rows 1 and 2, where 765 nets had to cross against 236 tracks: the registers'
+   west channel of rows 1 and 2, where 807 nets had to cross against 236 tracks: the registers'
    data, scan and clock nets fill the middle of the channel. The same outline without the pin
    registers overflowed on 4,576 edges and missed setup at global route by 0.104 ns. Wider
    shared channels (56, 50 and 28 um, 5.545 mm2) brought it to 2,325, and the column in its old
