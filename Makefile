@@ -14,6 +14,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 .PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
         layout-checks signoff clean
@@ -79,4 +80,4 @@ signoff: flow
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff
+	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work

@@ -1,0 +1,133 @@
+# Hand-off views of both levels, written from the routed databases that sign-off judged
+
+HANDOFF          ?= $(BUILD)/handoff
+HANDOFF_WORK      = $(BUILD)/handoff_work
+HANDOFF_TILE      = $(HANDOFF)/$(TILE)
+HANDOFF_TOP       = $(HANDOFF)/$(TOP)
+HANDOFF_THREADS   = 2
+HANDOFF_MODES     = func bist shift
+HANDOFF_CORNERS   = slow typ fast
+HANDOFF_SPEF_CORNERS = slow fast
+
+# Parasitics by corner
+# The flow's extraction has one RC model, so both corners carry the same wires.
+HANDOFF_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE).spef
+HANDOFF_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE).spef
+HANDOFF_TOP_SPEF_slow  ?= $(TOP_DIR)/10_final_slow.spef
+HANDOFF_TOP_SPEF_fast  ?= $(TOP_DIR)/10_final_fast.spef
+
+export LIB_SLOW LIB_TYP LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
+HANDOFF_PNR = $(PNR_RUN) -threads $(HANDOFF_THREADS)
+HANDOFF_TILE_ENV = HANDOFF_LEVEL=$(TILE) HANDOFF_DB=$(TILE_DIR)/11_route.odb
+HANDOFF_TOP_ENV  = HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_DIR)/10_final.odb HANDOFF_TILE_VIEWS=$(TILE_VIEWS)
+
+HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/$(TILE), .gds .lef .v _lvs.v \
+                         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
+                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(mode)_$(corner).sdc))) \
+                     $(HANDOFF_TILE)/placement/slices.tcl $(HANDOFF_TILE)/placement/common.tcl \
+                     $(HANDOFF_TILE)/placement/slice_sites.tsv $(HANDOFF_TILE)/scan_chains.tsv
+HANDOFF_TOP_FILES  = $(addprefix $(HANDOFF_TOP)/$(TOP), .gds .lef .v _lvs.v \
+                         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
+                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(mode)_$(corner).sdc))) \
+                     $(HANDOFF_TOP)/$(TILE).v $(HANDOFF_TOP)/$(TILE)_lvs.v $(HANDOFF_TOP)/scan_chains.tsv
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+
+# Tile: the views that the top's router and sign-off read, as they are
+$(HANDOFF_TILE)/$(TILE).gds: $(TILE_FINAL)/$(TILE).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE).lef: $(TILE_LEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/$(TILE)_%.spef: $(TILE_FINAL)/$(TILE).spef
+	mkdir -p $(@D)
+	cp $(HANDOFF_TILE_SPEF_$*) $@
+
+$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)_lvs.v &: $(TILE_DIR)/11_route.odb flow/handoff/netlists.tcl
+	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)
+	$(HANDOFF_TILE_ENV) HANDOFF_OUT=$(HANDOFF_TILE) $(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TILE)_netlists.log \
+	    flow/handoff/netlists.tcl
+
+# Constraints of each mode at each corner, with the port budgets as numbers
+$(HANDOFF_TILE)/$(TILE)_%.sdc: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE).spef flow/handoff/sdc.tcl \
+                               flow/handoff/level.tcl $(wildcard constraints/$(TILE)*.sdc)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	$(HANDOFF_TILE_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_TILE_SPEF_$(word 2,$(subst _, ,$*))) \
+	HANDOFF_MODE_SDC=constraints/$(TILE)_$$mode.sdc HANDOFF_OUT=$@ \
+	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TILE)_$*_sdc.log flow/handoff/sdc.tcl
+
+# Slice placement script and the sites it wrote
+$(HANDOFF_TILE)/placement/%.tcl: flow/tile/%.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/placement/slice_sites.tsv: $(TILE_DIR)/5_slices.odb
+	mkdir -p $(@D)
+	cp $(TILE_DIR)/reports/slice_sites.tsv $@
+
+# Scan chains traced through the netlists
+$(HANDOFF_TILE)/scan_chains.tsv: $(HANDOFF_TILE)/$(TILE).v scripts/scan_table.py tests/scan/run.py
+	$(PYTHON) scripts/scan_table.py --top $(TILE) --netlist $< \
+	    --cells $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --output $@
+
+$(HANDOFF_TOP)/scan_chains.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TILE).v scripts/scan_table.py tests/scan/run.py
+	$(PYTHON) scripts/scan_table.py --top $(TOP) --netlist $< --netlist $(HANDOFF_TOP)/$(TILE).v \
+	    --cells $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v --output $@
+
+# Top: the merged GDS, with the tiles and SRAMs in it
+$(HANDOFF_TOP)/$(TOP).gds: $(TOP_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_DIR)/10_final.odb
+	mkdir -p $(@D)
+	cp $(HANDOFF_TOP_SPEF_$*) $@
+
+$(HANDOFF_TOP)/$(TILE)%: $(HANDOFF_TILE)/$(TILE)%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_lvs.v $(HANDOFF_TOP)/$(TOP).lef &: $(TOP_DIR)/10_final.odb \
+                                                                              flow/handoff/netlists.tcl
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
+	$(HANDOFF_TOP_ENV) HANDOFF_OUT=$(HANDOFF_TOP) $(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_netlists.log \
+	    flow/handoff/netlists.tcl
+
+# Timing views, each corner in a session of its own and without the input drivers, which the
+# model would count into every arc. The typical view reads the slow corner's wires, since the
+# extraction has no typical model of its own.
+$(HANDOFF_WORK)/$(TOP)_views.sdc: constraints/$(TOP).sdc
+	mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(HANDOFF_WORK)/$(TOP)_views_func.sdc: constraints/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_views.sdc
+	sed -e 's|\[file join \[file dirname \[info script\]\] $(TOP).sdc\]|$(abspath $(HANDOFF_WORK))/$(TOP)_views.sdc|' $< > $@
+	grep -q '$(TOP)_views.sdc' $@
+
+$(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(HANDOFF_WORK)/$(TOP)_views_func.sdc \
+                             flow/handoff/model.tcl flow/handoff/level.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_TOP_SPEF_$(if $(filter typ,$*),slow,$*)) \
+	HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(TOP)_views_func.sdc HANDOFF_OUT=$(HANDOFF_TOP) \
+	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_model.log flow/handoff/model.tcl
+
+$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib \
+                             flow/handoff/sdc.tcl flow/handoff/level.tcl $(wildcard constraints/$(TOP)*.sdc)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_TOP_SPEF_$(word 2,$(subst _, ,$*))) \
+	HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc HANDOFF_OUT=$@ \
+	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_sdc.log flow/handoff/sdc.tcl
+
