@@ -33,7 +33,7 @@ HANDOFF_TOP_FILES  = $(addprefix $(HANDOFF_TOP)/$(TOP), .gds .lef .v _lvs.v \
                          $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(mode)_$(corner).sdc))) \
                      $(HANDOFF_TOP)/$(TILE).v $(HANDOFF_TOP)/$(TILE)_lvs.v $(HANDOFF_TOP)/scan_chains.tsv
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
@@ -131,3 +131,44 @@ $(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_slow.
 	HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc HANDOFF_OUT=$@ \
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_sdc.log flow/handoff/sdc.tcl
 
+# Read-back of every view: layout in KLayout, netlists, parasitics, constraints and timing views in
+# the timer. Every step runs before a failure counts; an unmatched object shows as a warning.
+HANDOFF_CHECK   = $(HANDOFF_WORK)/check
+HANDOFF_STA     = sta -no_splash -exit
+HANDOFF_MAP     = $(PLATFORM_DIR)/sg13g2.map
+HANDOFF_DEF_$(TILE)    = $(TILE_FINAL)/$(TILE).def
+HANDOFF_DEF_$(TOP)     = $(TOP_FINAL_DEF)
+HANDOFF_MACROS_$(TOP)  = $(TILE) $(SRAM_2P) $(SRAM_1P)
+
+define handoff_level_check
+	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --top $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
+	    --gds $(HANDOFF)/$(1)/$(1).gds --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF)/$(1)/$(1).v \
+	    --layer-map $(HANDOFF_MAP) $(if $(HANDOFF_MACROS_$(1)),--macros $(HANDOFF_MACROS_$(1))) \
+	    > $(HANDOFF_CHECK)/$(1)_layout.log 2>&1 || status=1; \
+	tail -n 1 $(HANDOFF_CHECK)/$(1)_layout.log; \
+	$(PYTHON) scripts/handoff_wrapper.py --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	    --output $(HANDOFF_CHECK)/$(1)_in_place.v > /dev/null || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_CHECK)/$(1)_$${corner}_view.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+	    HANDOFF_PLACE=$(HANDOFF_CHECK)/$(1)_in_place.v $(HANDOFF_STA) scripts/handoff_model.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Warning|Error)" $$log && status=1; \
+	    grep -E " view: |^FAIL" $$log || { echo "$(1) $$corner view: no result"; status=1; }; \
+	done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
+	    log=$(HANDOFF_CHECK)/$(1)_$${mode}_$${corner}.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+	    HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) $(HANDOFF_STA) scripts/handoff_netlist.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Warning|Error)" $$log && status=1; \
+	    grep -E " registers, |^FAIL" $$log || { echo "$(1) $$mode $$corner: no result"; status=1; }; \
+	done; done;
+endef
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	$(call handoff_level_check,$(TILE)) \
+	$(call handoff_level_check,$(TOP)) \
+	if [ $$status -eq 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
+	exit $$status

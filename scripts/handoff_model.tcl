@@ -1,0 +1,48 @@
+# A hand-off timing view read back in the timer, as one cell with the ports of the level's netlist
+
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+read_liberty $::env(HANDOFF_FOLDER)/${level}_$corner.lib
+read_verilog $::env(HANDOFF_PLACE)
+link_design ${level}_in_place
+
+# Clocks of the level, asynchronous to each other
+set clocks {}
+foreach {name period} {clk 6.45 pclk 20.0} {
+    if {[llength [get_ports -quiet $name]]} {
+        create_clock -name $name -period $period [get_ports $name]
+        lappend clocks -group $name
+    }
+}
+if {[llength $clocks] > 2} {
+    set_clock_groups -asynchronous {*}$clocks
+}
+set data_inputs [get_ports -filter "direction == input && name != clk && name != pclk"]
+foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $data_inputs
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+
+# Every clock reaches the view's registers through its tree delay
+set checked 0
+foreach clock [all_clocks] {
+    with_output_to_variable text [list report_checks -path_delay max -to $clock]
+    puts $text
+    if {![regexp {macro clock tree delay} $text]} {
+        puts "no clock tree delay on [get_name $clock]"
+    } else {
+        incr checked
+    }
+}
+with_output_to_variable setup { check_setup -verbose }
+if {[string trim $setup] ne ""} {
+    puts $setup
+}
+
+puts [format "%s %s view: %d pins, %d of %d clocks with a tree delay, setup %.3f ns, hold %.3f ns" \
+    $level $corner [llength [get_pins u_block/*]] $checked [llength [all_clocks]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+if {$checked != [llength [all_clocks]] || [string trim $setup] ne ""} {
+    puts "FAIL $level $corner view"
+    exit 1
+}
