@@ -172,3 +172,12 @@ handoff-check:
 	$(call handoff_level_check,$(TOP)) \
 	if [ $$status -eq 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
 	exit $$status
+
+# Tables of the integration notes, from the block's views and the clock measurement at both corners
+HANDOFF_RUN ?= make handoff and make clock-report on the routed build of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_TOP_FILES) clock-report
+	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF_TOP) \
+	    --clock-report $(CHECKS_DIR)/clock_slow.txt $(CHECKS_DIR)/clock_fast.txt --run "$(HANDOFF_RUN)" \
+	    --output doc/generated
