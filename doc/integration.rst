@@ -1,0 +1,314 @@
+=============================
+Dentil-CGRA integration notes
+=============================
+
+Dentil-CGRA (``dentil_cgra``) is a hard block: six identical column tiles
+(``dentil_tile``) in one row, with the stream buffers, the configuration SRAMs and
+the top's own logic in strips at the west and east ends and along the south edge.
+It has two clocks, ``clk`` for the array and ``pclk`` for the APB block, and its
+supply pins are stripes on TopMetal2. These notes are for the team that places it
+on the chip: what it looks like from outside, what it expects of the chip's clocks,
+resets, supply and test pins, and what we did not check. The ports and registers
+are specified in "Dentil-CGRA interface", and the design behind them in
+"Dentil-CGRA plan".
+
+Tables marked as generated are written by ``scripts/integration_tables.py`` from
+the hand-off views and the clock measurement (``make integration-tables``), and
+each names the run it comes from. Every other figure names its run in the text.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels from the routed databases that
+sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
+GDS in KLayout against the outline, the pins and the netlist's ports, and the
+netlists, parasitics, constraints and timing views in OpenSTA. On the routed build
+of commit ``0185552`` every read-back passed. The block's files are in
+``build/handoff/dentil_cgra``:
+
+======================================== ================================================
+file                                     contents
+======================================== ================================================
+``dentil_cgra.gds``                      layout with the tiles and SRAMs merged in
+``dentil_cgra.lef``                      abstract with the outline, the signal pins and
+                                         the TopMetal2 supply pins, every layer blocked
+                                         over the die
+``dentil_cgra_{slow,typ,fast}.lib``      timing view of each corner, with the clock tree
+                                         delay of both clocks
+``dentil_cgra.v``                        routed netlist, tiles as instances of
+                                         ``dentil_tile``
+``dentil_tile.v``                        routed tile netlist, beside it
+``dentil_cgra_lvs.v``,                   the same with fill cells and supply
+``dentil_tile_lvs.v``                    connections, for LVS
+``dentil_cgra_{slow,fast}.spef``         parasitics of the top's own nets
+``dentil_cgra_{func,bist,shift}_*.sdc``  constraints of each mode at the slow and fast
+                                         corners
+``scan_chains.tsv``                      chain, ``scan_in`` and ``scan_out`` port, clock
+                                         and length
+======================================== ================================================
+
+The tile's folder (``build/handoff/dentil_tile``) holds the same views of the tile,
+its SPEF, and the slice placement script with the sites that it writes
+(``placement/``).
+
+The parasitics come from the flow's own extraction, which has one RC model, so the
+slow and fast files carry the same wires. Sign-off extracts its own and reads them
+about 12% heavier at the slow corner and 12% lighter at the fast one.
+
+Outline and pins
+================
+
+.. include:: generated/outline.rst
+
+Stream in is on the west edge and stream out on the east edge, at the height of
+the buffers that they serve. APB, the clocks, the resets and the test pins are on
+the south edge, with ``clk`` and ``rst_n`` under the middle of the tile row. There
+are no pins on the north edge. Inside, the block routes on Metal1 to Metal5, and
+its grid takes Metal5 over the tiles and SRAMs, TopMetal1 and TopMetal2. The
+abstract therefore blocks every layer from Metal1 to TopMetal2 over the whole
+die, so no chip wire may cross the block. The pins are drawn in the GDS on their
+layer's pin datatype, with a label of the port's name.
+
+.. include:: generated/pins.rst
+
+Positions are the pin centers along their edge, from the south-west corner. A bus
+spans the range given, in bit order or in the order of its rows.
+
+Supply
+======
+
+.. include:: generated/supplies.rst
+
+``VDD`` and ``VSS`` alternate every 25 um on TopMetal2, 5 um wide, and stop
+9.6 um inside the west and east edges. Under them, TopMetal1 straps run north to
+south, Metal5 stripes join them to the tiles' Metal4 supply pins and to the
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and Metal1 rails feed the cells. The
+SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the block
+has one supply at 1.2 V nominal.
+
+The chip's grid must reach every stripe. TopMetal2 is the top layer of the kit, so
+the chip joins a stripe on TopMetal2 itself, at its ends or by a bump or pad
+opening on it, and never crosses it with a strap of the other net.
+
+The requirements allow 3% of static IR drop per rail for the block, counted from
+its TopMetal2 stripes. A tile's drop adds to the top's, so that is split as 1% in
+a tile and 2% in the top. Whatever budget the chip sets from its pads to a
+transistor, it must keep those 3 points for the block, and its own grid may take
+the rest. In the last whole sign-off runs the tile dropped 0.04% and the top
+0.08%. Both figures are estimates for the chip, because sign-off held every
+TopMetal2 stripe at the supply along its whole length. A chip that feeds the
+stripes only at their ends will see more drop along the 6.9 mm of each stripe, and
+that case was not analysed.
+
+The same runs give 24.7 mW for a tile and 184.8 mW for the top, both from a
+simulation without cell delays, so glitch power is left out. The top reads the
+tiles through their timing views, which carry no power tables, so its figure may
+leave out the tiles' own power. The block is then between 185 and 333 mW (six
+tiles added), which is an estimate.
+
+Clocks
+======
+
+``clk`` runs at 6.45 ns (155 MHz) in operation and ``pclk`` at 20 ns (50 MHz). The
+two are asynchronous, and every crossing between them inside the block is
+synchronized, so the chip owes no phase relation between them. In the ``shift``
+mode both run at 40 ns (25 MHz). Every register uses the rising edge, and the
+clock gates (``sg13g2_slgcp_1``) take their enable while the clock is low, so the
+block was timed with a 50% duty cycle.
+
+Sign-off timed the block with a setup uncertainty of 0.2 ns on ``clk`` and 0.6 ns
+on ``pclk``, a hold uncertainty of 50 ps, and an ``sg13g2_buf_4`` driving each
+input, the clock pins included. The chip's jitter must fit in that uncertainty,
+and its clock must reach the pin with a slew no slower than that buffer gives.
+
+The block builds its own trees. ``clk`` runs along the south strip on a balanced
+trunk to each tile's clock pin, and each tile has its own tree. Insertion is
+measured from the block's clock pin to every flop and SRAM clock pin, with
+extracted wires and without derates. The limits are 5.1 ns of insertion and
+0.7 ns of skew across the block, 2.8 ns from the block pin to the tile pins, 1.8 ns
+inside a tile and 0.15 ns between adjacent tile pins.
+
+.. include:: generated/clocks.rst
+
+All figures are in ns. The budget reference is the mean arrival at the top's own
+registers, which the port budgets count from (see below). The chip must treat the
+block as a macro with this much insertion. To line the block's registers up with
+the chip's registers that it exchanges data with, the chip's tree delivers ``clk``
+to the block's pin earlier than to those registers by about the budget reference.
+The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
+``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
+clock-report`` on the routed build of commit ``0185552``.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active
+low, may be asserted at any time, and are released through a
+two-flop synchronizer in their own domain. The chip needs no order between them.
+
+=========== ========================= =============================================
+reset       minimum length            what it does alone
+=========== ========================= =============================================
+``rst_n``   4 ``pclk`` cycles (80 ns) stops any kernel, load or sweep, empties the
+                                      buffers, marks every context not loaded,
+                                      retires column 5 and marks the array
+                                      untested. The stream ports go idle, and an
+                                      APB access to a core register ends with
+                                      ``apb_pslverr``. The configuration SRAMs
+                                      keep their words.
+``presetn`` 4 ``pclk`` cycles (80 ns) resets the APB block and holds its outputs
+                                      low. A running kernel, load or sweep goes
+                                      on, and a register write that has already
+                                      reached the core completes there.
+=========== ========================= =============================================
+
+Both clocks must run while either reset is asserted. The core leaves reset on the
+third or fourth ``clk`` edge after ``rst_n`` rises, and the APB block on the
+second or third ``pclk`` edge after ``presetn`` rises. A core register access that
+starts within 100 ns after ``rst_n`` rises may still end with ``apb_pslverr``, and
+one that starts later ends normally. The details are in "Dentil-CGRA plan", section
+"Resets", and "Dentil-CGRA interface", section "Where requests meet".
+
+In test mode (``test_mode`` = 1) the synchronizers are bypassed and every reset
+pin follows ``rst_n`` and ``presetn`` directly. Both resets must then stay high
+through a scan shift, or they clear the chains.
+
+Port budgets
+============
+
+Each interface gets a share of its clock's period at the block's pins, counted
+from the mean clock arrival at the block's registers. An input may arrive at the pin
+up to that long after the clock edge, and an output must reach its pin that long
+before the next edge, because the logic outside takes the rest of the period.
+The budgets are the specification's (stream in 2.9 ns, stream out 2.6 ns, APB
+9 ns), and a scan port gets a quarter of the 40 ns shift period. Each side of a
+stream or APB handshake shares its budget (``s_axis_tready`` leaves within the
+stream-in budget, for example). Sign-off timed each with an ``sg13g2_buf_4``
+driving every input and 10 fF on every output.
+
+In the hand-off SDC each budget is written out against the clock edge at the
+block's clock port: the mean arrival is added to an input's budget and taken
+from an output's, at each corner. For example, at the slow corner stream-in data
+launched on a ``clk`` edge must reach the block's pins no earlier than 2.14 ns and
+no later than 5.04 ns after that edge reaches the block's clock pin
+(``set_input_delay -min 2.14`` and ``-max 5.04``). The budgets and their SDC
+figures, in ns, with the SDC's ``-max`` and ``-min`` values from the ``func`` and
+``shift`` files:
+
+.. include:: generated/budgets.rst
+
+``rst_n`` and ``presetn`` are asynchronous, and the block only asks that an
+assertion reaches every reset pin within one core period (6.45 ns), which it
+meets inside. ``scan_en`` and ``test_mode`` are static in every mode and have no
+budget.
+
+The hand-off SDC holds the constraints that sign-off read, written out by the timer
+on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
+SPEF, it gives a worst setup slack of +0.209 ns at the slow corner and a worst
+hold slack of +0.071 ns at the fast corner in the ``func`` mode (``make
+handoff-check`` on the routed build of commit ``0185552``). The last whole
+sign-off run of the top gave +0.218 ns and +0.057 ns. The two differ because
+sign-off extracts its own wires, with a heavier slow and a lighter fast corner, and
+because it counts each budget from one reference register, whose clock arrival it
+derates with the rest of the tree, where the hand-off SDC counts from the mean.
+
+Modes and test pins
+===================
+
+========= ============ ============= =========================================
+mode      ``scan_en``  ``test_mode`` clocks
+========= ============ ============= =========================================
+``func``  0            0             ``clk`` 6.45 ns, ``pclk`` 20 ns
+``bist``  0            0             as ``func``, while a sweep runs
+``shift`` 1            1             both 40 ns
+========= ============ ============= =========================================
+
+The ``bist`` mode is no pin setting. It is the ``func`` mode while the BIST
+sequencer holds its flag, which sign-off times separately. In operation the chip
+ties ``scan_en`` and ``test_mode`` low, and ``scan_in`` may be tied to any level.
+
+Scan chains
+===========
+
+Every flop is a scan flop, stitched by location into 32 chains that never mix
+clocks. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` without inverting the
+data.
+
+.. include:: generated/scan.rst
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
+high, runs ``clk`` and ``pclk`` at 40 ns, and changes each ``scan_in`` bit within a
+quarter period (10 ns) after the rising edge. Each ``scan_out`` bit is valid from a
+quarter period before the next rising edge. The longest chain is 594 flops, so a
+full load takes 594 cycles, about 24 us. The project's scan shift test (``make
+scan-shift``) shifts random data through every chain of the routed netlists in
+this way.
+
+BIST and retirement
+===================
+
+The block tests itself between kernels and routes around a failed column. After
+``rst_n`` the array is untested and column 5 is the spare, so software must run a
+sweep before the first kernel:
+
+#. Write ``COMMAND`` with bit 2 (``BIST_START``) while no kernel or load runs.
+#. Wait for ``IRQ_STATUS.sweep_done`` (about 300 core cycles, 2 us), by
+   interrupt or by polling.
+#. Read ``STATUS``. With ``untested`` and ``fatal`` at 0, ``retired`` names the
+   column that is out of service, and ``FAULT_MAP`` holds one bit per PE that
+   failed.
+#. If the retired column changed, every context has lost its ``loaded`` mark, so
+   load the contexts again (``LOAD_START``) before the next kernel.
+
+A sweep that finds two or more failed columns sets ``fatal``, and kernels are
+refused until a later sweep passes. ``BIST_INJECT`` makes chosen PEs fail each
+sweep while it is set, so software can exercise retirement in the field. The
+registers and the refusals are specified in "Dentil-CGRA interface", sections
+"Registers" and "Where requests meet", and the sweep in "Dentil-CGRA plan",
+section "BIST sweep".
+
+SRAM timing models
+==================
+
+The ten SRAMs are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (eight stream
+buffers) and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (two configuration memories),
+each timed by the kit's Liberty views at the slow (1.08 V, 125 C), typical and fast
+(1.32 V, -55 C) corners. No figure in these notes rests on a typical-only SRAM
+model. Note that the fast SRAM view is characterized at -55 C while the cells' fast
+corner is -40 C, so fast-corner figures mix two temperatures. The SRAM read margin
+in "Dentil-CGRA plan", section "SRAM read margin", is a hand calculation from the
+slow tables and an estimate, which the routed timing replaces.
+
+The top's sign-off timing reads each tile through its timing view, which is an
+abstract model, so the top's setup and hold figures are estimates in that sense.
+Flat timing across both levels, which reads both netlists, confirms them: setup
++0.094 ns at the slow corner and hold +0.039 ns at the fast one, and every hold
+path between tiles has +0.67 ns or more (``make flat-timing`` on the routed build
+of commit ``0185552``). The timing views in this hand-off are abstract models
+too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
+so the chip's timer may see a view arc tighter than the block's own constraints
+allow.
+
+What was not checked
+====================
+
+* The LVS netlists are written from the same database as the others, but our
+  read-back does not read them. Sign-off's LVS ran on its own netlist and passed.
+* The parasitics have one RC model, so the slow and fast SPEF are the same
+  wires. No typical SDC or SPEF is written.
+* The hierarchical netlist was linked as a whole only by the scan chain table,
+  which traces every chain through the top and the tile netlists. The timer
+  reads the top with the tiles as their timing views.
+* The IR figures assume every TopMetal2 stripe held at the supply along its
+  length, and the top's power figure may leave out the tiles.
+* The layout has no metal fill, and sign-off's rule deck did not check density.
+* No mode times a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1), and no
+  test patterns were generated.
+* The top's ``scan_en`` is buffered by repair (678 buffers, depth 20) rather than
+  as a balanced tree. Shift at 25 MHz passes, but faster shift was not tried.
+* The top's equivalence proof leaves the whole ``scan_out`` port out, so the
+  tiles' ``scan_out`` to ``scan_out[23:0]`` connections are covered by the scan
+  shift test only.
+* The outline is about to shrink. Every generated table above must be written
+  again from the final run (``make handoff integration-tables``), and the
+  figures in the text that name a run must be checked against it.

@@ -11,7 +11,8 @@ loader then routes around it on the feedthrough buses.
 The block is hardened in two levels: six identical column tiles (`dentil_tile`, 846.72 x 635.04 um)
 and the top (`dentil_cgra`, 6,896.64 x 854.28 um). The specification is [doc/plan.rst](doc/plan.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with
-their tests are in [doc/design_review.rst](doc/design_review.rst).
+their tests are in [doc/design_review.rst](doc/design_review.rst). What the chip team needs to place
+the block is in [doc/integration.rst](doc/integration.rst).
 
 ![Routed top, 6,896.64 x 854.28 um](doc/images/dentil_cgra_routed.png)
 
@@ -92,6 +93,11 @@ floorplan check. On the build machine the whole run takes about ten minutes.
 `make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
 of the top, in that order. Other targets: `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
+
+`make handoff` writes the views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, the
+SDC of each mode, the slice placement script and the scan chain table) into `build/handoff/` from the
+routed databases, without running sign-off again, and `make handoff-check` reads each of them back.
+`make integration-tables` writes the generated tables of the integration notes from those views.
 
 ## Layout
 
