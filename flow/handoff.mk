@@ -131,8 +131,8 @@ $(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_slow.
 	HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc HANDOFF_OUT=$@ \
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_sdc.log flow/handoff/sdc.tcl
 
-# Read-back of every view: layout in KLayout, netlists, parasitics, constraints and timing views in
-# the timer. Every step runs before a failure counts; an unmatched object shows as a warning.
+# Read-back of every view: layout in KLayout, the LVS netlist against the simulation netlist, and
+# netlists, parasitics, constraints and timing views in the timer. Every step runs before a failure counts; an unmatched object shows as a warning.
 HANDOFF_CHECK   = $(HANDOFF_WORK)/check
 HANDOFF_STA     = sta -no_splash -exit
 HANDOFF_MAP     = $(PLATFORM_DIR)/sg13g2.map
@@ -146,6 +146,9 @@ define handoff_level_check
 	    --layer-map $(HANDOFF_MAP) $(if $(HANDOFF_MACROS_$(1)),--macros $(HANDOFF_MACROS_$(1))) \
 	    > $(HANDOFF_CHECK)/$(1)_layout.log 2>&1 || status=1; \
 	tail -n 1 $(HANDOFF_CHECK)/$(1)_layout.log; \
+	$(PYTHON) scripts/check_lvs_netlist.py --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v --lvs $(HANDOFF)/$(1)/$(1)_lvs.v \
+	    --def $(HANDOFF_DEF_$(1)) > $(HANDOFF_CHECK)/$(1)_lvs_netlist.log 2>&1 || status=1; \
+	tail -n 1 $(HANDOFF_CHECK)/$(1)_lvs_netlist.log; \
 	$(PYTHON) scripts/handoff_wrapper.py --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
 	    --output $(HANDOFF_CHECK)/$(1)_in_place.v > /dev/null || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
