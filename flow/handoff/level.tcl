@@ -1,5 +1,6 @@
 # A routed level at one corner: its views, database and extracted wires
 
+source $::env(PNR_HOOKS)
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]

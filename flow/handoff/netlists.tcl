@@ -1,5 +1,6 @@
 # Netlists of a routed level: one for simulation, one with every cell and supply for LVS
 
+source $::env(PNR_HOOKS)
 read_db $::env(HANDOFF_DB)
 set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_OUT)
