@@ -21,8 +21,9 @@ Views
 
 ``make handoff`` writes the views of both levels from the routed databases that
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
-GDS in KLayout against the outline, the pins and the netlist's ports, and the
-netlists, parasitics, constraints and timing views in OpenSTA. On the routed build
+GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
+netlist against the simulation netlist, and the netlists, parasitics, constraints
+and timing views in OpenSTA. On the routed build
 of commit ``0185552`` every read-back passed. The block's files are in
 ``build/handoff/dentil_cgra``:
 
@@ -292,8 +293,9 @@ allow.
 What was not checked
 ====================
 
-* The LVS netlists are written from the same database as the others, but our
-  read-back does not read them. Sign-off's LVS ran on its own netlist and passed.
+* The LVS netlists are held only to the simulation netlists and to the fill cells of
+  the DEF, not compared with the layout. Sign-off's LVS ran on its own netlist and
+  passed.
 * The parasitics have one RC model, so the slow and fast SPEF are the same
   wires. No typical SDC or SPEF is written.
 * The hierarchical netlist was linked as a whole only by the scan chain table,
