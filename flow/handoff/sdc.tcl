@@ -35,14 +35,18 @@ foreach line $lines {
     if {[regexp {reference_pin|source |at_mean_arrival} $line]} {
         error "left in the written constraints: $line"
     }
+
+    # The writer's own header names the tool and the library files, which the chip team has no use for
+    if {[regexp {^# (generated-by|libraries):} $line]} continue
     lappend body $line
 }
 
 set output [open $out w]
-puts $output "# $level, [file rootname [file tail $mode_sdc]] at the $corner corner"
-puts $output "# Written from $mode_sdc on the routed database. Port delays count from the clock edge at"
-puts $output "# the block's clock port: the mean clock arrival at the registers is added to each input"
-puts $output "# budget and taken from each output budget."
+set mode [lindex [split [file rootname [file tail $mode_sdc]] _] end]
+puts $output "# $level, $mode mode at the $corner corner"
+puts $output "# Written by the timer from the block's own constraints on the routed database. Port delays"
+puts $output "# count from the clock edge at the block's clock port: the mean clock arrival at the registers"
+puts $output "# is added to each input budget and taken from each output budget."
 dict for {clock time} $arrival {
     puts $output [format "#   mean arrival of %s: %.4f ns" $clock $time]
 }
