@@ -306,8 +306,7 @@ What was not checked
 * The layout has no metal fill, and sign-off's rule deck did not check density.
 * No mode times a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1), and no
   test patterns were generated.
-* The top's ``scan_en`` is buffered by repair (678 buffers, depth 20) rather than
-  as a balanced tree. Shift at 25 MHz passes, but faster shift was not tried.
+* The top's ``scan_en`` is buffered by repair rather than as a balanced tree. Shift at 25 MHz passes, but faster shift was not tried.
 * The top's equivalence proof leaves the whole ``scan_out`` port out, so the
   tiles' ``scan_out`` to ``scan_out[23:0]`` connections are covered by the scan
   shift test only.
