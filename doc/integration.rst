@@ -80,8 +80,8 @@ Supply
 
 .. include:: generated/supplies.rst
 
-``VDD`` and ``VSS`` alternate every 25 um on TopMetal2, 5 um wide, and stop
-9.6 um inside the west and east edges. Under them, TopMetal1 straps run north to
+``VDD`` and ``VSS`` stripes alternate on TopMetal2 and stop short of the west and
+east edges, as the table gives. Under them, TopMetal1 straps run north to
 south, Metal5 stripes join them to the tiles' Metal4 supply pins and to the
 SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and Metal1 rails feed the cells. The
 SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the block
@@ -98,8 +98,8 @@ transistor, it must keep those 3 points for the block, and its own grid may take
 the rest. In the last whole sign-off runs the tile dropped 0.04% and the top
 0.08%. Both figures are estimates for the chip, because sign-off held every
 TopMetal2 stripe at the supply along its whole length. A chip that feeds the
-stripes only at their ends will see more drop along the 6.9 mm of each stripe, and
-that case was not analysed.
+stripes only at their ends will see more drop along each stripe, which runs the
+width of the block, and that case was not analysed.
 
 The same runs give 24.7 mW for a tile and 184.8 mW for the top, both from a
 simulation without cell delays, so glitch power is left out. The top reads the
@@ -189,12 +189,12 @@ driving every input and 10 fF on every output.
 
 In the hand-off SDC each budget is written out against the clock edge at the
 block's clock port: the mean arrival is added to an input's budget and taken
-from an output's, at each corner. For example, at the slow corner stream-in data
-launched on a ``clk`` edge must reach the block's pins no earlier than 2.14 ns and
-no later than 5.04 ns after that edge reaches the block's clock pin
-(``set_input_delay -min 2.14`` and ``-max 5.04``). The budgets and their SDC
-figures, in ns, with the SDC's ``-max`` and ``-min`` values from the ``func`` and
-``shift`` files:
+from an output's, at each corner. For example, stream-in data launched on a
+``clk`` edge must reach the block's pins no earlier than the budget reference and
+no later than 2.9 ns after it, both counted from the moment that edge reaches the
+block's clock pin, and the SDC states the two as ``set_input_delay -min`` and
+``-max``. The budgets and the SDC's ``-max`` and ``-min`` values, in ns, from the
+``func`` and ``shift`` files:
 
 .. include:: generated/budgets.rst
 
