@@ -132,7 +132,8 @@ $(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_slow.
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_sdc.log flow/handoff/sdc.tcl
 
 # Read-back of every view: layout in KLayout, the LVS netlist against the simulation netlist, and
-# netlists, parasitics, constraints and timing views in the timer. Every step runs before a failure counts; an unmatched object shows as a warning.
+# netlists, parasitics, constraints and timing views in the timer. Every step runs before a failure
+# counts. An SDC object that matches nothing shows as a warning in the timer's log.
 HANDOFF_CHECK   = $(HANDOFF_WORK)/check
 HANDOFF_STA     = sta -no_splash -exit
 HANDOFF_MAP     = $(PLATFORM_DIR)/sg13g2.map
