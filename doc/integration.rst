@@ -95,11 +95,14 @@ The requirements allow 3% of static IR drop per rail for the block, counted from
 its TopMetal2 stripes. A tile's drop adds to the top's, so that is split as 1% in
 a tile and 2% in the top. Whatever budget the chip sets from its pads to a
 transistor, it must keep those 3 points for the block, and its own grid may take
-the rest. In the last whole sign-off runs the tile dropped 0.04% and the top
-0.08%. Both figures are estimates for the chip, because sign-off held every
-TopMetal2 stripe at the supply along its whole length. A chip that feeds the
-stripes only at their ends will see more drop along each stripe, which runs the
-width of the block, and that case was not analysed.
+the rest.
+
+The chip must feed every TopMetal2 stripe at both ends and at least once between
+them, with no two feed points more than 3.46 mm apart. Each stripe runs the
+whole 6.92 mm width, sixteen a rail, and fed at its ends only the stripes alone
+would drop about 24 mV (2%) at the block's middle with its whole current (plan,
+Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
+of each stripe. See "What was not checked" for the current it leaves out.
 
 The same runs give 24.7 mW for a tile and 184.8 mW for the top, both from a
 simulation without cell delays, so glitch power is left out. The top reads the
