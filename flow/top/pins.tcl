@@ -57,11 +57,14 @@ foreach row {0 1 2 3} {
         -region [side_region right [pin_channel [dict get $out_buffers $row]]]
 }
 
-# Stream handshakes, in the configuration SRAM's channel under the lowest lane
+# Stream handshakes, beside the lane of row 1
+# tready and tvalid reach the registers of all four lanes, so they enter near the middle of the
+# column. From the configuration SRAM's channel at the bottom, m_axis_tready missed setup by
+# 0.08 ns on its way to the top lane's registers.
 set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tready s_axis_tlast} \
-    -region [side_region left [pin_channel [dict get $config_rams 0]]]
+    -region [side_region left [pin_channel [dict get $in_buffers 1]]]
 set_io_pin_constraint -pin_names {m_axis_tvalid m_axis_tready m_axis_tlast} \
-    -region [side_region right [pin_channel [dict get $config_rams 1]]]
+    -region [side_region right [pin_channel [dict get $out_buffers 1]]]
 
 # Core clock and reset
 # Both come in under the middle of the tile row, right under the clock trunk.
