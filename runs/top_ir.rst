@@ -3,7 +3,7 @@ Top IR drop with the tiles' current
 
 The top's sign-off IR check is now fed where the chip must feed the block, at the two ends and
 the middle of each TopMetal2 stripe (plan, Power), and not along the stripes' whole length. Its
-first run so fed (``cgra-ir-a3``, routed top of commit ``2914d59``) read 0.153% on VDD, but its
+first run so fed (``cgra-ir-a3``, routed top of commit ``a23f50b``) read 0.153% on VDD, but its
 log showed where that figure came from::
 
     Total power      : 3.58e-02 W
@@ -12,7 +12,8 @@ That is the top's own cells alone. The power run had given the six tile instance
 current that the tiles draw through the top's Metal5, TopMetal1 and TopMetal2 was left out. The
 top's configuration now gives each tile instance the power of the tile's own sign-off run
 (``macro_mw.dentil_tile = 24.74``, from ``power_mw`` in runs/signoff.csv), and the same check on
-the same layout (``cgra-ir-macro``) draws the whole block::
+the routed top of commit ``41d16c8`` (``cgra-ir-macro``; only the stream handshake pins moved) draws
+the whole block::
 
     Total power      : 1.85e-01 W
 
