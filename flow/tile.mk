@@ -44,7 +44,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
 	cat $(TILE_DIR)/synth/summary.txt
 
 # Layout stages, each from the database of the one before
-$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC_ALL) flow/tile/common.tcl flow/tile/floorplan.tcl
+$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC_ALL) flow/tile/common.tcl flow/parasitics.tcl flow/tile/floorplan.tcl
 	mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	$(call TILE_PNR,floorplan)
 
@@ -99,7 +99,8 @@ abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	TILE_STAGE=4_grid ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE).lef $(call TILE_PNR,abstract)
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE)_%.spef $(TILE_VIEWS)/$(TILE)_views.sdc \
+                             flow/tile/views.tcl
 	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
@@ -127,7 +128,8 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
 final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
 
-$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
+TILE_SPEF = $(foreach corner,slow typ fast,$(TILE_FINAL)/$(TILE)_$(corner).spef)
+$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_SPEF) &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
 	$(call TILE_PNR,final)
 
 $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py

@@ -61,7 +61,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 
 # Layout stages, each from the database of the one before
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) flow/top/views.tcl flow/top/floorplan.tcl \
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) flow/top/views.tcl flow/parasitics.tcl flow/top/floorplan.tcl \
                             flow/top/pins.tcl
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	$(call TOP_PNR,floorplan)
@@ -82,7 +82,7 @@ $(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl
 	$(call TOP_PNR,place)
 
 # Clock trees and routing, timed at the slow and fast corners together
-TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl $(TILE_LIB_FAST)
+TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl flow/parasitics.tcl $(TILE_LIB_FAST)
 
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,cts)

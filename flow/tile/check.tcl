@@ -6,10 +6,10 @@ read_liberty $::env(LIB_FAST)
 open_stage 11_route
 define_scene slow -liberty $::env(LIB_SLOW)
 define_scene fast -liberty $::env(LIB_FAST)
+extract_corners $tile_dir/reports/12_check
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
-extract_for_timer $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 check_constraints
 check_instances

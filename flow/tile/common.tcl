@@ -1,6 +1,7 @@
 # Settings shared by the tile's stages
 
 source $::env(PNR_HOOKS)
+source flow/parasitics.tcl
 set tile_dir $::env(TILE_DIR)
 set tile_top dentil_tile
 
@@ -19,7 +20,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 proc open_stage {name} {
     read_db $::tile_dir/$name.odb
     read_sdc $::env(TILE_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    corner_wire_rc $::tile_corner
 }
 
 proc save_stage {name} {

@@ -5,6 +5,7 @@ read_liberty $::env(LIB_FAST)
 open_stage 8_placed
 define_scene slow -liberty $::env(LIB_SLOW)
 define_scene fast -liberty $::env(LIB_FAST)
+corner_wire_rc
 estimate_parasitics -placement
 
 # Tree within the tile's budget

@@ -7,7 +7,7 @@ read_lef $::env(CELL_LEF)
 read_verilog $tile_dir/synth/$tile_top.v
 link_design $tile_top
 read_sdc $::env(TILE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+corner_wire_rc $tile_corner
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -5,6 +5,7 @@ read_liberty $::env(LIB_FAST)
 open_stage 9_cts
 define_scene slow -liberty $::env(LIB_SLOW)
 define_scene fast -liberty $::env(LIB_FAST)
+corner_wire_rc
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

@@ -5,6 +5,7 @@ read_liberty $::env(LIB_FAST)
 open_stage 10_groute
 define_scene slow -liberty $::env(LIB_SLOW)
 define_scene fast -liberty $::env(LIB_FAST)
+corner_wire_rc
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
@@ -34,7 +35,10 @@ check_placement -verbose
 check_antennas
 check_route_rules $tile_dir/reports/11_route_drc.rpt
 
-extract_for_timer $rules
+# Timing on each corner's extraction, with the port budgets taken again from the extracted tree
+extract_corners $tile_dir/11_route
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
 set report [open $tile_dir/reports/11_route_corners.txt w]
 foreach scene {slow fast} {
     puts $report "== $scene"

@@ -4,12 +4,13 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 source scripts/layout_checks.tcl
 read_db $::env(RESULTS)/10_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+define_corner_scenes
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS)/10_final_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-define_corner_scenes
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS)/10_final_slow.spef
 
 check_constraints
 check_instances

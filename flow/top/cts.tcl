@@ -6,8 +6,8 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
 read_db $::env(RESULTS)/6_placed.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 define_corner_scenes
+corner_wire_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 estimate_parasitics -placement
 

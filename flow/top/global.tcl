@@ -3,7 +3,7 @@
 source [file dirname [info script]]/views.tcl
 read_db $::env(RESULTS)/3_pdn.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+corner_wire_rc
 
 # Clock gates come only from the RTL, and the two-output flop has no scan twin. The smallest
 # buffer is left out too: on the top's long wires it switched with 1 ns edges, whose delay grew

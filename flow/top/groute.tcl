@@ -5,13 +5,13 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
 read_db $::env(RESULTS)/7_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes
+corner_wire_rc
 set_propagated_clock [all_clocks]
 
 source [file dirname [info script]]/diodes.tcl

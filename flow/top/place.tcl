@@ -3,7 +3,7 @@
 source [file dirname [info script]]/views.tcl
 read_db $::env(RESULTS)/5_stitch.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+corner_wire_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Port buffers

@@ -5,11 +5,11 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
 read_db $::env(RESULTS)/8_groute.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes
+corner_wire_rc
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $::env(REPORTS)/9_route_drc.rpt -bottom_routing_layer Metal1 \

@@ -1,5 +1,6 @@
 # Physical and timing views of the top, read by every stage
 source $::env(PNR_HOOKS)
+source [file dirname [info script]]/../parasitics.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
