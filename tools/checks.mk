@@ -17,9 +17,8 @@ CHECK_TILE_ODB  ?= $(BUILD)/tile/11_route.odb
 CHECK_TOP_ODB   ?= $(BUILD)/top/10_final.odb
 
 # Extracted parasitics by corner; where one is left empty, the placement estimate stands in
-# The platform's rules hold one model, so both corners read the same extraction.
-CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile.spef
-CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile.spef
+CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile_slow.spef
+CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile_fast.spef
 CHECK_TOP_SPEF_SLOW  ?= $(BUILD)/top/10_final_slow.spef
 CHECK_TOP_SPEF_FAST  ?= $(BUILD)/top/10_final_fast.spef
 

@@ -31,8 +31,3 @@ proc wiring_faults {} {
     with_output_to_variable text { set count [check_wiring -verbose] }
     return [list $count $text]
 }
-
-# Extraction handed to the timer only
-proc extract_for_timer {rules} {
-    extract_parasitics -for_timing -ext_model_file $rules
-}
