@@ -101,7 +101,7 @@ abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE)_%.spef $(TILE_VIEWS)/$(TILE)_views.sdc \
                              flow/tile/views.tcl
-	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
+	$(SIGNOFF_LIBS) TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
 # Picture
@@ -137,14 +137,15 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log
 
-# Checks of the routed tile, in each mode; a constraint that matches nothing shows as a warning in the log
-check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl scripts/layout_checks.tcl signoff/pending
-	@for mode in func bist shift; do \
-	    TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
-	        -log $(TILE_DIR)/logs/check_$$mode.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
-	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$mode.txt; \
-	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$mode.log; exit 1; }; \
-	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$mode.log; then \
-	        echo "check-tile $$mode: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-tile $$mode: PASS"; \
-	done
+# Checks of the routed tile, in each mode and corner; a constraint that matches nothing shows as a warning in the log
+check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl flow/parasitics.tcl scripts/layout_checks.tcl signoff/pending
+	@for mode in func bist shift; do for corner in slow fast; do \
+	    $(SIGNOFF_LIBS) TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
+	        -log $(TILE_DIR)/logs/check_$${mode}_$$corner.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
+	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; \
+	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$${mode}_$$corner.txt; \
+	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$${mode}_$$corner.log; exit 1; }; \
+	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$${mode}_$$corner.log; then \
+	        echo "check-tile $$mode $$corner: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-tile $$mode $$corner: PASS"; \
+	done; done

@@ -120,7 +120,7 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 # Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
 check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
 	@for mode in func bist shift; do \
-	    $(TOP_ENV) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
+	    $(TOP_ENV) $(SIGNOFF_LIBS) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
 	        -log $(TOP_DIR)/logs/check_$$mode.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
 	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$mode.log; exit 1; }; \
 	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$mode.txt; \

@@ -1,11 +1,11 @@
-# Checks of the routed tile: constraints, instances, supplies, wires, rules and slack
+# Checks of the routed tile at one corner: constraints, instances, supplies, wires, rules and slack
 
+# One corner a session, as sign-off times it. With both corners loaded, the port budgets take a
+# reference register that suits both, and ports then read up to 0.1 ns apart from sign-off.
 source flow/tile/common.tcl
 source scripts/layout_checks.tcl
-read_liberty $::env(LIB_FAST)
 open_stage 11_route
-define_scene slow -liberty $::env(LIB_SLOW)
-define_scene fast -liberty $::env(LIB_FAST)
+define_scene $tile_corner -liberty $::env(LIB_[string toupper $tile_corner])
 extract_corners $tile_dir/reports/12_check
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
@@ -16,5 +16,7 @@ check_instances
 check_supplies
 check_wires
 check_rules $tile_dir/reports/12_check_drc.rpt
-check_slack tile signoff/pending {slow fast}
+check_slack tile signoff/pending [list $tile_corner]
+report_tns -max -digits 3
+report_tns -min -digits 3
 layout_verdict tile $tile_dir/reports/12_check.txt

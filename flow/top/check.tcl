@@ -18,4 +18,6 @@ check_supplies
 check_wires
 check_rules $::env(REPORTS)/11_check_drc.rpt
 check_slack top signoff/pending {slow fast}
+report_tns -max -digits 3
+report_tns -min -digits 3
 layout_verdict top $::env(REPORTS)/11_check.txt
