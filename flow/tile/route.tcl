@@ -22,6 +22,7 @@ global_route -allow_congestion
 route_in_detail $::env(TILE_ROUTE_SECONDS) -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1
 
 # Setup and hold on extracted wires, at both corners
+# The repair reads nominal wires at both corners, and larger setup margins only ended its rounds sooner
 set_dont_touch [get_cells input*]
 repair_on_extracted_wires 0.05 0.05 $rules
 

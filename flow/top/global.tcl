@@ -6,8 +6,7 @@ read_sdc $::env(SDC)
 corner_wire_rc
 
 # Clock gates come only from the RTL, and the two-output flop has no scan twin. The smallest
-# buffer is left out too: on the top's long wires it switched with 1 ns edges, whose delay grew
-# by half a nanosecond over five stages once the slow corner's extraction added its 11%.
+# buffer is left out too: allowed, it left an SRAM address pin at 0.67 ns slew against 0.595 ns.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 source [file dirname [info script]]/sram_registers.tcl

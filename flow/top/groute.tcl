@@ -33,8 +33,8 @@ report_stage 8_unrepaired
 # Repair on the routed wires
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
 
