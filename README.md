@@ -25,9 +25,12 @@ report, a review or a failing test, named in its commit.
 
 ## Status
 
-Both levels are routed at full size with their GDS and pass their whole sign-off runs, which ran
-on commit `bf0327a` (the layout is the same at the commit that carries this README). Each figure below
-names the run or record that made it.
+Both levels are routed at full size with their GDS and passed their whole sign-off runs on commit
+`bf0327a`. Both have since been routed again with the flow's parasitics scaled by corner as
+sign-off scales them and with smaller repair margins at the top, and that layout passes sign-off's
+slack and electrical groups at both levels (runs/flow_signoff_correlation.rst: tile +0.109 ns setup
+and +0.055 ns hold, top +0.216 and +0.025 ns). The whole runs are still to be repeated on it. Each
+figure below names the run or record that made it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -57,13 +60,15 @@ The last whole sign-off runs of this commit pass at both levels (`SIGNOFF PASS d
 listed with its figure in [signoff/pending](signoff/pending): the top's utilization is 32% of its
 free rows against 62%, because its strips are sized by the SRAMs they hold and its own logic came
 out at a third of its planned size (nothing was padded); the cell counts differ from the plan; and
-the top's equivalence proof leaves the whole scan output port out.
+the top's equivalence proof leaves the whole scan output port out. The list also holds our own
+layout check of the tile, which reads one output port at -0.005 ns where sign-off reads +0.109 ns,
+because the router's timer counts that port's budget from an earlier clock arrival.
 
 Weak points that no check fails on, listed so they are not lost: both global routes report
-overflow against their held-back capacity, which only the detailed router resolves; our flow's
-extraction has one RC model, so its slow and fast parasitics are the same and read about 11% less
-wire than sign-off's slow corner; the top's `scan_en` is buffered by repair (678 buffers, depth
-20) rather than as a balanced tree; one strip net keeps a ring of wire that the router could not
+overflow against their held-back capacity, which only the detailed router resolves; the router's
+repair on extracted wires reads nominal wires at both corners, 12% lighter than sign-off's slow
+corner; the top's `scan_en` is buffered by repair (678 buffers, depth 20) rather than as a balanced
+tree; one strip net keeps a ring of wire that the router could not
 open (no open, listed by the layout check); and sign-off's RTL check rests 103 of the tile's 7,464
 compare points, all product bits, on random cycles.
 
