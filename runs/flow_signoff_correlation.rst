@@ -68,7 +68,8 @@ Correlation on one database
 
 Each row compares our reading with sign-off's (``signoff run ... --only slack``) on the same routed
 database, in the ``func`` mode. Setup is at the slow corner and hold at the fast corner, where it is
-tightest at both levels. Sign-off's TNS was zero on every row.
+tightest at both levels. Sign-off's TNS was zero on every row. Our readings of the base databases
+come from sessions set up as the layout checks were, with both corners loaded.
 
 ======================================================  =========  =========  ========  =========  ========
 database and our reading                                setup WNS  setup TNS  hold WNS  sign-off   sign-off
@@ -120,8 +121,8 @@ setup 0.1 / 0.05, hold 0.05 / 0.05, buf_1 allowed    +0.198     +0.033    1 pin 
 setup 0.1 / 0.05, hold 0.05 / 0.05, no buf_1         +0.216     +0.025    pass          418,635
 ===================================================  =========  ========  ============  ==========
 
-The last row is the new setting (runs cgra-slack-margins and cgra-slack-end; the first row's run
-cgra-slack-final covered slack only). Allowed again, ``sg13g2_buf_1`` left one SRAM address pin
+The second row is run cgra-slack-margins, and the last is the new setting (runs cgra-slack-t3 and
+cgra-slack-end). The first row's run, cgra-slack-final, covered slack only. Allowed again, ``sg13g2_buf_1`` left one SRAM address pin
 switching too slowly::
 
     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_in_buffer_2.u_sram/B_ADDR[0] 0.67 ns (at most 0.5952)
@@ -146,17 +147,20 @@ top, base (before)          +0.218 ns    0           +0.057 ns   411,510     261
 top (cgra-slack-end)        +0.216 ns    0           +0.025 ns   418,635     817
 ==========================  ===========  ==========  ==========  ==========  =============
 
-Both levels pass ``make flow``, with ``check-tile`` and ``check-top`` passing in every mode, and the
-detailed routes close with no violation. Overflow is the last figure of each global route, after
+Both levels pass ``make flow``. ``check-top`` passes in every mode, ``check-tile`` in every mode
+and corner with its one port miss listed, and the detailed routes close with no violation. Overflow is the last figure of each global route, after
 repair, against the held-back capacity. The top's rose from 261 to 817 tracks, and its cells grew
 by 1.7%. Most of that came with the corner parasitics and the new tile views (419,669 um2 at the
 old margins), and the smaller margins saved about 1,000 um2 of it. The tile's cells grew by 1.0%.
+
+Flat timing across both levels (``make flat-timing``) now reads the tile's slow and fast SPEF and
+sign-off's libraries. On the rebuilt layout it passes with +0.113 ns setup and +0.032 ns hold. With
+the kit's libraries it had failed at -0.051 ns on 48 register paths inside the tiles.
 
 Not checked
 -----------
 
 The whole sign-off of either level was not run on this layout, only its slack and electrical
 groups. The router's repair on extracted wires still times both corners on the nominal extraction.
-The tile's port budgets read about 0.1 ns below sign-off's, as above, and the top's hold at the fast
-corner reads 7 ps above it. Flat timing across both levels (``make flat-timing``) now reads the
-tile's slow and fast SPEF but was not run here.
+Our tile check reads the output port budgets about 0.1 ns tighter than sign-off does, as above, and
+our top check reads hold at the fast corner 7 ps looser.

@@ -1,7 +1,7 @@
 # Checks of the routed tile at one corner: constraints, instances, supplies, wires, rules and slack
 
-# One corner a session, as sign-off times it. With both corners loaded, the port budgets take a
-# reference register that suits both, and ports then read up to 0.1 ns apart from sign-off.
+# One corner a session, as sign-off times it, so that the port budgets take their reference
+# register from that corner's clock arrivals alone.
 source flow/tile/common.tcl
 source scripts/layout_checks.tcl
 open_stage 11_route
