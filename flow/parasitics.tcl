@@ -7,29 +7,32 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 # Via resistance in ohms as the technology LEF states it
 # Sign-off extracts with these. The platform's estimates set a tenth of them, and a saved database
 # keeps whatever was set last, so both procs below set them again.
-set via_resistance {}
-set file [open $::env(TECH_LEF)]
-set layer ""
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line - name]} {
-        set layer $name
-        set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
-        dict set via_resistance $layer $ohms
-    } elseif {[regexp {^\s*END\s+(\S+)} $line - name] && $name eq $layer} {
-        set layer ""
+set via_resistance [apply {{path} {
+    set found {}
+    set layer ""
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line - name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+            dict set found $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line - name] && $name eq $layer} {
+            set layer ""
+        }
     }
-}
-close $file
-if {![dict size $via_resistance]} {
-    error "no via resistance found in $::env(TECH_LEF)"
-}
+    close $file
+    if {![dict size $found]} {
+        error "no via resistance found in $path"
+    }
+    return $found
+}} $::env(TECH_LEF)]
 
 # Estimated wires for each corner scene of the session
 # The platform's layer values are taken as nominal and their capacitance is scaled for the scene's
-# corner. A session with no scene named after a corner gets the values of corner.
+# corner. A session with no scene named after a corner gets the values of the corner given.
 proc corner_wire_rc {{corner slow}} {
     set file [open $::env(PLATFORM_DIR)/setRC.tcl]
     set commands [lsearch -all -inline -regexp [split [read $file] \n] {^\s*set_(layer|wire)_rc\s}]
@@ -62,7 +65,7 @@ proc corner_wire_rc {{corner slow}} {
 # Extracted wires, annotated for each corner scene of the session
 # One nominal extraction is written as stem_typ.spef, and stem_slow.spef and stem_fast.spef are
 # copies with their capacitance unit scaled, as sign-off writes its own. Each scene named after a
-# corner reads its file; a session with no such scene reads the file of corner.
+# corner reads its file, and a session with no such scene reads the file of the corner given.
 proc extract_corners {stem {corner slow}} {
     set tech [ord::get_db_tech]
     dict for {layer ohms} $::via_resistance {
