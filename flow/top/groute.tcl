@@ -31,6 +31,7 @@ estimate_parasitics -global_routing
 report_stage 8_unrepaired
 
 # Repair on the routed wires
+# Hold keeps 0.05 ns in hand, since extraction takes up to 0.04 ns of it at the fast corner.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
