@@ -44,7 +44,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
 	cat $(TILE_DIR)/synth/summary.txt
 
 # Layout stages, each from the database of the one before
-$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC_ALL) flow/tile/common.tcl flow/tile/floorplan.tcl
+$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC_ALL) flow/tile/common.tcl flow/parasitics.tcl flow/tile/floorplan.tcl
 	mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	$(call TILE_PNR,floorplan)
 
@@ -99,8 +99,9 @@ abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	TILE_STAGE=4_grid ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE).lef $(call TILE_PNR,abstract)
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
-	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE)_%.spef $(TILE_VIEWS)/$(TILE)_views.sdc \
+                             flow/tile/views.tcl
+	$(SIGNOFF_LIBS) TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
 # Picture
@@ -127,7 +128,8 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
 final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
 
-$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
+TILE_SPEF = $(foreach corner,slow typ fast,$(TILE_FINAL)/$(TILE)_$(corner).spef)
+$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_SPEF) &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
 	$(call TILE_PNR,final)
 
 $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
@@ -135,14 +137,15 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log
 
-# Checks of the routed tile, in each mode; a constraint that matches nothing shows as a warning in the log
-check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl scripts/layout_checks.tcl signoff/pending
-	@for mode in func bist shift; do \
-	    TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
-	        -log $(TILE_DIR)/logs/check_$$mode.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
-	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$mode.txt; \
-	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$mode.log; exit 1; }; \
-	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$mode.log; then \
-	        echo "check-tile $$mode: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-tile $$mode: PASS"; \
-	done
+# Checks of the routed tile, in each mode and corner; a constraint that matches nothing shows as a warning in the log
+check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl flow/parasitics.tcl scripts/layout_checks.tcl signoff/pending
+	@for mode in func bist shift; do for corner in slow fast; do \
+	    $(SIGNOFF_LIBS) TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
+	        -log $(TILE_DIR)/logs/check_$${mode}_$$corner.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
+	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; \
+	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$${mode}_$$corner.txt; \
+	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$${mode}_$$corner.log; exit 1; }; \
+	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$${mode}_$$corner.log; then \
+	        echo "check-tile $$mode $$corner: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-tile $$mode $$corner: PASS"; \
+	done; done

@@ -17,9 +17,8 @@ CHECK_TILE_ODB  ?= $(BUILD)/tile/11_route.odb
 CHECK_TOP_ODB   ?= $(BUILD)/top/10_final.odb
 
 # Extracted parasitics by corner; where one is left empty, the placement estimate stands in
-# The platform's rules hold one model, so both corners read the same extraction.
-CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile.spef
-CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile.spef
+CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile_slow.spef
+CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile_fast.spef
 CHECK_TOP_SPEF_SLOW  ?= $(BUILD)/top/10_final_slow.spef
 CHECK_TOP_SPEF_FAST  ?= $(BUILD)/top/10_final_fast.spef
 
@@ -29,7 +28,7 @@ CHECK_TOP_NETLIST  ?= $(CHECKS_DIR)/levels/dentil_cgra.v
 
 export LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
 
-CHECK_PNR  = CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+CHECK_PNR  = $(SIGNOFF_LIBS) CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
              CHECK_TILE_ESTIMATE=$(CHECKS_DIR)/levels/dentil_tile_estimated.spef \
              CHECK_TOP_ESTIMATE=$(CHECKS_DIR)/levels/dentil_cgra_estimated.spef \
              $(PNR_RUN) -threads $(CHECKS_THREADS)

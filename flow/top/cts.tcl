@@ -6,8 +6,8 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
 read_db $::env(RESULTS)/6_placed.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 define_corner_scenes
+corner_wire_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 estimate_parasitics -placement
 
@@ -28,11 +28,9 @@ report_clock_figures $::env(REPORTS)/7_tree_clock.txt
 report_stage 7_tree
 
 # Setup with room for the routed wires, then hold at both corners
-# The setup margin leaves room for the slow corner's extraction, which reads about 11% more wire
-# than the estimates. The SRAM data and mask inputs need about 0.9 ns of hold, and their hold
-# needed 0.1 ns in hand to survive extraction.
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+# The SRAM data and mask inputs need about 0.9 ns of hold, and extraction takes up to 0.04 ns of it.
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -5,13 +5,13 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
 read_db $::env(RESULTS)/7_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes
+corner_wire_rc
 set_propagated_clock [all_clocks]
 
 source [file dirname [info script]]/diodes.tcl
@@ -31,10 +31,11 @@ estimate_parasitics -global_routing
 report_stage 8_unrepaired
 
 # Repair on the routed wires
+# Hold keeps 0.05 ns in hand, since extraction takes up to 0.04 ns of it at the fast corner.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
 
