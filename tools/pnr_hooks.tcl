@@ -36,3 +36,8 @@ proc wiring_faults {} {
 proc extract_for_timer {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Timing repair that keeps the logic's structure, the cells' places and the clock tree
+proc repair_timing_in_place {args} {
+    repair_timing {*}$args -skip_remap -skip_cell_moves
+}
