@@ -152,7 +152,7 @@ proc check_slack {level pending scenes} {
     set rows [pending_rows $pending]
     foreach scene $scenes {
         foreach {kind delay} {setup max hold min} {
-            set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene] 0] slack]
+            set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
             if {$slack eq "" || $slack >= 0} continue
             set row "${kind}_$level"
             if {[dict exists $rows $row]} {
