@@ -9,6 +9,8 @@ TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_pe_alu.sv r
 TILE_SDC     = constraints/dentil_tile_func.sdc
 TILE_FLOW_SDC = constraints/dentil_tile_flow.sdc
 TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC) $(TILE_FLOW_SDC)
+TILE_MODE_SDC = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc \
+                $(foreach mode,func bist shift,constraints/dentil_tile_$(mode).sdc)
 TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
 TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def
 TILE_VIEWS   = $(TILE_DIR)/views
@@ -19,10 +21,16 @@ export LIB_SLOW LIB_TYP LIB_FAST TECH_LEF CELL_LEF
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export TILE_DIR TILE_SDC PLATFORM_DIR
 
+# Sign-off times the cells with the flow platform's copy of their Liberty, an older revision than the
+# kit's that synthesis and layout read. The ECO and the layout checks judge by the same files.
+SIGNOFF_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SIGNOFF_LIBS = LIB_SLOW=$(SIGNOFF_LIB_SLOW) LIB_FAST=$(SIGNOFF_LIB_FAST)
+
 TILE_PNR = TILE_SDC=$(TILE_FLOW_SDC) $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/$(1).log flow/tile/$(1).tcl
 
 .PHONY: synth-tile floorplan-tile place-tile timing-tile views-tile abstract-tile abstract-tile-early route-tile final-tile check-tile \
-        image-tile cts-tile groute-tile
+        image-tile cts-tile groute-tile eco-tile
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE_DIR)/2_pins.odb
@@ -35,6 +43,7 @@ image-tile: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
 cts-tile: $(TILE_DIR)/9_cts.def
 groute-tile: $(TILE_DIR)/10_groute.def
 route-tile: $(TILE_DIR)/11_route.def
+eco-tile: $(TILE_DIR)/11_1_eco.def
 
 # Synthesis
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl
@@ -87,10 +96,10 @@ $(TILE_VIEWS)/$(TILE)_views.sdc: $(TILE_SDC)
 # The abstract blocks Metal2 to Metal4 out to the Metal1 rails, half a rail past the outline, which
 # would short every wire into a south pin at the top. The view is clipped to the outline, with the
 # real shapes of the tile's GDS around each edge pin and where they reach past the outline.
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE).gds flow/tile/abstract.tcl \
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE).gds flow/tile/abstract.tcl \
                            scripts/clip_abstract.py
 	mkdir -p $(TILE_VIEWS)
-	TILE_STAGE=11_route ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE)_abstract.lef $(call TILE_PNR,abstract)
+	TILE_STAGE=11_1_eco ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE)_abstract.lef $(call TILE_PNR,abstract)
 	$(KLAYOUT_PYTHON) scripts/clip_abstract.py $(TILE_VIEWS)/$(TILE)_abstract.lef $(PLATFORM_DIR)/sg13g2.map $@ \
 	    --layers Metal2 Metal3 Metal4 --gds $(TILE_FINAL)/$(TILE).gds
 
@@ -99,8 +108,8 @@ abstract-tile-early: $(TILE_DIR)/4_grid.odb flow/tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	TILE_STAGE=4_grid ABSTRACT_LEF=$(TILE_VIEWS)/$(TILE).lef $(call TILE_PNR,abstract)
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_route.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
-	TILE_CORNER=$* TILE_STAGE=11_route TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_1_eco.odb $(TILE_VIEWS)/$(TILE)_views.sdc flow/tile/views.tcl
+	TILE_CORNER=$* TILE_STAGE=11_1_eco TILE_SDC=$(TILE_VIEWS)/$(TILE)_views.sdc \
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
 # Picture
@@ -124,10 +133,15 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 	TILE_ROUTE_SECONDS=$(TILE_ROUTE_SECONDS) TILE_SDC=$(TILE_FLOW_SDC) $(PNR_RUN) -threads $(TILE_ROUTE_THREADS) \
 	    -log $(TILE_DIR)/logs/route.log flow/tile/route.tcl
 
+# ECO on the routed tile, judged in every sign-off mode; a closed tile passes through unchanged
+$(TILE_DIR)/11_1_eco.odb $(TILE_DIR)/11_1_eco.def $(TILE_DIR)/11_1_eco.v &: $(TILE_DIR)/11_route.odb flow/tile/eco.tcl \
+                                                                         flow/eco.tcl flow/parasitics.tcl $(TILE_MODE_SDC)
+	$(SIGNOFF_LIBS) $(call TILE_PNR,eco)
+
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts
 final-tile: $(TILE_FINAL)/$(TILE).gds views-tile
 
-$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_route.odb flow/tile/final.tcl
+$(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE).spef &: $(TILE_DIR)/11_1_eco.odb flow/tile/final.tcl
 	$(call TILE_PNR,final)
 
 $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
@@ -136,9 +150,9 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	cat $(TILE_DIR)/logs/gds.log
 
 # Checks of the routed tile, in each mode; a constraint that matches nothing shows as a warning in the log
-check-tile: $(TILE_DIR)/11_route.odb flow/tile/check.tcl scripts/layout_checks.tcl signoff/pending
+check-tile: $(TILE_DIR)/11_1_eco.odb flow/tile/check.tcl scripts/layout_checks.tcl signoff/pending
 	@for mode in func bist shift; do \
-	    TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
+	    $(SIGNOFF_LIBS) TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
 	        -log $(TILE_DIR)/logs/check_$$mode.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
 	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$mode.txt; \
 	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$mode.log; exit 1; }; \

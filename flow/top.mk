@@ -36,11 +36,16 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_TECH_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR TILE_LEF TILE_LIB TILE_LIB_FAST
 
+# Cell Liberty of sign-off, the flow platform's copy, for the ECO and the layout checks
+SIGNOFF_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SIGNOFF_LIBS = LIB_SLOW=$(SIGNOFF_LIB_SLOW) LIB_FAST=$(SIGNOFF_LIB_FAST)
+
 TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports \
           THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top check-top image-top \
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
         image-routed-top
 
 synth-top: $(TOP_NETLIST)
@@ -49,6 +54,7 @@ place-top: $(TOP_PLACED_DEF)
 cts-top: $(TOP_DIR)/7_cts.def
 groute-top: $(TOP_DIR)/8_groute.def
 route-top: $(TOP_DIR)/9_route.def
+eco-top: $(TOP_DIR)/9_1_eco.def
 final-top: $(TOP_FINAL_DEF)
 gds-top: $(TOP_GDS)
 image-top: $(TOP_IMAGE)
@@ -94,7 +100,13 @@ $(TOP_DIR)/8_groute.odb $(TOP_DIR)/8_groute.def &: $(TOP_DIR)/7_cts.odb flow/top
 $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.def &: $(TOP_DIR)/8_groute.odb flow/top/route.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,route)
 
-$(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_route.odb flow/top/final.tcl \
+# ECO on the routed top, judged in every sign-off mode; a closed top passes through unchanged
+TOP_MODE_SDC = constraints/$(TOP).sdc $(foreach mode,func bist shift,constraints/$(TOP)_$(mode).sdc)
+$(TOP_DIR)/9_1_eco.odb $(TOP_DIR)/9_1_eco.def $(TOP_DIR)/9_1_eco.v &: $(TOP_DIR)/9_route.odb flow/top/eco.tcl flow/eco.tcl \
+                                                                  flow/parasitics.tcl $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
+	$(SIGNOFF_LIBS) $(call TOP_PNR,eco)
+
+$(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_1_eco.odb flow/top/final.tcl \
                                                                  $(TOP_TIMING_TCL)
 	$(call TOP_PNR,final)
 
@@ -120,7 +132,7 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 # Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
 check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
 	@for mode in func bist shift; do \
-	    $(TOP_ENV) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
+	    $(TOP_ENV) $(SIGNOFF_LIBS) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
 	        -log $(TOP_DIR)/logs/check_$$mode.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
 	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$mode.log; exit 1; }; \
 	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$mode.txt; \

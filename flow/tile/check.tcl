@@ -3,7 +3,7 @@
 source flow/tile/common.tcl
 source scripts/layout_checks.tcl
 read_liberty $::env(LIB_FAST)
-open_stage 11_route
+open_stage 11_1_eco
 define_scene slow -liberty $::env(LIB_SLOW)
 define_scene fast -liberty $::env(LIB_FAST)
 set ::clock_tree_built 1

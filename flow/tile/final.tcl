@@ -1,7 +1,7 @@
 # Routed tile for sign-off and the top: netlist, DEF and parasitics
 
 source flow/tile/common.tcl
-open_stage 11_route
+open_stage 11_1_eco
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
-read_db $::env(RESULTS)/9_route.odb
+read_db $::env(RESULTS)/9_1_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
