@@ -41,3 +41,8 @@ proc extract_for_timer {rules} {
 proc repair_timing_in_place {args} {
     repair_timing {*}$args -skip_remap -skip_cell_moves
 }
+
+# Hold repair of the ends that miss the margin, with no padding of those that meet it
+proc repair_missed_hold {margin args} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_remap -skip_cell_moves {*}$args
+}
