@@ -292,7 +292,7 @@ proc eco_stage {level folder reports source stage top_layer margin} {
             repair_timing_in_place -setup -setup_margin $margin {*}$fixed
         }
         if {[side_fails $figures hold] > 0} {
-            repair_timing_in_place -hold -hold_margin $margin
+            repair_missed_hold $margin
         }
         legalize_changes $start
 
