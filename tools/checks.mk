@@ -13,7 +13,7 @@ CHECKS_THREADS   = 2
 CHECK_MODES      = func bist shift
 
 # Databases of the last stage of each level; laypnr reads them, plain OpenROAD can't
-CHECK_TILE_ODB  ?= $(BUILD)/tile/11_route.odb
+CHECK_TILE_ODB  ?= $(BUILD)/tile/11_1_eco.odb
 CHECK_TOP_ODB   ?= $(BUILD)/top/10_final.odb
 
 # Extracted parasitics by corner; where one is left empty, the placement estimate stands in
