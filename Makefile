@@ -61,7 +61,7 @@ floorplan-check: place-tile place-top
 	scripts/check_floorplan.sh
 
 # Every scripted register of the routed tile within two rows of its site, in slice and bit order
-slice-check: $(TILE_DIR)/11_route.def
+slice-check: $(TILE_DIR)/11_1_eco.def
 	$(PYTHON) scripts/check_slice_sites.py --sites $(TILE_DIR)/reports/slice_sites.tsv --def $<
 
 # Our own checks of the routed levels
