@@ -26,6 +26,9 @@ top_placement D            top       placement   +0.38 ns   0          -0.70 ns 
 top_placement E            top       placement   +0.38 ns   0          -0.69 ns   ..        ..     356,364   a973501
 top_routing, first         top       det. route  -0.535 ns  ..         +0.019 f   ..        0      ..        ..
 top_routing                top       det. route  +0.223 ns  0          +0.051 f   336 gr    0      413,718   66876ed
+eco_stage, no change       tile      ECO         +0.065 ns  0          +0.054 f   ..        ..     ..        cfe6423
+eco_stage, no change       top       ECO         +0.217 ns  0          +0.057 f   ..        ..     ..        cfe6423
+eco_stage, broken          tile      ECO         +0.065 ns  0          +0.032 f   ..        0      ..        cfe6423
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -35,6 +38,9 @@ tile_06 rows are sign-off's own timing (runs tile-full-1 and tile-slack-2), and 
 top_routing rows. A commit of ".." marks a run of a flow that was changed again before it was
 committed. The top's hold figures are with ideal clocks and
 before hold repair, which waits for the clock tree.
+
+The eco_stage rows are the stage's own timing, on wires extracted per corner and with sign-off's
+cell Liberty; the broken row is the repaired copy of run 2 there.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).

@@ -1,0 +1,110 @@
+ECO stage
+=========
+
+Both levels now end their layout with an ECO stage on the routed database (``make eco-tile``,
+stage ``11_1_eco``; ``make eco-top``, stage ``9_1_eco``), and the final files, the tile's views and
+abstract, and the layout checks read its database. The stage times the level in each sign-off mode
+(``func``, ``bist``, ``shift``, each from its own SDC) at the slow and fast corners, on wires
+extracted once and scaled to each corner as sign-off scales them (capacitance 1.12 and 0.88 of the
+nominal rules). A level that meets every scene is passed on as it is. Otherwise the stage repairs
+the slew, capacitance and fanout limits, then setup by sizing alone, then setup with buffers, then
+hold at the ends that miss, all in place (no logic rebuilt, no cell moved for wire length). The
+changed cells are legalized with every other cell locked, the wires of the nets they touch are
+destroyed, and those nets are routed again incrementally. A round is judged on a new extraction, and
+the stage stops with an error if three rounds leave a miss or the router leaves a violation. Its
+report (``reports/11_1_eco.txt`` and ``reports/9_1_eco.txt``) gives the slack of every scene before
+and after and lists, by name, each cell sized, added, removed or moved, each net rerouted and each
+other net whose wire the router moved.
+
+Sign-off's cell Liberty
+-----------------------
+
+The first no-op run on the closed tile found it missing setup by 0.067 ns (func and bist, slow), where
+sign-off had passed it at +0.110 ns. The same path timed in OpenROAD with sign-off's own parasitics
+gave -0.006 ns with the kit's Liberty and +0.21 ns with the flow platform's, and the worst path then
+came out at sign-off's +0.110 ns. Sign-off reads the platform's copy of the cell Liberty (revision
+0.1.3), while the project's stages read the kit's newer one (0.1.4), which is slower on some arcs.
+The ECO stage and the layout checks (``check-tile``, ``check-top``) therefore read the platform's
+copy; synthesis and the other layout stages still read the kit's.
+
+Run 1: no change on the closed levels
+-------------------------------------
+
+On the routed tile and top of the current flow (copied from the finished build of the frozen RTL),
+both stages found every scene met and changed nothing. The stage's database and DEF are byte for
+byte the routed ones, the top's final DEF equals the earlier one, and ``check-tile`` and
+``check-top`` passed in all three modes. The tile's stage took 2.9 s and the top's 4.9 s of wall
+time.
+
+::
+
+    ECO of the routed top, from 9_route (rounds of repair: 0)
+    func_slow    setup     0.217     0.000      0      0.217     0.000      0
+    func_fast    hold      0.057     0.000      0      0.057     0.000      0
+    No change: every mode and corner meets setup, hold and the slew, capacitance and fanout limits.
+
+The stage's worst slack agrees with sign-off's at the top (+0.217 against +0.218 ns setup, +0.057
+against +0.057 ns hold). At the tile it reads setup 0.045 ns worse (+0.065 against +0.110 ns),
+mainly because its timer takes the SDC's mean clock arrival at another register than sign-off's
+timer does, and hold at +0.054 against +0.053 ns.
+
+Run 2: a broken copy of the tile
+--------------------------------
+
+``tests/eco/downsize.tcl`` makes a broken copy of the routed tile. It takes fourteen cells on the
+worst setup paths to their weakest size and six hold buffers out of the closest hold paths at the
+fast corner, and routes the touched nets again, so the copy is a clean routed layout. Registers,
+clock, port and spine cells are left alone, since they are placed by script and the repair does
+not size them.
+
+The script runs in the router like any layout script, with ``ECO_SOURCE=build/tile/11_route`` and
+``ECO_BROKEN=build/broken/tile/11_route`` in a copy of the tile's build folder, and then
+``make BUILD=build/broken eco-tile check-tile final-tile`` runs the stage on it.
+
+Before the stage, ``check-tile`` failed on the copy (``setup slack -0.200 ns at slow``) and so did
+sign-off's slack check. The stage closed it in one round of 12 s: it sized 8 cells back up, added 2
+hold buffers and rerouted the 26 nets on their pins, and the router moved the wires of 10 other nets
+beside them (two of them spine nets) with no violation left. ``check-tile`` then passed in all three
+modes, as did the slice check, and ``final-tile`` wrote the DEF, GDS, abstract and views from the
+stage's database.
+
+::
+
+    Cells sized: 8
+      _26818_  sg13g2_inv_1  sg13g2_inv_4
+      remap36531  sg13g2_nand2_1  sg13g2_nand2_2
+    Cells added: 2
+      hold51049  sg13g2_buf_1
+      hold51050  sg13g2_buf_1
+    Nets rerouted: 26
+
+=======================  ==========  ==========  ==========  ==========
+broken tile              setup WNS   setup TNS   hold WNS    sign-off
+=======================  ==========  ==========  ==========  ==========
+stage, before            -0.382 ns   -2.775 ns   -0.011 f    ..
+stage, after             +0.043 ns   0           +0.028 f    ..
+sign-off, before         -0.312 ns   ..          -0.015 f    FAIL
+sign-off, after          +0.110 ns   ..          +0.033 f    PASS
+=======================  ==========  ==========  ==========  ==========
+
+The stage's figures are its worst over the three modes (setup in ``bist`` at the slow corner, hold
+in ``bist`` and ``shift`` at the fast corner). Sign-off's are from ``signoff run --only slack`` on
+the copy before and after (runs tile-slack-broken and tile-slack-eco-broken).
+
+A first version padded every hold end within the 0.02 ns margin, as the router's hold repair does
+by default, and added 46 buffers for the one end that missed. Hold repair now treats only the ends
+that miss. A first broken copy also took registers down a size. The repair leaves registers placed by script
+alone, so the stage stopped with an error, setup still 0.28 ns short after its second round.
+
+Left unchecked
+--------------
+
+No broken copy of the top was run, so the top's repair path has only been run on the tile. The
+broken copy of the tile broke no slew, capacitance or fanout limit, so the stage's call of limit
+repair has not run yet. The antenna rounds after the incremental route found nothing to repair in
+either run. The extraction here is a stand-in that scales one extraction per corner. The whole
+sign-off was not run on the stage's output.
+
+The runs also showed that the slack check of ``check-tile`` and ``check-top`` read only the first
+path group's worst path (the reset's recovery checks), so a tile 0.454 ns short of setup passed it.
+It now takes the worst path of all groups.
