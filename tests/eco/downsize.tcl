@@ -1,15 +1,25 @@
-# Broken copy of the routed tile for the ECO stage: cells on the worst setup paths taken down to
+# Broken copy of a routed level for the ECO stage: cells on the worst setup paths taken down to
 # their weakest size and hold buffers taken out of the closest hold paths, with the nets routed
 # again so that the copy is a clean routed layout
 
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(LIB_FAST)
-read_db $::env(ECO_SOURCE).odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/dentil_tile_func.sdc
-define_scene slow -liberty $::env(LIB_SLOW)
-define_scene fast -liberty $::env(LIB_FAST)
+if {$::env(ECO_LEVEL) eq "top"} {
+    source flow/top/views.tcl
+    source flow/top/corners.tcl
+    read_db $::env(ECO_SOURCE).odb
+    read_sdc constraints/dentil_cgra_func.sdc
+    define_corner_scenes
+    set top_layer Metal5
+} else {
+    read_liberty $::env(LIB_SLOW)
+    read_liberty $::env(LIB_FAST)
+    read_db $::env(ECO_SOURCE).odb
+    read_sdc constraints/dentil_tile_func.sdc
+    define_scene slow -liberty $::env(LIB_SLOW)
+    define_scene fast -liberty $::env(LIB_FAST)
+    set top_layer Metal4
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
@@ -71,7 +81,7 @@ foreach name $hold_buffers {
     }
 }
 
-set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
 global_route -start_incremental -allow_congestion
 dict for {name cells} $chosen {
     puts "downsized $name [join $cells { to }]"
@@ -99,7 +109,7 @@ dict for {name cells} $chosen {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_BROKEN)_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
+detailed_route -output_drc $::env(ECO_BROKEN)_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
     -verbose 1
 
 extract_parasitics -for_timing -ext_model_file $rules
