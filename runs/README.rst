@@ -29,6 +29,7 @@ top_routing                top       det. route  +0.223 ns  0          +0.051 f 
 eco_stage, no change       tile      ECO         +0.065 ns  0          +0.054 f   ..        ..     ..        cfe6423
 eco_stage, no change       top       ECO         +0.217 ns  0          +0.057 f   ..        ..     ..        cfe6423
 eco_stage, broken          tile      ECO         +0.065 ns  0          +0.032 f   ..        0      ..        cfe6423
+eco_stage, broken          top       ECO         +0.217 ns  0          +0.021 f   ..        0      ..        cfe6423
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -40,7 +41,7 @@ committed. The top's hold figures are with ideal clocks and
 before hold repair, which waits for the clock tree.
 
 The eco_stage rows are the stage's own timing, on wires extracted per corner and with sign-off's
-cell Liberty; the broken row is the repaired copy of run 2 there.
+cell Liberty; the broken rows are the repaired copies of runs 2 and 3 there.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).

@@ -51,9 +51,9 @@ timer does, and hold at +0.054 against +0.053 ns.
 Run 2: a broken copy of the tile
 --------------------------------
 
-``tests/eco/downsize.tcl`` makes a broken copy of the routed tile. It takes fourteen cells on the
-worst setup paths to their weakest size and six hold buffers out of the closest hold paths at the
-fast corner, and routes the touched nets again, so the copy is a clean routed layout. Registers,
+``tests/eco/downsize.tcl`` makes a broken copy of a routed level. On the tile it takes fourteen
+cells on the worst setup paths to their weakest size and six hold buffers out of the closest hold
+paths at the fast corner, and routes the touched nets again, so the copy is a clean routed layout. Registers,
 clock, port and spine cells are left alone, since they are placed by script and the repair does
 not size them.
 
@@ -91,18 +91,41 @@ The stage's figures are its worst over the three modes (setup in ``bist`` at the
 in ``bist`` and ``shift`` at the fast corner). Sign-off's are from ``signoff run --only slack`` on
 the copy before and after (runs tile-slack-broken and tile-slack-eco-broken).
 
+Run 3: a broken copy of the top
+-------------------------------
+
+The same script with ``ECO_LEVEL=top`` took twelve cells of the top down a size (among them four
+strong buffers on long wires, from 8 or 16 to 1) and six hold buffers out. Before the stage ``check-top``
+failed (``hold slack -0.464 ns at slow``), and sign-off's slack check failed at setup -0.160 ns and
+hold -0.436 ns. The stage closed it in one round of 18 s: it sized one buffer back up, added four
+hold cells (three delay cells and a buffer) and rerouted 10 nets, and the router moved no other
+wire. ``final-top`` and ``check-top`` then passed, and sign-off's slack check read setup +0.215 ns
+and hold +0.038 ns (run top-slack-eco-broken).
+
+=======================  ==========  ==========  ==========  ==========
+broken top               setup WNS   setup TNS   hold WNS    sign-off
+=======================  ==========  ==========  ==========  ==========
+stage, before            -0.158 ns   -2.253 ns   -0.457 ns   ..
+stage, after             +0.217 ns   0           +0.021 f    ..
+sign-off, before         -0.160 ns   ..          -0.436 ns   FAIL
+sign-off, after          +0.215 ns   ..          +0.038 f    PASS
+=======================  ==========  ==========  ==========  ==========
+
+Notes on the repair
+-------------------
+
 A first version padded every hold end within the 0.02 ns margin, as the router's hold repair does
 by default, and added 46 buffers for the one end that missed. Hold repair now treats only the ends
-that miss. A first broken copy also took registers down a size. The repair leaves registers placed by script
-alone, so the stage stopped with an error, setup still 0.28 ns short after its second round.
+that miss. A first broken copy also took registers down a size. The repair leaves registers placed
+by script alone, so the stage stopped with an error, setup still 0.28 ns short after its second
+round.
 
 Left unchecked
 --------------
 
-No broken copy of the top was run, so the top's repair path has only been run on the tile. The
-broken copy of the tile broke no slew, capacitance or fanout limit, so the stage's call of limit
-repair has not run yet. The antenna rounds after the incremental route found nothing to repair in
-either run. The extraction here is a stand-in that scales one extraction per corner. The whole
+Neither broken copy broke a slew, capacitance or fanout limit, so the stage's call of limit repair
+has not run yet. The antenna rounds after the incremental route found nothing to repair in any
+run. The extraction here is a stand-in that scales one extraction per corner. The whole
 sign-off was not run on the stage's output.
 
 The runs also showed that the slack check of ``check-tile`` and ``check-top`` read only the first
