@@ -1,6 +1,6 @@
 # Broken copy of a routed level for the ECO stage: cells on the worst setup paths taken down to
-# their weakest size and hold buffers taken out of the closest hold paths, with the nets routed
-# again so that the copy is a clean routed layout
+# their weakest size, hold buffers taken out of the closest hold paths and fanout buffers taken
+# out, with the nets routed again so that the copy is a clean routed layout
 
 set ::clock_tree_built 1
 if {$::env(ECO_LEVEL) eq "top"} {
@@ -71,9 +71,23 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
     }
     if {[llength $hold_buffers] >= 6} break
 }
+# Two fanout buffers, so that their drivers break the fanout limit
+set fanout_buffers {}
+foreach inst [get_cells -quiet fanout*] {
+    set name [get_full_name $inst]
+    if {[llength $fanout_buffers] >= 2 || [dict exists $chosen $name] || ![changeable $inst]} continue
+    set input [get_nets -of_objects [get_pins $name/A]]
+    set output [get_nets -of_objects [get_pins $name/X]]
+    set loads [expr {[llength [get_pins -quiet -of_objects $input -filter "direction == input"]] - 1 +
+                     [llength [get_pins -quiet -of_objects $output -filter "direction == input"]]}]
+    if {$loads > 8 && $loads <= 12} {
+        lappend fanout_buffers $name
+    }
+}
+
 set block [ord::get_db_block]
 set merged {}
-foreach name $hold_buffers {
+foreach name [concat $hold_buffers $fanout_buffers] {
     foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
             lappend merged [[$iterm getNet] getName]
@@ -88,9 +102,10 @@ dict for {name cells} $chosen {
     replace_cell [get_cells $name] [lindex $cells 1]
 }
 # An empty list would strip every buffer, the clock tree too
-if {[llength $hold_buffers] > 0} {
-    puts "removed [join $hold_buffers {, }]"
-    remove_buffers {*}[get_cells $hold_buffers]
+set removed [concat $hold_buffers $fanout_buffers]
+if {[llength $removed] > 0} {
+    puts "removed [join $removed {, }]"
+    remove_buffers {*}[get_cells $removed]
 }
 detailed_placement
 foreach name $merged {
@@ -116,5 +131,6 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(ECO_BROKEN).odb
 write_def $::env(ECO_BROKEN).def
