@@ -28,8 +28,8 @@ top_routing, first         top       det. route  -0.535 ns  ..         +0.019 f 
 top_routing                top       det. route  +0.223 ns  0          +0.051 f   336 gr    0      413,718   66876ed
 eco_stage, no change       tile      ECO         +0.065 ns  0          +0.054 f   ..        ..     ..        cfe6423
 eco_stage, no change       top       ECO         +0.217 ns  0          +0.057 f   ..        ..     ..        cfe6423
-eco_stage, broken          tile      ECO         +0.065 ns  0          +0.032 f   ..        0      ..        cfe6423
-eco_stage, broken          top       ECO         +0.217 ns  0          +0.021 f   ..        0      ..        cfe6423
+eco_stage, broken          tile      ECO         +0.035 ns  0          +0.032 f   ..        0      ..        47d7a77
+eco_stage, broken          top       ECO         +0.217 ns  0          +0.021 f   ..        0      ..        47d7a77
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -52,63 +52,64 @@ Run 2: a broken copy of the tile
 --------------------------------
 
 ``tests/eco/downsize.tcl`` makes a broken copy of a routed level. On the tile it takes fourteen
-cells on the worst setup paths to their weakest size and six hold buffers out of the closest hold
-paths at the fast corner, and routes the touched nets again, so the copy is a clean routed layout. Registers,
-clock, port and spine cells are left alone, since they are placed by script and the repair does
-not size them.
+cells on the worst setup paths to their weakest size, six hold buffers out of the closest hold
+paths at the fast corner and two fanout buffers out, which leaves two registers driving nine loads
+against the fanout limit of 8. It then routes the touched nets again, so the copy is a clean routed
+layout. Registers, clock, port and spine cells are not touched, since they are placed by script and
+the repair does not size them. The script runs in the router like any layout script, with
+``ECO_LEVEL=tile``, ``ECO_SOURCE=build/tile/11_route`` and ``ECO_BROKEN=build/broken/tile/11_route``
+in a copy of the tile's build folder, and ``make BUILD=build/broken eco-tile check-tile final-tile``
+then runs the stage on it.
 
-The script runs in the router like any layout script, with ``ECO_SOURCE=build/tile/11_route`` and
-``ECO_BROKEN=build/broken/tile/11_route`` in a copy of the tile's build folder, and then
-``make BUILD=build/broken eco-tile check-tile final-tile`` runs the stage on it.
-
-Before the stage, ``check-tile`` failed on the copy (``setup slack -0.200 ns at slow``) and so did
-sign-off's slack check. The stage closed it in one round of 12 s: it sized 8 cells back up, added 2
-hold buffers and rerouted the 26 nets on their pins, and the router moved the wires of 10 other nets
-beside them (two of them spine nets) with no violation left. ``check-tile`` then passed in all three
-modes, as did the slice check, and ``final-tile`` wrote the DEF, GDS, abstract and views from the
-stage's database.
+Before the stage, ``check-tile`` failed on the copy (``setup slack -0.200 ns at slow``), and so did
+sign-off's slack and electrical checks. The stage closed it in one round of 9.4 s. It sized 8 cells
+back up, added 2 fanout buffers and a slew buffer for the two registers and 2 hold buffers, and
+rerouted the 31 nets on their pins, and the router moved the wires of 8 other nets beside them with
+no violation left. ``check-tile`` then passed in all three modes, as did the slice check, and
+``final-tile`` wrote the DEF, GDS, abstract and views from the stage's database.
 
 ::
 
-    Cells sized: 8
-      _26818_  sg13g2_inv_1  sg13g2_inv_4
-      remap36531  sg13g2_nand2_1  sg13g2_nand2_2
-    Cells added: 2
-      hold51049  sg13g2_buf_1
-      hold51050  sg13g2_buf_1
-    Nets rerouted: 26
+    Cells added: 5
+      load_slew51049  sg13g2_buf_1
+      fanout51050  sg13g2_buf_2
+      fanout51051  sg13g2_buf_2
+      hold51052  sg13g2_buf_1
+      hold51053  sg13g2_buf_1
 
-=======================  ==========  ==========  ==========  ==========
-broken tile              setup WNS   setup TNS   hold WNS    sign-off
-=======================  ==========  ==========  ==========  ==========
-stage, before            -0.382 ns   -2.775 ns   -0.011 f    ..
-stage, after             +0.043 ns   0           +0.028 f    ..
-sign-off, before         -0.312 ns   ..          -0.015 f    FAIL
-sign-off, after          +0.110 ns   ..          +0.033 f    PASS
-=======================  ==========  ==========  ==========  ==========
+=======================  ==========  ==========  ==========  ==========  ==========
+broken tile              setup WNS   setup TNS   hold WNS    limits      sign-off
+=======================  ==========  ==========  ==========  ==========  ==========
+stage, before            -0.382 ns   -2.787 ns   -0.011 f    2           ..
+stage, after             +0.035 ns   0           +0.028 f    0           ..
+sign-off, before         -0.313 ns   ..          -0.015 f    9 items     FAIL
+sign-off, after          +0.099 ns   ..          +0.033 f    0           PASS
+=======================  ==========  ==========  ==========  ==========  ==========
 
-The stage's figures are its worst over the three modes (setup in ``bist`` at the slow corner, hold
-in ``bist`` and ``shift`` at the fast corner). Sign-off's are from ``signoff run --only slack`` on
-the copy before and after (runs tile-slack-broken and tile-slack-eco-broken).
+The stage's figures are its worst over the three modes (hold in ``bist`` and ``shift`` at the fast
+corner), and its limits count the pins over a limit in each scene. Sign-off's are from
+``signoff run --only slack`` and ``--only electrical`` on the copy before and after (runs
+tile-slack-broken, tile-electrical-broken, tile-slack-eco-broken and tile-electrical-eco-broken),
+where the limits are the failed fanout items.
 
 Run 3: a broken copy of the top
 -------------------------------
 
 The same script with ``ECO_LEVEL=top`` took twelve cells of the top down a size (among them four
-strong buffers on long wires, from 8 or 16 to 1) and six hold buffers out. Before the stage ``check-top``
-failed (``hold slack -0.464 ns at slow``), and sign-off's slack check failed at setup -0.160 ns and
-hold -0.436 ns. The stage closed it in one round of 18 s: it sized one buffer back up, added four
-hold cells (three delay cells and a buffer) and rerouted 10 nets, and the router moved no other
-wire. ``final-top`` and ``check-top`` then passed, and sign-off's slack check read setup +0.215 ns
-and hold +0.038 ns (run top-slack-eco-broken).
+strong buffers on long wires, from 8 or 16 to 1) and six hold buffers out. The two fanout buffers
+it chose drive ports, so they stayed and no limit broke. Before the stage ``check-top`` failed
+(``hold slack -0.464 ns at slow``), and sign-off's slack check failed. The stage closed it in one
+round of 16.7 s. It sized one buffer back up, added four hold cells (three delay cells and a
+buffer) and rerouted 10 nets, and the router moved no other wire. ``final-top`` and ``check-top``
+then passed, and so did sign-off's slack and electrical checks (run top-slack-eco-broken).
 
 =======================  ==========  ==========  ==========  ==========
 broken top               setup WNS   setup TNS   hold WNS    sign-off
 =======================  ==========  ==========  ==========  ==========
-stage, before            -0.158 ns   -2.253 ns   -0.457 ns   ..
+stage, before            -0.156 ns   -2.218 ns   -0.457 ns   ..
 stage, after             +0.217 ns   0           +0.021 f    ..
-sign-off, before         -0.160 ns   ..          -0.436 ns   FAIL
-sign-off, after          +0.215 ns   ..          +0.038 f    PASS
+sign-off, before         -0.159 ns   ..          -0.436 ns   FAIL
+sign-off, after          +0.217 ns   ..          +0.038 f    PASS
 =======================  ==========  ==========  ==========  ==========
 
 Notes on the repair
@@ -123,10 +124,9 @@ round.
 Left unchecked
 --------------
 
-Neither broken copy broke a slew, capacitance or fanout limit, so the stage's call of limit repair
-has not run yet. The antenna rounds after the incremental route found nothing to repair in any
-run. The extraction here is a stand-in that scales one extraction per corner. The whole
-sign-off was not run on the stage's output.
+No copy broke a slew or capacitance limit, so limit repair has only met fanout. The antenna rounds
+after the incremental route found nothing to repair in any run. The extraction here is a stand-in
+that scales one extraction per corner. The whole sign-off was not run on the stage's output.
 
 The runs also showed that the slack check of ``check-tile`` and ``check-top`` read only the first
 path group's worst path (the reset's recovery checks), so a tile 0.454 ns short of setup passed it.
