@@ -19,8 +19,8 @@ other net whose wire the router moved.
 Sign-off's cell Liberty
 -----------------------
 
-The first no-op run on the closed tile found it missing setup by 0.067 ns (func and bist, slow), where
-sign-off had passed it at +0.110 ns. The same path timed in OpenROAD with sign-off's own parasitics
+The first no-op run on the closed tile found it missing setup by 0.067 ns (func and bist, slow),
+where sign-off had passed it at +0.110 ns. The same path timed in OpenROAD with sign-off's own parasitics
 gave -0.006 ns with the kit's Liberty and +0.21 ns with the flow platform's, and the worst path then
 came out at sign-off's +0.110 ns. Sign-off reads the platform's copy of the cell Liberty (revision
 0.1.3), while the project's stages read the kit's newer one (0.1.4), which is slower on some arcs.
@@ -44,9 +44,9 @@ time.
     No change: every mode and corner meets setup, hold and the slew, capacitance and fanout limits.
 
 The stage's worst slack agrees with sign-off's at the top (+0.217 against +0.218 ns setup, +0.057
-against +0.057 ns hold). At the tile it reads setup 0.045 ns worse (+0.065 against +0.110 ns),
-mainly because its timer takes the SDC's mean clock arrival at another register than sign-off's
-timer does, and hold at +0.054 against +0.053 ns.
+against +0.057 ns hold). At the tile it reads setup 0.045 to 0.067 ns worse (+0.065 ns in func
+and +0.043 ns in bist, against +0.110 ns in both), mainly because its timer takes the SDC's mean
+clock arrival at another register than sign-off's timer does, and hold at +0.054 against +0.053 ns.
 
 Run 2: a broken copy of the tile
 --------------------------------
