@@ -30,6 +30,17 @@ set via_resistance [apply {{path} {
     return $found
 }} $::env(TECH_LEF)]
 
+# The corner of a scene: its name, or the name's last part (func_slow)
+proc scene_corner {scene} {
+    if {[dict exists $::corner_capacitance $scene]} {
+        return $scene
+    }
+    if {[regexp {_([a-z]+)$} $scene - corner] && [dict exists $::corner_capacitance $corner]} {
+        return $corner
+    }
+    return ""
+}
+
 # Estimated wires for each corner scene of the session
 # The platform's layer values are taken as nominal and their capacitance is scaled for the scene's
 # corner. A session with no scene named after a corner gets the values of the corner given.
@@ -38,12 +49,15 @@ proc corner_wire_rc {{corner slow}} {
     set commands [lsearch -all -inline -regexp [split [read $file] \n] {^\s*set_(layer|wire)_rc\s}]
     close $file
 
-    set scenes [lmap scene [get_scenes *] { get_name $scene }]
-    set corners [lmap scene $scenes { if {![dict exists $::corner_capacitance $scene]} continue; set scene }]
-    if {![llength $corners]} {
+    set targets {}
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        if {[scene_corner $name] ne ""} {
+            lappend targets [scene_corner $name] [list -corner $name]
+        }
+    }
+    if {![llength $targets]} {
         set targets [list $corner {}]
-    } else {
-        set targets [concat {*}[lmap scene $corners { list $scene [list -corner $scene] }]]
     }
 
     foreach {name option} $targets {
@@ -64,9 +78,15 @@ proc corner_wire_rc {{corner slow}} {
 
 # Extracted wires, annotated for each corner scene of the session
 # One nominal extraction is written as stem_typ.spef, and stem_slow.spef and stem_fast.spef are
-# copies with their capacitance unit scaled, as sign-off writes its own. Each scene named after a
-# corner reads its file, and a session with no such scene reads the file of the corner given.
-proc extract_corners {stem {corner slow}} {
+# copies with their capacitance unit scaled, as sign-off writes its own. Each scene of a corner
+# reads its file, and a session with no such scene reads the file of the corner given. Without a
+# stem the files go to a scratch folder.
+proc extract_corners {{stem ""} {corner slow}} {
+    if {$stem eq ""} {
+        set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+        file mkdir [file join $scratch parasitics-[pid]]
+        set stem [file join $scratch parasitics-[pid] wires]
+    }
     set tech [ord::get_db_tech]
     dict for {layer ohms} $::via_resistance {
         [$tech findLayer $layer] setResistance $ohms
@@ -80,18 +100,22 @@ proc extract_corners {stem {corner slow}} {
         error "${stem}_typ.spef has no capacitance unit of 1 PF to scale"
     }
 
-    set scenes [lmap scene [get_scenes *] { get_name $scene }]
-    set corners [lmap scene $scenes { if {![dict exists $::corner_capacitance $scene]} continue; set scene }]
     dict for {name scale} $::corner_capacitance {
         if {$name ne "typ"} {
             set file [open ${stem}_$name.spef w]
             puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
             close $file
         }
-        if {$name in $corners} {
-            read_spef -corner $name ${stem}_$name.spef
-        } elseif {![llength $corners] && $name eq $corner} {
-            read_spef ${stem}_$name.spef
+    }
+    set annotated 0
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        if {[scene_corner $name] ne ""} {
+            read_spef -corner $name ${stem}_[scene_corner $name].spef
+            incr annotated
         }
+    }
+    if {!$annotated} {
+        read_spef ${stem}_$corner.spef
     }
 }

@@ -31,3 +31,14 @@ proc wiring_faults {} {
     with_output_to_variable text { set count [check_wiring -verbose] }
     return [list $count $text]
 }
+
+
+# Timing repair that keeps the logic's structure, the cells' places and the clock tree
+proc repair_timing_in_place {args} {
+    repair_timing {*}$args -skip_remap -skip_cell_moves
+}
+
+# Hold repair of the ends that miss the margin, with no padding of those that meet it
+proc repair_missed_hold {margin args} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_remap -skip_cell_moves {*}$args
+}

@@ -4,7 +4,7 @@
 # register from that corner's clock arrivals alone.
 source flow/tile/common.tcl
 source scripts/layout_checks.tcl
-open_stage 11_route
+open_stage 11_1_eco
 define_scene $tile_corner -liberty $::env(LIB_[string toupper $tile_corner])
 extract_corners $tile_dir/reports/12_check
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Routed tile for sign-off and the top: netlist, DEF and parasitics
 
 source flow/tile/common.tcl
-open_stage 11_route
+open_stage 11_1_eco
 
 file mkdir $tile_dir/final
 write_def $tile_dir/final/$tile_top.def
