@@ -11,14 +11,14 @@ HANDOFF_SPEF_CORNERS = slow fast
 
 # Parasitics by corner
 # The flow's extraction has one RC model, so both corners carry the same wires.
-HANDOFF_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE).spef
-HANDOFF_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE).spef
+HANDOFF_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
+HANDOFF_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE)_fast.spef
 HANDOFF_TOP_SPEF_slow  ?= $(TOP_DIR)/10_final_slow.spef
 HANDOFF_TOP_SPEF_fast  ?= $(TOP_DIR)/10_final_fast.spef
 
 export LIB_SLOW LIB_TYP LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
 HANDOFF_PNR = $(PNR_RUN) -threads $(HANDOFF_THREADS)
-HANDOFF_TILE_ENV = HANDOFF_LEVEL=$(TILE) HANDOFF_DB=$(TILE_DIR)/11_route.odb
+HANDOFF_TILE_ENV = HANDOFF_LEVEL=$(TILE) HANDOFF_DB=$(TILE_DIR)/11_1_eco.odb
 HANDOFF_TOP_ENV  = HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_DIR)/10_final.odb HANDOFF_TILE_VIEWS=$(TILE_VIEWS)
 
 HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/$(TILE), .gds .lef .v _lvs.v \
@@ -50,17 +50,17 @@ $(HANDOFF_TILE)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE)/$(TILE)_%.spef: $(TILE_FINAL)/$(TILE).spef
+$(HANDOFF_TILE)/$(TILE)_%.spef: $(TILE_FINAL)/$(TILE)_%.spef
 	mkdir -p $(@D)
 	cp $(HANDOFF_TILE_SPEF_$*) $@
 
-$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)_lvs.v &: $(TILE_DIR)/11_route.odb flow/handoff/netlists.tcl
+$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)_lvs.v &: $(TILE_DIR)/11_1_eco.odb flow/handoff/netlists.tcl
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)
 	$(HANDOFF_TILE_ENV) HANDOFF_OUT=$(HANDOFF_TILE) $(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TILE)_netlists.log \
 	    flow/handoff/netlists.tcl
 
 # Constraints of each mode at each corner, with the port budgets as numbers
-$(HANDOFF_TILE)/$(TILE)_%.sdc: $(TILE_DIR)/11_route.odb $(TILE_FINAL)/$(TILE).spef flow/handoff/sdc.tcl \
+$(HANDOFF_TILE)/$(TILE)_%.sdc: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE)_slow.spef flow/handoff/sdc.tcl \
                                flow/handoff/level.tcl $(wildcard constraints/$(TILE)*.sdc)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
