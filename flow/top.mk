@@ -90,7 +90,7 @@ $(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl
 # Clock trees and routing, timed at the slow and fast corners together
 TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl flow/parasitics.tcl $(TILE_LIB_FAST)
 
-$(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl $(TOP_TIMING_TCL)
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl flow/top/sram_clocks.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,cts)
 
 $(TOP_DIR)/8_groute.odb $(TOP_DIR)/8_groute.def &: $(TOP_DIR)/7_cts.odb flow/top/groute.tcl \

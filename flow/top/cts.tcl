@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # earlier by the tile's own insertion. Leaves drive eight sinks at most for the kit's fanout
 # limit, and no skew is spent on timing.
 build_clock_tree 0.15 -sink_clustering_size 8
+source [file dirname [info script]]/sram_clocks.tcl
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,0 +1,94 @@
+# SRAM clocks beside their read captures
+# The tree builder gives the SRAMs a branch of their own, balanced on estimated wires. On the
+# routed top that branch reached one output buffer 0.64 ns after its read captures, which missed
+# the read path by 0.2 ns. Each SRAM's clock pins are therefore moved to a new leaf buffer that is
+# a sibling of one of its captures' leaf buffers: same parent net, same cell, placed at the pins.
+
+set block [ord::get_db_block]
+set moved 0
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc fanout_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend srams $inst }
+}
+foreach sram $srams {
+
+    # Leaf buffers of the read captures, nearest to the SRAM's clock pin first
+    set clock_pins {}
+    foreach iterm [$sram getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match *_CLK $pin] && ![string match *BIST* $pin] && [$iterm getNet] ne "NULL"} {
+            lappend clock_pins $iterm
+        }
+    }
+    if {![llength $clock_pins]} {
+        error "[$sram getName] has no connected clock pin"
+    }
+    lassign [[lindex $clock_pins 0] getAvgXY] - pin_x pin_y
+    set leaves {}
+    foreach iterm [$sram getITerms] {
+        if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            set leaf [driver_of [[[$load getInst] findITerm CLK] getNet]]
+            if {$leaf eq "" || [[$leaf getMaster] isBlock] || [$leaf findITerm A] eq "NULL"} continue
+            lassign [$leaf getLocation] x y
+            dict set leaves $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        }
+    }
+    set sibling ""
+    foreach leaf [lsort -command {apply {{a b} { expr {[dict get $::leaves $a] < [dict get $::leaves $b] ? -1 : 1} }}} [dict keys $leaves]] {
+        set parent [[$leaf findITerm A] getNet]
+        if {[fanout_of $parent] < 8} {
+            set sibling $leaf
+            break
+        }
+    }
+    if {$sibling eq ""} {
+        error "[$sram getName]: every leaf of its read captures hangs on a full parent"
+    }
+
+    # New leaf on the sibling's parent, driving the SRAM's clock pins
+    set parent [[$sibling findITerm A] getNet]
+    set name [string map {. _} [$sram getName]]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] ${name}_clock]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set old [[lindex $clock_pins 0] getNet]
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # A leaf left with nothing to drive goes
+    if {[fanout_of $old] == 0} {
+        set orphan [driver_of $old]
+        if {$orphan ne "" && ![[$orphan getMaster] isBlock]} {
+            odb::dbInst_destroy $orphan
+        }
+        odb::dbNet_destroy $old
+    }
+    incr moved
+}
+puts "sram clocks: $moved SRAMs clocked from a sibling of their captures' leaves"
