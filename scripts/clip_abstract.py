@@ -58,6 +58,24 @@ def main():
     if missing:
         sys.exit(f"{args.layer_map}: no drawn layer for {' '.join(sorted(missing))}")
 
+    # Antenna figures of the signal pins
+    # The top's antenna check sees a net across the block's edge only through these figures: the
+    # gate area behind an input and the driver's diffusion behind an output.
+    needed = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
+    pins = re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$", text, re.M | re.S)
+    checked = 0
+    missing = []
+    for name, body in pins:
+        direction = re.search(r"DIRECTION (\w+)", body)
+        figure = needed.get(direction.group(1) if direction else None)
+        if not figure or re.search(r"USE (POWER|GROUND)", body):
+            continue
+        checked += 1
+        if figure not in body:
+            missing.append(f"{name} ({figure})")
+    if missing:
+        sys.exit(f"{args.lef_in}: {len(missing)} signal pins without antenna figures: {' '.join(missing[:8])}")
+
     layout = kdb.Layout()
     if args.gds:
         layout.read(args.gds)
@@ -131,8 +149,9 @@ def main():
         sources = args.lef_in + (f" and {args.gds}" if args.gds else "")
         out.write(f"# Written by scripts/clip_abstract.py from {sources}\n")
         out.write(text)
-    pins = sum(window.merged().count() for window in windows.values()) if args.gds else 0
-    print(f"{args.lef_out}: obstructions on {' '.join(args.layers)} rebuilt, {pins} pin windows")
+    windows_made = sum(window.merged().count() for window in windows.values()) if args.gds else 0
+    print(f"{args.lef_out}: obstructions on {' '.join(args.layers)} rebuilt, {windows_made} pin windows, "
+          f"antenna figures on all {checked} signal pins")
 
 
 if __name__ == "__main__":
