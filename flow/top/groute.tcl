@@ -1,4 +1,4 @@
-# Global route on Metal1 to Metal5 with antenna diodes, repaired on the routed wires at both corners
+# Global route on Metal1 to Metal5, repaired on the routed wires at both corners, and antenna repair
 
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
@@ -13,10 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 define_corner_scenes
 set_propagated_clock [all_clocks]
-
-source [file dirname [info script]]/diodes.tcl
-detailed_placement
-global_connect
 
 # Routing capacity
 # Metal2 is held back most, where the cells' pins crowd it. The tiles keep Metal1 to Metal4 inside
@@ -39,6 +35,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
 
 # Antennas on the routes
+# The tile's view gives each input pin the gate area behind it and each output pin its driver's
+# diffusion, so the check sees a net that crosses a tile edge whole, and diodes go only where a
+# net breaks the rule.
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $::env(REPORTS)/8_antennas.txt
 check_placement -verbose
