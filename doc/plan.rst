@@ -702,6 +702,32 @@ The margin must also cover the skew between the SRAM clock pin and its capture
 flop, which sit side by side. The single-port configuration SRAM is about 0.1 ns
 faster. This is a hand calculation, and timing after routing replaces it.
 
+SRAM hold
+---------
+
+An SRAM input must be held far longer after the clock edge than a flop's input.
+From the kit's tables (clock slew 0.1 ns, data slew 0.05 ns):
+
+============================================ ========== ==========
+item                                         slow (ns)  fast (ns)
+============================================ ========== ==========
+hold of ``*_DIN`` and ``*_BM``               1.03-1.04  0.38-0.39
+hold of ``*_ADDR``                           0.89       0.38
+hold of ``*_MEN``, ``*_WEN``, ``*_REN``      0.42-0.46  0.20-0.23
+pin register clock to output                 0.33       0.14
+``sg13g2_dlygate4sd3_1``, one cell           0.58       0.26
+============================================ ========== ==========
+
+The tree clocks each SRAM and its pin registers alike, so before repair a data
+or mask input misses hold by up to 0.78 ns at the slow corner and 0.35 ns at the
+fast one, after the 50 ps uncertainty and on-chip variation. Hold repair pads each
+input with delay cells and keeps 0.1 ns in hand. Most data and mask inputs
+then take two cells, and the fast corner sets that count, because one cell gives
+less there than an input needs. Moving the clocks does not lower it: the skew cap
+leaves about 0.2 ns at the slow corner, under 0.1 ns at the fast one, and a pin
+register clocked later needs the padding at its own input instead. The routed top
+holds 1,434 hold cells, 1,205 of them on SRAM inputs (``runs/top_hold_antennas.rst``).
+
 Bypass hop
 ----------
 
@@ -941,3 +967,14 @@ tile (12 mV of the nominal 1.2 V), with its supply pins taken as ideal, and 2.0%
 (24 mV) in the top from the block's pins to the tile pins and the top's cells.
 The top gets the larger share because its grid carries the whole block's current
 over 6 mm.
+
+Antennas
+--------
+
+The tile's abstract gives each of its pins the antenna figures of the tile's own
+layout: the gate area behind an input and the diffusion of the driver behind an
+output. The top's router therefore checks a net that crosses a tile edge as a
+whole, with the tile's part of it, and adds a diode only where the net breaks the
+rule. The routed top needs 3 diodes (``runs/top_hold_antennas.rst``). The clip of
+the abstract stops on a signal pin without these figures, since the check at the
+top would then miss the gates behind it.

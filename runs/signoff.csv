@@ -3,7 +3,7 @@ dentil_cgra,bench_cycles,3611
 dentil_cgra,bench_macs_per_cycle,20
 dentil_cgra,bench_steady_end_ns,22378.3
 dentil_cgra,bench_steady_start_ns,20062.7
-dentil_cgra,cell_area_um2,411510
+dentil_cgra,cell_area_um2,401694
 dentil_cgra,core_area_um2,5.71928e+06
 dentil_cgra,die_area_um2,5.89166e+06
 dentil_cgra,excepted_endpoints,4028
