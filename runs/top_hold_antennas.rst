@@ -47,8 +47,17 @@ clock tree's buffers left out::
                 3.149   data required time
                -0.777   slack (VIOLATED)
 
-The same path misses by 0.274 ns at the fast corner. Over all SRAM inputs the worst misses
-before repair are -0.78 ns (mask), -0.74 ns (data) and -0.55 ns (address) at the slow corner, and
+The same path misses by 0.274 ns at the fast corner. The routed top (``10_final`` of commit
+``0185552``, extracted) keeps that picture, early to late arrival with derates:
+
+==============================================  ===============  ===============
+sinks                                           slow (ns)        fast (ns)
+==============================================  ===============  ===============
+SRAM clock pins (18)                            1.940 - 2.240    0.844 - 1.001
+registers that drive SRAM inputs (806)          1.913 - 2.363    0.844 - 1.032
+==============================================  ===============  ===============
+
+Over all SRAM inputs the worst misses before repair are -0.78 ns (mask), -0.74 ns (data) and -0.55 ns (address) at the slow corner, and
 -0.35, -0.32 and -0.26 ns at the fast one. Hold repair after the tree found 749 endpoints and added
 1,285 cells, global routing 136 more. It already uses delay cells (1,334 of the 1,421 are
 ``sg13g2_dlygate4sd*``). 552 SRAM inputs carry two cells and 114 carry one. The fast corner sets
@@ -89,7 +98,7 @@ No arrangement saves cells. A pin register clocked later needs the padding at it
 instead, where the paths from the stream, collector and loader registers are short: its data
 inputs have only 0.16 ns of hold slack at the fast corner before repair, and its scan inputs
 0.09 ns. Clocking the SRAMs earlier is bounded by the skew cap, since the block's clock already
-spreads 0.51 ns of the 0.7 ns at the slow corner (``make clock-report``), and the 0.15 ns that
+spreads 0.49 ns of the 0.7 ns at the slow corner (``make clock-report``), and the 0.15 ns that
 fits there is only 0.05 ns at the fast corner that sets the count. The clock buffers that these arrangements add also outnumber the hold cells
 that they save. The tree's own latency (the -0.2 ns run) moved the read captures early with the
 SRAMs, and their loads then needed 385 more hold cells while setup failed. Pin registers fixed at
@@ -168,15 +177,22 @@ The worst hold is still on the SRAM inputs, at every corner::
     hold/func/fast_1p32V_m40C: 0.054665 ns, u_config_ram_1.data_pin[29]$_DFF_P_/Q to
         u_config_ram_1.u_sram/A_DIN[29]
 
-The cell area moved by more than 2%, so it was recorded again in ``runs/signoff.csv``.
+The cell area moved by more than 2%, so it was recorded again in ``runs/signoff.csv``. Our own
+checks of the routed top pass as well: ``make check-top`` in every mode, and ``make flat-checks``
+with setup +0.094 ns and hold +0.040 ns (fast) across both levels, insertion 2.547 ns and skew
+0.493 ns at the slow corner (1.134 and 0.232 ns at the fast one), and every read capture within
+0.1 ns of its SRAM.
 
 What failed or went unchecked
 -----------------------------
 
 * The stricter antenna deck was run on the GDS without diodes only, not on the one before.
   It is not part of sign-off, and the deck file is not kept in the project.
-* Sign-off's DRC and LVS were not run on the new layout. Only the diodes and the detailed route
-  changed, and the router's own check found no violation.
+* Sign-off's DRC group was started on the new layout and stopped after 32 minutes, because it
+  would not have ended before this work had to: one of its six parts of the extra rules had
+  finished with no marker, and the main rules had not started. LVS was not run. Only the diodes
+  and the detailed route changed, and the router's own check and sign-off's routing group found
+  no violation.
 * The clock arrangements were judged on our own timing at ``10_final``; none went to sign-off.
 * The whole sign-off of the top was not run again, so power and IR drop are the figures of the
   last whole run, and ``runs/signoff.csv`` holds the new cell area beside them.
