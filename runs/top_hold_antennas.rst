@@ -181,7 +181,7 @@ The cell area moved by more than 2%, so it was recorded again in ``runs/signoff.
 checks of the routed top pass as well: ``make check-top`` in every mode, and ``make flat-checks``
 with setup +0.094 ns and hold +0.040 ns (fast) across both levels, insertion 2.547 ns and skew
 0.493 ns at the slow corner (1.134 and 0.232 ns at the fast one), and every read capture within
-0.1 ns of its SRAM.
+0.1 ns of its SRAM. ``make equiv-top`` proves the routed netlist equal to the RTL.
 
 What failed or went unchecked
 -----------------------------
