@@ -14,8 +14,8 @@ Every run below starts from the top's placement of commit ``0185552`` and goes t
 Hold into the SRAMs
 -------------------
 
-The SRAM inputs hold far longer after the clock edge than a flop does. From the kit's Liberty
-views (clock slew 0.1 ns, data slew 0.05 ns, the worse of rise and fall):
+An SRAM input must be held far longer after the clock edge than a flop's input. From the kit's
+Liberty views (clock slew 0.1 ns, data slew 0.05 ns, the worse of rise and fall):
 
 ====================================================  =========  =========
 item                                                  slow (ns)  fast (ns)
@@ -57,54 +57,55 @@ SRAM clock pins (18)                            1.940 - 2.240    0.844 - 1.001
 registers that drive SRAM inputs (806)          1.913 - 2.363    0.844 - 1.032
 ==============================================  ===============  ===============
 
-Over all SRAM inputs the worst misses before repair are -0.78 ns (mask), -0.74 ns (data) and -0.55 ns (address) at the slow corner, and
--0.35, -0.32 and -0.26 ns at the fast one. Hold repair after the tree found 749 endpoints and added
-1,285 cells, global routing 136 more. It already uses delay cells (1,334 of the 1,421 are
-``sg13g2_dlygate4sd*``). 552 SRAM inputs carry two cells and 114 carry one. The fast corner sets
-that count: an input needs up to 0.35 ns there plus the 0.1 ns margin, and one
-``sg13g2_dlygate4sd3_1`` gives 0.26 ns.
+Over all SRAM inputs the worst misses before repair are -0.78 ns (mask), -0.74 ns (data) and -0.55
+ns (address) at the slow corner, and -0.35, -0.32 and -0.26 ns at the fast one. Hold repair after
+the tree found 749 endpoints and added 1,285 cells, global routing 136 more. It already uses delay
+cells (1,334 of the 1,421 are ``sg13g2_dlygate4sd*``). 552 SRAM inputs carry two cells and 114 carry
+one. The fast corner sets that count: an input needs up to 0.35 ns there plus the 0.1 ns margin, and
+one ``sg13g2_dlygate4sd3_1`` gives 0.26 ns.
 
 We tried to make the clock do part of the work:
 
 * each SRAM clock pin one level up the tree (on the net that feeds its leaf buffer), which clocks
   the SRAMs about 0.15 ns early at the slow corner and 0.05 ns at the fast one,
-* a clock buffer (``sg13g2_buf_2``), or two or three in series, in front of the pin registers on each
-  of their 231 leaf nets, which clocks them later,
+* a clock buffer (``sg13g2_buf_2``), or two or three in series, in front of the pin registers on
+  each of their 231 leaf nets, which clocks them later,
 * both together,
 * a latency of -0.2 ns on the SRAM clock pins and their read captures, built by the tree itself,
 * the data and mask pin registers placed in the rows against the SRAM pins and fixed, as the read
   captures are,
 * a hold margin of 0.05 ns instead of 0.1 ns.
 
-===================================  ==========  ========  =========  =============  ========  =========  =========  ======
-arrangement                          hold cells  on SRAMs  elsewhere  clock buffers  cell um2  hold slow  hold fast  spread
-===================================  ==========  ========  =========  =============  ========  =========  =========  ======
-as built (kept)                      1,421       1,216     205        696            411,510   +0.104     +0.054     0.466
-hold margin 0.05 ns                  1,411       1,220     191        696            411,014   +0.094     +0.057     0.435
-SRAM clock pins one level up         1,407       1,193     214        696            410,669   +0.108     +0.036     0.571
-pin registers one buffer later       1,389       1,145     244        927            412,377   +0.071     +0.043     0.596
-pin registers two buffers later      1,472       1,055     417        1,158          414,759   +0.056     +0.052     0.723
-SRAMs up, pin registers two later    1,354       945       409        1,158          412,945   +0.080     +0.035     0.846
-SRAMs up, pin registers three later  1,372       774       598        1,389          415,068   +0.091     +0.072     0.912
-SRAMs and read captures -0.2 ns      1,794       1,204     590        727            420,547   +0.014     +0.013     0.668
-data and mask registers at the pins  2,052       1,594     458        642            416,252   +0.099     +0.038     0.893
-===================================  ==========  ========  =========  =============  ========  =========  =========  ======
+===============================  ==========  =====  =====  ==========  ========  =========  =========  ======
+arrangement                      hold cells  SRAMs  other  clock bufs  cell um2  hold slow  hold fast  spread
+===============================  ==========  =====  =====  ==========  ========  =========  =========  ======
+as built (kept)                  1,421       1,216  205    696         411,510   +0.104     +0.054     0.466
+hold margin 0.05 ns              1,411       1,220  191    696         411,014   +0.094     +0.057     0.435
+SRAM clock pins one level up     1,407       1,193  214    696         410,669   +0.108     +0.036     0.571
+pin registers one buffer later   1,389       1,145  244    927         412,377   +0.071     +0.043     0.596
+pin registers two buffers later  1,472       1,055  417    1,158       414,759   +0.056     +0.052     0.723
+SRAMs up, registers two later    1,354       945    409    1,158       412,945   +0.080     +0.035     0.846
+SRAMs up, registers three later  1,372       774    598    1,389       415,068   +0.091     +0.072     0.912
+SRAMs, captures -0.2 ns          1,794       1,204  590    727         420,547   +0.014     +0.013     0.668
+registers at the SRAM pins       2,052       1,594  458    642         416,252   +0.099     +0.038     0.893
+===============================  ==========  =====  =====  ==========  ========  =========  =========  ======
 
-"Elsewhere" counts the hold cells on every other endpoint, most of them the pin registers' own
-data inputs. Spread is the top flow's figure over the whole block at the slow corner, with derates
-(the cap of 0.7 ns is judged without them). Cell area is the top's standard cells without fill.
+"SRAMs" counts the hold cells on SRAM inputs and "other" those on every other endpoint, most of them
+the pin registers' own data inputs. Spread is the top flow's figure over the whole block at the slow
+corner, with derates (the cap of 0.7 ns is judged without them). Cell area is the top's standard
+cells without fill.
 
-No arrangement saves cells. A pin register clocked later needs the padding at its own input
-instead, where the paths from the stream, collector and loader registers are short: its data
-inputs have only 0.16 ns of hold slack at the fast corner before repair, and its scan inputs
-0.09 ns. Clocking the SRAMs earlier is bounded by the skew cap, since the block's clock already
-spreads 0.49 ns of the 0.7 ns at the slow corner (``make clock-report``), and the 0.15 ns that
-fits there is only 0.05 ns at the fast corner that sets the count. The clock buffers that these arrangements add also outnumber the hold cells
-that they save. The tree's own latency (the -0.2 ns run) moved the read captures early with the
-SRAMs, and their loads then needed 385 more hold cells while setup failed. Pin registers fixed at
-the pins lost the wire that the placer had given them, crowded the channels and failed setup by
-1.66 ns, and its detailed route took 11 minutes instead of 6 s. A margin of 0.05 ns changes the count by
-ten cells, so the 0.1 ns that the top's routing record found necessary stays.
+No arrangement saves cells. A pin register clocked later needs the padding at its own input instead,
+where the paths from the stream, collector and loader registers are short: its data inputs have only
+0.16 ns of hold slack at the fast corner before repair, and its scan inputs 0.09 ns. Clocking the
+SRAMs earlier is bounded by the skew cap, since the block's clock already spreads 0.49 ns of the 0.7
+ns at the slow corner (``make clock-report``), and the 0.15 ns that fits there is only 0.05 ns at
+the fast corner that sets the count. The clock buffers that these arrangements add also outnumber
+the hold cells that they save. The tree's own latency (the -0.2 ns run) moved the read captures
+early with the SRAMs, and their loads then needed 385 more hold cells while setup failed. Pin
+registers fixed at the pins lost the wire that the placer had given them, crowded the channels and
+failed setup by 1.66 ns, and the detailed route took 11 minutes instead of 6 s. A margin of 0.05 ns
+changes the count by ten cells, so the 0.1 ns that the top's routing record found necessary stays.
 
 Antenna diodes at the tile pins
 -------------------------------
