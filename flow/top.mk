@@ -78,7 +78,7 @@ $(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_pdn.odb flow/top/global.tcl flow/top/sram_
 $(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/4_global.odb flow/top/stitch.tcl
 	$(call TOP_PNR,stitch)
 
-$(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl
+$(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl flow/top/test_signals.tcl
 	$(call TOP_PNR,place)
 
 # Clock trees and routing, timed at the slow and fast corners together

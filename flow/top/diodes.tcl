@@ -10,7 +10,11 @@ set diode_count 0
 
 proc add_diode {net x y} {
     set inst [odb::dbInst_create $::block $::diode "tile_diode_$::diode_count"]
+    # The nets of the test signal trees are dont_touch against the repairs, which a diode is not.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     incr ::diode_count

@@ -19,6 +19,12 @@ source [file dirname [info script]]/sram_registers.tcl
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Test signals
+# scan_en and test_mode get trees of their own after placement (test_signals.tcl), so the placer's
+# repair must leave them as they are. Left open, scan_en came out of it with 669 buffers, up to 20
+# deep.
+set_dont_touch [get_nets {scan_en test_mode}]
+
 # The strips hold far less logic than room, so the target density keeps each unit compact
 # around its macros and pins instead of spreading it over the whole strip.
 global_placement -timing_driven -density 0.62

@@ -26,6 +26,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# Test signals
+source [file dirname [info script]]/test_signals.tcl
+
 # Tie cells
 # One tie cell held the reset pins of every flop without a reset. Each load gets its own.
 repair_tie_fanout sg13g2_tiehi/L_HI
