@@ -95,7 +95,7 @@ $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.def &: $(TOP_DIR)/8_groute.odb flow/to
 	$(call TOP_PNR,route)
 
 $(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_route.odb flow/top/final.tcl \
-                                                                 $(TOP_TIMING_TCL)
+                                                                 flow/top/test_report.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,final)
 
 # GDS, merged by KLayout from the cells' own layouts; a master without a layout stops the merge

@@ -28,3 +28,7 @@ read_spef $::env(RESULTS)/10_final_slow.spef
 
 report_clock_figures $::env(REPORTS)/10_final_clock.txt
 report_stage 10_final
+
+# Test signal trees, last because the report lifts their case analysis
+source [file dirname [info script]]/test_report.tcl
+report_test_signals $::env(REPORTS)/10_final_test_signals.txt
