@@ -681,6 +681,71 @@ read capture against its SRAM                 0.10        0.04        0.3
 The figures are from the routed databases of the commit that declares RTL freeze
 (``build/checks/clock_slow.txt`` and ``clock_fast.txt``).
 
+Test signals
+------------
+
+``scan_en`` and ``test_mode`` enter on the south edge and reach loads along the whole width of
+the die:
+
+=============== ==================================================================
+signal          loads at the top
+=============== ==================================================================
+``scan_en``     ``SCE`` of the top's 3,528 scan flops, ``scan_en`` of the six tiles
+``test_mode``   ``test_mode`` of the six tiles, which holds the PE clock gates open,
+                and the select of the two reset multiplexers
+=============== ==================================================================
+
+Both are static in every timing mode, so no timing check covers them, and a repair sees in
+them only nets with too many loads. Left to the repairs, ``scan_en`` became a chain of 678
+small buffers up to 20 deep, and its loads saw an edge between 0.3 and 6.8 ns after the pin.
+A test needs every flop to see a change of ``scan_en`` well within one 40 ns shift cycle, with
+clean edges, however the strips and macros move. One register stage per strip and tile group
+would also give that, but it needs RTL and adds a cycle that the test program must allow for.
+We build buffer trees instead, by script (``flow/top/test_signals.tcl``), after placement and
+before any repair.
+
+The method is that of "Improved control signal distribution for very wide VLSI data buses",
+section 2.3: the signal crosses the wide structure on a trunk of its own, and the loads are
+tapped off it in short local groups. The paper evens out the arrival along the trunk by sizing
+the straps. Our trunk is a symmetric binary tree instead, which gives every tap the same length
+of wire and the same number of stages, so it needs no new sizes when the floorplan moves.
+
+* The loads are cut into 2^n sections of equal width along the die, none wider than 1,000 um.
+  ``scan_en`` gets eight sections of about 860 um.
+* Each section gets a local tree, made by halving its loads along the longer side of their box
+  until a group fits under one buffer. All sections get as many levels as the heaviest needs
+  (four for ``scan_en``, whose east strip holds over a thousand loads). In a lighter section a
+  level may have one child, and is then a plain stage.
+* Neighbouring sections join in pairs at a buffer midway between them, level by level, so both
+  branches of a pair are equally long. A branch longer than 1,000 um gets repeaters, and every
+  branch of its level gets the same number.
+* A buffer at the pin drives the root of the trunk.
+* No net drives more than eight pins, the kit's fanout limit. A tile pin counts twice, since
+  the antenna diode that global routing places beside it joins its net. Every buffer is
+  ``sg13g2_buf_8``.
+
+So every load sits the same number of buffers below the pin. Both trees are dont_touch, buffers
+and nets, so that no repair sizes, removes or splits them, and global placement leaves both nets
+unbuffered until the tree is built. On the routed top (``runs/top_test_signals.rst``, extracted
+wires, late arrivals with 5% OCV):
+
+=============================== =============== ===============
+figure                          ``scan_en``     ``test_mode``
+=============================== =============== ===============
+loads                           3,534           8
+buffers                         560             16
+depth                           9               6
+insertion, slow                 2.36 - 3.01 ns  1.40 - 1.66 ns
+insertion, fast                 1.03 - 1.33 ns  0.60 - 0.71 ns
+worst transition                0.18 ns         0.09 ns
+=============================== =============== ===============
+
+The trunk brings ``scan_en`` to all eight sections within 0.12 ns. Most of the 0.66 ns spread
+comes from the last two levels, where a leaf over eight close flops is loaded less than one over
+flops spread across an end strip. The latest load sees ``scan_en`` 3.0 ns after the pin, under a
+tenth of the shift period. The final stage writes these figures to
+``build/top/reports/10_final_test_signals.txt``.
+
 SRAM read margin
 ----------------
 

@@ -26,15 +26,16 @@ top_placement D            top       placement   +0.38 ns   0          -0.70 ns 
 top_placement E            top       placement   +0.38 ns   0          -0.69 ns   ..        ..     356,364   a973501
 top_routing, first         top       det. route  -0.535 ns  ..         +0.019 f   ..        0      ..        ..
 top_routing                top       det. route  +0.223 ns  0          +0.051 f   336 gr    0      413,718   66876ed
+top_test_signals           top       det. route  +0.220 ns  0          +0.061 f   220 gr    0      423,111   4512dc3
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
 overflow of tile_05 counts the tracks over capacity on the first global route; "gr" marks the
 global route's overflow on a tile whose detailed route then closed with no violations. The two
 tile_06 rows are sign-off's own timing (runs tile-full-1 and tile-slack-2), and so are the
-top_routing rows. A commit of ".." marks a run of a flow that was changed again before it was
-committed. The top's hold figures are with ideal clocks and
-before hold repair, which waits for the clock tree.
+top_routing and top_test_signals rows. A commit of ".." marks a run of a flow that was changed
+again before it was committed. The top's hold figures are with ideal clocks and before hold
+repair, which waits for the clock tree.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).

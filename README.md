@@ -62,8 +62,7 @@ the top's equivalence proof leaves the whole scan output port out.
 Weak points that no check fails on, listed so they are not lost: both global routes report
 overflow against their held-back capacity, which only the detailed router resolves; our flow's
 extraction has one RC model, so its slow and fast parasitics are the same and read about 11% less
-wire than sign-off's slow corner; the top's `scan_en` is buffered by repair (678 buffers, depth
-20) rather than as a balanced tree; one strip net keeps a ring of wire that the router could not
+wire than sign-off's slow corner; one strip net keeps a ring of wire that the router could not
 open (no open, listed by the layout check); and sign-off's RTL check rests 103 of the tile's 7,464
 compare points, all product bits, on random cycles.
 
