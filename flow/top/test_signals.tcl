@@ -90,7 +90,8 @@ proc add_buffer {signal role x y points} {
     set master [$::db findMaster $::buffer_cell]
     set name "${signal}_${role}_[incr ::buffer_count($signal)]"
     set inst [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    # Nets take a suffix, since a Verilog module keeps nets and instances in one name space.
+    set net [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm X] connect $net
     foreach point $points {
         set input [lindex $point 3]
