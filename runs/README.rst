@@ -26,7 +26,7 @@ top_placement D            top       placement   +0.38 ns   0          -0.70 ns 
 top_placement E            top       placement   +0.38 ns   0          -0.69 ns   ..        ..     356,364   a973501
 top_routing, first         top       det. route  -0.535 ns  ..         +0.019 f   ..        0      ..        ..
 top_routing                top       det. route  +0.223 ns  0          +0.051 f   336 gr    0      413,718   66876ed
-top_test_signals           top       det. route  +0.220 ns  0          +0.061 f   220 gr    0      423,111   4512dc3
+top_test_signals           top       det. route  +0.220 ns  0          +0.061 f   220 gr    0      423,111   b7b552f
 =========================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

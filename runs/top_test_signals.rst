@@ -10,10 +10,10 @@ edge anywhere from 0.30 to 6.77 ns after the pin. ``test_mode`` kept two ``sg13g
 wire along all six tiles and reached them with 1.08 ns edges.
 
 Both are now built as trees by ``flow/top/test_signals.tcl``, early in the ``6_placed`` stage,
-after the port buffers and ahead of every repair. The structure and its reasons are in the plan (Clocks and timing,
-Test signals). In short, the loads are cut into eight sections along the die, each section gets a
-local tree of the same depth, and a symmetric trunk with repeaters joins the sections to a port
-buffer at the pin. The stage log gives::
+after the port buffers and ahead of every repair. The structure and its reasons are in the plan
+(Clocks and timing, Test signals). In short, the loads are cut into eight sections along the die,
+each section gets a local tree of the same depth, and a symmetric trunk with repeaters joins the
+sections to a port buffer at the pin. The stage log gives::
 
     scan_en: 3534 loads in 8 sections, 560 buffers, 4 levels under the trunk's 3
     test_mode: 8 loads in 8 sections, 16 buffers, 1 levels under the trunk's 3
@@ -27,10 +27,19 @@ only the buffers dont_touch, the repair after global routing split two leaf nets
 the crowded corner of the east strip, each with seven or eight loads and about 50 um of wire, so
 that a few loads sat one buffer deeper than the rest. The nets are dont_touch again, and
 ``flow/top/diodes.tcl`` lifts the flag while it connects a diode. Global placement also has to
-leave both nets unbuffered, or the tree would start from the placer's chain. The script stops when its net is buffered already, and it did so when it was run
-on the stitched database of ``0185552``::
+leave both nets unbuffered, or the tree would start from the placer's chain. The script stops
+when its net is buffered already, and it did so when it was run on the stitched database of
+``0185552``::
 
     scan_en is buffered already, at rebuffer4775 (sg13g2_buf_4)
+
+Sign-off's ``structure``, ``crossings`` and ``equiv`` groups could not read the first tree's final
+netlist, because its buffers and their output nets shared names, which a Verilog module does not
+allow (our own equivalence check and the scan shift had read it without complaint)::
+
+    Cannot add cell `\scan_en_branch_108' because a signal with the same name was already created
+
+The nets now carry a suffix. The layout and its timing came out the same.
 
 Leaves of ``sg13g2_buf_4`` under branches of ``sg13g2_buf_4`` gave a spread of 1.21 ns and 0.34 ns
 edges, because a branch buffer in the sparse end strips drove eight children over up to 1 mm of
@@ -72,8 +81,8 @@ than one whose flops are spread over a strip::
     7                62  1.964  2.273  0.309
     8               469  2.184  2.734  0.549
 
-Sign-off's ``slack`` and ``electrical`` groups (``signoff run ... --only slack,electrical``, the
-run before on ``0185552``, the run after in ``build/signoff/cgra-slack``) pass on both:
+Sign-off's ``slack`` and ``electrical`` groups pass before (a run on ``0185552``) and after
+(``build/signoff/cgra-after``):
 
 =======================================  ===========  ===========
 sign-off figure                          before       after
@@ -118,13 +127,20 @@ Checks run on this layout
   ``u_tile_3`` before, ``scan_in[4]`` into ``u_tile_1`` after). The recovery figure is the
   repairs' own chain of buffers that carries ``rst_n`` through the test-mode multiplexer into
   ``u_tile_5``, bounded at 6.45 ns, which came out four buffers longer.
-* A second run of the flow from global placement wrote the same ``10_final.def``.
+* Sign-off's ``structure``, ``crossings``, ``equiv``, ``placement``, ``grid``, ``routing`` and
+  ``antenna`` groups: PASS (``build/signoff/cgra-after``). Before the rename of the nets,
+  ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``macros`` passed on the same
+  geometry, and ``lvs`` passed 12 of its 13 items. The one left asks for the tile's own
+  sign-off first, which was not run in this build folder.
+* A second run of the flow from global placement wrote the same ``10_final.def`` (before the
+  rename of the nets, which changed only names).
 
 What stayed unchecked
 ---------------------
 
-The whole sign-off was not run, only its ``slack`` and ``electrical`` groups, so DRC, LVS and the
-antenna decks have not seen the new layout. The router reported no violation and the antenna check
-of the route stage passed. Whether the repair of antennas would add a diode to a dont_touch net
-was not seen, because none of the trees' nets needed one. The insertion figures stop at the tile
-pins, and the tile's own distribution of ``scan_en`` is not part of them.
+The whole sign-off was not run. Its DRC was stopped unfinished, so the kit's rule deck has not seen
+the new layout, nor has LVS as a whole, nor the stricter antenna deck. The router reported no
+violation, and both its antenna check and sign-off's passed. Whether the repair of antennas would
+add a diode to a dont_touch net was not seen, because none of the trees' nets needed one. The
+insertion figures stop at the tile pins, and the tile's own distribution of ``scan_en`` is not part
+of them.
