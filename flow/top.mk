@@ -84,7 +84,7 @@ $(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_pdn.odb flow/top/global.tcl flow/top/sram_
 $(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/4_global.odb flow/top/stitch.tcl
 	$(call TOP_PNR,stitch)
 
-$(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl
+$(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl flow/top/test_signals.tcl
 	$(call TOP_PNR,place)
 
 # Clock trees and routing, timed at the slow and fast corners together
@@ -106,7 +106,7 @@ $(TOP_DIR)/9_1_eco.odb $(TOP_DIR)/9_1_eco.def $(TOP_DIR)/9_1_eco.v &: $(TOP_DIR)
 	$(SIGNOFF_LIBS) $(call TOP_PNR,eco)
 
 $(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_1_eco.odb flow/top/final.tcl \
-                                                                 $(TOP_TIMING_TCL)
+                                                                 flow/top/test_report.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,final)
 
 # GDS, merged by KLayout from the cells' own layouts; a master without a layout stops the merge

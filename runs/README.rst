@@ -12,6 +12,7 @@ eco_stage, no change                      top       ECO         +0.217 ns  0    
 eco_stage, broken                         tile      ECO         +0.035 ns  0          +0.032 f   ..        0      ..        47d7a77
 eco_stage, broken                         top       ECO         +0.217 ns  0          +0.021 f   ..        0      ..        47d7a77
 top_hold_antennas                         top       det. route  +0.231 ns  0          +0.055 f   261 gr    0      401,694   cc9da47
+top_test_signals                          top       det. route  +0.220 ns  0          +0.061 f   220 gr    0      423,111   b7b552f
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ===
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -21,3 +21,7 @@ set_propagated_clock [all_clocks]
 
 report_clock_figures $::env(REPORTS)/10_final_clock.txt
 report_stage 10_final
+
+# Test signal trees, last because the report lifts their case analysis
+source [file dirname [info script]]/test_report.tcl
+report_test_signals $::env(REPORTS)/10_final_test_signals.txt

@@ -68,8 +68,7 @@ because the router's timer counts that port's budget from an earlier clock arriv
 Weak points that no check fails on, listed so they are not lost: both global routes report
 overflow against their held-back capacity, which only the detailed router resolves; the router's
 repair on extracted wires reads nominal wires at both corners, 12% lighter than sign-off's slow
-corner; the top's `scan_en` is buffered by repair (678 buffers, depth 20) rather than as a balanced
-tree; one strip net keeps a ring of wire that the router could not
+corner; one strip net keeps a ring of wire that the router could not
 open (no open, listed by the layout check); and sign-off's RTL check rests 103 of the tile's 7,464
 compare points, all product bits, on random cycles.
 
