@@ -148,8 +148,8 @@ top (cgra-slack-end)        +0.216 ns    0           +0.025 ns   418,635     817
 ==========================  ===========  ==========  ==========  ==========  =============
 
 Both levels pass ``make flow``. ``check-top`` passes in every mode, ``check-tile`` in every mode
-and corner with its one port miss listed, and the detailed routes close with no violation. Overflow is the last figure of each global route, after
-repair, against the held-back capacity. The top's rose from 261 to 817 tracks, and its cells grew
+and corner with its one port miss listed, and the detailed routes close with no violation.
+Overflow is the last figure of each global route, after repair, against the held-back capacity. The top's rose from 261 to 817 tracks, and its cells grew
 by 1.7%. Most of that came with the corner parasitics and the new tile views (419,669 um2 at the
 old margins), and the smaller margins saved about 1,000 um2 of it. The tile's cells grew by 1.0%.
 
@@ -157,10 +157,15 @@ Flat timing across both levels (``make flat-timing``) now reads the tile's slow 
 sign-off's libraries. On the rebuilt layout it passes with +0.113 ns setup and +0.032 ns hold. With
 the kit's libraries it had failed at -0.051 ns on 48 register paths inside the tiles.
 
+Both levels then passed their whole sign-off on the rebuilt layout, the tile first (runs
+dentil_tile and dentil_cgra, with 24.8 and 185.7 mW against 24.7 and 184.8 mW before)::
+
+    SIGNOFF PASS dentil_tile: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS dentil_cgra: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Not checked
 -----------
 
-The whole sign-off of either level was not run on this layout, only its slack and electrical
-groups. The router's repair on extracted wires still times both corners on the nominal extraction.
+The router's repair on extracted wires still times both corners on the nominal extraction.
 Our tile check reads the output port budgets about 0.1 ns tighter than sign-off does, as above, and
 our top check reads hold at the fast corner 7 ps looser.

@@ -25,17 +25,16 @@ report, a review or a failing test, named in its commit.
 
 ## Status
 
-Both levels are routed at full size with their GDS and passed their whole sign-off runs on commit
-`bf0327a`. Both have since been routed again with the flow's parasitics scaled by corner as
-sign-off scales them and with smaller repair margins at the top, and that layout passes sign-off's
-slack and electrical groups at both levels (runs/flow_signoff_correlation.rst: tile +0.109 ns setup
-and +0.055 ns hold, top +0.216 and +0.025 ns). The whole runs are still to be repeated on it. Each
-figure below names the run or record that made it.
+Both levels are routed at full size with their GDS and pass their whole sign-off runs. Those ran
+first on commit `bf0327a`, and again after both levels were routed with the flow's parasitics
+scaled by corner as sign-off scales them and with smaller repair margins at the top
+(runs/flow_signoff_correlation.rst). The setup and hold figures below are from the second runs, the
+others from the first. Each figure names the run or record that made it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.110 ns, top +0.218 ns (sign-off); flat across both levels +0.094 ns | sign-off runs, `make flat-timing` |
-| hold, every corner | >= 0 | tile +0.053 ns, top +0.057 ns (sign-off); flat +0.039 ns; every tile-to-tile link +0.67 ns or more | sign-off runs, `make flat-timing` |
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.216 ns (sign-off); flat across both levels +0.113 ns | sign-off runs, `make flat-timing` |
+| hold, every corner | >= 0 | tile +0.055 ns, top +0.025 ns (sign-off); flat +0.032 ns; every tile-to-tile link +0.75 ns or more | sign-off runs, `make flat-timing` |
 | APB clock | 20 ns | met in every mode (sign-off slack group) | sign-off run of the top |
 | insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.56 ns slow, 1.15 ns fast | `make clock-report` |
 | skew across the block | 0.7 ns | 0.51 ns slow, 0.25 ns fast | `make clock-report` |
