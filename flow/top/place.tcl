@@ -35,8 +35,8 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
 # Electrical repair
-# A fifth of each slew and load limit stays in hand for the slow corner's extraction, which
-# reads about 11% more wire than the estimates.
+# A fifth of each slew and load limit stays in hand for the routed wires, which detour round the
+# SRAMs and the channel mouths where the placement's estimates run straight.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
