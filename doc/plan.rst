@@ -1174,3 +1174,11 @@ whole, with the tile's part of it, and adds a diode only where the net breaks th
 rule. The routed top needs 3 diodes (``runs/top_hold_antennas.rst``). The clip of
 the abstract stops on a signal pin without these figures, since the check at the
 top would then miss the gates behind it.
+
+One kind of net slipped through. The tile's ``scan_in[1]`` runs on Metal3 inside
+the tile to a gate of 0.11 um2, so the tile's own metal is 295 times its gate
+area. The top's router accepted the nets into it, and sign-off's antenna check
+found ratios of 273 and 276 against 200 at tiles 0 and 1. So every tile input
+whose own metal already uses more than half of the ratio of 200 gets a diode
+beside its pin before the global route (``flow/top/tile_diodes.tcl``, which reads
+the figures from the tile's view). Today that is ``scan_in[1]`` alone, six diodes.

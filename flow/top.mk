@@ -93,7 +93,7 @@ TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl flow/top/sram_clocks.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,cts)
 
-$(TOP_DIR)/8_groute.odb $(TOP_DIR)/8_groute.def &: $(TOP_DIR)/7_cts.odb flow/top/groute.tcl $(TOP_TIMING_TCL)
+$(TOP_DIR)/8_groute.odb $(TOP_DIR)/8_groute.def &: $(TOP_DIR)/7_cts.odb flow/top/groute.tcl flow/top/tile_diodes.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,groute)
 
 $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.def &: $(TOP_DIR)/8_groute.odb flow/top/route.tcl $(TOP_TIMING_TCL)

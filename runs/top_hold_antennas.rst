@@ -197,3 +197,18 @@ What failed or went unchecked
 * The clock arrangements were judged on our own timing at ``10_final``; none went to sign-off.
 * The whole sign-off of the top was not run again, so power and IR drop are the figures of the
   last whole run, and ``runs/signoff.csv`` holds the new cell area beside them.
+
+Later: the tile's scan_in[1]
+----------------------------
+
+On the re-laid top (commit ``f5b5624`` and after), sign-off's antenna group failed two nets::
+
+    fail nets: 2 nets break an antenna rule: net11289 on Metal3 at u_tile_0/scan_in[1] (ratio
+    273.22, at most 200.00), net11305 on Metal3 at u_tile_1/scan_in[1] (ratio 276.34, at most
+    200.00)
+
+Almost all of that ratio is the tile's own: its view gives ``scan_in[1]`` 29.28 um2 of Metal3
+over a gate of 0.1092 um2, 268 times, and the router's check passed the net. The top now puts a
+diode beside every tile input whose own metal uses more than half of the ratio of 200
+(``flow/top/tile_diodes.tcl``); that is ``scan_in[1]`` on each of the six tiles. With them the
+antenna group passes (run ``cgra-check6``: setup +0.158 ns, hold +0.039 ns on the same flow).

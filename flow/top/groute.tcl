@@ -14,6 +14,10 @@ define_corner_scenes
 corner_wire_rc
 set_propagated_clock [all_clocks]
 
+source [file dirname [info script]]/tile_diodes.tcl
+detailed_placement
+global_connect
+
 # Routing capacity
 # Metal2 is held back most, where the cells' pins crowd it. The tiles keep Metal1 to Metal4 inside
 # their outline, so over them only Metal5 is open to the top.
@@ -38,7 +42,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congesti
 # Antennas on the routes
 # The tile's view gives each input pin the gate area behind it and each output pin its driver's
 # diffusion, so the check sees a net that crosses a tile edge whole, and diodes go only where a
-# net breaks the rule.
+# net breaks the rule. The tile inputs whose own metal is long already have theirs (above).
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $::env(REPORTS)/8_antennas.txt
 check_placement -verbose

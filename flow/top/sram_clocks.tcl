@@ -3,6 +3,7 @@
 # routed top that branch reached one output buffer 0.64 ns after its read captures, which missed
 # the read path by 0.2 ns. Each SRAM's clock pins are therefore moved to a new leaf buffer that is
 # a sibling of one of its captures' leaf buffers: same parent net, same cell, placed at the pins.
+# The buffer and its net take different names, since a netlist can't give one name to both.
 
 set block [ord::get_db_block]
 set moved 0
@@ -66,7 +67,7 @@ foreach sram $srams {
     # New leaf on the sibling's parent, driving the SRAM's clock pins
     set parent [[$sibling findITerm A] getNet]
     set name [string map {. _} [$sram getName]]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] ${name}_clock]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] ${name}_clock_leaf]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
