@@ -666,22 +666,29 @@ Both insertion and skew are measured at both corners, to all flop and SRAM
 clock pins, by ``scripts/clock_report.tcl`` on the routed databases of both
 levels together (``make clock-report``). The top's tree builder reads each tile's
 tree latency from its timing view, so the top's flops and SRAMs line up with the
-tile flops rather than with the tile pins. Measured on the routed block (no
-derates, extracted wires):
+tile flops rather than with the tile pins.
+
+The builder gives the SRAMs a branch of their own, balanced on estimated wires.
+With the corner wire RC that branch reached ``u_out_buffer_0`` 0.64 ns after its
+read captures on the routed top, and the read path missed by 0.2 ns. So after
+the tree is built, each SRAM's clock pins move to a new leaf buffer that is a
+sibling of one of its captures' leaf buffers, with the same parent and the same
+cell, placed at the SRAM's clock pin (``flow/top/sram_clocks.tcl``). Measured on
+the routed block (no derates, extracted wires):
 
 ============================================= =========== =========== ========
 figure                                        slow        fast        limit
 ============================================= =========== =========== ========
-block pin to tile clock pins                  0.96-1.00   0.42-0.48   2.8
-tile tree (pin to its flops)                  1.55        0.68        1.8
-skew inside a tile                            0.16        0.06        0.2
-adjacent tile clock pins                      0.03        0.04        0.15
-insertion to any flop or SRAM                 2.56        1.15        5.1
-skew across the block                         0.51        0.25        0.7
-read capture against its SRAM                 0.10        0.04        0.3
+block pin to tile clock pins                  0.83-0.85   0.37-0.40   2.8
+tile tree (pin to its flops)                  1.45-1.48   0.62        1.8
+skew inside a tile                            0.13        0.07        0.2
+adjacent tile clock pins                      0.02        0.02        0.15
+insertion to any flop or SRAM                 2.43        1.07        5.1
+skew across the block                         0.27        0.14        0.7
+read capture against its SRAM                 0.22        0.11        0.3
 ============================================= =========== =========== ========
 
-The figures are from the routed databases of the commit that declares RTL freeze
+The figures are from the routed databases of commit ``c78f90a``
 (``build/checks/clock_slow.txt`` and ``clock_fast.txt``).
 
 Test signals
@@ -723,9 +730,8 @@ of wire and the same number of stages, so it needs no new sizes when the floorpl
   branches of a pair are equally long. A branch longer than 1,000 um gets repeaters, and every
   branch of its level gets the same number.
 * A buffer at the pin drives the root of the trunk.
-* No net drives more than eight pins, the kit's fanout limit. A tile pin counts twice, since
-  the antenna diode that global routing places beside it joins its net. Every buffer is
-  ``sg13g2_buf_8``.
+* No net drives more than eight pins, the kit's fanout limit. A tile pin counts twice, to
+  leave room for an antenna diode beside it. Every buffer is ``sg13g2_buf_8``.
 
 So every load sits the same number of buffers below the pin. Both trees are dont_touch, buffers
 and nets, so that no repair sizes, removes or splits them, and global placement leaves both nets
