@@ -7,13 +7,47 @@ with ideal clocks until a clock tree is built. Hold is at the slow corner unless
 and DRC count stay empty until a level is routed. Area is the placed standard-cell area (tiles and
 SRAMs apart).
 
+========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
+record                                    level     stage       setup WNS  setup TNS  hold WNS   overflow  DRC    area um2  commit
+========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
+tile_01_synthesis                         tile      synthesis   -0.11 est  ..         ..         ..        ..     285,714   fe262ec
+tile_02_placement, chain                  tile      placement   -0.293 ns  -14.12 ns  +0.281 ns  ..        ..     342,593   fe262ec
+tile_02_placement, tree                   tile      placement   +0.333 ns  0          +0.281 ns  ..        ..     341,655   fe262ec
+tile_03_sweep_exit                        tile      placement   +0.351 ns  0          +0.289 ns  ..        ..     345,852   a973501
+tile_04_bist_coverage                     tile      placement   +0.242 ns  0          +0.288 ns  ..        ..     348,786   00a8f41
+tile_05_clock_tree, cts                   tile      clock tree  +0.059 ns  0          +0.050 f   ..        ..     358,043   6c73645
+tile_05_clock_tree, route                 tile      glob. rte   -0.380 ns  -4.59 ns   -0.013 f   2,623     ..     365,553   6c73645
+tile_06_routing, first                    tile      det. route  -0.448 ns  -3.59 ns   +0.076 f   6,412 gr  0      365,491   c525db7
+tile_06_routing                           tile      det. route  +0.110 ns  0          +0.053 f   6,445 gr  0      364,241   b1fc17d
+top_placement A                           top       placement   -0.74 ns   -4.67 ns   -0.67 ns   ..        ..     ..        6bd59c1
+top_placement B                           top       placement   -0.58 ns   -2.12 ns   -0.67 ns   ..        ..     ..        6bd59c1
+top_placement C                           top       placement   -1.96 ns   -2.50 ns   -0.68 ns   ..        ..     ..        6bd59c1
+top_placement D                           top       placement   +0.38 ns   0          -0.70 ns   ..        ..     ..        6bd59c1
+top_placement E                           top       placement   +0.38 ns   0          -0.69 ns   ..        ..     356,364   a973501
+top_routing, first                        top       det. route  -0.535 ns  ..         +0.019 f   ..        0      ..        ..
+top_routing                               top       det. route  +0.223 ns  0          +0.051 f   336 gr    0      413,718   66876ed
+flow_signoff_correlation, A               tile      det. route  +0.066 ns  0          +0.051 f   5,569 gr  0      364,241   0185552
+flow_signoff_correlation, B               tile      det. route  +0.110 ns  0          +0.053 f   5,569 gr  0      364,241   0185552
+flow_signoff_correlation, C               tile      det. route  -0.005 ns  -0.005 ns  +0.060 f   6,354 gr  0      367,937   b441473
+flow_signoff_correlation, D               tile      det. route  +0.109 ns  0          +0.055 f   6,354 gr  0      367,937   b441473
+flow_signoff_correlation, A               top       det. route  +0.209 ns  0          +0.054 f   261 gr    0      411,510   0185552
+flow_signoff_correlation, B               top       det. route  +0.218 ns  0          +0.057 f   261 gr    0      411,510   0185552
+flow_signoff_correlation, C               top       det. route  +0.216 ns  0          +0.032 f   817 gr    0      418,635   b441473
+flow_signoff_correlation, D               top       det. route  +0.216 ns  0          +0.025 f   817 gr    0      418,635   b441473
 eco_stage, no change                      tile      ECO         +0.065 ns  0          +0.054 f   ..        ..     ..        cfe6423
 eco_stage, no change                      top       ECO         +0.217 ns  0          +0.057 f   ..        ..     ..        cfe6423
 eco_stage, broken                         tile      ECO         +0.035 ns  0          +0.032 f   ..        0      ..        47d7a77
 eco_stage, broken                         top       ECO         +0.217 ns  0          +0.021 f   ..        0      ..        47d7a77
 top_hold_antennas                         top       det. route  +0.231 ns  0          +0.055 f   261 gr    0      401,694   cc9da47
 top_test_signals                          top       det. route  +0.220 ns  0          +0.061 f   220 gr    0      423,111   b7b552f
-========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ===
+top_floorplan, attempt 1                  top       glob. rte   +0.228 ns  0          +0.100 f   11,015    ..     ..        a23f50b
+top_floorplan, attempt 2                  top       glob. rte   +0.143 ns  0          +0.100 f   26,997    ..     ..        a23f50b
+top_floorplan, attempt 3                  top       det. route  +0.089 ns  0          +0.055 f   2,176 gr  0      ..        a23f50b
+top_ir, tiles at 0 W                      top       IR          ..         ..         ..         ..        ..     ..        a23f50b
+top_ir, tiles on                          top       IR          ..         ..         ..         ..        ..     ..        41d16c8
+top_integration, first                    top       ECO         -0.157 ns  -0.779 ns  +0.062 f   ..        ..     ..        4a85932
+top_integration, final                    top       det. route  +0.158 ns  0          +0.039 f   ..        0      ..        c78f90a
+========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
 overflow of tile_05 counts the tracks over capacity on the first global route; "gr" marks the
@@ -27,7 +61,14 @@ marks a run of a flow that was changed again before it was committed. The top_pl
 are with ideal clocks and before hold repair, which waits for the clock tree.
 
 The eco_stage rows are the stage's own timing, on wires extracted per corner and with sign-off's
-cell Liberty; the broken rows are the repaired copies of runs 2 and 3 there.
+cell Liberty; the broken rows are the repaired copies of runs 2 and 3 there. The top_hold_antennas
+and top_test_signals rows are sign-off's own timing of the top as those records left it. The
+top_floorplan rows are the flow's own timing at global route of each attempt (setup at the slow
+corner after repair, hold at the fast corner), and for attempt 3 at the flow's final stage after
+detailed routing; their overflow counts gcell edges over capacity at the first global route. The
+top_ir rows are sign-off's IR group: 0.153% with the tiles drawing nothing, 0.412% with each tile
+at its own power (runs/top_ir.rst). The top_integration rows are the ECO stage's own figures of the
+first merged flow and sign-off's slack group on the closed top (run cgra-check6).
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).
