@@ -71,12 +71,13 @@ layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-
 test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
       early floorplan-check
 
-# The whole sign-off of each level, the tile first so that the top's levels check has it
+# The whole sign-off of each level, the tile first so that the top's levels check has it. A run that
+# renews the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 signoff: flow
 	status=0; \
 	$(MAKE) -k layout-checks equiv || status=1; \
-	signoff run signoff/dentil_tile.toml -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
-	signoff run signoff/dentil_cgra.toml -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
+	signoff run signoff/dentil_tile.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
 	exit $$status
 
 clean:
