@@ -310,7 +310,7 @@ cases below. Densities in the last column are measured on the routed top of comm
    * - T7
      - low
      - Stale figures: the bypass hop given as about 780 um (887 um now), halos
-       of 5 um (4 um), buffer levels within 46 um (46.3 um), ``clk`` and
+       of 5 um (4 um), buffer levels within 46 um (46.3 um, now 45.3), ``clk`` and
        ``rst_n`` at one x, SRAM pins on Metal1 to Metal4 (Metal2), and the
        clock table from the first floorplan.
      - Each corrected in the plan; the clock table is measured again on the

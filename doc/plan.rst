@@ -1077,23 +1077,25 @@ item                                     height    pins
 ======================================== ========= ================================
 channel                                  30        configuration SRAM's
 configuration SRAM (R0)                  118.78    south
-gap                                      1         none (Metal4 shapes touch)
+gap                                      2         none (Metal4 and N-well reach the edge)
 input or output buffer, row 0 (MX)       136.97    north
 channel                                  46        rows 0 and 1
 buffer, row 1 (R0)                       136.97    south
-gap                                      1
+gap                                      2
 buffer, row 2 (MX)                       136.97    north
 channel                                  46        rows 2 and 3
 buffer, row 3 (R0)                       136.97    south
-total                                    790.66
+total                                    792.66
 ======================================== ========= ================================
 
-Two SRAMs that stand back to back keep 1 um apart: with their outlines touching,
-their Metal4 shapes shorted in 100 places. The column is 210 rows (793.8 um), so
+Two SRAMs that stand back to back keep 2 um apart. With their outlines touching,
+their Metal4 shapes shorted in 100 places, and 1 um apart the P-well between their
+N-wells stayed under the kit's 1.8 um (NW.b1, 620 markers in sign-off's DRC).
+The column is 210 rows (793.8 um), so
 the core runs from 3.78 to 797.58 um and the die is 801.36 um tall. The tile row
 stands at the core top, from 162.54 to 797.58 um, and the south strip takes the
 158.76 um under it. The buffer of row r is level with PE row r: its centre lies
-inside the PE row, at most 46.3 um from the row's centre (row 0).
+inside the PE row, at most 45.3 um from the row's centre (row 0).
 
 The strips are a core margin, a lane at the die edge, the configuration SRAM and
 a corridor to the tile row:

@@ -10,16 +10,17 @@ read_sdc $::env(SDC)
 # one long edge, so a channel of rows lies against that edge for its pin registers, and two
 # SRAMs whose pin edges face each other share one channel. MX turns the pins north; the east
 # column mirrors the west one. A channel's height comes from the registers and hold cells that
-# it holds (see the plan, Die and strips). SRAMs that stand back to back keep a gap of 1 um,
-# since their Metal4 shapes run up to the outline and short where the outlines touch.
+# it holds (see the plan, Die and strips). SRAMs that stand back to back keep a gap of 2 um: their
+# Metal4 shapes run up to the outline and short where the outlines touch, and their N-wells also
+# reach it, so 1 um left the P-well between them under the kit's 1.8 um (NW.b1).
 set column {
     {channel 30}
     {config_ram 0 R0}
-    {gap 1.0}
+    {gap 2.0}
     {buffer 0 MX}
     {channel 46}
     {buffer 1 R0}
-    {gap 1.0}
+    {gap 2.0}
     {buffer 2 MX}
     {channel 46}
     {buffer 3 R0}
