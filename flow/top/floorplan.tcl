@@ -164,6 +164,25 @@ foreach sram [concat [dict values $in_buffers] [dict values $out_buffers] [dict 
     }
 }
 
+# Metal1 ring round every SRAM
+# The SRAMs' own Metal1 runs wide along their edges, and the kit's rule for wide lines (M1.e,
+# 0.22 um beside a wide line over a parallel run of 1 um) is not among the router's checks: a wire
+# routed along a buffer's edge at 0.19 um broke it. Metal1 is blocked for 1 um round each SRAM;
+# its pins are on Metal2 and are reached from above.
+foreach sram [concat [dict values $in_buffers] [dict values $out_buffers] [dict values $config_rams]] {
+    set box [$sram getBBox]
+    set ring [ord::microns_to_dbu 1.0]
+    set metal1 [[ord::get_db_tech] findLayer Metal1]
+    set x0 [expr {[$box xMin] - $ring}]
+    set y0 [expr {[$box yMin] - $ring}]
+    set x1 [expr {[$box xMax] + $ring}]
+    set y1 [expr {[$box yMax] + $ring}]
+    odb::dbObstruction_create $block $metal1 $x0 $y0 $x1 [$box yMin]
+    odb::dbObstruction_create $block $metal1 $x0 [$box yMax] $x1 $y1
+    odb::dbObstruction_create $block $metal1 $x0 [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $metal1 [$box xMax] [$box yMin] $x1 [$box yMax]
+}
+
 # Keep-outs
 # Rows stop 4 um short of every macro, and the channels between tiles stay plain: the
 # pieces of row left in them are dropped and a blockage keeps the placer out.
