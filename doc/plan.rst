@@ -1091,6 +1091,9 @@ total                                    792.66
 Two SRAMs that stand back to back keep 2 um apart. With their outlines touching,
 their Metal4 shapes shorted in 100 places, and 1 um apart the P-well between their
 N-wells stayed under the kit's 1.8 um (NW.b1, 620 markers in sign-off's DRC).
+Metal1 is blocked for 1 um round every SRAM: the SRAMs' own Metal1 is wide along
+their edges, and a router wire 0.19 um below a buffer broke the kit's spacing for
+wide lines (M1.e), which the router's own check does not hold against a macro.
 The column is 210 rows (793.8 um), so
 the core runs from 3.78 to 797.58 um and the die is 801.36 um tall. The tile row
 stands at the core top, from 162.54 to 797.58 um, and the south strip takes the

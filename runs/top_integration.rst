@@ -50,6 +50,20 @@ build, tile pin diodes    +0.155     +0.035     4 sized      pass      slack +0.
                                                 (limits)               hold +0.039 ns
 ========================  =========  =========  ===========  ========  =================
 
+SRAM edges in the kit's DRC
+---------------------------
+
+The first whole sign-off of this top (run ``dentil_cgra`` in the main build, commit ``c78f90a``)
+passed every group but DRC and the area goal. DRC found 620 markers of NW.b1 ("Min. PWell width
+between NWell regions (different net) is 1.8 um") on the lines midway between back-to-back SRAMs,
+such as (6823.74, 474.00): their N-wells reach the outlines, and the outlines stood 1 um apart.
+They now stand 2 um apart (commit ``bc7d464``). The DRC of that layout (run ``cgra-drc-gap2``)
+then found three markers of M1.e ("Min. space of Metal1 lines if at least one line is wider than
+0.15 um and the parallel run is more than 1.0 um is 0.22 um"), each between a router wire on
+Metal1 at y = 337.34 um and the wide Metal1 at the bottom edge of ``u_out_buffer_1`` at
+y = 337.53 um. The router's own check does not hold that rule against a macro, so Metal1 is now
+blocked for 1 um round every SRAM (commit ``e70e279``); the SRAM pins are on Metal2.
+
 Setup and hold are the ECO stage's own figures at the slow and fast corners in ``func``, after its
 repair; the last column is sign-off's (runs cgra-check5 and cgra-check6). Not run here: sign-off's
 DRC, LVS and the rest, which the whole runs cover.
