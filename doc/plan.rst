@@ -900,21 +900,23 @@ The counts below exclude buffers and tie cells. The tile's come from the run in
 ``runs/tile_04_bist_coverage.rst`` (18,597 at the first synthesis,
 ``runs/tile_01_synthesis.rst``) and the top's from the whole sign-off run of the
 frozen RTL (``runs/signoff_whole.rst``, 8,916 at ``runs/top_placement.rst``), both
-synthesized at the slow corner, 6.45 ns, registers kept.
+synthesized at the slow corner, 6.45 ns, registers kept. The top reads the tile's
+timing view in synthesis, and with the tile's views written from corner parasitics
+its count in the release run is 8,973.
 
 ================ ========= ========== ========================= =====
 level            planned   measured   run                       ratio
 ================ ========= ========== ========================= =====
 ``dentil_tile``  17,000    19,167     tile_04_bist_coverage     1.13
-``dentil_cgra``  25,000    8,923      top sign-off              0.36
-block            127,000   123,925    six tiles and the top     0.98
+``dentil_cgra``  25,000    8,973      release run               0.36
+block            127,000   123,975    six tiles and the top     0.98
 ================ ========= ========== ========================= =====
 
 ``PE_ROWS`` stays at 4. It is the value within 2 to 4 nearest the planned size:
 three rows give 13,464 cells a tile and about 89,700 for the block, and two rows
 9,366 and about 65,100, both much further from 127,000 than four rows. The
 planned sizes are therefore corrected to the measured ones: a tile is about 19,200
-cells and the top about 8,900. The tile's flops (566 a PE and 112 in the band)
+cells and the top about 9,000. The tile's flops (566 a PE and 112 in the band)
 match the plan, and the extra 13% is select logic around the contexts and the
 operands and the signature's inputs. The top comes out at about a third of its plan because its FIFOs live in
 the SRAMs and the remap table, fault map and loader are small. Nothing was added

@@ -1,0 +1,95 @@
+=========================
+Dentil-CGRA release 1.0
+=========================
+
+Release 1.0 is the block as it goes to chip integration: the six-column Dentil-CGRA array on IHP
+SG13G2 at 155 MHz, hardened as the tile ``dentil_tile`` (846.72 x 635.04 um, placed six times)
+and the top ``dentil_cgra`` (6,920.16 x 801.36 um, 5.55 mm2) with its ten SRAMs. Everything in it
+comes from one ``make signoff`` run on a clean checkout of the release commit, with ``build/``
+empty, followed by ``make handoff`` on that run's databases (runs/release_1_0.rst).
+
+Contents
+========
+
+The repository at the release commit holds the RTL and its testbench, the reference model, the
+constraints of each mode, every layout stage from synthesis to the ECO stage and GDS, the sign-off
+configurations and the run records. The views are written into ``build/handoff/`` and are not
+committed:
+
+========================================== ======================================================
+view                                       how it is made
+========================================== ======================================================
+GDS of each level                          KLayout merges the cells', SRAMs' and tile's layouts
+                                           into the routed DEF (``scripts/merge_gds.py``)
+tile LEF                                   the router's abstract of the routed tile, clipped to
+                                           the outline with the real shapes round each edge pin
+                                           and the antenna figures of every pin
+                                           (``scripts/clip_abstract.py``)
+top LEF                                    the router's abstract of the routed top, with its
+                                           signal pins and the TopMetal2 supply pins
+Liberty, three corners, each level         the timer's model of the routed level with extracted
+                                           wires, one corner a session, from an SDC without
+                                           driving cells; the top's carries the clock insertion
+routed netlists                            the ECO stage's database without fill cells (for
+                                           simulation) and with fill and supplies (for LVS); the
+                                           top's keeps the tiles as instances
+SPEF, slow and fast                        one extraction with the kit's nominal rules, its
+                                           capacitance scaled by 1.12 and 0.88, as sign-off reads
+                                           the corners (``flow/parasitics.tcl``)
+SDC of each mode and corner                written by the timer from the project's constraints,
+                                           with every object named and the port budgets as numbers
+slice placement script and sites           the tile's ``flow/tile/slices.tcl`` and the sites it
+                                           wrote for the routed tile
+scan chain table                           chain, ports, clock and length, traced in the netlists
+========================================== ======================================================
+
+``make handoff-check`` reads each view back: the LEF and GDS in KLayout against the outline and
+pins, the LVS netlists against the simulation netlists, and the netlists, SPEF, SDC and Liberty in
+the timer with no object left unmatched.
+
+Sign-off
+========
+
+Figures of the release run; the full list is in runs/release_1_0.rst.
+
+RELEASE_TABLE
+
+Listed misses
+=============
+
+Each stands in ``signoff/pending`` with its figure and cause. None of them is a sign-off check.
+
+================== ================================== ============================================
+item               best figure                        cause
+================== ================================== ============================================
+top outline goal   5,545,539 um2 against 5,270,000    The memory column's pin channels, not its
+                                                      SRAMs, set the die height, and channels
+                                                      narrow enough for the goal did not route in
+                                                      three floorplan attempts
+                                                      (runs/top_floorplan.rst).
+top utilization    UTIL_TOP of the free rows against  With the column setting the height, the
+                   62%                                south strip under the tile row is 158.76 um
+                                                      tall for about 200,000 um2 of logic.
+tile cells         19,167 against the planned 17,000  Select logic round the contexts, operands and
+                                                      signature inputs (plan, Measured synthesis
+                                                      counts). Nothing added or removed.
+top cells          8,973 against the planned 25,000   The FIFOs live in the SRAMs, and the remap
+                                                      table, fault map and loader are small.
+tile layout check  -0.005 ns on ``west_data_out[4]``  The router's timer counts the port budget
+                                                      from a reference clock 0.10 ns earlier than
+                                                      sign-off's, which reads +0.109 ns
+                                                      (runs/flow_signoff_correlation.rst).
+top equivalence    ``scan_out`` left out              Only whole ports can be removed from the
+                                                      proof; the scan shift simulation of the
+                                                      routed block covers the tiles' scan outputs.
+================== ================================== ============================================
+
+What was not checked
+====================
+
+The SRAMs are the kit's macros, timed by the kit's Liberty and checked as black boxes by LVS.
+Power and IR drop rest on the testbench's workload without cell delays, so glitch power is left
+out, and each tile draws its own bench's power in the top's IR run. Current density is not judged.
+DRC runs the kit's deck with its extra rules; the stricter antenna deck of the closing notes was
+run only on an earlier layout of the top without the blanket diodes. Detailed lists are in the
+integration notes (What was not checked) and each run record.
