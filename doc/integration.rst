@@ -23,8 +23,8 @@ Views
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
-and timing views in OpenSTA. On the routed build
-of commit ``0185552`` every read-back passed. The block's files are in
+and timing views in OpenSTA. On the build of the release run (commit
+``7b6a5ed``, runs/release_1_0.rst) every read-back passed. The block's files are in
 ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================
@@ -52,9 +52,9 @@ The tile's folder (``build/handoff/dentil_tile``) holds the same views of the ti
 its SPEF, and the slice placement script with the sites that it writes
 (``placement/``).
 
-The parasitics come from the flow's own extraction, which has one RC model, so the
-slow and fast files carry the same wires. Sign-off extracts its own and reads them
-about 12% heavier at the slow corner and 12% lighter at the fast one.
+The parasitics come from one extraction with the kit's nominal rules, with the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as
+sign-off reads its corners (``flow/parasitics.tcl``).
 
 Outline and pins
 ================
@@ -104,11 +104,9 @@ would drop about 24 mV (2%) at the block's middle with its whole current (plan,
 Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
 of each stripe. See "What was not checked" for the current it leaves out.
 
-The same runs give 24.7 mW for a tile and 184.8 mW for the top, both from a
-simulation without cell delays, so glitch power is left out. The top reads the
-tiles through their timing views, which carry no power tables, so its figure may
-leave out the tiles' own power. The block is then between 185 and 333 mW (six
-tiles added), which is an estimate.
+The release run gives 24.77 mW for a tile and 185.1 mW for the block, the six
+tiles' own power included, both from a simulation without cell delays, so glitch
+power is left out. The top's IR drop in that run is 0.42% and a tile's 0.04%.
 
 Clocks
 ======
@@ -141,7 +139,7 @@ the chip's registers that it exchanges data with, the chip's tree delivers ``clk
 to the block's pin earlier than to those registers by about the budget reference.
 The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
 ``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
-clock-report`` on the routed build of commit ``0185552``.
+clock-report`` on the build of the release run.
 
 Resets
 ======
@@ -208,13 +206,13 @@ budget.
 
 The hand-off SDC holds the constraints that sign-off read, written out by the timer
 on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
-SPEF, it gives a worst setup slack of +0.209 ns at the slow corner and a worst
-hold slack of +0.071 ns at the fast corner in the ``func`` mode (``make
-handoff-check`` on the routed build of commit ``0185552``). The last whole
-sign-off run of the top gave +0.218 ns and +0.057 ns. The two differ because
-sign-off extracts its own wires, with a heavier slow and a lighter fast corner, and
-because it counts each budget from one reference register, whose clock arrival it
-derates with the rest of the tree, where the hand-off SDC counts from the mean.
+SPEF, it gives a worst setup slack of +0.163 ns at the slow corner and a worst
+hold slack of +0.057 ns at the fast corner in the ``func`` mode (``make
+handoff-check`` on the build of the release run). The release run's sign-off of
+the top gave +0.186 ns and +0.060 ns. The two differ because sign-off extracts its
+own wires, and because it counts each budget from one reference register, whose
+clock arrival it derates with the rest of the tree, where the hand-off SDC counts
+from the mean.
 
 Modes and test pins
 ===================
@@ -286,9 +284,9 @@ slow tables and an estimate, which the routed timing replaces.
 The top's sign-off timing reads each tile through its timing view, which is an
 abstract model, so the top's setup and hold figures are estimates in that sense.
 Flat timing across both levels, which reads both netlists, confirms them: setup
-+0.094 ns at the slow corner and hold +0.039 ns at the fast one, and every hold
-path between tiles has +0.67 ns or more (``make flat-timing`` on the routed build
-of commit ``0185552``). The timing views in this hand-off are abstract models
++0.113 ns at the slow corner and hold +0.063 ns at the fast one, and every hold
+path between tiles has +0.77 ns or more (``make flat-timing`` in the release
+run). The timing views in this hand-off are abstract models
 too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
 so the chip's timer may see a view arc tighter than the block's own constraints
 allow.
@@ -299,17 +297,19 @@ What was not checked
 * The LVS netlists are held only to the simulation netlists and to the fill cells of
   the DEF, not compared with the layout. Sign-off's LVS ran on its own netlist and
   passed.
-* The parasitics have one RC model, so the slow and fast SPEF are the same
-  wires. No typical SDC or SPEF is written.
+* The slow and fast SPEF are one extraction with its capacitance scaled, as
+  sign-off does it; no corner has its own extraction rules. No typical SDC is
+  written.
 * The hierarchical netlist was linked as a whole only by the scan chain table,
   which traces every chain through the top and the tile netlists. The timer
   reads the top with the tiles as their timing views.
-* The IR figures assume every TopMetal2 stripe held at the supply along its
-  length, and the top's power figure may leave out the tiles.
+* The IR figures assume the TopMetal2 stripes held at the supply at their ends
+  and middles, and each tile drawing the power of the tile's own bench. Current
+  density was not judged.
 * The layout has no metal fill, and sign-off's rule deck did not check density.
 * No mode times a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1), and no
   test patterns were generated.
-* The top's ``scan_en`` is buffered by repair rather than as a balanced tree. Shift at 25 MHz passes, but faster shift was not tried.
+* Shift at 25 MHz passes; a faster shift was not tried.
 * The top's equivalence proof leaves the whole ``scan_out`` port out, so the
   tiles' ``scan_out`` to ``scan_out[23:0]`` connections are covered by the scan
   shift test only.

@@ -679,17 +679,17 @@ the routed block (no derates, extracted wires):
 ============================================= =========== =========== ========
 figure                                        slow        fast        limit
 ============================================= =========== =========== ========
-block pin to tile clock pins                  0.83-0.85   0.37-0.40   2.8
-tile tree (pin to its flops)                  1.45-1.48   0.62        1.8
+block pin to tile clock pins                  0.77-0.81   0.32-0.37   2.8
+tile tree (pin to its flops)                  1.46        0.62        1.8
 skew inside a tile                            0.13        0.07        0.2
-adjacent tile clock pins                      0.02        0.02        0.15
-insertion to any flop or SRAM                 2.43        1.07        5.1
-skew across the block                         0.27        0.14        0.7
-read capture against its SRAM                 0.22        0.11        0.3
+adjacent tile clock pins                      0.04        0.04        0.15
+insertion to any flop or SRAM                 2.37        1.01        5.1
+skew across the block                         0.27        0.13        0.7
+read capture against its SRAM                 0.09        0.04        0.3
 ============================================= =========== =========== ========
 
-The figures are from the routed databases of commit ``c78f90a``
-(``build/checks/clock_slow.txt`` and ``clock_fast.txt``).
+The figures are from the routed databases of the release run (runs/release_1_0.rst,
+``build/checks/clock_slow.txt`` and ``clock_fast.txt``).
 
 Test signals
 ------------

@@ -52,7 +52,23 @@ Sign-off
 
 Figures of the release run; the full list is in runs/release_1_0.rst.
 
-RELEASE_TABLE
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile``      ``dentil_cgra``      limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 only the area goal   every group
+                                                        failed
+setup slack, slow corner           +0.109 ns            +0.186 ns            >= 0
+hold slack, fast corner            +0.055 ns            +0.060 ns            >= 0
+insertion and skew, slow           ..                   2.37 ns, 0.27 ns       5.1, 0.7
+static IR drop                     0.04%                0.42%                1%, 2%
+die area                           537,701 um2          5,545,539 um2        538,000,
+                                                                             5,270,000
+utilization of the free rows       68.4%                37%                  68%, 62%
+power, typical corner              24.77 mW             185.1 mW (block)     ..
+================================== ==================== ==================== ==========
+
+Flat timing across both levels gives setup +0.113 ns and hold +0.063 ns, and every
+tile-to-tile link holds by +0.77 ns or more.
 
 Listed misses
 =============
@@ -67,7 +83,7 @@ top outline goal   5,545,539 um2 against 5,270,000    The memory column's pin ch
                                                       narrow enough for the goal did not route in
                                                       three floorplan attempts
                                                       (runs/top_floorplan.rst).
-top utilization    UTIL_TOP of the free rows against  With the column setting the height, the
+top utilization    37% of the free rows against  With the column setting the height, the
                    62%                                south strip under the tile row is 158.76 um
                                                       tall for about 200,000 um2 of logic.
 tile cells         19,167 against the planned 17,000  Select logic round the contexts, operands and

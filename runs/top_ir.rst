@@ -17,13 +17,13 @@ the whole block::
 
     Total power      : 1.85e-01 W
 
-========================================  ===========  =========  ==========
+========================================  ===========  ==========  ==========
 run                                       power drawn  worst drop  of 1.2 V
-========================================  ===========  =========  ==========
+========================================  ===========  ==========  ==========
 first top, fed along the stripes          ..           ..          0.08%
 cgra-ir-a3, ends and middle, tiles 0 W    35.8 mW      1.83 mV     0.153%
 cgra-ir-macro, ends and middle, tiles on  185 mW       4.95 mV     0.412%
-========================================  ===========  =========  ==========
+========================================  ===========  ==========  ==========
 
 The top's share is 2.0%. The tile's own drop (0.04% in its last whole run, supply pins ideal) adds
 to it, well inside the 3% per rail.
