@@ -30,8 +30,11 @@ sign-off of the top was then run again on the same build, from a checkout of tha
 The goal now shows as open. The record group failed because that checkout's runs/signoff.csv did
 not yet hold the figures that the release run had just recorded (its five main figures moved with
 the new outline); the release run itself recorded them, and they are committed with this record.
-No run with both the renewed file and the row in sign-off's key form was made before this landing,
-so no run has printed SIGNOFF OPEN for the top.
+A third whole run of the top, on the main build of the same layout with both the renewed file
+and the row in sign-off's key form (commit ``8a1e8d9``, ``--out build/signoff/dentil_cgra_open2``),
+then gave::
+
+    SIGNOFF OPEN dentil_cgra (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
 
 Figures
 -------

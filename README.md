@@ -61,7 +61,7 @@ area goal failed (`SIGNOFF FAIL dentil_cgra`), so the top is not signed off on i
 The release commit listed that miss under a key of our own, which sign-off does not read; the row
 now has sign-off's key, and a second run of the top on the same build shows the goal as open, with
 its record group failed only because its checkout's runs/signoff.csv predated the release run's
-renewal (runs/release_1_0.rst). Listed with their figures in [signoff/pending](signoff/pending): the
+renewal. A third run of the top on the same layout, with both in place, gives `SIGNOFF OPEN dentil_cgra (not signed off)` (runs/release_1_0.rst). Listed with their figures in [signoff/pending](signoff/pending): the
 top's die is 5.55 mm2 against the 5.27 mm2 goal after three floorplan attempts,
 and its cells fill 37% of its free rows against 62%, because the SRAM column's pin channels set
 the die height and leave the south strip taller than its logic needs (runs/top_floorplan.rst); the
