@@ -8,6 +8,22 @@ JOBS   ?= 8
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
+# Outline: 1.1 is the derivative with tiles shaped to the memory column, 1.0 the first release's
+# outline. Each has its own build folder, sign-off output and pictures.
+OUTLINE ?= 1.0
+ifeq ($(OUTLINE),1.1)
+TILE_LOGIC_ROWS = 5
+IMAGES         ?= doc/images
+else ifeq ($(OUTLINE),1.0)
+override BUILD := $(BUILD)/outline-1.0
+TILE_LOGIC_ROWS = 0
+IMAGES         ?= doc/images/outline-1.0
+else
+$(error OUTLINE is 1.0 or 1.1, not $(OUTLINE))
+endif
+export TILE_LOGIC_ROWS
+SIGNOFF_VARS = -D outline=$(OUTLINE) -D levels=$(BUILD)
+
 include flow/tile.mk
 include flow/top.mk
 include tools/equiv.mk
@@ -39,15 +55,15 @@ cases-check:
 
 # Function checks at both levels
 bench:
-	signoff run signoff/dentil_tile.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/tile-bench
-	signoff run signoff/dentil_cgra.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/cgra-bench
+	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/tile-bench
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/cgra-bench
 
 coverage:
-	signoff run signoff/dentil_cgra.toml --only lock,design,coverage -j $(JOBS) --out $(BUILD)/signoff/cgra-coverage
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only lock,design,coverage -j $(JOBS) --out $(BUILD)/signoff/cgra-coverage
 
 mutants:
-	signoff run signoff/dentil_tile.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/tile-mutants
-	signoff run signoff/dentil_cgra.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
+	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/tile-mutants
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
 
 # Real stuck faults in one PE during a sweep
 fault-test:
@@ -55,10 +71,11 @@ fault-test:
 
 # Constraints and taps on the placed levels
 early: place-tile views-tile place-top
-	signoff run signoff/dentil_tile.toml --early $(TILE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/tile-early
-	signoff run signoff/dentil_cgra.toml --early $(TOP_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/cgra-early
+	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --early $(TILE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/tile-early
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --early $(TOP_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/cgra-early
 
 floorplan-check: place-tile place-top
+	BUILD=$(BUILD) TILE_PLACED_DEF=$(TILE_PLACED_DEF) TOP_PLACED_DEF=$(TOP_PLACED_DEF) TILE_LEF=$(TILE_LEF) \
 	scripts/check_floorplan.sh
 
 # Every scripted register of the routed tile within two rows of its site, in slice and bit order
@@ -76,8 +93,8 @@ test: tools-check model-test cases-check bench coverage mutants fault-test four-
 signoff: flow
 	status=0; \
 	$(MAKE) -k layout-checks equiv || status=1; \
-	signoff run signoff/dentil_tile.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
+	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
+	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
 	exit $$status
 
 clean:

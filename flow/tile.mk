@@ -39,7 +39,7 @@ timing-tile: $(TILE_DIR)/reports/8_placed_slow_timing.txt $(TILE_DIR)/reports/8_
 abstract-tile: $(TILE_VIEWS)/$(TILE).lef
 views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_typ.lib \
             $(TILE_VIEWS)/$(TILE)_fast.lib
-image-tile: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
+image-tile: $(IMAGES)/$(TILE)_placed.png $(IMAGES)/$(TILE)_routed.png
 cts-tile: $(TILE_DIR)/9_cts.def
 groute-tile: $(TILE_DIR)/10_groute.def
 route-tile: $(TILE_DIR)/11_route.def
@@ -114,13 +114,13 @@ $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE)_%.sp
 	$(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/views_$*.log flow/tile/views.tcl
 
 # Picture
-doc/images/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
-	mkdir -p doc/images
+$(IMAGES)/$(TILE)_placed.png: $(TILE_PLACED_DEF) scripts/layout_image.tcl
+	mkdir -p $(IMAGES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_PLACED_DEF) LAYOUT_IMAGE=$@ \
 	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image.log 2>&1
 
-doc/images/$(TILE)_routed.png: $(TILE_FINAL)/$(TILE).def scripts/layout_image.tcl
-	mkdir -p doc/images
+$(IMAGES)/$(TILE)_routed.png: $(TILE_FINAL)/$(TILE).def scripts/layout_image.tcl
+	mkdir -p $(IMAGES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	openroad -no_init -exit scripts/layout_image.tcl > $(TILE_DIR)/logs/image_routed.log 2>&1
 

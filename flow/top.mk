@@ -19,8 +19,8 @@ TOP_NETLIST    = $(TOP_DIR)/synth/$(TOP).v
 TOP_PLACED_DEF = $(TOP_DIR)/6_placed.def
 TOP_FINAL_DEF  = $(TOP_DIR)/10_final.def
 TOP_GDS        = $(TOP_DIR)/10_final.gds
-TOP_IMAGE      = doc/images/$(TOP)_placed.png
-TOP_ROUTED_IMAGE = doc/images/$(TOP)_routed.png
+TOP_IMAGE      = $(IMAGES)/$(TOP)_placed.png
+TOP_ROUTED_IMAGE = $(IMAGES)/$(TOP)_routed.png
 
 # The tile enters as a hardened block, by its own views
 TILE_VIEWS     ?= $(BUILD)/tile/views
@@ -119,12 +119,12 @@ $(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_LEF) $(TOP_CELL_GDS) scripts/merge_gds.p
 
 # Pictures, drawn by OpenROAD from the DEF
 $(TOP_IMAGE): $(TOP_PLACED_DEF) flow/top/picture.tcl
-	mkdir -p doc/images
+	mkdir -p $(IMAGES)
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_PLACED_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
-	mkdir -p doc/images
+	mkdir -p $(IMAGES)
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
 

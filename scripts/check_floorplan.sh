@@ -9,7 +9,7 @@ srams="$kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $kit/sg13g2_sram
 tile_def=${TILE_PLACED_DEF:-build/tile/8_placed.def}
 top_def=${TOP_PLACED_DEF:-build/top/6_placed.def}
 tile_lef=${TILE_LEF:-build/tile/views/dentil_tile.lef}
-out=build/floorplan_check
+out=${BUILD:-build}/floorplan_check
 mkdir -p $out
 
 check() {

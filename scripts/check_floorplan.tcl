@@ -267,10 +267,11 @@ if {$level eq "tile"} {
     set west_edge [[lindex $tiles 0] getBBox]
     set east_edge [[lindex $tiles end] getBBox]
     set pe_bottom [expr {[um [$west_edge yMin]] + 8 * 3.78}]
+    set pe_height [expr {($::env(TILE_LOGIC_ROWS) + 40) * 3.78}]
     set misplaced {}
     for {set r 0} {$r < 4} {incr r} {
-        set row_low [expr {$pe_bottom + $r * 151.2}]
-        set row_high [expr {$row_low + 151.2}]
+        set row_low [expr {$pe_bottom + $r * $pe_height}]
+        set row_high [expr {$row_low + $pe_height}]
         foreach {pattern side} [list "u_in_buffer_$r*" west "u_out_buffer_$r*" east] {
             set found 0
             foreach inst [$block getInsts] {

@@ -1,14 +1,20 @@
 # Block top: sign-off configuration that follows the implementation
-include = "signoff/dentil_cgra.limits.toml"
+include = ["signoff/dentil_cgra.limits.toml", "signoff/dentil_cgra_power_$outline.toml"]
+name = "dentil_cgra-$outline"
 design = "designs/dentil_cgra.json"
+
+# Outline and its build folder; make gives both (OUTLINE)
+[vars]
+outline = "1.0"
+levels = "build/outline-1.0"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
 patience = 4
 
 [files]
-synth = "build/top/synth/dentil_cgra.v"
-def = "build/top/10_final.def"
-gds = "build/top/10_final.gds"
+synth = "$levels/top/synth/dentil_cgra.v"
+def = "$levels/top/10_final.def"
+gds = "$levels/top/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,16 +28,6 @@ sdc = ["constraints/dentil_cgra_bist.sdc"]
 name = "shift"
 sdc = ["constraints/dentil_cgra_shift.sdc"]
 
-# Supply feed points: each TopMetal2 stripe at its two ends and its middle, as the integration
-# notes ask of the chip. Fed along their whole length instead, the stripes' own drop would be left
-# out of the figure.
-[power]
-# Each tile's power from the tile's own sign-off run (power_mw, runs/signoff.csv). Without it the
-# top's power run gave the tile instances 0 W, and its IR check drew only the top's own cells.
-macro_mw.dentil_tile = 24.74
-sources.VDD = [["TopMetal2", 7.00, 41.28], ["TopMetal2", 3460.08, 41.28], ["TopMetal2", 6913.00, 41.28], ["TopMetal2", 7.00, 91.28], ["TopMetal2", 3460.08, 91.28], ["TopMetal2", 6913.00, 91.28], ["TopMetal2", 7.00, 141.28], ["TopMetal2", 3460.08, 141.28], ["TopMetal2", 6913.00, 141.28], ["TopMetal2", 7.00, 191.28], ["TopMetal2", 3460.08, 191.28], ["TopMetal2", 6913.00, 191.28], ["TopMetal2", 7.00, 241.28], ["TopMetal2", 3460.08, 241.28], ["TopMetal2", 6913.00, 241.28], ["TopMetal2", 7.00, 291.28], ["TopMetal2", 3460.08, 291.28], ["TopMetal2", 6913.00, 291.28], ["TopMetal2", 7.00, 341.28], ["TopMetal2", 3460.08, 341.28], ["TopMetal2", 6913.00, 341.28], ["TopMetal2", 7.00, 391.28], ["TopMetal2", 3460.08, 391.28], ["TopMetal2", 6913.00, 391.28], ["TopMetal2", 7.00, 441.28], ["TopMetal2", 3460.08, 441.28], ["TopMetal2", 6913.00, 441.28], ["TopMetal2", 7.00, 491.28], ["TopMetal2", 3460.08, 491.28], ["TopMetal2", 6913.00, 491.28], ["TopMetal2", 7.00, 541.28], ["TopMetal2", 3460.08, 541.28], ["TopMetal2", 6913.00, 541.28], ["TopMetal2", 7.00, 591.28], ["TopMetal2", 3460.08, 591.28], ["TopMetal2", 6913.00, 591.28], ["TopMetal2", 7.00, 641.28], ["TopMetal2", 3460.08, 641.28], ["TopMetal2", 6913.00, 641.28], ["TopMetal2", 7.00, 691.28], ["TopMetal2", 3460.08, 691.28], ["TopMetal2", 6913.00, 691.28], ["TopMetal2", 7.00, 741.28], ["TopMetal2", 3460.08, 741.28], ["TopMetal2", 6913.00, 741.28], ["TopMetal2", 7.00, 791.28], ["TopMetal2", 3460.08, 791.28], ["TopMetal2", 6913.00, 791.28]]
-sources.VSS = [["TopMetal2", 7.00, 16.28], ["TopMetal2", 3460.08, 16.28], ["TopMetal2", 6913.00, 16.28], ["TopMetal2", 7.00, 66.28], ["TopMetal2", 3460.08, 66.28], ["TopMetal2", 6913.00, 66.28], ["TopMetal2", 7.00, 116.28], ["TopMetal2", 3460.08, 116.28], ["TopMetal2", 6913.00, 116.28], ["TopMetal2", 7.00, 166.28], ["TopMetal2", 3460.08, 166.28], ["TopMetal2", 6913.00, 166.28], ["TopMetal2", 7.00, 216.28], ["TopMetal2", 3460.08, 216.28], ["TopMetal2", 6913.00, 216.28], ["TopMetal2", 7.00, 266.28], ["TopMetal2", 3460.08, 266.28], ["TopMetal2", 6913.00, 266.28], ["TopMetal2", 7.00, 316.28], ["TopMetal2", 3460.08, 316.28], ["TopMetal2", 6913.00, 316.28], ["TopMetal2", 7.00, 366.28], ["TopMetal2", 3460.08, 366.28], ["TopMetal2", 6913.00, 366.28], ["TopMetal2", 7.00, 416.28], ["TopMetal2", 3460.08, 416.28], ["TopMetal2", 6913.00, 416.28], ["TopMetal2", 7.00, 466.28], ["TopMetal2", 3460.08, 466.28], ["TopMetal2", 6913.00, 466.28], ["TopMetal2", 7.00, 516.28], ["TopMetal2", 3460.08, 516.28], ["TopMetal2", 6913.00, 516.28], ["TopMetal2", 7.00, 566.28], ["TopMetal2", 3460.08, 566.28], ["TopMetal2", 6913.00, 566.28], ["TopMetal2", 7.00, 616.28], ["TopMetal2", 3460.08, 616.28], ["TopMetal2", 6913.00, 616.28], ["TopMetal2", 7.00, 666.28], ["TopMetal2", 3460.08, 666.28], ["TopMetal2", 6913.00, 666.28], ["TopMetal2", 7.00, 716.28], ["TopMetal2", 3460.08, 716.28], ["TopMetal2", 6913.00, 716.28], ["TopMetal2", 7.00, 766.28], ["TopMetal2", 3460.08, 766.28], ["TopMetal2", 6913.00, 766.28]]
-
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -42,9 +38,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Hardened column tile
 [[macro]]
 name = "dentil_tile"
-lef = "build/tile/views/dentil_tile.lef"
-gds = "build/tile/final/dentil_tile.gds"
-lib = { slow = "build/tile/views/dentil_tile_slow.lib", typical = "build/tile/views/dentil_tile_typ.lib", fast = "build/tile/views/dentil_tile_fast.lib" }
+lef = "$levels/tile/views/dentil_tile.lef"
+gds = "$levels/tile/final/dentil_tile.gds"
+report = "$levels/signoff/dentil_tile/report.json"
+lib = { slow = "$levels/tile/views/dentil_tile_slow.lib", typical = "$levels/tile/views/dentil_tile_typ.lib", fast = "$levels/tile/views/dentil_tile_fast.lib" }
 
 # Ports without a budget of the specification's: clocks, resets and test pins, and the stream, APB
 # and scan ports in the modes that the locked entries leave out. Each still gets the driver and load.

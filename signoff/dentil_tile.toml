@@ -1,14 +1,20 @@
 # Column tile: sign-off configuration that follows the implementation
 include = "signoff/dentil_tile.limits.toml"
+name = "dentil_tile-$outline"
 design = "designs/dentil_tile.json"
+
+# Outline and its build folder; make gives both (OUTLINE)
+[vars]
+outline = "1.0"
+levels = "build/outline-1.0"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
 patience = 4
 
 [files]
-synth = "build/tile/synth/dentil_tile.v"
-def = "build/tile/final/dentil_tile.def"
-gds = "build/tile/final/dentil_tile.gds"
+synth = "$levels/tile/synth/dentil_tile.v"
+def = "$levels/tile/final/dentil_tile.def"
+gds = "$levels/tile/final/dentil_tile.gds"
 
 # Memories of the top, which the bench around the tile needs
 [[macro]]

@@ -5,10 +5,14 @@ source flow/parasitics.tcl
 set tile_dir $::env(TILE_DIR)
 set tile_top dentil_tile
 
-# Rows: a PE is 40 rows, one for each bit slice, above the 8 rows of the control band
+# Rows: the control band at the south, then each PE as its logic rows under its 40 slices, one row
+# for each bit slice. Outline 1.0 has no logic rows; the derivative gives each PE five, which carry
+# the multiplier and ALU logic of its dense low slices (see the plan, Derivative outline).
 set band_rows 8
 set slice_rows 40
 set pe_rows 4
+set logic_rows $::env(TILE_LOGIC_ROWS)
+set pe_pitch [expr {$logic_rows + $slice_rows}]
 
 # One corner a session: slow unless a view of another corner is written
 set tile_corner [expr {[info exists ::env(TILE_CORNER)] ? $::env(TILE_CORNER) : "slow"}]
@@ -30,5 +34,5 @@ proc save_stage {name} {
 
 # Placement row of bit slice b of PE r
 proc slice_row {row bit} {
-    expr {$::band_rows + $::slice_rows * $row + $bit}
+    expr {$::band_rows + $::pe_pitch * $row + $::logic_rows + $bit}
 }

@@ -1,4 +1,4 @@
-# Tile outline, frozen with the RTL
+# Tile outline: the rows from the slice arrangement, the width from the routed cell area
 
 source flow/tile/common.tcl
 
@@ -31,7 +31,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {$band_rows + $slice_rows * $pe_rows}]
+set rows [expr {$band_rows + $pe_pitch * $pe_rows}]
 set height [expr {$rows * $row_height}]
 set routed_area 365553.0
 set sites [expr {int(ceil($routed_area / 0.68 / $height / $site_width))}]
