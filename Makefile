@@ -12,16 +12,18 @@ export TMPDIR ?= /tmp
 # outline. Each has its own build folder, sign-off output and pictures.
 OUTLINE ?= 1.0
 ifeq ($(OUTLINE),1.1)
+TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
 IMAGES         ?= doc/images
 else ifeq ($(OUTLINE),1.0)
 override BUILD := $(BUILD)/outline-1.0
+TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 0
 IMAGES         ?= doc/images/outline-1.0
 else
 $(error OUTLINE is 1.0 or 1.1, not $(OUTLINE))
 endif
-export TILE_LOGIC_ROWS
+export TILE_BAND_ROWS TILE_LOGIC_ROWS
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D levels=$(BUILD)
 
 include flow/tile.mk

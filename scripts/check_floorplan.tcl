@@ -266,7 +266,7 @@ if {$level eq "tile"} {
     # under a buffer column with its pins south
     set west_edge [[lindex $tiles 0] getBBox]
     set east_edge [[lindex $tiles end] getBBox]
-    set pe_bottom [expr {[um [$west_edge yMin]] + 8 * 3.78}]
+    set pe_bottom [expr {[um [$west_edge yMin]] + $::env(TILE_BAND_ROWS) * 3.78}]
     set pe_height [expr {($::env(TILE_LOGIC_ROWS) + 40) * 3.78}]
     set misplaced {}
     for {set r 0} {$r < 4} {incr r} {

@@ -8,7 +8,7 @@ set tile_top dentil_tile
 # Rows: the control band at the south, then each PE as its logic rows under its 40 slices, one row
 # for each bit slice. Outline 1.0 has no logic rows; the derivative gives each PE five, which carry
 # the multiplier and ALU logic of its dense low slices (see the plan, Derivative outline).
-set band_rows 8
+set band_rows $::env(TILE_BAND_ROWS)
 set slice_rows 40
 set pe_rows 4
 set logic_rows $::env(TILE_LOGIC_ROWS)
