@@ -15,11 +15,13 @@ ifeq ($(OUTLINE),1.1)
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
 IMAGES         ?= doc/images
+OTHER_OUTLINE   = 1.0
 else ifeq ($(OUTLINE),1.0)
 override BUILD := $(BUILD)/outline-1.0
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 0
 IMAGES         ?= doc/images/outline-1.0
+OTHER_OUTLINE   = 1.1
 else
 $(error OUTLINE is 1.0 or 1.1, not $(OUTLINE))
 endif
@@ -35,7 +37,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
-        layout-checks signoff clean
+        layout-checks signoff clean other-outline
 
 all: flow
 
@@ -88,7 +90,11 @@ slice-check: $(TILE_DIR)/11_1_eco.def
 layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks
 
 test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
-      early floorplan-check
+      early floorplan-check other-outline
+
+# The other outline placed at both levels and held to its floorplan targets
+other-outline:
+	$(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
 
 # The whole sign-off of each level, the tile first so that the top's levels check has it. A run that
 # renews the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.
