@@ -316,3 +316,89 @@ cases below. Densities in the last column are measured on the routed top of comm
      - Each corrected in the plan; the clock table is measured again on the
        routed top.
      - ``make clock-report``
+
+Review of the derivative outline
+--------------------------------
+
+The derivative outline (plan, Derivative outline) was reviewed by reading its
+first draft against the requirements alone, with the same brief: area and pins
+against the floorplan, the bypass hop and the accumulate loop at the new width,
+the control nets, the south strip's congestion and the clock caps. The figures
+in the failing cases are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - The draft said that a 62% top needs the 19-row south strip, which did
+       not route. At the tile's 68% a 22-row strip gives 60.8%, 21 rows 62.5%,
+       20 rows 64.3% and 19 rows about 66%, so 19 rows overshoots, and the
+       62% point (21 rows) was never laid out.
+     - The 21-row strip (189-row tile, 9-row band) was laid out too. Its
+       global route had 3.8% of the die above capacity and its detailed route
+       still had 50 violations after 13 iterations and 17 minutes, against 0
+       after 4 iterations at 22 rows. The strip keeps 22 rows, and the plan
+       gives the 60.8% with that cause. The miss stays listed.
+     - ``runs/top_derivative_floorplan.rst``, ``signoff/pending``
+       (``utilization_top``)
+   * - D2
+     - medium
+     - A PE is now 45 rows, an odd number, so slice b's row faces the other
+       way in PEs 1 and 3 than in PEs 0 and 2. A register or strap placed
+       with 1.0's orientation for its slice would sit upside down on the
+       rails.
+     - The slice script already takes each register's orientation from the
+       row it is placed in, and the spine straps are legalized by detailed
+       placement. The plan says so.
+     - sign-off ``placement`` and ``lvs`` of ``dentil_tile-1.1``,
+       ``make slice-check``
+   * - D3
+     - medium
+     - Loads placed in the logic rows join the lowest spine segment, which then
+       spans ten rows. A decoded ALU control with one load per bit in slices 0
+       to 16 could put 17 loads on one strap over twice the length.
+     - The spine script splits each segment's loads into groups of at most
+       eight, each on a strap of its own, so no strap drives more than eight
+       loads. The plan says so. Arrival spread along a spine is not measured
+       on its own, and slack covers it.
+     - sign-off ``electrical`` (fanout) and ``slack`` of ``dentil_tile-1.1``,
+       ``build/tile/reports/spines.txt``
+   * - D4
+     - medium
+     - The bypass budgets (1.30 + 1.95 + 2.60 = 5.85 ns) leave 0.40 ns of the
+       6.45 ns cycle for uncertainty aside, setup, OCV and the skew between
+       columns k and k+2. A skew above about 0.3 ns fails a hop whose three
+       segments each meet their budgets.
+     - None to the budgets, which are unchanged from 1.0. The plan's clock
+       section holds adjacent tile clock pins within 0.15 ns, and flat timing
+       of the routed block times every hop with the real clock arrivals at
+       both corners.
+     - ``make flat-timing``, ``make clock-report``
+   * - D5
+     - low
+     - The draft's strip fills did not follow from its cell areas (it gave
+       1.0's end-strip cells beside the derivative's fills).
+     - The plan gives each strip's cells and rows from the derivative's own
+       routed top.
+     - ``runs/top_derivative_floorplan.rst``
+   * - D6
+     - low
+     - The tile's outline is less than one site column under its 538,000 um2
+       goal, and its width comes from a run before routing.
+     - None: the width formula is fixed, so more cells raise the tile's
+       utilization and not its area. The routed derivative tile holds 68.4%.
+     - sign-off ``goals`` (``die_area_um2``) of ``dentil_tile-1.1``
+   * - D7
+     - low
+     - Arithmetic: the PE areas were given in row-micrometres, the die as
+       5,111,631 um2 (5,111,651), a row-width micrometre as 801 um2 of rows
+       (793.8), and the 19-row trial without its tile.
+     - Corrected in the plan.
+     - reading

@@ -1213,40 +1213,47 @@ selects one (release 1.0 is the first, release 1.1 the derivative).
 The tile's area stays where 1.0 put it: the routed cell area of
 ``runs/tile_05_clock_tree.rst`` (365,553 um2) at 68%, so a tile of h um is
 365,553 / 0.68 / h wide, rounded up to whole sites. Each um taken off the
-tile row's width takes 801 um2 of rows off the top, so the tile should be as
-tall as the south strip allows.
+tile row's width takes 793.8 um2 of rows (the core's height) off the top, so the
+tile should be as tall as the south strip allows.
 
 South strip
 -----------
 
 The south strip holds the loader, array control, the BIST sequencer, the APB
 and core registers, the remap table and the register stages in front of each
-tile's control band. In 1.0's routed top these come to 199,689 um2 of cells
-(89,533 um2 in the west strip and 127,364 um2 in the east strip stand apart
-from the tile row and do not move). Every tile's south pins and the buses that
-run along the row (configuration word, BIST pattern, signatures, scan) cross the
-strip sideways, so its height is set by horizontal routing as much as by
-area. Two heights were laid out on the derivative's tile arrangement and judged
-at global and detailed route (``runs/top_derivative_floorplan.rst``):
+tile's control band, about 200,000 um2 of cells in 1.0's routed top. Every
+tile's south pins and the buses that run along the row (configuration word,
+BIST pattern, signatures, scan) cross the strip sideways, so its height is set
+by horizontal routing as much as by area. The two rows under the tile row are
+lost to the 4 um halo. Three heights were laid out and judged at global and
+detailed route (``runs/top_derivative_floorplan.rst``). The top's utilization
+is the routed top's 420,083 um2 of cells over its free rows.
 
-========================= ================ ================ ============================
-south strip               rows of cells    global route     detailed route
-========================= ================ ================ ============================
-22 rows (83.16 um)        350,760 um2      2.8% of the die  0 violations after
-                                           above capacity   4 iterations
-19 rows (71.82 um)        293,704 um2      5.3% of the die  1,521 violations after
-                                           above capacity   14 iterations
-========================= ================ ================ ============================
+======== ============= ============ ============== ====================== ===========
+strip    tile          strip rows   global route   detailed route         top
+rows     (band, logic) of cells     above capacity                        utilization
+======== ============= ============ ============== ====================== ===========
+22       188 (8, 5)    350,760 um2  2.8% of die    0 violations after     60.8%
+                                                   4 iterations, 2 min
+21       189 (9, 5)    331,567 um2  3.8% of die    50 violations after    62.5%
+                                                   13 iterations, 17 min,
+                                                   stopped
+19       191 (7, 6)    293,704 um2  5.3% of die    74 violations and 31   about 66%
+                                                   antenna faults, failed
+======== ============= ============ ============== ====================== ===========
 
 The strip keeps 22 rows, and the tile takes the other 188 rows of the column.
-The two rows under the tile row are lost to the 4 um halo, so 20 rows hold cells.
+The top's cells then fill 60.8% of its rows, 1.2 points under the
+specification's 62%. The 62% point lies at a 21-row strip, which did not route,
+so the figure stays under the target with that cause.
 
 Tile
 ----
 
 A tile of 188 rows (710.64 um) is 365,553 / 0.68 / 710.64 = 756.46 um wide,
 rounded up to 1,576 sites, 756.48 um. Its area is 537,585 um2, under the
-tile's 538,000 um2 goal.
+tile's 538,000 um2 goal by less than one site column (336 um2), and the routed
+derivative tile holds 367,748 um2 of cells, 68.4% of it.
 
 The 20 rows beyond 1.0's 168 go into the PEs. In 1.0's placed tile the rows of
 slices 0 to 16, which hold every 16-bit register with the multiplier's partial
@@ -1254,8 +1261,8 @@ products, the ALU, rounding and the switch, are about 73% full, slices 17 to 39
 (the accumulator's upper bits) about 60% and the control band 43%. So each PE
 gets five logic rows under its slice 0, where the placer can spread the
 multiplier and ALU logic of the crowded low slices, and the control band stays
-at 8 rows. A PE is then 45 rows, 45 x 756.48 = 34,042 um2 of rows, against
-40 x 846.72 = 33,869 um2 in 1.0, so each PE keeps its share of the tile.
+at 8 rows. A PE is then 45 rows, 45 x 3.78 x 756.48 = 128,677 um2, against
+40 x 3.78 x 846.72 = 128,024 um2 in 1.0, so each PE keeps its share of the tile.
 
 ============ ========== ================ ====================================
 rows         count      tile rows        holds
@@ -1269,15 +1276,18 @@ The slice sites, the link pins and the spines follow from that row function, so
 nothing else moves:
 
 * Scripted registers stand in slice b's row in data-flow order, west to east, at
-  the same shares of the tile's width as in 1.0. The routed check holds them
-  within two rows of their sites, in slice and bit order.
+  the same shares of the tile's width as in 1.0. A PE is now an odd number of
+  rows, so a slice's row faces the other way from one PE to the next, and the
+  script takes each register's orientation from its row. The routed check
+  holds them within two rows of their sites, in slice and bit order.
 * West and east link pins for bit b of row r stay on Metal3 at the middle of
   slice b, on the same tracks on both edges, so every link still crosses its
   channel as a straight wire. The logic rows carry no link pin.
 * Each PE's control spine still runs up its 40 contiguous slices with one strap
   inverter for every five slices, after "Improved control signal distribution
   for very wide VLSI data buses", section 2.3. A load placed in the logic rows
-  joins the lowest segment.
+  joins the lowest segment, and every segment's loads are split into groups of
+  at most eight, each on a strap of its own.
 * The 40-bit accumulate loop keeps its 40 contiguous slices (151.2 um). The
   multiplier's columns between the operands and the product are 159 um wide
   (0.19 to 0.40 of the width) against 178 um in 1.0, and the five logic rows
@@ -1293,7 +1303,7 @@ The tile row is 6 x 756.48 + 5 x 20.16 = 4,639.68 um wide and stands at the core
 top, from 86.94 to 797.58 um. The strips and the memory column are as in 1.0, so
 the die is
 
-    839.52 + 4,639.68 + 899.52 = 6,378.72 um by 801.36 um = 5,111,631 um2,
+    839.52 + 4,639.68 + 899.52 = 6,378.72 um by 801.36 um = 5,111,651 um2,
 
 3% under the 5,270,000 um2 goal and 7.8% under 1.0's die.
 
@@ -1301,8 +1311,13 @@ Each buffer stays level with its PE row. With the column as in 1.0, PE row r
 spans 117.18 + 170.1 r to 287.28 + 170.1 r um, and the buffer centres lie 20.8,
 33.7, 2.6 and 15.4 um from the PE row centres (rows 0 to 3), all inside their rows.
 
-The derivative's routed top (``runs/top_derivative_floorplan.rst``) holds
-420,083 um2 of cells in 691,457 um2 of free rows: 60.8% against the
-specification's 62%. The south strip is 54.7% full and the end strips 62% and
-71%. A 62% top needs the 19-row strip above, which did not route, so the
-figure stays 1.2 points under the target, with that cause.
+The derivative's routed top holds 420,083 um2 of cells in 691,457 um2 of free
+rows (60.8%):
+
+============ ============ ============ ============
+strip        cells (um2)  rows (um2)   filled
+============ ============ ============ ============
+west         89,493       144,510      61.9%
+south        191,993      350,760      54.7%
+east         138,597      196,187      70.6%
+============ ============ ============ ============
