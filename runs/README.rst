@@ -47,6 +47,11 @@ top_ir, tiles at 0 W                      top       IR          ..         ..   
 top_ir, tiles on                          top       IR          ..         ..         ..         ..        ..     ..        41d16c8
 top_integration, first                    top       ECO         -0.157 ns  -0.779 ns  +0.062 f   ..        ..     ..        4a85932
 top_integration, final                    top       det. route  +0.158 ns  0          +0.039 f   ..        0      ..        c78f90a
+top_derivative_floorplan, 1.0 rebuilt     top       det. route  +0.181 ns  0          +0.063 f   372       0      ..        740b694
+top_derivative_floorplan, 22 rows         top       det. route  +0.041 ns  0          +0.026 f   1,856     0      420,083   b38b9f4
+top_derivative_floorplan, 21 rows         top       det. route  -0.254 gr  -0.602 gr  +0.063 f   ..        50     ..        b38b9f4
+top_derivative_floorplan, 19 rows         top       det. route  +0.104 gr  0 gr       +0.067 f   ..        74     ..        b38b9f4
+top_derivative_floorplan, tile 22 rows    tile      det. route  +0.016 ns  0          +0.071 f   1,303     0      367,748   b38b9f4
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
