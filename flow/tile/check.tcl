@@ -1,15 +1,12 @@
 # Checks of the routed tile at one corner: constraints, instances, supplies, wires, rules and slack
 
-# One corner a session, as sign-off times it, so that the port budgets take their reference
-# register from that corner's clock arrivals alone.
+# One corner a session, as sign-off times it, with the port budgets at sign-off's reference arrival
 source flow/tile/common.tcl
 source scripts/layout_checks.tcl
 open_stage 11_1_eco
-define_scene $tile_corner -liberty $::env(LIB_[string toupper $tile_corner])
+define_scene_modes [list $tile_corner $::env(TILE_SDC) $::env(LIB_[string toupper $tile_corner])]
 extract_corners $tile_dir/reports/12_check
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
+read_port_budgets
 
 check_constraints
 check_instances

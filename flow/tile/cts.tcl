@@ -3,8 +3,7 @@
 source flow/tile/common.tcl
 read_liberty $::env(LIB_FAST)
 open_stage 8_placed
-define_scene slow -liberty $::env(LIB_SLOW)
-define_scene fast -liberty $::env(LIB_FAST)
+define_scene_modes [list slow $::env(TILE_SDC) $::env(LIB_SLOW) fast $::env(TILE_SDC) $::env(LIB_FAST)]
 corner_wire_rc
 estimate_parasitics -placement
 
@@ -14,9 +13,7 @@ estimate_parasitics -placement
 build_clock_tree 0.15 -sink_clustering_size 8
 
 # Port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
+read_port_budgets
 estimate_parasitics -placement
 
 # Clock and worst paths by corner

@@ -5,7 +5,17 @@ source flow/eco.tcl
 read_liberty $::env(LIB_FAST)
 read_db $tile_dir/11_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_mode_scenes constraints/dentil_tile_%s.sdc [dict create slow $::env(LIB_SLOW) fast $::env(LIB_FAST)]
+
+# Each mode and corner a scene of its own, with the port budgets from the extracted tree
+set scenes {}
+foreach mode $::eco_modes {
+    foreach corner {slow fast} {
+        lappend scenes ${mode}_$corner constraints/dentil_tile_$mode.sdc $::env(LIB_[string toupper $corner])
+    }
+}
+define_scene_modes $scenes
+extract_corners
+read_port_budgets
 set_dont_touch [get_cells input*]
 
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4

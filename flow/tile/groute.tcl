@@ -3,14 +3,8 @@
 source flow/tile/common.tcl
 read_liberty $::env(LIB_FAST)
 open_stage 9_cts
-define_scene slow -liberty $::env(LIB_SLOW)
-define_scene fast -liberty $::env(LIB_FAST)
+define_scene_modes [list slow $::env(TILE_SDC) $::env(LIB_SLOW) fast $::env(TILE_SDC) $::env(LIB_FAST)]
 corner_wire_rc
-
-# Port budgets from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
 
 # Capacity kept back where the cells' pins crowd Metal2
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
@@ -19,8 +13,10 @@ set_global_routing_layer_adjustment Metal3-Metal4 0.15
 # The routes are kept with their overflow, so that the stage records where the tile is short of tracks
 global_route -congestion_report_file $tile_dir/reports/10_congestion.rpt -verbose -allow_congestion
 
-# Repair on the routed wires
+# Repair on the routed wires, with the port budgets from the routed tree
 # Detours around the crowded Metal3 load some gates far beyond their placement estimate
+estimate_parasitics -global_routing
+read_port_budgets
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

@@ -3,12 +3,8 @@
 source flow/tile/common.tcl
 read_liberty $::env(LIB_FAST)
 open_stage 10_groute
-define_scene slow -liberty $::env(LIB_SLOW)
-define_scene fast -liberty $::env(LIB_FAST)
+define_scene_modes [list slow $::env(TILE_SDC) $::env(LIB_SLOW) fast $::env(TILE_SDC) $::env(LIB_FAST)]
 corner_wire_rc
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file $rules
 
@@ -21,8 +17,10 @@ global_route -allow_congestion
 # The global route reads overflow on Metal3, but the detailed router finds room beside the tracks
 route_in_detail $::env(TILE_ROUTE_SECONDS) -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1
 
-# Setup and hold on extracted wires, at both corners
+# Setup and hold on extracted wires, at both corners, with the port budgets from the routed tree
 # The repair reads nominal wires at both corners, and larger setup margins only ended its rounds sooner
+extract_corners
+read_port_budgets
 set_dont_touch [get_cells input*]
 repair_on_extracted_wires 0.05 0.05 $rules
 
@@ -38,8 +36,7 @@ check_route_rules $tile_dir/reports/11_route_drc.rpt
 
 # Timing on each corner's extraction, with the port budgets taken again from the extracted tree
 extract_corners $tile_dir/11_route
-read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
+read_port_budgets
 set report [open $tile_dir/reports/11_route_corners.txt w]
 foreach scene {slow fast} {
     puts $report "== $scene"
