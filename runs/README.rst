@@ -47,6 +47,9 @@ top_ir, tiles at 0 W                      top       IR          ..         ..   
 top_ir, tiles on                          top       IR          ..         ..         ..         ..        ..     ..        41d16c8
 top_integration, first                    top       ECO         -0.157 ns  -0.779 ns  +0.062 f   ..        ..     ..        4a85932
 top_integration, final                    top       det. route  +0.158 ns  0          +0.039 f   ..        0      ..        c78f90a
+tile_port_timing, release tile            tile      det. route  +0.100 ns  0          +0.060 f   6,354 gr  0      367,937   59d29a4
+tile_port_timing, check                   tile      det. route  +0.025 ns  0          +0.074 f   6,248 gr  0      364,671   2f8c16e
+tile_port_timing, sign-off                tile      det. route  +0.032 ns  0          +0.070 f   6,248 gr  0      364,671   2f8c16e
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -68,7 +71,10 @@ corner after repair, hold at the fast corner), and for attempt 3 at the flow's f
 detailed routing; their overflow counts gcell edges over capacity at the first global route. The
 top_ir rows are sign-off's IR group: 0.153% with the tiles drawing nothing, 0.412% with each tile
 at its own power (runs/top_ir.rst). The top_integration rows are the ECO stage's own figures of the
-first merged flow and sign-off's slack group on the closed top (run cgra-check6).
+first merged flow and sign-off's slack group on the closed top (run cgra-check6). The tile_port_timing
+rows are the layout check's reading of the release tile with the port budgets at sign-off's
+reference arrival, and the check's and sign-off's readings of the tile rebuilt with its port
+drivers sized (run ports-timing).
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).

@@ -16,6 +16,59 @@ build_clock_tree 0.15 -sink_clustering_size 8
 read_port_budgets
 estimate_parasitics -placement
 
+# Port drivers sized for their wires
+# Placement leaves an output's buffer beside its source, so that most of them drive a wire across
+# the tile, and the repairs left them at sg13g2_buf_1 where the port paths met the flow's margins.
+# Each output's buffer, and a register that feeds one, gets the smallest size of its kind that
+# drives at most 20 fF for each unit of drive. A cell is never made smaller, and the slices'
+# registers, which are placed firm, keep their size. The inputs' buffers keep theirs, because a
+# faster feedthrough only takes more hold padding.
+set load_per_drive 0.020
+proc size_for_load {cell kind sizes} {
+    if {![regexp "^${kind}_(\[0-9\]+)\$" [get_property $cell ref_name] - size] ||
+        [[[ord::get_db_block] findInst [get_full_name $cell]] getPlacementStatus] eq "FIRM"} {
+        return
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    with_output_to_variable text [list report_net -scene slow -digits 6 [get_nets -of_objects $output]]
+    set number {[0-9.]+(?:[eE][+-]?[0-9]+)?}
+    if {![regexp "Total capacitance: ($number)(?:-($number))?" $text - low high]} {
+        error "no load of [get_full_name $output] in: $text"
+    }
+    set load [expr {$high eq "" ? $low : max($low, $high)}]
+    set wanted [lindex $sizes end]
+    foreach candidate $sizes {
+        if {$load <= $candidate * $::load_per_drive} {
+            set wanted $candidate
+            break
+        }
+    }
+    if {$wanted > $size} {
+        replace_cell $cell ${kind}_$wanted
+        puts [format "port driver %s: %s_%d for %.1f fF" [get_full_name $cell] $kind $wanted [expr {$load * 1000}]]
+    }
+}
+set output_buffers {}
+foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
+    lappend output_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $port]] \
+        -filter "direction == output"]]
+}
+foreach cell $output_buffers {
+    size_for_load $cell sg13g2_buf {1 2 4 8 16}
+}
+estimate_parasitics -placement
+foreach cell $output_buffers {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} continue
+    set source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    size_for_load [get_cells -of_objects $source] sg13g2_sdfrbpq {1 2}
+}
+estimate_parasitics -placement
+
+# The later repairs took 243 of the 259 sized buffers back down, most to sg13g2_buf_1, where their
+# paths had slack, so the outputs' buffers are kept as they are from here on, like the inputs' below.
+set_dont_touch $output_buffers
+
 # Clock and worst paths by corner
 proc report_corners {stage} {
     set report [open $::tile_dir/reports/${stage}_corners.txt w]
