@@ -48,8 +48,8 @@ top_ir, tiles on                          top       IR          ..         ..   
 top_integration, first                    top       ECO         -0.157 ns  -0.779 ns  +0.062 f   ..        ..     ..        4a85932
 top_integration, final                    top       det. route  +0.158 ns  0          +0.039 f   ..        0      ..        c78f90a
 tile_port_timing, release tile            tile      det. route  +0.100 ns  0          +0.060 f   6,354 gr  0      367,937   59d29a4
-tile_port_timing, check                   tile      det. route  +0.025 ns  0          +0.074 f   6,248 gr  0      364,671   2f8c16e
-tile_port_timing, sign-off                tile      det. route  +0.032 ns  0          +0.070 f   6,248 gr  0      364,671   2f8c16e
+tile_port_timing, check                   tile      det. route  +0.007 ns  0          +0.081 f   5,884 gr  0      371,399   924d640
+tile_port_timing, sign-off                tile      det. route  +0.024 ns  0          +0.077 f   5,884 gr  0      371,399   924d640
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -56,20 +56,23 @@ sign-off reads exactly what it read before. The clock tree, global route (on the
 route (on an extraction before the repair and again for the report), ECO (on its first extraction)
 and layout check stages all use it. Each prints the register and arrivals it counted from::
 
-    port budgets of clk at slow: g_row[3].u_pe.contexts[2][39]$_DFFE_PN0P_/CLK, late 1.491 ns, early 1.349 ns
+    port budgets of clk at slow: g_row[0].u_pe.contexts[0][50]$_DFFE_PN0P_/CLK, late 1.496 ns, early 1.353 ns
 
 Most of the tile's output ports were driven by ``sg13g2_buf_1`` (329 of 340), mostly placed beside
 their source and driving a wire across the tile (up to 154 fF). After the tree, ``flow/tile/cts.tcl``
 now gives each output's buffer, and a register that feeds one, the smallest size of its kind that
 drives at most 20 fF for each unit of drive, before the stage's repair. Cells are never made
-smaller, the slices' firm registers keep their size, and the inputs' buffers keep theirs. At the
-tree this sized 27 buffers to ``buf_2``, 130 to ``buf_4`` and 102 to ``buf_8``, and 60 registers to
-``sg13g2_sdfrbpq_2``. The port path of ``west_data_out[4]`` gained 0.11 ns in sign-off.
+smaller, the slices' firm registers keep their size, and the inputs' buffers keep theirs. This
+sized 27 buffers to ``buf_2``, 130 to ``buf_4`` and 102 to ``buf_8``, and 60 registers to
+``sg13g2_sdfrbpq_2``. The outputs' buffers are then set dont_touch, as the inputs' already were. A
+first build without that ended with 290 of them at ``buf_1`` again, because the later repairs had
+taken 243 of the sized buffers back down where their paths had slack.
 
 A trial that sized at global route on the routed loads, and also sized each input's buffer that
 feeds an output's buffer, did worse (sign-off +0.017 ns setup, +0.040 ns hold at fast). The faster
-feedthroughs needed two ``sg13g2_dlygate4sd3_1`` each for hold at the fast corner, which took 1.4 ns
-of their setup at the slow corner. Sizing the inputs alone also left a router violation in the ECO.
+feedthroughs took hold delay cells at the fast corner (two ``sg13g2_dlygate4sd3_1`` on
+``west_ft_out[28]``, 1.4 ns at the slow corner), and an earlier variant of it left one router
+violation that the ECO could not clear.
 
 Results
 -------
@@ -87,21 +90,26 @@ layout and reading                               reference (ns)  west_data_out  
 release tile, our check before                   1.386           -0.005          -0.005        +0.060
 release tile, sign-off                           1.485           +0.109          +0.109        +0.055
 release tile, our check with the new budgets     1.491           +0.100          +0.100        +0.060
-rebuilt tile, our check                          1.491           +0.218          +0.025        +0.074
-rebuilt tile, sign-off                           1.485           +0.221          +0.032        +0.070
+rebuilt tile, our check                          1.496           +0.232          +0.007        +0.081
+rebuilt tile, sign-off                           1.489           +0.237          +0.024        +0.077
 ===============================================  ==============  ==============  ============  ===========
 
 The release tile's figures are the release build (6 threads, 8 for the router). On the rebuilt
-tile our check and sign-off now agree within 7 ps on setup, 4 ps on hold and 3 ps on
-``west_data_out[4]``, and both pick their slow reference within 6 ps of each other. Every check mode
-and corner passes without the ``setup_tile`` row of ``signoff/pending``, and sign-off's timing
-groups pass (8 of 8). The worst setup paths in both are now the feedthrough ``east_ft_out[23]``
-(+0.032 ns in sign-off, an input's ``buf_2`` driving 249 fF and a hold delay cell) and
-``west_data_out[18]`` (+0.034 ns), whose buffer read under 20 fF after placement and 35 fF routed,
-so it stayed ``buf_1`` until the ECO made it ``buf_2``. The tile's setup margin in sign-off fell from
-+0.109 to +0.032 ns, which is the hidden margin above. The placed cell area at the route stage is
-364,671 um2 against 367,937 um2 in the release build. The same build run twice gave the same ECO
-report, cell by cell.
+tile our check and sign-off agree within 5 ps on ``west_data_out[4]``, 4 ps on hold and 7 ps on
+their slow reference. Every check mode and corner passes without the ``setup_tile`` row of
+``signoff/pending``, and sign-off's timing groups pass (8 of 8). The worst setup paths now differ
+in kind. Sign-off's is the feedthrough ``west_ft_out[12]`` (+0.024 ns, two hold delay cells ahead of
+an input's ``buf_2``), which our check reads at +0.019 ns. Our check's is the register path into
+``g_row[2].u_pe.out_west[8]`` (+0.007 ns), which sign-off reads at +0.029 ns, because our extraction
+gives about 3% more wire capacitance (runs/flow_signoff_correlation.rst). Of the 336 outputs'
+buffers, 259 are ``buf_2`` or larger and 77 stay ``buf_1`` below 20 fF.
+
+The tile's setup margin in sign-off fell from +0.109 to +0.024 ns, which is the hidden margin
+above: the ports are now closed to the repairs' margins, and the ECO repaired 36 ends that the
+route stage left (152 cells sized, 91 added). The placed cell area at the route stage is 371,399 um2
+against 367,937 um2 in the release build, and the global route's overflow 5,884 tracks against
+6,354. The build is deterministic at 4 threads: the step without dont_touch, built twice, gave the
+same ECO report cell by cell.
 
 Not run
 -------
