@@ -52,6 +52,9 @@ top_derivative_floorplan, 22 rows         top       det. route  +0.041 ns  0    
 top_derivative_floorplan, 21 rows         top       det. route  -0.254 gr  -0.602 gr  +0.063 f   ..        50     ..        b38b9f4
 top_derivative_floorplan, 19 rows         top       det. route  +0.104 gr  0 gr       +0.067 f   ..        74     ..        b38b9f4
 top_derivative_floorplan, tile 22 rows    tile      det. route  +0.016 ns  0          +0.071 f   1,303     0      367,748   b38b9f4
+tile_port_timing, release tile            tile      det. route  +0.100 ns  0          +0.060 f   6,354 gr  0      367,937   59d29a4
+tile_port_timing, check                   tile      det. route  +0.007 ns  0          +0.081 f   5,884 gr  0      371,399   924d640
+tile_port_timing, sign-off                tile      det. route  +0.024 ns  0          +0.077 f   5,884 gr  0      371,399   924d640
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -73,7 +76,10 @@ corner after repair, hold at the fast corner), and for attempt 3 at the flow's f
 detailed routing; their overflow counts gcell edges over capacity at the first global route. The
 top_ir rows are sign-off's IR group: 0.153% with the tiles drawing nothing, 0.412% with each tile
 at its own power (runs/top_ir.rst). The top_integration rows are the ECO stage's own figures of the
-first merged flow and sign-off's slack group on the closed top (run cgra-check6).
+first merged flow and sign-off's slack group on the closed top (run cgra-check6). The tile_port_timing
+rows are the layout check's reading of the release tile with the port budgets at sign-off's
+reference arrival, and the check's and sign-off's readings of the tile rebuilt with its port
+drivers sized (run ports-timing).
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).
