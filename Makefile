@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 # Outline: 1.1 is the derivative with tiles shaped to the memory column, 1.0 the first release's
 # outline. Each has its own build folder, sign-off output and pictures.
-OUTLINE ?= 1.0
+OUTLINE ?= 1.1
 ifeq ($(OUTLINE),1.1)
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
@@ -37,7 +37,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
-        layout-checks signoff clean other-outline
+        layout-checks signoff clean other-outline power-sources
 
 all: flow
 
@@ -91,6 +91,13 @@ layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-
 
 test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
       early floorplan-check other-outline
+
+# The top's sign-off feed points and tile power for this outline, from the routed top and the tile's
+# recorded sign-off figures
+power-sources: $(TOP_FINAL_DEF) scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --outline $(OUTLINE) \
+	    --tile-mw $$(awk -F, '$$1 == "dentil_tile-$(OUTLINE)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
+	    --output signoff/dentil_cgra_power_$(OUTLINE).toml
 
 # The other outline placed at both levels and held to its floorplan targets
 other-outline:

@@ -5,8 +5,8 @@ design = "designs/dentil_cgra.json"
 
 # Outline and its build folder; make gives both (OUTLINE)
 [vars]
-outline = "1.0"
-levels = "build/outline-1.0"
+outline = "1.1"
+levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
 patience = 4

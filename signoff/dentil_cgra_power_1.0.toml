@@ -1,4 +1,5 @@
-# Power of the top at outline 1.0 (6,920.16 x 801.36 um)
+# Power of the top at outline 1.0 (6,920.16 x 801.36 um), written by hand for release 1.0;
+# make OUTLINE=1.0 power-sources gives the same points within 0.16 um.
 [power]
 # Supply feed points: each TopMetal2 stripe at its two ends and its middle, as the integration
 # notes ask of the chip. Fed along their whole length instead, the stripes' own drop would be left
