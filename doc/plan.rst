@@ -1227,7 +1227,7 @@ BIST pattern, signatures, scan) cross the strip sideways, so its height is set
 by horizontal routing as much as by area. The two rows under the tile row are
 lost to the 4 um halo. Three heights were laid out and judged at global and
 detailed route (``runs/top_derivative_floorplan.rst``). The top's utilization
-is the routed top's 420,083 um2 of cells over its free rows.
+is the first routed derivative top's 420,083 um2 of cells over its free rows.
 
 ======== ============= ============ ============== ====================== ===========
 strip    tile          strip rows   global route   detailed route         top
@@ -1243,9 +1243,10 @@ rows     (band, logic) of cells     above capacity                        utiliz
 ======== ============= ============ ============== ====================== ===========
 
 The strip keeps 22 rows, and the tile takes the other 188 rows of the column.
-The top's cells then fill 60.8% of its rows, 1.2 points under the
-specification's 62%. The 62% point lies at a 21-row strip, which did not route,
-so the figure stays under the target with that cause.
+The top's cells then fill 60.8% of its rows, and 59.0% once the east corridor
+is widened (see Top), against the specification's 62%. The 62% point lies at a
+21-row strip, which did not route, so the figure stays under the target with
+that cause.
 
 Tile
 ----
@@ -1300,24 +1301,28 @@ Top
 ---
 
 The tile row is 6 x 756.48 + 5 x 20.16 = 4,639.68 um wide and stands at the core
-top, from 86.94 to 797.58 um. The strips and the memory column are as in 1.0, so
-the die is
+top, from 86.94 to 797.58 um. The memory column and the west strip are as in
+1.0. The east corridor is 60 um where 1.0 has 40: the 83 um south strip meets it
+in a window that at 40 um could not carry the nets between the stream-out logic,
+the collectors and the configuration SRAM's read data in the east and the south
+strip's logic (``runs/top_derivative_floorplan.rst``). So the east strip is
+4.8 + 70 + 784.48 + 60 = 919.28 um, 919.68 in whole sites, and the die is
 
-    839.52 + 4,639.68 + 899.52 = 6,378.72 um by 801.36 um = 5,111,651 um2,
+    839.52 + 4,639.68 + 919.68 = 6,398.88 um by 801.36 um = 5,127,806 um2,
 
-3% under the 5,270,000 um2 goal and 7.8% under 1.0's die.
+2.7% under the 5,270,000 um2 goal and 7.5% under 1.0's die.
 
 Each buffer stays level with its PE row. With the column as in 1.0, PE row r
 spans 117.18 + 170.1 r to 287.28 + 170.1 r um, and the buffer centres lie 20.8,
 33.7, 2.6 and 15.4 um from the PE row centres (rows 0 to 3), all inside their rows.
 
-The derivative's routed top holds 420,083 um2 of cells in 691,457 um2 of free
-rows (60.8%):
+The derivative's routed top holds 417,637 um2 of cells in 707,460 um2 of free
+rows (59.0%, against the specification's 62%):
 
 ============ ============ ============ ============
 strip        cells (um2)  rows (um2)   filled
 ============ ============ ============ ============
-west         89,493       144,510      61.9%
-south        191,993      350,760      54.7%
-east         138,597      196,187      70.6%
+west         93,028       144,510      64.4%
+south        180,919      350,760      51.6%
+east         143,690      212,190      67.7%
 ============ ============ ============ ============

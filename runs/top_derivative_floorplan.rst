@@ -80,12 +80,44 @@ The utilization figures of the 21- and 19-row tops are estimates: the routed 22-
 .. image:: images/top_derivative_strip_21.png
 .. image:: images/top_derivative_strip_19.png
 
+East corridor
+-------------
+
+The tile was then rebuilt with its port drivers sized for their loads (runs/tile_port_timing.rst),
+which changed its timing views and so the top's synthesis and placement. The same 22-row top then
+routed only after more than 20 iterations, and its ECO left setup at -0.311 ns (30 endpoints): the
+``m_axis_tready`` fan-out to the stream-out output registers, some of which the placer had put in
+the south strip under tile 5, ran through a ``sg13g2_buf_2`` driving 1,928 um of wire
+(0.249 pF, 0.73 ns). The tightest area of its global route was the window where the south strip
+meets the east corridor (x = 5,500 um, y under 115 um, 165% of what detailed routing can fill):
+with the strip only 83 um tall, the nets between the east strip (stream out, collectors, output
+buffers, the configuration SRAM's read data) and the south strip pass a window of 40 x 83 um,
+against 40 x 159 um in 1.0. We widened the east corridor, a setting of the outline
+(``TOP_EAST_CORRIDOR``), and judged two widths on the same tile (commit fd5c077 with the width
+changed):
+
+==================================  ================  ================  ================
+east corridor                       40 um             60 um             80 um
+==================================  ================  ================  ================
+die (um)                            6,378.72          6,398.88          6,418.56
+global route, setup slow            -0.093 ns         -0.003 ns         +0.027 ns
+die above capacity                  2.9%              1.8%              3.9%
+tightest area                       the east window   under tile 2      under tile 2
+detailed route                      0 after more      0 after 3         0 after 4
+                                    than 20           iterations        iterations
+ECO, setup slow                     -0.311 ns         +0.159 ns         +0.030 ns
+ECO, hold fast                      +0.066 ns         +0.045 ns         +0.009 ns
+layout check, every mode            failed (ECO)      pass              setup -0.017 ns
+==================================  ================  ================  ================
+
+The derivative takes the 60 um corridor. The die grows by 20.16 um to 6,398.88 x 801.36 um, still
+under the goal.
+
 Decision
 --------
 
 The derivative keeps the 22-row south strip and a 188-row tile (8-row band, five logic rows a
-PE): die 6,378.72 x 801.36 um = 5,111,651 um2, under the 5,270,000 um2 goal, with the top at
-60.8% of its free rows against 62%. The 62% point lies at the 21-row strip, which did not route,
+PE), with a 60 um east corridor: die 6,398.88 x 801.36 um, under the 5,270,000 um2 goal. The 62% point lies at the 21-row strip, which did not route,
 so the utilization stays listed under ``utilization_top``.
 
 Not run: the 21-row top was stopped in detailed routing and the 19-row top failed there, so

@@ -54,7 +54,10 @@ proc strip_width {core_left lane sram_width corridor} {
 set west_lane 10.0
 set east_lane 70.0
 set west_strip [strip_width $core_left $west_lane $config_width 40.0]
-set east_strip [strip_width $core_left $east_lane $config_width 40.0]
+# The east corridor is a setting of the outline: 40 um in 1.0, 60 um in the derivative, whose
+# shorter south strip meets it in a window too narrow for the nets between the stream-out logic
+# and the south strip at 40 um.
+set east_strip [strip_width $core_left $east_lane $config_width $::env(TOP_EAST_CORRIDOR)]
 set die_width [expr {$west_strip + $row_width + $east_strip}]
 set column_height 0
 foreach entry $column {
