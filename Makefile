@@ -15,6 +15,7 @@ ifeq ($(OUTLINE),1.1)
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
 TOP_EAST_CORRIDOR = 60
+TOP_PORT_HOLD_MARGIN = 0.25
 IMAGES         ?= doc/images
 OTHER_OUTLINE   = 1.0
 else ifeq ($(OUTLINE),1.0)
@@ -22,12 +23,13 @@ override BUILD := $(BUILD)/outline-1.0
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 0
 TOP_EAST_CORRIDOR = 40
+TOP_PORT_HOLD_MARGIN = 0
 IMAGES         ?= doc/images/outline-1.0
 OTHER_OUTLINE   = 1.1
 else
 $(error OUTLINE is 1.0 or 1.1, not $(OUTLINE))
 endif
-export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR
+export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D levels=$(BUILD)
 
 include flow/tile.mk

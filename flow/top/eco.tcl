@@ -8,6 +8,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 define_mode_scenes constraints/dentil_cgra_%s.sdc $corner_views
 
+# Hold margin on the core clock's inputs
+# Flat timing counts the block's port budgets from the mean clock arrival of every register, the
+# tiles' included, and the derivative's top clocks its own registers later than its tiles, so an
+# input that meets hold here can miss it there (scan_in[29] by 0.036 ns at slow). The ECO repairs
+# those inputs against a minimum input delay lowered by the outline's margin; sign-off's own
+# constraints are unchanged.
+set port_margin $::env(TOP_PORT_HOLD_MARGIN)
+if {$port_margin > 0} {
+    set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+    for {set chain 0} {$chain < 31} {incr chain} {
+        lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    }
+    foreach mode $::eco_modes {
+        set_mode $mode
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_margin}] $core_inputs
+    }
+}
+
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
