@@ -104,8 +104,11 @@ power-sources: $(TOP_FINAL_DEF) scripts/power_sources.py
 	    --output signoff/dentil_cgra_power_$(OUTLINE).toml
 
 # The other outline placed at both levels and held to its floorplan targets
+# The tile's view paths are exported to the flow's scripts, so they are cleared for the other
+# outline's make, which would otherwise read this outline's tile.
 other-outline:
-	$(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
+	env -u TILE_VIEWS -u TILE_LEF -u TILE_LIB -u TILE_LIB_FAST -u TILE_GDS \
+	    $(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
 
 # The whole sign-off of each level, the tile first so that the top's levels check has it. A run that
 # renews the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.

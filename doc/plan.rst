@@ -21,13 +21,24 @@ register is listed in "Dentil-CGRA interface". The requirements are in "Dentil-C
 requirements" and the fixed names and first budgets in "Dentil-CGRA
 architecture".
 
-The RTL is frozen at commit ``07dee3e``, and the tile's outline with it:
-846.72 x 635.04 um. The top's first outline (6,896.64 x 854.28 um, 5.89 mm2)
-filled only 32% of its rows, and the locked limits then set a goal of
-5,270,000 um2 on the die. The top was laid out again on the frozen RTL, and its
-outline is now 6,920.16 x 801.36 um (5.55 mm2), as derived in the floorplan
-sections below. Since the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL is frozen at commit ``07dee3e``. Two outlines are built from it by the
+same scripts, and ``make OUTLINE=1.0`` or ``OUTLINE=1.1`` selects one:
+
+=========== =============== ======================== =======================================
+outline     tile (um)       top (um)                 where derived
+=========== =============== ======================== =======================================
+1.0         846.72 x 635.04 6,920.16 x 801.36        `Floorplan`_ (release 1.0)
+1.1         756.48 x 710.64 6,398.88 x 801.36        `Derivative outline`_ (release 1.1, the
+                                                     default)
+=========== =============== ======================== =======================================
+
+The top's first outline (6,896.64 x 854.28 um, 5.89 mm2) filled only 32% of its
+rows, and the locked limits then set a goal of 5,270,000 um2 on the die. Outline
+1.0 brought the die to 5.55 mm2 with the tile as frozen, and the derivative
+reshapes the tile to the memory column's height and meets the goal. Since the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The floorplan sections describe outline 1.0, and the last
+section gives what the derivative changes.
 
 Numbers and names
 =================
