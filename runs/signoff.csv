@@ -20,19 +20,19 @@ dentil_cgra-1.1,bench_cycles,3611
 dentil_cgra-1.1,bench_macs_per_cycle,20
 dentil_cgra-1.1,bench_steady_end_ns,22378.3
 dentil_cgra-1.1,bench_steady_start_ns,20062.7
-dentil_cgra-1.1,cell_area_um2,417637
+dentil_cgra-1.1,cell_area_um2,418357
 dentil_cgra-1.1,core_area_um2,5.07181e+06
 dentil_cgra-1.1,die_area_um2,5.12781e+06
 dentil_cgra-1.1,excepted_endpoints,4016
 dentil_cgra-1.1,exceptions,14
-dentil_cgra-1.1,hold_slack_ns,0.044246
+dentil_cgra-1.1,hold_slack_ns,0.004225
 dentil_cgra-1.1,max_delays_ns,6.45
 dentil_cgra-1.1,period_ns,6.45
-dentil_cgra-1.1,power_mw,186.124
-dentil_cgra-1.1,setup_slack_ns,0.166088
+dentil_cgra-1.1,power_mw,186.166
+dentil_cgra-1.1,setup_slack_ns,0.167441
 dentil_cgra-1.1,synth_cells,9600
 dentil_cgra-1.1,timed_endpoints,33639
-dentil_cgra-1.1,wire_length_um,3.15606e+06
+dentil_cgra-1.1,wire_length_um,3.17783e+06
 dentil_tile-1.0,bench_cycles,3611
 dentil_tile-1.0,bench_macs_per_cycle,20
 dentil_tile-1.0,bench_steady_end_ns,22378.3

@@ -24,9 +24,11 @@ foreach clock [all_clocks] {
 }
 
 # Every clock reaches the view's registers through its tree delay
+# Only paths from the data inputs show it: a clock-to-output arc already holds the tree, and the
+# derivative's top has its worst path to a scan output.
 set checked 0
 foreach clock [all_clocks] {
-    with_output_to_variable text [list report_checks -path_delay max -to $clock]
+    with_output_to_variable text [list report_checks -path_delay max -from $data_inputs -to $clock]
     puts $text
     if {![regexp {macro clock tree delay} $text]} {
         puts "no clock tree delay on [get_name $clock]"
