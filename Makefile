@@ -39,6 +39,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
 include flow/handoff.mk
+include mk/antenna.mk
 
 .PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
         layout-checks signoff clean other-outline power-sources
