@@ -375,19 +375,49 @@ def to_cell(x, y, box, orient, size):
     return local.get(orient)
 
 
-def nearest_input(macro, x, y, connected):
-    best = None
-    for pin, shape in macro["pins"].items():
-        if shape["direction"] not in ("INPUT", "INOUT") or pin not in connected:
-            continue
-        for x1, y1, x2, y2 in shape["rects"]:
-            distance = math.hypot(max(x1 - x, 0, x - x2), max(y1 - y, 0, y - y2))
-            if best is None or distance < best[0]:
-                best = (distance, pin)
-    return best[1] if best else None
+class CellInputs:
+    """Input pin behind a gate of a cell, traced in the cell's own layout from the gate's poly through a contact to
+    Metal1 and on to a pin shape of its LEF."""
+
+    def __init__(self, gds):
+        import klayout.db as kdb
+        self.kdb = kdb
+        self.layout = kdb.Layout()
+        self.layout.read(gds)
+        self.cells = {}
+
+    def layers(self, master):
+        if master not in self.cells:
+            cell = self.layout.cell(master)
+            found = None
+            if cell is not None:
+                found = {}
+                for name, number in (("poly", (5, 0)), ("contact", (6, 0)), ("metal1", (8, 0))):
+                    index = self.layout.find_layer(*number)
+                    region = self.kdb.Region() if index is None else self.kdb.Region(cell.begin_shapes_rec(index))
+                    found[name] = region.merged()
+            self.cells[master] = found
+        return self.cells[master]
+
+    def pin(self, master, macro, x, y, connected):
+        layers = self.layers(master)
+        if layers is None:
+            return None
+        dbu = self.layout.dbu
+
+        def box(x1, y1, x2, y2):
+            return self.kdb.Region(self.kdb.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu)))
+
+        poly = layers["poly"].interacting(box(x - 0.001, y - 0.001, x + 0.001, y + 0.001))
+        metal = layers["metal1"].interacting(layers["contact"].interacting(poly))
+        for pin, shape in macro["pins"].items():
+            if shape["direction"] in ("INPUT", "INOUT") and pin in connected:
+                if any(not metal.interacting(box(*rect)).is_empty() for rect in shape["rects"]):
+                    return pin
+        return None
 
 
-def describe(point, level):
+def describe(point, level, inputs):
     """Walk down from the checked level to the cell at a point, then up along its input net through block pins."""
     path = []
     x, y = point
@@ -407,14 +437,16 @@ def describe(point, level):
         die = level.data["die"]
         x, y = local[0] + die[0] / level.units, local[1] + die[1] / level.units
 
-    # Input pin of the cell nearest the gate, and its net
+    # Input pin of the cell behind the gate, and its net; a macro's inside is not traced
     instance_path = "/".join(name for _, name, _ in path)
     macro = level.macros.get(master)
-    pin = nearest_input(macro, *local, level.data["instance_pins"][name]) if macro else None
+    pin = None
+    if macro and macro["class"] == "CORE":
+        pin = inputs.pin(master, macro, *local, level.data["instance_pins"][name])
     if pin is None:
         return f"{instance_path} ({master})"
     net = level.data["connections"][(name, pin)]
-    text = f"{instance_path} ({master}) pin {pin} (nearest the gate), net {net}"
+    text = f"{instance_path} ({master}) pin {pin}, net {net}"
 
     # Up through the block pins that the net crosses
     for depth in range(len(path) - 1, 0, -1):
@@ -509,8 +541,9 @@ def main():
                 if design != args.top:
                     blocks[design] = Level(data, macros, {})
             level = Level(designs[args.top], macros, blocks)
+            inputs = CellInputs(args.gds)
         for marker in markers:
-            marker["text"] = describe(marker["at"], level) if level else ""
+            marker["text"] = describe(marker["at"], level, inputs) if level else ""
     except (CheckError, OSError, ValueError) as error:
         say(f"error: {error}")
         say("ANTENNA STRICT FAIL (the check did not complete)")
