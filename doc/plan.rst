@@ -1207,6 +1207,19 @@ whose own metal already uses more than half of the ratio of 200 gets a diode
 beside its pin before the global route (``flow/top/tile_diodes.tcl``, which reads
 the figures from the tile's view). Today that is ``scan_in[1]`` alone, six diodes.
 
+Both checks above read the abstract's figures, which sum a pin's metal on each
+layer however the router has split it. We therefore also check the merged GDS of
+each level with a stricter copy of the kit's antenna deck (``make
+antenna-strict``). The kit's deck counts a net as protected once any diffusion
+joins it, even through a metal above the layer it judges. The copy counts a
+layer's metal unless a driver or diode already joins the net through that layer
+or those below it, and holds every net to the plain limits (200 for metal, 20
+for vias). It is written into the build folder at run time from the kit's deck.
+A ratio up to 220 on this deck is accepted, as the sign-off command's notes for
+this kit allow, and anything else fails the target. In release 1.0 the tile's
+Metal4 bridges leave ``scan_in[1]`` at 140 times its gate area at the gate itself,
+and the derivative's tile buffers it at the pin (``runs/antenna_strict.rst``).
+
 Derivative outline
 ==================
 

@@ -55,6 +55,10 @@ top_derivative_floorplan, tile 22 rows    tile      det. route  +0.016 ns  0    
 tile_port_timing, release tile            tile      det. route  +0.100 ns  0          +0.060 f   6,354 gr  0      367,937   59d29a4
 tile_port_timing, check                   tile      det. route  +0.007 ns  0          +0.081 f   5,884 gr  0      371,399   924d640
 tile_port_timing, sign-off                tile      det. route  +0.024 ns  0          +0.077 f   5,884 gr  0      371,399   924d640
+antenna_strict, 1.0                       tile      GDS         ..         ..         ..         ..        0      ..        740b694
+antenna_strict, 1.0                       top       GDS         ..         ..         ..         ..        0      ..        740b694
+antenna_strict, 1.1                       tile      GDS         ..         ..         ..         ..        0      ..        6e3c418
+antenna_strict, 1.1                       top       GDS         ..         ..         ..         ..        0      ..        6e3c418
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -80,6 +84,8 @@ first merged flow and sign-off's slack group on the closed top (run cgra-check6)
 rows are the layout check's reading of the release tile with the port budgets at sign-off's
 reference arrival, and the check's and sign-off's readings of the tile rebuilt with its port
 drivers sized (run ports-timing).
+The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
+antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 
 Function runs that decided something are recorded beside them: ``bench_mutants.rst`` (the
 testbench against the mutant flow).

@@ -48,6 +48,7 @@ Every figure below is from the release run unless the last column names another 
 | die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (open) | release run (goals), runs/top_floorplan.rst |
 | channels between tiles | at most 25 um | 20.16 um | `make floorplan-check` |
 | routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | release run |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top, in 1.0 and 1.1 | `make antenna-strict`, runs/antenna_strict.rst |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% (fed at the ends and middle of each TopMetal2 stripe, each tile at its own power) | release run, runs/top_ir.rst |
 | outline cap | 7 mm2 | 5.55 mm2 | doc/plan.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | release run |
@@ -107,6 +108,8 @@ floorplan check. On the build machine the whole run takes about twenty minutes.
 `make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
 of the top, in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
+`make antenna-strict` checks the merged GDS of both levels with a stricter copy of the kit's antenna
+deck, which sign-off does not run (about 20 minutes, runs/antenna_strict.rst).
 
 `make handoff` writes the views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, the
 SDC of each mode, the slice placement script and the scan chain table) into `build/handoff/` from the
