@@ -1,6 +1,74 @@
-=========================
-Dentil-CGRA release 1.0
-=========================
+====================
+Dentil-CGRA releases
+====================
+
+Release 1.1
+===========
+
+Release 1.1 is the derivative outline: the same RTL, memories and locked limits as 1.0, with the
+tile reshaped to the height of the memory column (plan, Derivative outline). The tile
+``dentil_tile`` is 756.48 x 710.64 um, placed six times, and the top ``dentil_cgra`` is
+6,398.88 x 801.36 um (5.13 mm2) with its ten SRAMs. It comes from one ``make signoff`` run on a
+clean checkout of commit ``85d0d4a`` with ``build/`` empty, followed by ``make handoff`` and
+``make handoff-check`` on that run's databases (runs/release_1_1.rst). It is the default outline;
+``make OUTLINE=1.0`` still builds release 1.0.
+
+The views are those of 1.0 (below), written by the same targets. Two things differ for the chip:
+the outline and pin positions (integration notes, Outline and pins), and the tile's placement
+script, which now takes its row arrangement from the outline's settings (``TILE_BAND_ROWS`` = 8 and
+``TILE_LOGIC_ROWS`` = 5 for 1.1, 8 and 0 for 1.0).
+
+Sign-off
+--------
+
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile-1.1``  ``dentil_cgra-1.1``  limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 PASS                 every group
+setup slack, slow corner           +0.009 ns            +0.167 ns            >= 0
+hold slack, fast corner            +0.071 ns            +0.004 ns            >= 0
+insertion and skew, slow           ..                   2.88 ns, 0.43 ns     5.1, 0.7
+static IR drop                     0.07%                0.41%                1%, 2%
+die area                           537,585 um2          5,127,806 um2        538,000,
+                                                                             5,270,000
+utilization of the free rows       69.1%                59.1%                68%, 62%
+power, typical corner              24.90 mW             186.2 mW (block)     ..
+================================== ==================== ==================== ==========
+
+Flat timing across both levels gives setup +0.117 ns and hold +0.010 ns, and every tile-to-tile
+link holds by +0.68 ns or more. The stricter antenna deck finds no marker on the merged GDS of
+either level (runs/antenna_strict.rst).
+
+What changed since 1.0
+----------------------
+
+* The tile is 188 rows: the 8-row control band and, for each PE, five logic rows under its 40
+  slices. The top's south strip is 22 rows, the height that its routing needs
+  (runs/top_derivative_floorplan.rst), and its east corridor is 60 um.
+* Our layout check and the flow's stages time the tile's output ports from sign-off's reference
+  arrival, and the tile's port drivers are sized for their loads (runs/tile_port_timing.rst).
+* The top's ECO repairs the core inputs against a 0.25 ns hold margin, for flat timing.
+* ``make antenna-strict`` runs the stricter antenna deck on both levels.
+
+Listed misses
+-------------
+
+================== ================================== ============================================
+item               best figure                        cause
+================== ================================== ============================================
+top utilization    59.1% of the free rows against     The 62% point is a 21-row south strip,
+                   62%                                which did not route
+                                                      (runs/top_derivative_floorplan.rst).
+tile cells         19,167 against the planned 17,000  As in 1.0.
+top cells          8,935 against the planned 25,000   As in 1.0.
+top equivalence    ``scan_out`` left out              As in 1.0.
+================== ================================== ============================================
+
+The margins are thin in two places: the tile's setup (+0.009 ns) and the top's hold at the fast
+corner (+0.004 ns). Both pass sign-off.
+
+Release 1.0
+===========
 
 Release 1.0 is the block as it goes to chip integration: the six-column Dentil-CGRA array on IHP
 SG13G2 at 155 MHz, hardened as the tile ``dentil_tile`` (846.72 x 635.04 um, placed six times)
@@ -9,7 +77,7 @@ comes from one ``make signoff`` run on a clean checkout of the release commit, w
 empty, followed by ``make handoff`` on that run's databases (runs/release_1_0.rst).
 
 Contents
-========
+--------
 
 The repository at the release commit holds the RTL and its testbench, the reference model, the
 constraints of each mode, every layout stage from synthesis to the ECO stage and GDS, the sign-off
@@ -48,7 +116,7 @@ pins, the LVS netlists against the simulation netlists, and the netlists, SPEF, 
 the timer with no object left unmatched.
 
 Sign-off
-========
+--------
 
 Figures of the release run; the full list is in runs/release_1_0.rst.
 
@@ -71,7 +139,7 @@ Flat timing across both levels gives setup +0.113 ns and hold +0.063 ns, and eve
 tile-to-tile link holds by +0.77 ns or more.
 
 Listed misses
-=============
+-------------
 
 Each stands in ``signoff/pending`` with its figure and cause. None of them is a sign-off check.
 
@@ -101,11 +169,11 @@ top equivalence    ``scan_out`` left out              Only whole ports can be re
 ================== ================================== ============================================
 
 What was not checked
-====================
+--------------------
 
 The SRAMs are the kit's macros, timed by the kit's Liberty and checked as black boxes by LVS.
 Power and IR drop rest on the testbench's workload without cell delays, so glitch power is left
 out, and each tile draws its own bench's power in the top's IR run. Current density is not judged.
-DRC runs the kit's deck with its extra rules; the stricter antenna deck of the closing notes was
-run only on an earlier layout of the top without the blanket diodes. Detailed lists are in the
+DRC runs the kit's deck with its extra rules. The stricter antenna deck was run on this release's
+layout after the release, with no marker at either level (runs/antenna_strict.rst). Detailed lists are in the
 integration notes (What was not checked) and each run record.

@@ -59,6 +59,11 @@ antenna_strict, 1.0                       tile      GDS         ..         ..   
 antenna_strict, 1.0                       top       GDS         ..         ..         ..         ..        0      ..        740b694
 antenna_strict, 1.1                       tile      GDS         ..         ..         ..         ..        0      ..        6e3c418
 antenna_strict, 1.1                       top       GDS         ..         ..         ..         ..        0      ..        6e3c418
+top_derivative_floorplan, east 40 um      top       ECO         -0.311 ns  -3.318 ns  +0.066 f   ..        0      ..        fd5c077
+top_derivative_floorplan, east 60 um      top       ECO         +0.159 ns  0          +0.045 f   ..        0      417,637   fd5c077
+top_derivative_floorplan, east 80 um      top       ECO         +0.030 ns  0          +0.009 f   ..        0      ..        fd5c077
+release_1_1                               tile      sign-off    +0.009 ns  0          +0.071 f   ..        0      371,667   85d0d4a
+release_1_1                               top       sign-off    +0.167 ns  0          +0.004 f   ..        0      418,357   85d0d4a
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -8,79 +8,106 @@ AXI4-Stream ports, one Q1.15 sample per row per beat, through ten SRAMs, and sof
 tests the array over APB. A BIST sweep between kernels finds a failed column, and the configuration
 loader then routes around it on the feedthrough buses.
 
-The block is hardened in two levels: six identical column tiles (`dentil_tile`, 846.72 x 635.04 um)
-and the top (`dentil_cgra`, 6,920.16 x 801.36 um). The specification is [doc/plan.rst](doc/plan.rst),
+The block is hardened in two levels: six identical column tiles (`dentil_tile`, 756.48 x 710.64 um)
+and the top (`dentil_cgra`, 6,398.88 x 801.36 um). The specification is [doc/plan.rst](doc/plan.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with
 their tests are in [doc/design_review.rst](doc/design_review.rst). What the chip team needs to place
 the block is in [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 6,920.16 x 801.36 um](doc/images/dentil_cgra_routed.png)
+![Routed top, 6,398.88 x 801.36 um](doc/images/dentil_cgra_routed.png)
 
-## RTL freeze and release
+## RTL freeze and releases
 
 The RTL is frozen at commit `07dee3e` (the last change to `rtl/`, which moved the SRAM wrapper's
-two-port assertion onto the requests), and the tile's outline with it. The top was laid out again
-on the frozen RTL for the locked area goal (plan, Die and strips). From here on an RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+two-port assertion onto the requests). From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit, and none has been made.
 
-Release 1.0 is commit `7b6a5ed`: one `make signoff` run on a clean checkout with `build/`
-empty, then `make handoff` and `make handoff-check` on it (runs/release_1_0.rst,
-[doc/release.rst](doc/release.rst)).
+Two outlines are built from the frozen RTL by the same scripts, and `make OUTLINE=1.0` or
+`OUTLINE=1.1` selects one. Each has its own build folder (`build/outline-1.0/` for 1.0), sign-off
+names (`dentil_tile-1.0`, `dentil_cgra-1.1` and so on) and pictures.
+
+| release | outline | tile | top | commit | record |
+|---|---|---|---|---|---|
+| 1.0 | as frozen with the RTL | 846.72 x 635.04 um | 6,920.16 x 801.36 um | `7b6a5ed` | runs/release_1_0.rst |
+| 1.1 (default) | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
+
+Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
+and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
 
 ## Status
 
-Every figure below is from the release run unless the last column names another run.
+Release 1.1 gives `SIGNOFF PASS dentil_tile-1.1` and `SIGNOFF PASS dentil_cgra-1.1` with the locked
+limits, the die-area goals of both levels included. Release 1.0 gave `SIGNOFF PASS` for its tile
+and `SIGNOFF OPEN` for its top, whose die missed the area goal. Every figure below is from the
+release runs unless the last column names another run.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns (sign-off); flat across both levels +0.113 ns | release run, `make flat-timing` |
-| hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns (sign-off); flat +0.063 ns; every tile-to-tile link +0.77 ns or more | release run, `make flat-timing` |
-| APB clock | 20 ns | met in every mode (sign-off slack group) | release run |
-| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | `make clock-report` |
-| skew across the block | 0.7 ns | 0.27 ns slow, 0.13 ns fast | `make clock-report` |
-| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.46 ns, 0.13 ns (slow) | `make clock-report` |
-| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.81 ns, 0.04 ns (slow) | `make clock-report` |
-| SRAM read capture against its SRAM's clock | 0.3 ns | 0.09 ns (slow) | `make clock-report` |
-| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off's sdc and slack groups pass at both levels | release run |
-| throughput | 20 MACs a cycle | 20.00 (`bench_macs_per_cycle`, workload run) | release run |
-| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows, no order violation | `make slice-check` |
-| utilization | tile 68%, top 62% | tile 68.4%; top 37% of its free rows (open) | release run, runs/top_floorplan.rst |
-| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (open) | release run (goals), runs/top_floorplan.rst |
-| channels between tiles | at most 25 um | 20.16 um | `make floorplan-check` |
-| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | release run |
-| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top, in 1.0 and 1.1 | `make antenna-strict`, runs/antenna_strict.rst |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% (fed at the ends and middle of each TopMetal2 stripe, each tile at its own power) | release run, runs/top_ir.rst |
-| outline cap | 7 mm2 | 5.55 mm2 | doc/plan.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | release run |
-| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | release run |
-| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,973, 123,975 (open) | release run (size group), doc/plan.rst |
+| target (specification) | limit | release 1.0 | release 1.1 | run |
+|---|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns; flat +0.113 ns | tile +0.009 ns, top +0.167 ns; flat +0.117 ns | release runs, `make flat-timing` |
+| hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more | tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more | release runs, `make flat-timing` |
+| APB clock | 20 ns | met in every mode | met in every mode | release runs (sign-off slack group) |
+| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | 2.88 ns slow, 1.23 ns fast | `make clock-report` |
+| skew across the block | 0.7 ns | 0.27 ns slow, 0.13 ns fast | 0.43 ns slow, 0.15 ns fast | `make clock-report` |
+| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.46 ns, 0.13 ns (slow) | 1.46 ns, 0.15 ns (slow) | `make clock-report` |
+| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.81 ns, 0.04 ns (slow) | 1.27 ns, 0.11 ns (slow) | `make clock-report` |
+| SRAM read capture against its SRAM's clock | 0.3 ns | 0.09 ns (slow) | 0.08 ns (slow) | `make clock-report` |
+| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | release runs |
+| throughput | 20 MACs a cycle | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
+| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
+| utilization | tile 68%, top 62% | tile 68.4%; top 37% of its free rows (open) | tile 69.1%; top 59.1% of its free rows (open) | release runs, runs/top_derivative_floorplan.rst |
+| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (missed) | tile 537,585 um2; top 5,127,806 um2 | release runs (sign-off goals) |
+| channels between tiles | at most 25 um | 20.16 um | 20.16 um | `make floorplan-check` |
+| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% | tile 0.07%, top 0.41% | release runs, runs/top_ir.rst |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
+| outline cap | 7 mm2 | 5.55 mm2 | 5.13 mm2 | doc/plan.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
+| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | release runs |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,973, 123,975 (open) | 19,167, 8,935, 123,937 (open) | release runs (size group) |
+
+The stricter antenna deck stands in where sign-off's antenna check cannot see: sign-off does not
+follow a net across a tile's or an SRAM's edge, so `make antenna-strict` runs the kit's antenna
+deck, made stricter at run time, on the merged GDS of each level. It is our own check, not part of
+sign-off, and it does not run in CI (4 to 15 minutes a level). Its 1.1 top result is from the
+release build of commit `85d0d4a`.
 
 ## Open
 
-The release run gives `SIGNOFF PASS dentil_tile` and, for the top, 29 groups passed with only the
-area goal failed (`SIGNOFF FAIL dentil_cgra`), so the top is not signed off on its outline goal.
-The release commit listed that miss under a key of our own, which sign-off does not read; the row
-now has sign-off's key, and a second run of the top on the same build shows the goal as open, with
-its record group failed only because its checkout's runs/signoff.csv predated the release run's
-renewal. A third run of the top on the same layout, with both in place, gives `SIGNOFF OPEN dentil_cgra (not signed off)` (runs/release_1_0.rst). Listed with their figures in [signoff/pending](signoff/pending): the
-top's die is 5.55 mm2 against the 5.27 mm2 goal after three floorplan attempts,
-and its cells fill 37% of its free rows against 62%, because the SRAM column's pin channels set
-the die height and leave the south strip taller than its logic needs (runs/top_floorplan.rst); the
-cell counts differ from the plan; the top's equivalence proof leaves the whole scan output port out
-(the scan shift simulation covers it); and our own layout check of the tile reads one output port
-at -0.005 ns where sign-off reads +0.109 ns, because the router's timer counts that port's budget
-from an earlier clock arrival.
+Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
+release 1.1:
 
-Weak points that no check fails on, listed so they are not lost: both global routes report
-overflow against their held-back capacity, which only the detailed router resolves; the router's
-repair on extracted wires reads nominal wires at both corners, 12% lighter than sign-off's slow
-corner (the ECO stage after it times the corners); the tile's `scan_in[1]` runs 295 times its gate
-area in Metal3 inside the tile, which the top mends with a diode beside each tile pin; one strip
-net in the west strip keeps a ring of wire that the router could not open (no open, listed by the
-layout check); the
-top's IR run takes each tile's power from the tile's own bench, entered in the top's configuration;
-and sign-off's RTL check rests 103 of the tile's 7,464 compare points, all product bits, on random
-cycles.
+- The top's cells fill 59.1% of its free rows against the specification's 62%. A 21-row south
+  strip would give about 62.5%, and it did not route (runs/top_derivative_floorplan.rst).
+- The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
+- The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
+  covers it.
+- Release 1.0's top die (5.55 mm2) misses the area goal, as recorded for that release under the
+  key `dentil_cgra-1.0:goals:die_area_um2`.
+
+Closed since release 1.0: the top's area goal (5.13 mm2 in 1.1), and the tile's output ports, which
+our layout check now times from sign-off's reference arrival with its port drivers sized for their
+loads (runs/tile_port_timing.rst; `west_data_out[4]` +0.232 ns in our check, +0.237 ns in sign-off).
+
+Weak points that no check fails on, listed so they are not lost:
+
+- Release 1.1 holds thin margins: the tile's setup at +0.009 ns (sign-off) and the top's hold at the
+  fast corner at +0.004 ns (sign-off), +0.010 ns flat and +0.002 ns in the hand-off SDC read back.
+  The top's ECO repairs the core inputs against a 0.25 ns hold margin because flat timing counts the
+  port budgets from the mean arrival of every register, tiles included.
+- The derivative's south strip is the top's tightest place: its routing needs 22 rows, and one row
+  less did not converge. The first 40 um east corridor routed or not depending on the tile's views,
+  and the 60 um corridor was adopted for it.
+- Both global routes report overflow against their held-back capacity, which only the detailed
+  router resolves. The router's repair on extracted wires reads nominal wires at both corners, and
+  the ECO stage after it times the corners.
+- One control mutant of the top survives in both releases
+  (`g_strip[3].u_strip_stage.column_active` stuck at 1); the testbench sources are locked, and no
+  other bench was added for it.
+- The top's IR run takes each tile's power from the tile's own bench, entered in the top's
+  configuration, and sign-off's RTL check rests 103 of the tile's 7,464 compare points, all product
+  bits, on random cycles.
+- The nets closest to the antenna limit cross hard-block edges: a gate inside `u_config_ram_1` at a
+  ratio of 199.2 and tile-to-tile links at about 196 on the stricter deck (runs/antenna_strict.rst).
 
 ## Building and testing
 
@@ -103,7 +130,8 @@ gaps, constraints that match nothing, macros, supplies, unrouted nets, router vi
 slack that `signoff/pending` does not list), the slice-site check of the routed tile, the scan shift
 through every chain of the routed netlists, the clock measurement and flat timing. Last come the
 equivalence proofs of both routed netlists, `signoff run --early` on each placed level and the
-floorplan check. On the build machine the whole run takes about twenty minutes.
+floorplan check, and the other outline is placed at both levels and held to its floorplan targets
+(`make other-outline`). On the build machine the whole run takes about twenty minutes.
 
 `make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
 of the top, in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
