@@ -59,6 +59,7 @@ antenna_strict, 1.0                       tile      GDS         ..         ..   
 antenna_strict, 1.0                       top       GDS         ..         ..         ..         ..        0      ..        740b694
 antenna_strict, 1.1                       tile      GDS         ..         ..         ..         ..        0      ..        6e3c418
 antenna_strict, 1.1                       top       GDS         ..         ..         ..         ..        0      ..        6e3c418
+antenna_strict, 1.1 release               top       GDS         ..         ..         ..         ..        0      ..        85d0d4a
 top_derivative_floorplan, east 40 um      top       ECO         -0.311 ns  -3.318 ns  +0.066 f   ..        0      ..        fd5c077
 top_derivative_floorplan, east 60 um      top       ECO         +0.159 ns  0          +0.045 f   ..        0      417,637   fd5c077
 top_derivative_floorplan, east 80 um      top       ECO         +0.030 ns  0          +0.009 f   ..        0      ..        fd5c077

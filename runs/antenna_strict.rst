@@ -61,6 +61,17 @@ release  level  polygons    markers  worst ratio  run time  peak memory
 1.1      top    66,852,476  0        below 200    12.2 min  2.7 GB
 =======  =====  ==========  =======  ===========  ========  ===========
 
+The release 1.1 run (commit ``85d0d4a``) changed the top after that copy: its ECO added hold buffers
+on the core inputs. Its top GDS from the release build was checked again with the same script,
+outside make, with 4 threads allowed::
+
+    rules run: 31, in 15.5 min with 4 threads allowed
+    markers: 0 (one for each rule and each placement of its cell), at 0 gates
+    ANTENNA STRICT PASS (0 gates accepted)
+
+The release's tile is the one checked above (the tile did not change after commit ``6e3c418``). The
+margin trial below was not repeated on the release top.
+
 No rule marked anything in either release, so nothing rests on the 220 allowance. The summary of
 the release top closes with::
 
