@@ -1336,6 +1336,9 @@ strip's logic (``runs/top_derivative_floorplan.rst``). So the east strip is
 
 2.7% under the 5,270,000 um2 goal and 7.5% under 1.0's die.
 
+The pins keep their rules (see Pins), so ``clk`` moves with the tile row's middle to
+x = 3,159.36 um and the stream pins stay level with their buffers.
+
 Each buffer stays level with its PE row. With the column as in 1.0, PE row r
 spans 117.18 + 170.1 r to 287.28 + 170.1 r um, and the buffer centres lie 20.8,
 33.7, 2.6 and 15.4 um from the PE row centres (rows 0 to 3), all inside their rows.
