@@ -45,7 +45,7 @@ TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIS
           THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
+.PHONY: utilization-check strip-demand synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
         image-routed-top
 
 synth-top: $(TOP_NETLIST)
@@ -139,3 +139,23 @@ check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl 
 	        echo "check-top $$mode: a constraint matches nothing"; exit 1; fi; \
 	    echo "check-top $$mode: PASS"; \
 	done
+
+# Cells over the free rows of the routed top, by strip, against the specification's 62%. An outline
+# that misses it passes only with its row utilization_top_OUTLINE in signoff/pending.
+UTILIZATION_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) PNR_HOOKS=$(PNR_HOOKS)
+utilization-check: $(TOP_DIR)/10_final.odb scripts/top_utilization.tcl signoff/pending
+	@$(UTILIZATION_ENV) UTILIZATION_DB=$< $(PNR_RUN) -threads 2 scripts/top_utilization.tcl \
+	    > $(TOP_DIR)/logs/utilization.log 2>&1; status=$$?; \
+	grep -E "^(west|south|east|total|PASS|FAIL)" $(TOP_DIR)/logs/utilization.log || { tail -5 $(TOP_DIR)/logs/utilization.log; exit 1; }; \
+	if [ $$status -ne 0 ]; then \
+	    grep -q "^utilization_top_$(OUTLINE) " signoff/pending || exit 1; \
+	    echo "utilization-check: outline $(OUTLINE) misses it, listed in signoff/pending"; fi
+
+# Horizontal routing demand across the south strip at global route, by layer and net group, and the
+# congestion map of the global route
+strip-demand: $(TOP_DIR)/8_groute.odb scripts/strip_demand.tcl
+	$(UTILIZATION_ENV) STRIP_DB=$< STRIP_REPORT=$(TOP_DIR)/reports/8_strip_demand.txt \
+	    $(PNR_RUN) -threads 2 scripts/strip_demand.tcl > $(TOP_DIR)/logs/strip_demand.log 2>&1
+	$(PYTHON) scripts/congestion_map.py --def $(TOP_DIR)/8_groute.def --congestion $(TOP_DIR)/reports/8_congestion.rpt \
+	    --lef $(TOP_TILE_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef --scale 0.25 \
+	    --output $(TOP_DIR)/reports/8_congestion.png
