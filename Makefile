@@ -8,28 +8,41 @@ JOBS   ?= 8
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-# Outline: 1.1 is the derivative with tiles shaped to the memory column, 1.0 the first release's
-# outline. Each has its own build folder, sign-off output and pictures.
-OUTLINE ?= 1.1
-ifeq ($(OUTLINE),1.1)
+# Outline: 1.2 is the area recovery outline with a 20-row south strip, 1.1 the derivative with
+# tiles shaped to the memory column, 1.0 the first release's outline. Each has its own build
+# folder, sign-off output and pictures. TOP_ROUTING_ADJUSTMENT is the global router's capacity
+# held back on each layer of the top.
+OUTLINE ?= 1.2
+ifeq ($(OUTLINE),1.2)
+TILE_BAND_ROWS  = 6
+TILE_LOGIC_ROWS = 6
+TOP_EAST_CORRIDOR = 60
+TOP_PORT_HOLD_MARGIN = 0.25
+TOP_ROUTING_ADJUSTMENT = Metal1 0.9 Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.15
+IMAGES         ?= doc/images
+OTHER_OUTLINE   = 1.1
+else ifeq ($(OUTLINE),1.1)
+override BUILD := $(BUILD)/outline-1.1
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
 TOP_EAST_CORRIDOR = 60
 TOP_PORT_HOLD_MARGIN = 0.25
-IMAGES         ?= doc/images
-OTHER_OUTLINE   = 1.0
+TOP_ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+IMAGES         ?= doc/images/outline-1.1
+OTHER_OUTLINE   = 1.2
 else ifeq ($(OUTLINE),1.0)
 override BUILD := $(BUILD)/outline-1.0
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 0
 TOP_EAST_CORRIDOR = 40
 TOP_PORT_HOLD_MARGIN = 0
+TOP_ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 IMAGES         ?= doc/images/outline-1.0
-OTHER_OUTLINE   = 1.1
+OTHER_OUTLINE   = 1.2
 else
-$(error OUTLINE is 1.0 or 1.1, not $(OUTLINE))
+$(error OUTLINE is 1.0, 1.1 or 1.2, not $(OUTLINE))
 endif
-export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN
+export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN TOP_ROUTING_ADJUSTMENT
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D levels=$(BUILD)
 
 include flow/tile.mk
@@ -91,8 +104,8 @@ floorplan-check: place-tile place-top
 slice-check: $(TILE_DIR)/11_1_eco.def
 	$(PYTHON) scripts/check_slice_sites.py --sites $(TILE_DIR)/reports/slice_sites.tsv --def $<
 
-# Our own checks of the routed levels
-layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks
+# Our own checks of the routed levels, the top's utilization of its free rows among them
+layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks utilization-check
 
 test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
       early floorplan-check other-outline

@@ -21,24 +21,27 @@ register is listed in "Dentil-CGRA interface". The requirements are in "Dentil-C
 requirements" and the fixed names and first budgets in "Dentil-CGRA
 architecture".
 
-The RTL is frozen at commit ``07dee3e``. Two outlines are built from it by the
-same scripts, and ``make OUTLINE=1.0`` or ``OUTLINE=1.1`` selects one:
+The RTL is frozen at commit ``07dee3e``. Three outlines are built from it by the
+same scripts, and ``make OUTLINE=1.0``, ``1.1`` or ``1.2`` selects one:
 
 =========== =============== ======================== =======================================
 outline     tile (um)       top (um)                 where derived
 =========== =============== ======================== =======================================
 1.0         846.72 x 635.04 6,920.16 x 801.36        `Floorplan`_ (release 1.0)
-1.1         756.48 x 710.64 6,398.88 x 801.36        `Derivative outline`_ (release 1.1, the
-                                                     default)
+1.1         756.48 x 710.64 6,398.88 x 801.36        `Derivative outline`_ (release 1.1)
+1.2         748.80 x 718.20 6,352.80 x 801.36        `Area recovery outline`_ (release 1.2,
+                                                     the default)
 =========== =============== ======================== =======================================
 
 The top's first outline (6,896.64 x 854.28 um, 5.89 mm2) filled only 32% of its
 rows, and the locked limits then set a goal of 5,270,000 um2 on the die. Outline
 1.0 brought the die to 5.55 mm2 with the tile as frozen, and the derivative
-reshapes the tile to the memory column's height and meets the goal. Since the
-freeze an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The floorplan sections describe outline 1.0, and the last
-section gives what the derivative changes.
+reshapes the tile to the memory column's height and meets the goal. Outline 1.2
+takes two more rows from the south strip, so that the top's cells fill the
+specification's 62% of its free rows. Since the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+floorplan sections describe outline 1.0, and the last two sections give what the
+derivative and outline 1.2 change.
 
 Numbers and names
 =================
@@ -1353,3 +1356,111 @@ west         93,028       144,510      64.4%
 south        180,919      350,760      51.6%
 east         143,690      212,190      67.7%
 ============ ============ ============ ============
+
+Area recovery outline
+=====================
+
+Release 1.1 meets every locked limit, but its top's cells fill 59.1% of its free
+rows against the specification's 62%, and the 22-row south strip under the tile
+row is only 51.6% full. Outline 1.2 takes two rows from that strip and gives them
+to the tile, as the derivative did, and changes how the top's global route counts
+the strip's tracks, which is what kept the strip at 22 rows. The RTL, the
+memories, the memory column, the pins' rules and the east corridor of 1.1 stay.
+``make OUTLINE=1.2`` builds it, and it is the default.
+
+Why the strip was 22 rows
+-------------------------
+
+The strip's height is set by the nets that run along it, not by its cells
+(``runs/top_strip_demand.rst``). Across a cut under the middle of the tile row
+about 330 to 350 nets run side by side in 1.1: the configuration SRAMs' read and
+write buses, which run from the foot of each end column to the loader, are 40% of
+them, the configuration word on its way to the six strip stages 16%, and the BIST
+pattern, whose repair tree branches where its sources are spread, 14%. Detailed
+routing fills up to 86% of the Metal3 and Metal5 tracks across the strip and
+leaves Metal1 to the cells' pins. The global router was set to hold back half of
+Metal3 and none of Metal1, so it saw the strip as overfull, routed up to 86 nets
+along Metal1 and sent others, a clock branch among them, up the tile channels and
+over the tiles on Metal5. In the 21-row trial that detour took the clock tree's
+spread from 0.48 to 2.51 ns at global route.
+
+The fix is in the global router's capacities, which 1.2 sets from what detailed
+routing filled in 1.1's strip:
+
+======== ============= ============ ===============================================
+layer    direction     held back    reason
+======== ============= ============ ===============================================
+Metal1   horizontal    90%          cells' pins and rails, at most 17 nets across
+                                    the strip after detailed routing
+Metal2   vertical      65%          pins of the cells, as in 1.1
+Metal3   horizontal    20%          up to 86% of its tracks filled after detailed
+                                    routing, where 1.1 held back 50%
+Metal4   vertical      15%          as in 1.1
+Metal5   horizontal    15%          up to 84% filled, as in 1.1
+======== ============= ============ ===============================================
+
+The same settings on the 20-row strip took detailed routing from 30 passes and
+16 minutes to 11 passes and under a minute (``runs/top_area_recovery.rst``). Two
+placement arrangements, regions for the strip's units in data-flow order and a
+region for the east strip's units with a 40 um corridor, were also tried and did
+worse, because the placer keeps every other cell out of a region.
+
+South strip and tile
+--------------------
+
+The strip keeps 20 rows (75.6 um), of which the top two lie in the tile's halo,
+so the tile takes 190 of the memory column's 210 rows (718.2 um). A 190-row tile
+is 365,553 / 0.68 / 718.2 = 748.51 um wide, rounded up to 1,560 sites, 748.80 um,
+for 537,788 um2, under the tile's 538,000 um2 goal by 212 um2.
+
+The 190 rows are a 6-row band and four PEs of 46 rows, 6 logic rows under 40
+slices. In 1.0 the band was 43% full in 8 rows of a 846.72 um tile, about
+11,000 um2 of cells, which fills 6 rows of the narrower tile to about 65%. The
+two band rows go to the PEs as a sixth logic row each, next to the low slices,
+which were the fullest rows in 1.0 and lose most by the narrower tile.
+
+============ ========== ================ ====================================
+rows         count      tile rows        holds
+============ ========== ================ ====================================
+band         6          0 to 5           south pins' registers, clock gates
+PE r logic   6          6 + 46r + 0..5   multiplier, ALU and switch logic
+PE r slices  40         6 + 46r + 6..45  slice b in row 12 + 46r + b
+============ ========== ================ ====================================
+
+Slice sites, link pins and spines follow from that row function as in the
+derivative: link pins for bit b of row r sit at the middle of slice b on both
+edges, and a PE's 46 rows are even, so slice b faces the same way in every PE.
+The bypass hop crosses 748.80 um of tile k+1, against 756.48 um in 1.1, with the
+same budgets.
+
+Top
+---
+
+The tile row is 6 x 748.80 + 5 x 20.16 = 4,593.60 um wide and stands at the core
+top, from 79.38 to 797.58 um. The west strip (839.52 um), the east strip with its
+60 um corridor (919.68 um) and the memory column are as in 1.1, so the die is
+
+    839.52 + 4,593.60 + 919.68 = 6,352.80 um by 801.36 um = 5,090,880 um2,
+
+3.4% under the 5,270,000 um2 goal and 0.7% under 1.1's die. ``clk`` stays at the
+middle of the tile row, now x = 3,136.32 um.
+
+PE row r spans 102.06 + 173.88 r to 275.94 + 173.88 r um. The buffers' centres
+lie 34.1, 43.1, 8.2 and 17.3 um above the PE rows' centres (rows 0 to 3), all
+inside their rows, so each buffer stays level with its PE row.
+
+The routed top of the 1.2 build holds 418,981 um2 of cells in 668,802 um2 of free
+rows (62.6%):
+
+============ ============ ============ ============
+strip        cells (um2)  rows (um2)   filled
+============ ============ ============ ============
+west         93,658       144,477      64.8%
+south        176,044      312,549      56.3%
+east         149,280      211,777      70.5%
+total        418,981      668,802      62.6%
+============ ============ ============ ============
+
+``make utilization-check`` measures it on the routed top and fails under 62%.
+The margin is 4,300 um2 of cells, about 0.6 points, so a change that takes
+buffers out of the top can bring it under the specification again.

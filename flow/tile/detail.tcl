@@ -4,6 +4,11 @@ source flow/tile/common.tcl
 open_stage 7_spines
 estimate_parasitics -placement
 
+# Scan port buffers
+# The stitching put a buffer at each scan port. Setup repair took one out in a 190-row tile and
+# left scan_in[2] on a flop's scan input, so they are kept as they are.
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
+
 # Slew, load and fanout limits on every net but the spines and trees
 repair_design
 detailed_placement

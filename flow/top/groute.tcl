@@ -19,12 +19,15 @@ detailed_placement
 global_connect
 
 # Routing capacity
-# Metal2 is held back most, where the cells' pins crowd it. The tiles keep Metal1 to Metal4 inside
-# their outline, so over them only Metal5 is open to the top.
+# The share held back on each layer is a setting of the outline. In 1.2 it follows what detailed
+# routing filled in the south strip of 1.1: Metal3 and Metal5 up to 86% of their tracks, Metal1
+# under a tenth, since the cells' pins and rails take it. Metal2 is held back most, where the pins
+# crowd it. The tiles keep Metal1 to Metal4 inside their outline, so over them only Metal5 is open
+# to the top.
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $::env(TOP_ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $::env(REPORTS)/8_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
