@@ -402,3 +402,101 @@ in the failing cases are the review's own.
        (793.8), and the 19-row trial without its tile.
      - Corrected in the plan.
      - reading
+
+Review of the area recovery outline
+-----------------------------------
+
+The area recovery outline (plan, Area recovery outline) was reviewed by reading its
+first draft against the requirements alone: the strip's track budget, the tile
+and die arithmetic, the bypass hop and the tile links, the stream-out and loader
+paths, hold at the SRAM inputs, the clock caps and the utilization claim. The
+figures in the failing cases are the review's own. The review also checked
+without fault the tile's and the die's arithmetic, the strip table, the PE rows
+against the buffers and the bypass hop's length. It could not check the six-cycle
+configuration path, hold at the SRAM inputs or the stream-out budget from the
+section, which the outline does not change; the release run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - high
+     - With the shares held back, the 20-row strip offers 18 + 144 + 153 = 315
+       horizontal tracks at global route against the 330 to 350 nets that
+       cross it, so the global route cannot fit the strip and will detour nets
+       as in the 21-row trial.
+     - None to the settings: the global route does end over capacity (4.3% of
+       the die in the 1.2 build), and the detailed route then places the nets
+       on Metal3 and Metal5 in 6 passes. The plan now says that the capacities
+       move the excess off Metal1 rather than remove it, with the overflow and
+       the detailed route's fill.
+     - ``runs/top_area_recovery.rst``, router and sign-off ``routing`` and
+       ``drc`` of ``dentil_cgra-1.2``
+   * - A2
+     - medium
+     - Holding back 20% of Metal3 allows 80% of its tracks, below the 86% that
+       the stated reason quotes, and the text gave Metal5 86% where the table
+       gave 84%.
+     - The plan says that a few points are kept in hand and quotes 84% for
+       Metal5 in both places.
+     - reading
+   * - A3
+     - high
+     - The section gave no clock figure for the 20-row top, only the 21-row
+       trial's spread of 2.51 ns at global route against the 0.7 ns cap.
+     - The plan and the release record give the routed 1.2 top's insertion and
+       spread at both corners.
+     - ``make clock-report``, ``runs/release_1_2.rst``
+   * - A4
+     - high
+     - The requirements fix the outline at RTL freeze, and 1.2 narrows the die
+       by 46.08 um, moving the east-edge pins and ``clk`` (x = 3,159.36 to
+       3,136.32 um).
+     - None to the outline: it is a release of its own, with its own views,
+       pin positions in the integration notes and sign-off, and 1.1 still
+       builds with ``make OUTLINE=1.1``. The RTL is unchanged. The rebuilt 1.1
+       tile differs from release 1.1 in its scan port buffers, which 1.2's flow
+       keeps.
+     - ``doc/integration.rst``, ``make other-outline``
+   * - A5
+     - medium
+     - The tile's width formula gives 365,553 / 537,788 = 67.97%, under 68%,
+       while the top is held to at least 62%.
+     - None: both targets are read as at least, and the tile's is met by its
+       routed cells, not by the formula's 1.0 area (see the release record for
+       the routed tile's figure).
+     - sign-off ``placement`` of ``dentil_tile-1.2``, ``runs/release_1_2.rst``
+   * - A6
+     - low
+     - The draft said the two band rows give each of the four PEs a sixth logic
+       row; two rows cannot serve four PEs.
+     - Corrected: two rows from the strip and two from the band.
+     - reading
+   * - A7
+     - low
+     - The band's fill in 6 rows was estimated from 1.0's tile, not 1.1's.
+     - The plan marks it as an estimate from 1.0's placement. The routed 1.2
+       tile closes and signs off.
+     - sign-off of ``dentil_tile-1.2``
+   * - A8
+     - low
+     - The 4,300 um2 margin over 62% rests on cells that grew in the end strips
+       and shrank in the south strip with the same RTL; 1.1's cells on 1.2's
+       rows would give a 3,188 um2 margin.
+     - None: the repair buffers follow the layout, and the figure is measured
+       on the routed top, not carried from 1.1. The plan says that a change
+       which takes buffers out can bring the top under 62% again.
+     - ``make utilization-check`` in CI and ``make signoff``
+   * - A9
+     - low
+     - Slice sites, link pins and spines are given as in the derivative, which
+       the section does not describe.
+     - None: the derivative's section of the plan gives them, and the 1.2 rows
+       change only the row numbers, which the section's table gives.
+     - ``make slice-check``, ``make floorplan-check``

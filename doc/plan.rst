@@ -1385,7 +1385,7 @@ over the tiles on Metal5. In the 21-row trial that detour took the clock tree's
 spread from 0.48 to 2.51 ns at global route.
 
 The fix is in the global router's capacities, which 1.2 sets from what detailed
-routing filled in 1.1's strip:
+routing filled in 1.1's strip, with a few points in hand on Metal3 and Metal5:
 
 ======== ============= ============ ===============================================
 layer    direction     held back    reason
@@ -1396,11 +1396,20 @@ Metal2   vertical      65%          pins of the cells, as in 1.1
 Metal3   horizontal    20%          up to 86% of its tracks filled after detailed
                                     routing, where 1.1 held back 50%
 Metal4   vertical      15%          as in 1.1
-Metal5   horizontal    15%          up to 84% filled, as in 1.1
+Metal5   horizontal    15%          up to 84% of its tracks filled, as in 1.1
 ======== ============= ============ ===============================================
 
-The same settings on the 20-row strip took detailed routing from 30 passes and
-16 minutes to 11 passes and under a minute (``runs/top_area_recovery.rst``). Two
+These capacities do not make the strip's nets fit at global route. The 20-row
+strip has 180 tracks on each horizontal layer, 315 in all after the shares held
+back, against about 330 nets at its busiest cuts, so the global route still ends
+with a few per cent of the die above capacity (4.3% in the 1.2 build, against
+4.6% with 1.1's settings). What changes is where the excess is put: with Metal1
+counted as nearly full, the global router keeps the nets on Metal3 and Metal5,
+where detailed routing can place them, instead of on Metal1, from which detailed
+routing must move them. The same settings on the 20-row strip took detailed
+routing from 30 passes and 16 minutes to 11 passes and under a minute, and it
+filled 86% of the Metal3 and Metal5 tracks at the busiest cut, as in 1.1
+(``runs/top_area_recovery.rst``). Two
 placement arrangements, regions for the strip's units in data-flow order and a
 region for the east strip's units with a 40 um corridor, were also tried and did
 worse, because the placer keeps every other cell out of a region.
@@ -1414,10 +1423,12 @@ is 365,553 / 0.68 / 718.2 = 748.51 um wide, rounded up to 1,560 sites, 748.80 um
 for 537,788 um2, under the tile's 538,000 um2 goal by 212 um2.
 
 The 190 rows are a 6-row band and four PEs of 46 rows, 6 logic rows under 40
-slices. In 1.0 the band was 43% full in 8 rows of a 846.72 um tile, about
-11,000 um2 of cells, which fills 6 rows of the narrower tile to about 65%. The
-two band rows go to the PEs as a sixth logic row each, next to the low slices,
-which were the fullest rows in 1.0 and lose most by the narrower tile.
+slices. Against 1.1's 188 rows (an 8-row band and PEs of 45), the two rows from
+the strip and two rows from the band give each PE a sixth logic row, next to the
+low slices, which were the fullest rows in 1.0. In 1.0 the band was 43% full in 8
+rows of a 846.72 um tile, about 11,000 um2 of cells, which would fill 6 rows of
+the 748.80 um tile to about 65%; this is an estimate from 1.0's placement, and
+the routed 1.2 tile is the check.
 
 ============ ========== ================ ====================================
 rows         count      tile rows        holds
