@@ -65,3 +65,19 @@ dentil_tile-1.1,setup_slack_ns,0.008962
 dentil_tile-1.1,synth_cells,20364
 dentil_tile-1.1,timed_endpoints,22415
 dentil_tile-1.1,wire_length_um,1.43547e+06
+dentil_tile-1.2,bench_cycles,3611
+dentil_tile-1.2,bench_macs_per_cycle,20
+dentil_tile-1.2,bench_steady_end_ns,22378.3
+dentil_tile-1.2,bench_steady_start_ns,20062.7
+dentil_tile-1.2,cell_area_um2,367454
+dentil_tile-1.2,core_area_um2,537788
+dentil_tile-1.2,die_area_um2,537788
+dentil_tile-1.2,excepted_endpoints,0
+dentil_tile-1.2,exceptions,7
+dentil_tile-1.2,hold_slack_ns,0.069838
+dentil_tile-1.2,period_ns,6.45
+dentil_tile-1.2,power_mw,24.9862
+dentil_tile-1.2,setup_slack_ns,0.047337
+dentil_tile-1.2,synth_cells,20364
+dentil_tile-1.2,timed_endpoints,22415
+dentil_tile-1.2,wire_length_um,1.43967e+06
