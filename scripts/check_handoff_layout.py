@@ -127,13 +127,19 @@ def main():
         errors.append(f"{len(extra)} LEF pins that the netlist does not have, such as {extra[0]}")
     if not SUPPLIES <= set(pins):
         errors.append(f"no supply pin {' '.join(sorted(SUPPLIES - set(pins)))}")
+    # Coordinates in um read from two files differ in the last bits (748.8 against 748.8000000000001),
+    # so edges match within a thousandth of a database unit.
+    def same(a, b):
+        return abs(a - b) < 1e-6
+
+    inside = outline.enlarged(1e-6, 1e-6)
     sides = defaultdict(int)
     for name in sorted(signals):
         for layer, box in pins[name]:
-            if not outline.contains(box.p1) or not outline.contains(box.p2):
+            if not inside.contains(box.p1) or not inside.contains(box.p2):
                 errors.append(f"pin {name} on {layer} at {box} reaches outside the outline")
-            side = ("west" if box.left == outline.left else "east" if box.right == outline.right else
-                    "south" if box.bottom == outline.bottom else "north" if box.top == outline.top else None)
+            side = ("west" if same(box.left, outline.left) else "east" if same(box.right, outline.right) else
+                    "south" if same(box.bottom, outline.bottom) else "north" if same(box.top, outline.top) else None)
             if side is None:
                 errors.append(f"pin {name} on {layer} at {box} is not on the outline")
             else:
