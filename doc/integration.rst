@@ -12,12 +12,12 @@ resets, supply and test pins, and what we did not check. The ports and registers
 are specified in "Dentil-CGRA interface", and the design behind them in
 "Dentil-CGRA plan".
 
-These notes describe release 1.1, the default outline (``make OUTLINE=1.1``).
-Release 1.0 has the same ports, clocks and supplies on a wider outline, and its
-views come from ``make OUTLINE=1.0``. Tables marked as generated are written by
-``scripts/integration_tables.py`` from the hand-off views and the clock
-measurement (``make integration-tables``), and each names the run it comes from;
-the layout of commit ``399f124`` is that of the release commit. Every other
+These notes describe release 1.2, the default outline (``make OUTLINE=1.2``).
+Releases 1.1 and 1.0 have the same ports, clocks and supplies on wider outlines,
+and their views come from ``make OUTLINE=1.1`` and ``OUTLINE=1.0``. Tables
+marked as generated are written by ``scripts/integration_tables.py`` from the
+hand-off views and the clock measurement (``make integration-tables``), and each
+names the run it comes from. Every other
 figure names its run in the text.
 
 Views
@@ -27,8 +27,9 @@ Views
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
-and timing views in OpenSTA. On the build of the release 1.1 run (commit
-``85d0d4a``, runs/release_1_1.rst) every read-back passed. The block's files are in
+and timing views in OpenSTA. On the build of the release 1.2 run (commit
+``273143d``, runs/release_1_2.rst) every read-back passed, once the layout check
+compared pin edges within a rounding error (see that record). The block's files are in
 ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================
@@ -102,15 +103,15 @@ transistor, it must keep those 3 points for the block, and its own grid may take
 the rest.
 
 The chip must feed every TopMetal2 stripe at both ends and at least once between
-them, with no two feed points more than 3.20 mm apart. Each stripe runs the
-whole 6.39 mm width, sixteen a rail, and fed at its ends only the stripes alone
+them, with no two feed points more than 3.18 mm apart. Each stripe runs the
+whole 6.35 mm width, sixteen a rail, and fed at its ends only the stripes alone
 would drop about 24 mV (2%) at the block's middle with its whole current (plan,
 Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
 of each stripe. See "What was not checked" for the current it leaves out.
 
-The release 1.1 run gives 24.90 mW for a tile and 186.2 mW for the block, the six
+The release 1.2 run gives 24.99 mW for a tile and 186.3 mW for the block, the six
 tiles' own power included, both from a simulation without cell delays, so glitch
-power is left out. The top's IR drop in that run is 0.41% and a tile's 0.07%.
+power is left out. The top's IR drop in that run is 0.42% and a tile's 0.09%.
 
 Clocks
 ======
@@ -143,7 +144,7 @@ the chip's registers that it exchanges data with, the chip's tree delivers ``clk
 to the block's pin earlier than to those registers by about the budget reference.
 The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
 ``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
-clock-report`` on the build of the release 1.1 run.
+clock-report`` on the build of the release 1.2 run.
 
 Resets
 ======
@@ -210,10 +211,10 @@ budget.
 
 The hand-off SDC holds the constraints that sign-off read, written out by the timer
 on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
-SPEF, it gives a worst setup slack of +0.089 ns at the slow corner and a worst
-hold slack of +0.002 ns at the fast corner in the ``func`` mode (``make
-handoff-check`` on the build of the release 1.1 run). That run's sign-off of
-the top gave +0.167 ns and +0.004 ns. The two differ because sign-off extracts its
+SPEF, it gives a worst setup slack of +0.158 ns at the slow corner and a worst
+hold slack of +0.033 ns at the fast corner in the ``func`` mode (``make
+handoff-check`` on the build of the release 1.2 run). That run's sign-off of
+the top gave +0.180 ns and +0.046 ns. The two differ because sign-off extracts its
 own wires, and because it counts each budget from one reference register, whose
 clock arrival it derates with the rest of the tree, where the hand-off SDC counts
 from the mean.
@@ -288,9 +289,9 @@ slow tables and an estimate, which the routed timing replaces.
 The top's sign-off timing reads each tile through its timing view, which is an
 abstract model, so the top's setup and hold figures are estimates in that sense.
 Flat timing across both levels, which reads both netlists, confirms them: setup
-+0.117 ns at the slow corner and hold +0.010 ns at the fast one, and every hold
-path between tiles has +0.68 ns or more (``make flat-timing`` in the release
-1.1 run). The timing views in this hand-off are abstract models
++0.039 ns at the slow corner and hold +0.046 ns at the fast one, and every hold
+path between tiles has +0.69 ns or more (``make flat-timing`` in the release
+1.2 run). The timing views in this hand-off are abstract models
 too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
 so the chip's timer may see a view arc tighter than the block's own constraints
 allow.
@@ -322,5 +323,8 @@ What was not checked
   levels (``make antenna-strict``, runs/antenna_strict.rst) and found no marker.
   The nets closest to the limit cross those edges (199.2 inside a configuration
   SRAM).
-* The block's hold margin at the fast corner is thin: +0.004 ns in sign-off and
-  +0.002 ns in the hand-off SDC read back.
+* The thinnest margins are the tile's setup, +0.047 ns in sign-off on a port
+  path, and +0.039 ns in flat timing on the multiplier of tile 3. The tile's
+  hand-off SDC, read back with the kit's own cell libraries, gives -0.179 ns on
+  that multiplier path; sign-off and flat timing read the flow platform's copies
+  of the libraries (runs/release_1_2.rst).

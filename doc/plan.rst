@@ -1472,6 +1472,12 @@ east         149,280      211,777      70.5%
 total        418,981      668,802      62.6%
 ============ ============ ============ ============
 
-``make utilization-check`` measures it on the routed top and fails under 62%.
+The release 1.2 run (``runs/release_1_2.rst``) measured the routed top's clock at
+2.50 ns of insertion and 0.37 ns of skew at the slow corner (1.08 and 0.14 ns at
+the fast one), each tile's tree at 1.65 ns with 0.16 ns inside, and the tile pins
+0.64 to 0.70 ns from the block pin, within 0.06 ns of their neighbours, all under
+their caps.
+
+``make utilization-check`` measures the utilization on the routed top and fails under 62%.
 The margin is 4,300 um2 of cells, about 0.6 points, so a change that takes
 buffers out of the top can bring it under the specification again.

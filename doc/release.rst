@@ -2,6 +2,70 @@
 Dentil-CGRA releases
 ====================
 
+Release 1.2
+===========
+
+Release 1.2 is the area recovery outline: the same RTL, memories and locked limits as 1.1, with a
+20-row south strip under the tile row and a tile of 190 rows (plan, Area recovery outline). The
+tile ``dentil_tile`` is 748.80 x 718.20 um, placed six times, and the top ``dentil_cgra`` is
+6,352.80 x 801.36 um (5.09 mm2) with its ten SRAMs. It comes from one ``make signoff`` run on a
+clean checkout of commit ``273143d`` with ``build/`` empty, followed by ``make handoff``,
+``make handoff-check`` and ``make antenna-strict`` on that run's databases (runs/release_1_2.rst).
+It is the default outline; ``make OUTLINE=1.1`` and ``OUTLINE=1.0`` still build the earlier ones.
+
+The views are those of 1.1, written by the same targets. For the chip, the outline and the pin
+positions change (integration notes, Outline and pins): the die is 46.08 um narrower, the east-edge
+pins move with it and ``clk`` stands at x = 3,136.32 um.
+
+Sign-off
+--------
+
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile-1.2``  ``dentil_cgra-1.2``  limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 PASS                 every group
+setup slack, slow corner           +0.047 ns            +0.180 ns            >= 0
+hold slack, fast corner            +0.070 ns            +0.046 ns            >= 0
+insertion and skew, slow           ..                   2.50 ns, 0.37 ns     5.1, 0.7
+static IR drop                     0.09%                0.42%                1%, 2%
+die area                           537,788 um2          5,090,880 um2        538,000,
+                                                                             5,270,000
+utilization                        68.3% of the core    62.6% of the free    68%, 62%
+                                                        rows
+power, typical corner              24.99 mW             186.3 mW (block)     ..
+================================== ==================== ==================== ==========
+
+Flat timing across both levels gives setup +0.039 ns and hold +0.046 ns, and every tile-to-tile
+link holds by +0.69 ns or more. The stricter antenna deck finds no marker on the merged GDS of
+either level (runs/antenna_strict.rst).
+
+What changed since 1.1
+----------------------
+
+* The tile is 190 rows: a 6-row control band and, for each PE, six logic rows under its 40 slices.
+  The top's south strip is 20 rows, and the east corridor stays at 60 um.
+* The top's global route holds back 90% of Metal1 and 20% of Metal3 (50% and none in 1.1), the
+  shares that detailed routing fills in the strip (runs/top_strip_demand.rst). Detailed routing of
+  the top takes 6 passes.
+* The tile keeps its scan port buffers through placement repair, which had taken one out.
+* The top's route stage puts diodes on the strip net ``g_strip[1].u_strip_stage.bist_pattern[9]``,
+  which sign-off's antenna check read over the limit in the first release run.
+* ``make utilization-check`` measures the top's cells over its free rows in every test run.
+
+Listed misses
+-------------
+
+================== ================================== ============================================
+item               best figure                        cause
+================== ================================== ============================================
+tile cells         19,167 against the planned 17,000  As in 1.0.
+top cells          8,870 against the planned 25,000   As in 1.0.
+top equivalence    ``scan_out`` left out              As in 1.0.
+================== ================================== ============================================
+
+The tile's setup margin (+0.047 ns, a port path through hold delay cells) and the top's utilization
+(0.6 points over 62%) are the thinnest figures; both pass.
+
 Release 1.1
 ===========
 
@@ -10,8 +74,9 @@ tile reshaped to the height of the memory column (plan, Derivative outline). The
 ``dentil_tile`` is 756.48 x 710.64 um, placed six times, and the top ``dentil_cgra`` is
 6,398.88 x 801.36 um (5.13 mm2) with its ten SRAMs. It comes from one ``make signoff`` run on a
 clean checkout of commit ``85d0d4a`` with ``build/`` empty, followed by ``make handoff`` and
-``make handoff-check`` on that run's databases (runs/release_1_1.rst). It is the default outline;
-``make OUTLINE=1.0`` still builds release 1.0.
+``make handoff-check`` on that run's databases (runs/release_1_1.rst). ``make OUTLINE=1.1`` builds
+it, in ``build/outline-1.1``; since release 1.2 the flow keeps the tile's scan port buffers and adds
+two antenna diodes, so a rebuild differs from the release in those cells.
 
 The views are those of 1.0 (below), written by the same targets. Two things differ for the chip:
 the outline and pin positions (integration notes, Outline and pins), and the tile's placement

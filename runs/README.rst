@@ -60,11 +60,27 @@ antenna_strict, 1.0                       top       GDS         ..         ..   
 antenna_strict, 1.1                       tile      GDS         ..         ..         ..         ..        0      ..        6e3c418
 antenna_strict, 1.1                       top       GDS         ..         ..         ..         ..        0      ..        6e3c418
 antenna_strict, 1.1 release               top       GDS         ..         ..         ..         ..        0      ..        85d0d4a
+antenna_strict, 1.2 release               tile      GDS         ..         ..         ..         ..        0      ..        273143d
+antenna_strict, 1.2 release               top       GDS         ..         ..         ..         ..        0      ..        273143d
 top_derivative_floorplan, east 40 um      top       ECO         -0.311 ns  -3.318 ns  +0.066 f   ..        0      ..        fd5c077
 top_derivative_floorplan, east 60 um      top       ECO         +0.159 ns  0          +0.045 f   ..        0      417,637   fd5c077
 top_derivative_floorplan, east 80 um      top       ECO         +0.030 ns  0          +0.009 f   ..        0      ..        fd5c077
 release_1_1                               tile      sign-off    +0.009 ns  0          +0.071 f   ..        0      371,667   85d0d4a
 release_1_1                               top       sign-off    +0.167 ns  0          +0.004 f   ..        0      418,357   85d0d4a
+top_strip_demand, 22 rows                 top       glob. rte   -0.003 ns  -0.005 ns  +0.054 f   21,879    ..     ..        1732d59
+top_strip_demand, 21 rows                 top       glob. rte   -1.190 ns  -43.41 ns  +0.029 f   30,789    ..     ..        1732d59
+top_strip_demand, 21 rows                 top       ECO         -0.033 ns  -0.033 ns  +0.020 f   ..        0      ..        1732d59
+top_area_recovery, tile 190 rows          tile      ECO         +0.014 ns  0          +0.063 f   ..        0      ..        1732d59
+top_area_recovery, tile 190 rows          tile      sign-off    +0.034 ns  0          +0.056 f   ..        ..     ..        1732d59
+top_area_recovery, reference              top       ECO         +0.005 ns  0          +0.020 f   34,799    0      424,791   1732d59
+top_area_recovery, A capacities           top       ECO         +0.037 ns  0          +0.023 f   25,983    0      422,305   ..
+top_area_recovery, A at 21 rows           top       glob. rte   -1.671 ns  -153.0 ns  +0.060 f   19,565    ..     ..        ..
+top_area_recovery, B regions              top       placement   +0.38 ns   0          -0.68 ns   ..        ..     ..        ..
+top_area_recovery, D east region          top       placement   -0.08 ns   -0.27 ns   -0.68 ns   189,230   ..     ..        ..
+top_area_recovery, outline 1.2            top       ECO         +0.039 ns  0          +0.032 f   22,316    0      418,981   2412214
+release_1_2, first run                    top       sign-off    +0.180 ns  0          +0.046 f   ..        0      418,981   c336aac
+release_1_2                               tile      sign-off    +0.047 ns  0          +0.070 f   ..        0      367,454   273143d
+release_1_2                               top       sign-off    +0.180 ns  0          +0.046 f   ..        0      418,992   273143d
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -90,6 +106,12 @@ first merged flow and sign-off's slack group on the closed top (run cgra-check6)
 rows are the layout check's reading of the release tile with the port budgets at sign-off's
 reference arrival, and the check's and sign-off's readings of the tile rebuilt with its port
 drivers sized (run ports-timing).
+The top_strip_demand and top_area_recovery rows of the top are the flow's own timing (global route
+after its repair, or the ECO stage in every mode), with the overflow as the total of gcell edges over
+capacity at global route; each ran in a build folder of its own with the outline given on make's
+command line. The tile's sign-off row there is run t20-slack (slack and electrical groups only). B
+and D stopped before detailed routing, B in the clock tree stage and D at global route; their hold
+is with ideal clocks. The first release_1_2 run failed only sign-off's antenna group, on one net.
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

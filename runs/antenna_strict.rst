@@ -72,6 +72,12 @@ outside make, with 4 threads allowed::
 The release's tile is the one checked above (the tile did not change after commit ``6e3c418``). The
 margin trial below was not repeated on the release top.
 
+Release 1.2 (commit ``273143d``) was checked with ``make antenna-strict`` on its release build, with
+4 threads allowed: no marker on the tile (4.5 min) or on the top (14.0 min), and nothing accepted
+under the 220 allowance. Its top carries the two diodes that the first release 1.2 run called for
+on ``g_strip[1].u_strip_stage.bist_pattern[9]`` (runs/release_1_2.rst); the stricter deck had not
+been run on that first top.
+
 No rule marked anything in either release, so nothing rests on the 220 allowance. The summary of
 the release top closes with::
 

@@ -33,6 +33,23 @@ dentil_cgra-1.1,setup_slack_ns,0.167441
 dentil_cgra-1.1,synth_cells,9600
 dentil_cgra-1.1,timed_endpoints,33639
 dentil_cgra-1.1,wire_length_um,3.17783e+06
+dentil_cgra-1.2,bench_cycles,3611
+dentil_cgra-1.2,bench_macs_per_cycle,20
+dentil_cgra-1.2,bench_steady_end_ns,22378.3
+dentil_cgra-1.2,bench_steady_start_ns,20062.7
+dentil_cgra-1.2,cell_area_um2,418992
+dentil_cgra-1.2,core_area_um2,5.03485e+06
+dentil_cgra-1.2,die_area_um2,5.09088e+06
+dentil_cgra-1.2,excepted_endpoints,4016
+dentil_cgra-1.2,exceptions,14
+dentil_cgra-1.2,hold_slack_ns,0.046059
+dentil_cgra-1.2,max_delays_ns,6.45
+dentil_cgra-1.2,period_ns,6.45
+dentil_cgra-1.2,power_mw,186.289
+dentil_cgra-1.2,setup_slack_ns,0.180126
+dentil_cgra-1.2,synth_cells,9570
+dentil_cgra-1.2,timed_endpoints,33639
+dentil_cgra-1.2,wire_length_um,3.12698e+06
 dentil_tile-1.0,bench_cycles,3611
 dentil_tile-1.0,bench_macs_per_cycle,20
 dentil_tile-1.0,bench_steady_end_ns,22378.3

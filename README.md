@@ -8,13 +8,13 @@ AXI4-Stream ports, one Q1.15 sample per row per beat, through ten SRAMs, and sof
 tests the array over APB. A BIST sweep between kernels finds a failed column, and the configuration
 loader then routes around it on the feedthrough buses.
 
-The block is hardened in two levels: six identical column tiles (`dentil_tile`, 756.48 x 710.64 um)
-and the top (`dentil_cgra`, 6,398.88 x 801.36 um). The specification is [doc/plan.rst](doc/plan.rst),
+The block is hardened in two levels: six identical column tiles (`dentil_tile`, 748.80 x 718.20 um)
+and the top (`dentil_cgra`, 6,352.80 x 801.36 um). The specification is [doc/plan.rst](doc/plan.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with
 their tests are in [doc/design_review.rst](doc/design_review.rst). What the chip team needs to place
 the block is in [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 6,398.88 x 801.36 um](doc/images/dentil_cgra_routed.png)
+![Routed top, 6,352.80 x 801.36 um](doc/images/dentil_cgra_routed.png)
 
 ## RTL freeze and releases
 
@@ -22,92 +22,106 @@ The RTL is frozen at commit `07dee3e` (the last change to `rtl/`, which moved th
 two-port assertion onto the requests). From there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit, and none has been made.
 
-Two outlines are built from the frozen RTL by the same scripts, and `make OUTLINE=1.0` or
-`OUTLINE=1.1` selects one. Each has its own build folder (`build/outline-1.0/` for 1.0), sign-off
-names (`dentil_tile-1.0`, `dentil_cgra-1.1` and so on) and pictures.
+Three outlines are built from the frozen RTL by the same scripts, and `make OUTLINE=1.0`, `1.1` or
+`1.2` selects one. Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for
+the older ones), sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.2` and so on) and pictures
+(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`).
 
 | release | outline | tile | top | commit | record |
 |---|---|---|---|---|---|
 | 1.0 | as frozen with the RTL | 846.72 x 635.04 um | 6,920.16 x 801.36 um | `7b6a5ed` | runs/release_1_0.rst |
-| 1.1 (default) | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
+| 1.1 | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
+| 1.2 (default) | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
+
+Since release 1.2 the flow keeps the tile's scan port buffers and puts antenna diodes on one strip
+net at every outline, so a rebuilt 1.0 or 1.1 differs in those cells from its release; each
+release's figures are those of its own commit.
 
 Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
 and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
 
 ## Status
 
-Release 1.1 gives `SIGNOFF PASS dentil_tile-1.1` and `SIGNOFF PASS dentil_cgra-1.1` with the locked
-limits, the die-area goals of both levels included. Release 1.0 gave `SIGNOFF PASS` for its tile
-and `SIGNOFF OPEN` for its top, whose die missed the area goal. Every figure below is from the
-release runs unless the last column names another run.
+Release 1.2 gives `SIGNOFF PASS dentil_tile-1.2` and `SIGNOFF PASS dentil_cgra-1.2` with the locked
+limits, the die-area goals of both levels included, and its top's cells fill 62.6% of its free rows,
+the specification's 62% (`make utilization-check`). Release 1.1 passed sign-off at both levels with
+59.1%, and release 1.0 gave `SIGNOFF PASS` for its tile and `SIGNOFF OPEN` for its top, whose die
+missed the area goal. Every figure below is from the release runs unless the last column names
+another run; the 1.2 figures come from the build of commit `273143d`.
 
-| target (specification) | limit | release 1.0 | release 1.1 | run |
-|---|---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns; flat +0.113 ns | tile +0.009 ns, top +0.167 ns; flat +0.117 ns | release runs, `make flat-timing` |
-| hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more | tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more | release runs, `make flat-timing` |
-| APB clock | 20 ns | met in every mode | met in every mode | release runs (sign-off slack group) |
-| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | 2.88 ns slow, 1.23 ns fast | `make clock-report` |
-| skew across the block | 0.7 ns | 0.27 ns slow, 0.13 ns fast | 0.43 ns slow, 0.15 ns fast | `make clock-report` |
-| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.46 ns, 0.13 ns (slow) | 1.46 ns, 0.15 ns (slow) | `make clock-report` |
-| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.81 ns, 0.04 ns (slow) | 1.27 ns, 0.11 ns (slow) | `make clock-report` |
-| SRAM read capture against its SRAM's clock | 0.3 ns | 0.09 ns (slow) | 0.08 ns (slow) | `make clock-report` |
-| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | release runs |
-| throughput | 20 MACs a cycle | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
-| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
-| utilization | tile 68%, top 62% | tile 68.4%; top 37% of its free rows (open) | tile 69.1%; top 59.1% of its free rows (open) | release runs, runs/top_derivative_floorplan.rst |
-| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (missed) | tile 537,585 um2; top 5,127,806 um2 | release runs (sign-off goals) |
-| channels between tiles | at most 25 um | 20.16 um | 20.16 um | `make floorplan-check` |
-| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% | tile 0.07%, top 0.41% | release runs, runs/top_ir.rst |
-| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
-| outline cap | 7 mm2 | 5.55 mm2 | 5.13 mm2 | doc/plan.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
-| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | release runs |
-| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,973, 123,975 (open) | 19,167, 8,935, 123,937 (open) | release runs (size group) |
+| target (specification) | limit | release 1.0 | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns; flat +0.113 ns | tile +0.009 ns, top +0.167 ns; flat +0.117 ns | tile +0.047 ns, top +0.180 ns; flat +0.039 ns | release runs, `make flat-timing` |
+| hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more | tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more | tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more | release runs, `make flat-timing` |
+| APB clock | 20 ns | met in every mode | met in every mode | met in every mode | release runs (sign-off slack group) |
+| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | 2.88 ns slow, 1.23 ns fast | 2.50 ns slow, 1.08 ns fast | `make clock-report` |
+| skew across the block | 0.7 ns | 0.27 ns slow, 0.13 ns fast | 0.43 ns slow, 0.15 ns fast | 0.37 ns slow, 0.14 ns fast | `make clock-report` |
+| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.46 ns, 0.13 ns (slow) | 1.46 ns, 0.15 ns (slow) | 1.65 ns, 0.16 ns (slow) | `make clock-report` |
+| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.81 ns, 0.04 ns (slow) | 1.27 ns, 0.11 ns (slow) | 0.70 ns, 0.06 ns (slow) | `make clock-report` |
+| SRAM read capture against its SRAM's clock | 0.3 ns | 0.09 ns (slow) | 0.08 ns (slow) | 0.13 ns (slow) | `make clock-report` |
+| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | sign-off passes at both levels | release runs |
+| throughput | 20 MACs a cycle | 20.00 | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
+| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
+| utilization | tile 68%, top 62% | tile 68.4%; top 37% of its free rows (open) | tile 69.1%; top 59.1% of its free rows (open) | tile 68.3%; top 62.6% of its free rows | release runs, `make utilization-check` |
+| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (missed) | tile 537,585 um2; top 5,127,806 um2 | tile 537,788 um2; top 5,090,880 um2 | release runs (sign-off goals) |
+| channels between tiles | at most 25 um | 20.16 um | 20.16 um | 20.16 um | `make floorplan-check` |
+| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% | tile 0.07%, top 0.41% | tile 0.09%, top 0.42% | release runs, runs/top_ir.rst |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
+| outline cap | 7 mm2 | 5.55 mm2 | 5.13 mm2 | 5.09 mm2 | doc/plan.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
+| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | release runs |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,973, 123,975 (open) | 19,167, 8,935, 123,937 (open) | 19,167, 8,870, 123,872 (open) | release runs (size group) |
 
 The stricter antenna deck stands in where sign-off's antenna check cannot see: sign-off does not
 follow a net across a tile's or an SRAM's edge, so `make antenna-strict` runs the kit's antenna
 deck, made stricter at run time, on the merged GDS of each level. It is our own check, not part of
-sign-off, and it does not run in CI (4 to 15 minutes a level). Its 1.1 top result is from the
-release build of commit `85d0d4a`.
+sign-off, and it does not run in CI (4 to 15 minutes a level). Its 1.1 and 1.2 results are from the
+release builds of commits `85d0d4a` (1.1) and `273143d` (1.2).
 
 ## Open
 
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
-release 1.1:
+release 1.2:
 
-- The top's cells fill 59.1% of its free rows against the specification's 62%. A 21-row south
-  strip would give about 62.5%, and it did not route (runs/top_derivative_floorplan.rst).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
-- Release 1.0's top die (5.55 mm2) misses the area goal, as recorded for that release under the
-  key `dentil_cgra-1.0:goals:die_area_um2`.
+- The older releases keep their misses, each under its own key: release 1.1's top fills 59.1% of its
+  free rows and release 1.0's 37% (`utilization_top_1.1`, `utilization_top_1.0`), and release 1.0's
+  top die (5.55 mm2) misses the area goal (`dentil_cgra-1.0:goals:die_area_um2`).
 
-Closed since release 1.0: the top's area goal (5.13 mm2 in 1.1), and the tile's output ports, which
-our layout check now times from sign-off's reference arrival with its port drivers sized for their
-loads (runs/tile_port_timing.rst; `west_data_out[4]` +0.232 ns in our check, +0.237 ns in sign-off).
+Closed in release 1.2: the top's utilization, 62.6% of its free rows with a 20-row south strip,
+after the global router's layer capacities were set from what detailed routing fills in the strip
+(runs/top_strip_demand.rst, runs/top_area_recovery.rst). Closed in 1.1: the top's area goal and the
+tile's output ports (runs/tile_port_timing.rst).
 
 Weak points that no check fails on, listed so they are not lost:
 
-- Release 1.1 holds thin margins: the tile's setup at +0.009 ns (sign-off) and the top's hold at the
-  fast corner at +0.004 ns (sign-off), +0.010 ns flat and +0.002 ns in the hand-off SDC read back.
-  The top's ECO repairs the core inputs against a 0.25 ns hold margin because flat timing counts the
-  port budgets from the mean arrival of every register, tiles included.
-- The derivative's south strip is the top's tightest place: its routing needs 22 rows, and one row
-  less did not converge. The first 40 um east corridor routed or not depending on the tile's views,
-  and the 60 um corridor was adopted for it.
-- Both global routes report overflow against their held-back capacity, which only the detailed
-  router resolves. The router's repair on extracted wires reads nominal wires at both corners, and
-  the ECO stage after it times the corners.
-- One control mutant of the top survives in both releases
+- The top's utilization stands 0.6 points over 62% (4,300 um2 of cells), and the cells are mostly
+  repair buffers that follow the layout, so a change that takes buffers out of the top can bring it
+  under 62% again. `make utilization-check` runs in CI and fails then.
+- The tile's setup margin in sign-off, +0.047 ns, is thinner than the 0.066 ns by which our flow
+  read the tile's register paths more pessimistically in runs/flow_signoff_correlation.rst. It is a
+  port path whose delay is mostly hold delay cells (runs/release_1_2.rst). Flat timing reads
+  +0.039 ns on the multiplier inside tile 3, and the hand-off SDC read back with the kit's own
+  libraries -0.179 ns on that path.
+- The 20-row south strip still overflows the global route's held capacity (4.3% of the die), which
+  the detailed router resolves in 6 passes; three arrangements of its placement were worse
+  (runs/top_area_recovery.rst). The configuration SRAMs' 64-bit read and write buses run along the
+  whole strip and are 40% of its long nets.
+- Sign-off's antenna check and the router's read nets into a tile's input differently: one strip net
+  read 206.82 in sign-off and 26.69 in the router's check. That net carries listed diodes; another
+  layout could put a different net over the limit, which only sign-off would show.
+- One control mutant of the top survives in every release
   (`g_strip[3].u_strip_stage.column_active` stuck at 1); the testbench sources are locked, and no
   other bench was added for it.
 - The top's IR run takes each tile's power from the tile's own bench, entered in the top's
   configuration, and sign-off's RTL check rests 103 of the tile's 7,464 compare points, all product
   bits, on random cycles.
 - The nets closest to the antenna limit cross hard-block edges: a gate inside `u_config_ram_1` at a
-  ratio of 199.2 and tile-to-tile links at about 196 on the stricter deck (runs/antenna_strict.rst).
+  ratio of 199.2 and tile-to-tile links at about 196 on the stricter deck in 1.1
+  (runs/antenna_strict.rst).
 
 ## Building and testing
 
@@ -128,14 +142,17 @@ and runs our own
 checks of the routed levels (`make layout-checks`): each level's layout check in every mode (timing
 gaps, constraints that match nothing, macros, supplies, unrouted nets, router violations, and negative
 slack that `signoff/pending` does not list), the slice-site check of the routed tile, the scan shift
-through every chain of the routed netlists, the clock measurement and flat timing. Last come the
+through every chain of the routed netlists, the clock measurement, flat timing and the top's
+utilization of its free rows (`make utilization-check`). Last come the
 equivalence proofs of both routed netlists, `signoff run --early` on each placed level and the
-floorplan check, and the other outline is placed at both levels and held to its floorplan targets
+floorplan check, and outline 1.1 is placed at both levels and held to its floorplan targets
 (`make other-outline`). On the build machine the whole run takes about twenty minutes.
 
 `make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
 of the top, in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
+`make strip-demand` counts the nets across the top's south strip by layer and group at global route
+and draws its congestion map (runs/top_strip_demand.rst).
 `make antenna-strict` checks the merged GDS of both levels with a stricter copy of the kit's antenna
 deck, which sign-off does not run (about 20 minutes, runs/antenna_strict.rst).
 
