@@ -151,15 +151,39 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log
 
-# Checks of the routed tile, in each mode and corner; a constraint that matches nothing shows as a warning in the log
+# Checks of the routed tile, in each mode and corner, with sign-off's cell libraries and with the kit's;
+# a constraint that matches nothing shows as a warning in the log
+CHECK_LIBS_signoff = $(SIGNOFF_LIBS)
+CHECK_LIBS_kit     = LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST)
 check-tile: $(TILE_DIR)/11_1_eco.odb flow/tile/check.tcl flow/parasitics.tcl scripts/layout_checks.tcl signoff/pending
-	@for mode in func bist shift; do for corner in slow fast; do \
-	    $(SIGNOFF_LIBS) TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc $(PNR_RUN) -threads $(TILE_THREADS) \
-	        -log $(TILE_DIR)/logs/check_$${mode}_$$corner.log flow/tile/check.tcl > /dev/null 2>&1; status=$$?; \
+	@for release in signoff kit; do for mode in func bist shift; do for corner in slow fast; do \
+	    name=$${mode}_$$corner$$( [ $$release = kit ] && echo _kit ); \
+	    if [ $$release = kit ]; then libs="$(CHECK_LIBS_kit)"; else libs="$(CHECK_LIBS_signoff)"; fi; \
+	    env $$libs LIBRARY_RELEASE=$$release TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc \
+	        $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/check_$$name.log flow/tile/check.tcl > /dev/null 2>&1; \
+	    status=$$?; \
 	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; \
-	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$${mode}_$$corner.txt; \
-	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$${mode}_$$corner.log; exit 1; }; \
-	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$${mode}_$$corner.log; then \
-	        echo "check-tile $$mode $$corner: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-tile $$mode $$corner: PASS"; \
-	done; done
+	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$name.txt; \
+	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$name.log; exit 1; }; \
+	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$name.log; then \
+	        echo "check-tile $$mode $$corner $$release libraries: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-tile $$mode $$corner $$release libraries: PASS"; \
+	done; done; done
+
+# Setup paths under 0.2 ns by class at the slow corner, with sign-off's cell libraries and with the kit's,
+# on our extraction and, once sign-off has run, on sign-off's own
+TILE_SIGNOFF_SPEF = $(BUILD)/signoff/dentil_tile/parasitics/slow_1p08V_125C.spef
+.PHONY: tile-path-classes
+tile-path-classes: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE)_slow.spef scripts/tile_path_classes.tcl
+	for release in signoff kit; do \
+	    if [ $$release = kit ]; then lib=$(KIT_LIB_SLOW); else lib=$(SIGNOFF_LIB_SLOW); fi; \
+	    for wires in ours signoff; do \
+	        spef=$(TILE_FINAL)/$(TILE)_slow.spef; [ $$wires = signoff ] && spef=$(TILE_SIGNOFF_SPEF); \
+	        [ -f $$spef ] || { echo "no $$spef, sign-off's wires left out"; continue; }; \
+	        LIB_SLOW=$$lib CLASS_STAGE=11_1_eco CLASS_WIRES=$$spef \
+	        CLASS_OUTPUT=$(TILE_DIR)/reports/path_classes_$${wires}_wires_$$release.tsv \
+	        $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/path_classes_$${wires}_$$release.log \
+	            scripts/tile_path_classes.tcl || exit 1; \
+	        cat $(TILE_DIR)/reports/path_classes_$${wires}_wires_$$release.tsv; \
+	    done; \
+	done

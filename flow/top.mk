@@ -130,15 +130,17 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 
 # Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
 check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
-	@for mode in func bist shift; do \
-	    $(TOP_ENV) $(SIGNOFF_LIBS) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
-	        -log $(TOP_DIR)/logs/check_$$mode.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
-	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$mode.log; exit 1; }; \
-	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$mode.txt; \
-	    if grep -E "not found|matches no" $(TOP_DIR)/logs/check_$$mode.log; then \
-	        echo "check-top $$mode: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-top $$mode: PASS"; \
-	done
+	@for release in signoff kit; do for mode in func bist shift; do \
+	    name=$$mode$$( [ $$release = kit ] && echo _kit ); \
+	    if [ $$release = kit ]; then libs="LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST)"; else libs="$(SIGNOFF_LIBS)"; fi; \
+	    env $(TOP_ENV) $$libs LIBRARY_RELEASE=$$release SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
+	        -log $(TOP_DIR)/logs/check_$$name.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
+	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$name.log; exit 1; }; \
+	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$name.txt; \
+	    if grep -E "not found|matches no" $(TOP_DIR)/logs/check_$$name.log; then \
+	        echo "check-top $$mode $$release libraries: a constraint matches nothing"; exit 1; fi; \
+	    echo "check-top $$mode $$release libraries: PASS"; \
+	done; done
 
 # Cells over the free rows of the routed top, by strip, against the specification's 62%. An outline
 # that misses it passes only with its row utilization_top_OUTLINE in signoff/pending.

@@ -20,3 +20,9 @@ SIGNOFF_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SIGNOFF_LIBS    = LIB_SLOW=$(SIGNOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                   LIB_TYP=$(SIGNOFF_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   LIB_FAST=$(SIGNOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The kit's own release, which a chip team times with: the ECO repairs against it as well as
+# against sign-off's copies, and the layout checks and flat timing read both
+KIT_LIB_SLOW   := $(LIB_SLOW)
+KIT_LIB_FAST   := $(LIB_FAST)
+export KIT_LIB_SLOW KIT_LIB_FAST

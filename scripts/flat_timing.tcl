@@ -1,12 +1,18 @@
-# Setup and hold across both levels by mode and corner, and the summary of the six sessions
+# Setup and hold across both levels by mode and corner, and the summary of the twelve sessions
 
 set modes {func bist shift}
-set corners {slow fast}
+# Corners with sign-off's cell libraries, then with the kit's own release
+set corners {slow fast kit_slow kit_fast}
 set pairs {0-1 1-2 2-3 3-4 4-5}
 set hops {0-2 1-3 2-4 3-5}
 
 if {![info exists ::env(FLAT_SUMMARY)] || $::env(FLAT_SUMMARY) ne "1"} {
     source [file join [file dirname [info script]] flat_design.tcl]
+    if {[info exists ::env(LIBRARY_RELEASE)] && $::env(LIBRARY_RELEASE) eq "kit"} {
+        set corner kit_$corner
+    } elseif {[info exists ::env(LIBRARY_RELEASE)] && $::env(LIBRARY_RELEASE) ne "signoff"} {
+        fail "LIBRARY_RELEASE is signoff or kit, not $::env(LIBRARY_RELEASE)"
+    }
 
     proc ns {seconds} { sta::time_sta_ui $seconds }
 
@@ -93,7 +99,7 @@ if {![info exists ::env(FLAT_SUMMARY)] || $::env(FLAT_SUMMARY) ne "1"} {
     exit 0
 }
 
-# Summary of the six sessions
+# Summary of the twelve sessions
 proc fail {message} {
     puts "error: $message"
     exit 1
@@ -149,14 +155,15 @@ foreach note [dict get $first notes] {
     }
 }
 lappend report "Clocks propagated, derates and uncertainty as the mode's SDC sets them. Slack in ns."
+lappend report "Corners slow and fast read sign-off's cell libraries, kit_slow and kit_fast the kit's own release."
 lappend report "Port delays count from the mean clock arrival of all the block's registers, the tiles' included."
 lappend report ""
-lappend report [format "%-6s %-5s %9s %11s %8s %9s %11s %8s" mode corner "setup WNS" "setup TNS" failing \
+lappend report [format "%-6s %-8s %9s %11s %8s %9s %11s %8s" mode corner "setup WNS" "setup TNS" failing \
     "hold WNS" "hold TNS" failing]
 foreach mode $modes {
     foreach corner $corners {
         set figures [dict get $results $mode $corner figures]
-        lappend report [format "%-6s %-5s %9.3f %11.3f %8d %9.3f %11.3f %8d" $mode $corner \
+        lappend report [format "%-6s %-8s %9.3f %11.3f %8d %9.3f %11.3f %8d" $mode $corner \
             [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures setup_failing] \
             [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures hold_failing]]
     }
@@ -182,7 +189,7 @@ proc pair_worst {links pair side} {
 }
 foreach {side title} {min "Worst hold on tile-to-tile links" max "Worst setup on tile-to-tile links"} {
     lappend report "$title (pairs of neighbours, hops across a feedthrough, the top to and from the tiles)"
-    set heading [format "%-6s %-5s" mode corner]
+    set heading [format "%-6s %-8s" mode corner]
     foreach pair [concat $pairs $hops] {
         append heading [format " %7s" $pair]
     }
@@ -191,7 +198,7 @@ foreach {side title} {min "Worst hold on tile-to-tile links" max "Worst setup on
     foreach mode $modes {
         foreach corner $corners {
             set links [dict get $results $mode $corner links]
-            set line [format "%-6s %-5s" $mode $corner]
+            set line [format "%-6s %-8s" $mode $corner]
             foreach pair [concat $pairs $hops] {
                 append line [format " %7s" [slack_of [pair_worst $links $pair $side]]]
             }
@@ -213,7 +220,7 @@ foreach mode $modes {
                 fail "no timed $check path in $mode $corner"
             }
             lassign $path slack start end
-            lappend report [format "  %-6s %-5s %-5s %8.3f  %s -> %s" $mode $corner $check $slack $start $end]
+            lappend report [format "  %-6s %-8s %-5s %8.3f  %s -> %s" $mode $corner $check $slack $start $end]
         }
     }
 }
@@ -259,9 +266,9 @@ foreach mode $modes {
             }
             if {$covered eq ""} {
                 incr open_misses
-                lappend lines [format "  %-5s %-6s %-5s %9.3f  not in %s" $check $mode $corner $wns $pending_file]
+                lappend lines [format "  %-5s %-6s %-8s %9.3f  not in %s" $check $mode $corner $wns $pending_file]
             } else {
-                lappend lines [format "  %-5s %-6s %-5s %9.3f  pending as %s: %s" $check $mode $corner $wns \
+                lappend lines [format "  %-5s %-6s %-8s %9.3f  pending as %s: %s" $check $mode $corner $wns \
                     $covered [dict get $pending $covered]]
             }
         }

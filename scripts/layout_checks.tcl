@@ -148,19 +148,24 @@ proc check_rules {report} {
 }
 
 # Negative slack fails unless the pending list holds the level's row for it
+# The kit's cell library release has rows of its own (setup_tile_kit).
 proc check_slack {level pending scenes} {
     set rows [pending_rows $pending]
+    set release [expr {[info exists ::env(LIBRARY_RELEASE)] ? $::env(LIBRARY_RELEASE) : "signoff"}]
+    if {$release ni {signoff kit}} {
+        error "LIBRARY_RELEASE is signoff or kit, not $release"
+    }
     foreach scene $scenes {
         foreach {kind delay} {setup max hold min} {
             set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
             if {$slack eq ""} continue
-            puts "worst $kind slack [format %.3f $slack] ns at $scene"
+            puts "worst $kind slack [format %.3f $slack] ns at $scene with the $release libraries"
             if {$slack >= 0} continue
-            set row "${kind}_$level"
+            set row [expr {$release eq "kit" ? "${kind}_${level}_kit" : "${kind}_$level"}]
             if {[dict exists $rows $row]} {
-                puts "pending: $kind slack [format %.3f $slack] ns at $scene is listed as $row"
+                puts "pending: $kind slack [format %.3f $slack] ns at $scene ($release libraries) is listed as $row"
             } else {
-                layout_fault "$kind slack [format %.3f $slack] ns at $scene, and signoff/pending has no row $row"
+                layout_fault "$kind slack [format %.3f $slack] ns at $scene with the $release libraries, and signoff/pending has no row $row"
             }
         }
     }
