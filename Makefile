@@ -124,11 +124,12 @@ other-outline:
 	env -u TILE_VIEWS -u TILE_LEF -u TILE_LIB -u TILE_LIB_FAST -u TILE_GDS \
 	    $(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
 
-# The whole sign-off of each level, the tile first so that the top's levels check has it. A run that
-# renews the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.
+# The whole sign-off of each level, the tile first so that the top's levels check has it, with our own
+# checks and the hand-off timing read-back. A run that renews the figures in runs/signoff.csv gives
+# SIGNOFF_FLAGS=--record.
 signoff: flow
 	status=0; \
-	$(MAKE) -k layout-checks equiv || status=1; \
+	$(MAKE) -k layout-checks equiv handoff-timing || status=1; \
 	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
 	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
 	exit $$status

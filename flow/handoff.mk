@@ -158,15 +158,34 @@ define handoff_level_check
 	    HANDOFF_PLACE=$(HANDOFF_CHECK)/$(1)_in_place.v $(HANDOFF_STA) scripts/handoff_model.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(Warning|Error)" $$log && status=1; \
 	    grep -E " view: |^FAIL" $$log || { echo "$(1) $$corner view: no result"; status=1; }; \
-	done; \
+	done;
+endef
+
+# Timing read-back: each level's hand-off netlist with its parasitics and the hand-off constraints of
+# every mode and corner, timed with the kit's own cell libraries as a chip team times the block.
+# Negative slack fails unless signoff/pending lists it.
+define handoff_level_timing
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
-	    log=$(HANDOFF_CHECK)/$(1)_$${mode}_$${corner}.log; \
-	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) \
-	    HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) $(HANDOFF_STA) scripts/handoff_netlist.tcl > $$log 2>&1 || status=1; \
+	    log=$(HANDOFF_TIMING)/$(1)_$${mode}_$${corner}.log; \
+	    LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) $(HANDOFF_STA) scripts/handoff_netlist.tcl \
+	        > $$log 2>&1 || status=1; \
 	    grep -E "^(Warning|Error)" $$log && status=1; \
-	    grep -E " registers, |^FAIL" $$log || { echo "$(1) $$mode $$corner: no result"; status=1; }; \
+	    grep -E " registers, |^FAIL|^pending|no row" $$log || { echo "$(1) $$mode $$corner: no result"; status=1; }; \
 	done; done;
 endef
+
+HANDOFF_TIMING = $(HANDOFF_WORK)/timing
+
+.PHONY: handoff-timing
+handoff-timing: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_netlist.tcl signoff/pending
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	@status=0; \
+	$(call handoff_level_timing,$(TILE)) \
+	$(call handoff_level_timing,$(TOP)) \
+	if [ $$status -eq 0 ]; then echo "HANDOFF TIMING PASS"; else echo "HANDOFF TIMING FAIL"; fi; \
+	exit $$status
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK)
@@ -174,6 +193,7 @@ handoff-check:
 	@status=0; \
 	$(call handoff_level_check,$(TILE)) \
 	$(call handoff_level_check,$(TOP)) \
+	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
 	exit $$status
 

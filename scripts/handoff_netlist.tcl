@@ -41,10 +41,38 @@ if {[string trim $setup] ne ""} {
 }
 
 set registers [llength [all_registers]]
+set slacks [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts [format "%s %s %s: %d instances, %d registers, setup %.3f ns, hold %.3f ns, %d unannotated drivers with loads" \
     $level $mode $corner [llength [get_cells -hierarchical *]] $registers \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $unannotated]
+    [dict get $slacks setup] [dict get $slacks hold] $unannotated]
 if {$unannotated > 0 || [string trim $setup] ne "" || $registers == 0} {
+    puts "FAIL $level $mode $corner"
+    exit 1
+}
+
+# Negative slack fails unless the pending list names it (handoff_setup_tile, handoff_hold_top)
+set pending {}
+set file [open signoff/pending]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> row]} { dict set pending $row 1 }
+}
+close $file
+set short [dict get {dentil_tile tile dentil_cgra top} $level]
+set missed 0
+foreach check {setup hold} {
+    set slack [dict get $slacks $check]
+    if {$slack >= 0} continue
+    set row handoff_${check}_$short
+    if {[dict exists $pending $row]} {
+        puts [format "pending: %s %s %s %s slack %.3f ns is listed as %s" $level $mode $corner $check $slack $row]
+    } else {
+        puts [format "%s %s %s: %s slack %.3f ns, and signoff/pending has no row %s" $level $mode $corner $check $slack $row]
+        incr missed
+    }
+}
+if {$missed} {
+    report_checks -path_delay max -digits 3
+    report_checks -path_delay min -digits 3
     puts "FAIL $level $mode $corner"
     exit 1
 }
