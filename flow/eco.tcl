@@ -60,15 +60,17 @@ proc timing_figures {} {
     return $figures
 }
 
-proc timing_closed {figures} {
-    expr {[side_fails $figures setup] == 0 && [side_fails $figures hold] == 0 && [side_fails $figures limits] == 0}
+# A level is closed when every scene meets hold, the limits and setup with the slack asked of it
+proc timing_closed {figures {setup_target 0.0}} {
+    expr {[side_fails $figures setup $setup_target] == 0 && [side_fails $figures hold] == 0 &&
+        [side_fails $figures limits] == 0}
 }
 
-# Scenes that miss setup, hold or limits
-proc side_fails {figures side} {
+# Scenes that miss setup, hold or limits; setup may be asked for more than zero
+proc side_fails {figures side {target 0.0}} {
     set count 0
     dict for {scene values} $figures {
-        if {$side eq "limits" ? [dict get $values limits] > 0 : [lindex [dict get $values $side] 0] < 0} {
+        if {$side eq "limits" ? [dict get $values limits] > 0 : [lindex [dict get $values $side] 0] < $target} {
             incr count
         }
     }
@@ -257,13 +259,14 @@ set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The stage
 # A closed level is passed on as it is. Otherwise each round repairs, legalizes and routes the
-# changes, and is judged on a new extraction, until every scene is met.
-proc eco_stage {level folder reports source stage top_layer margin} {
+# changes, and is judged on a new extraction, until every scene is met with setup_target in hand.
+# The level fails only where it misses zero.
+proc eco_stage {level folder reports source stage top_layer margin {setup_target 0.0}} {
     set report $reports/$stage.txt
     extract_corners
     set before [timing_figures]
 
-    if {[timing_closed $before]} {
+    if {[timing_closed $before $setup_target]} {
         write_eco_report $report $level $source 0 $before $before {} {} {}
         foreach kind {odb def} {
             file copy -force $folder/$source.$kind $folder/$stage.$kind
@@ -286,7 +289,7 @@ proc eco_stage {level folder reports source stage top_layer margin} {
             repair_design
         }
         # Sizing alone first, buffers only for what sizing leaves
-        if {[side_fails $figures setup] > 0} {
+        if {[side_fails $figures setup $setup_target] > 0} {
             set fixed {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down}
             repair_timing_in_place -setup -setup_margin $margin -skip_buffering {*}$fixed
             repair_timing_in_place -setup -setup_margin $margin {*}$fixed
@@ -302,7 +305,7 @@ proc eco_stage {level folder reports source stage top_layer margin} {
         puts "ECO round $round: [llength $nets] nets rerouted, $violations routing violations"
         extract_corners
         set figures [timing_figures]
-        if {[timing_closed $figures] || [llength $nets] == 0} break
+        if {[timing_closed $figures $setup_target] || [llength $nets] == 0} break
     }
     set rounds [expr {min($round, 3)}]
 
