@@ -1210,6 +1210,15 @@ whose own metal already uses more than half of the ratio of 200 gets a diode
 beside its pin before the global route (``flow/top/tile_diodes.tcl``, which reads
 the figures from the tile's view). Today that is ``scan_in[1]`` alone, six diodes.
 
+Sign-off's antenna check reads a net that enters a tile against the gates of the
+top alone, so it can see a ratio that the router's check does not. A net that
+crosses on Metal5 leaves each side of that crossing without diffusion until
+Metal5 is made, and in the first release 1.2 run the strip stage's
+``bist_pattern[9]`` read 206.82 in sign-off against 26.69 in the router's check.
+The top's route stage therefore puts a diode beside each gate of the top and
+beside each tile input on every net of the top that reaches a tile input and has
+wire on Metal5, and routes those nets again (``flow/top/route.tcl``).
+
 Both checks above read the abstract's figures, which sum a pin's metal on each
 layer however the router has split it. We therefore also check the merged GDS of
 each level with a stricter copy of the kit's antenna deck (``make

@@ -15,18 +15,42 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS)/9_route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1
 
-# Diodes on nets that sign-off reads over the antenna limit
-# Sign-off counts the Metal4 wire into a tile input against the other gates of the net, where the
-# router's check counts it against the tile's gate. In the first release 1.2 run the strip stage's
-# bist_pattern[9] net, which also feeds the next scan flop, read 206.82 on that flop's scan input
-# (at most 200) and 26.69 in the router's check, and with a diode at that flop the tile's own input
-# read 208.34, since the net's Metal5 bridge leaves each side without diffusion until Metal5. Each
-# such net gets a diode beside each gate of the top on it and below each tile input on it, on the
-# routed database, so that only that net is routed again.
-set signoff_antenna_nets {
-    {g_strip\[1\].u_strip_stage.bist_pattern\[9\]}
+# Diodes on the top's nets into tile inputs that climb to Metal5
+# Sign-off counts the wire into a tile input against the top's own gates on the net, where the
+# router's check counts it against the tile's gate behind the pin. A net that crosses on Metal5
+# leaves each side of that bridge without diffusion until Metal5 is made: in the first release 1.2
+# run the strip stage's bist_pattern[9] read 206.82 in sign-off (at most 200) and 26.69 in the
+# router's check. So every net of the top that reaches a tile input and has wire on Metal5 gets a
+# diode beside each gate of the top on it and beside each tile input on it, just outside the tile,
+# and only those nets are routed again.
+proc wire_layers {wire} {
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    return [dict keys $layers]
 }
+
 set block [ord::get_db_block]
+set bridged {}
+foreach tile [$block getInsts] {
+    if {![[$tile getMaster] isBlock] || [[$tile getMaster] getName] ne "dentil_tile"} continue
+    foreach iterm [$tile getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && "Metal5" in [wire_layers $wire]} {
+            dict set bridged [$net getName] $net
+        }
+    }
+}
+
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 global_route -start_incremental
 set locked {}
@@ -37,27 +61,33 @@ foreach inst [$block getInsts] {
     }
 }
 set net_diodes 0
-foreach name $signoff_antenna_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "no net $name for its antenna diode"
-    }
+dict for {name net} $bridged {
+    # The test signal trees are held against repair; a diode changes no timing that they rely on
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] - x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set y [expr {[[[$iterm getInst] getBBox] yMin] - [ord::microns_to_dbu 6]}]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set reach [ord::microns_to_dbu 6]
+            if {$y < [$box yMin] + [ord::microns_to_dbu 2]} {
+                set y [expr {[$box yMin] - $reach}]
+            } elseif {$x < [$box xMin] + [ord::microns_to_dbu 2]} {
+                set x [expr {[$box xMin] - $reach}]
+            } else {
+                set x [expr {[$box xMax] + $reach}]
+            }
         }
-        set inst [odb::dbInst_create $block $diode signoff_antenna_diode_$net_diodes]
-        [$inst findITerm A] connect $net
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        set diode_inst [odb::dbInst_create $block $diode bridge_antenna_diode_$net_diodes]
+        [$diode_inst findITerm A] connect $net
+        $diode_inst setLocation $x $y
+        $diode_inst setPlacementStatus PLACED
         incr net_diodes
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    $net setDoNotTouch $held
+    odb::dbWire_destroy [$net getWire]
 }
 detailed_placement
 foreach inst $locked {
@@ -67,7 +97,7 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/9_route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1
-puts "diodes on nets that sign-off reads over the antenna limit: $net_diodes"
+puts "nets into tile inputs on Metal5: [dict size $bridged], diodes on them: $net_diodes"
 
 # Antennas left on the routed wires
 # Each round of diodes reroutes the nets it touched.
