@@ -11,9 +11,11 @@ export TMPDIR ?= /tmp
 # Outline: 1.2 is the area recovery outline with a 20-row south strip, 1.1 the derivative with
 # tiles shaped to the memory column, 1.0 the first release's outline. Each has its own build
 # folder, sign-off output and pictures. TOP_ROUTING_ADJUSTMENT is the global router's capacity
-# held back on each layer of the top.
+# held back on each layer of the top. RELEASE names the sign-off levels (dentil_tile-1.3): outline
+# 1.2 builds release 1.3, and each earlier release is rebuilt from its own commit.
 OUTLINE ?= 1.2
 ifeq ($(OUTLINE),1.2)
+RELEASE         = 1.3
 TILE_BAND_ROWS  = 6
 TILE_LOGIC_ROWS = 6
 TOP_EAST_CORRIDOR = 60
@@ -23,6 +25,7 @@ IMAGES         ?= doc/images
 OTHER_OUTLINE   = 1.1
 else ifeq ($(OUTLINE),1.1)
 override BUILD := $(BUILD)/outline-1.1
+RELEASE         = 1.1
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 5
 TOP_EAST_CORRIDOR = 60
@@ -32,6 +35,7 @@ IMAGES         ?= doc/images/outline-1.1
 OTHER_OUTLINE   = 1.2
 else ifeq ($(OUTLINE),1.0)
 override BUILD := $(BUILD)/outline-1.0
+RELEASE         = 1.0
 TILE_BAND_ROWS  = 8
 TILE_LOGIC_ROWS = 0
 TOP_EAST_CORRIDOR = 40
@@ -43,7 +47,7 @@ else
 $(error OUTLINE is 1.0, 1.1 or 1.2, not $(OUTLINE))
 endif
 export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN TOP_ROUTING_ADJUSTMENT
-SIGNOFF_VARS = -D outline=$(OUTLINE) -D levels=$(BUILD)
+SIGNOFF_VARS = -D outline=$(OUTLINE) -D release=$(RELEASE) -D levels=$(BUILD)
 
 include flow/tile.mk
 include flow/top.mk
@@ -114,7 +118,7 @@ test: tools-check model-test cases-check bench coverage mutants fault-test four-
 # recorded sign-off figures
 power-sources: $(TOP_FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --outline $(OUTLINE) \
-	    --tile-mw $$(awk -F, '$$1 == "dentil_tile-$(OUTLINE)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
+	    --tile-mw $$(awk -F, '$$1 == "dentil_tile-$(RELEASE)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
 	    --output signoff/dentil_cgra_power_$(OUTLINE).toml
 
 # The other outline placed at both levels and held to its floorplan targets

@@ -1,11 +1,12 @@
 # Block top: sign-off configuration that follows the implementation
 include = ["signoff/dentil_cgra.limits.toml", "signoff/dentil_cgra_power_$outline.toml"]
-name = "dentil_cgra-$outline"
+name = "dentil_cgra-$release"
 design = "designs/dentil_cgra.json"
 
-# Outline and its build folder; make gives both (OUTLINE)
+# Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
 [vars]
-outline = "1.1"
+outline = "1.2"
+release = "1.3"
 levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out

@@ -1,11 +1,12 @@
 # Column tile: sign-off configuration that follows the implementation
 include = "signoff/dentil_tile.limits.toml"
-name = "dentil_tile-$outline"
+name = "dentil_tile-$release"
 design = "designs/dentil_tile.json"
 
-# Outline and its build folder; make gives both (OUTLINE)
+# Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
 [vars]
-outline = "1.1"
+outline = "1.2"
+release = "1.3"
 levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
