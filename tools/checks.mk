@@ -28,7 +28,9 @@ CHECK_TOP_NETLIST  ?= $(CHECKS_DIR)/levels/dentil_cgra.v
 
 export LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
 
-CHECK_PNR  = $(SIGNOFF_LIBS) CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+CHECK_PNR  = $(SIGNOFF_LIBS) $(CHECK_RUN)
+CHECK_KIT_PNR = LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) LIBRARY_RELEASE=kit $(CHECK_RUN)
+CHECK_RUN  = CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
              CHECK_TILE_ESTIMATE=$(CHECKS_DIR)/levels/dentil_tile_estimated.spef \
              CHECK_TOP_ESTIMATE=$(CHECKS_DIR)/levels/dentil_cgra_estimated.spef \
              $(PNR_RUN) -threads $(CHECKS_THREADS)
@@ -55,7 +57,8 @@ clock-report: check-levels
 	$(CHECK_FAST) CHECK_MODE=func $(CHECK_PNR) -log $(CHECKS_DIR)/logs/clock_fast.log scripts/clock_report.tcl || status=1; \
 	exit $$status
 
-# Setup and hold in every mode at both corners, then the summary against signoff/pending
+# Setup and hold in every mode at both corners with both cell library releases, then the summary against
+# signoff/pending
 flat-timing: check-levels
 	rm -rf $(CHECKS_DIR)/flat $(CHECKS_DIR)/flat_timing.txt
 	mkdir -p $(CHECKS_DIR)/flat
@@ -63,6 +66,10 @@ flat-timing: check-levels
 	    $(CHECK_SLOW) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_slow.log \
 	        scripts/flat_timing.tcl || exit 1; \
 	    $(CHECK_FAST) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_fast.log \
+	        scripts/flat_timing.tcl || exit 1; \
+	    $(CHECK_SLOW) CHECK_MODE=$$mode $(CHECK_KIT_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_slow.log \
+	        scripts/flat_timing.tcl || exit 1; \
+	    $(CHECK_FAST) CHECK_MODE=$$mode $(CHECK_KIT_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_fast.log \
 	        scripts/flat_timing.tcl || exit 1; \
 	done
 	FLAT_SUMMARY=1 $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_summary.log scripts/flat_timing.tcl
