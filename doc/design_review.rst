@@ -500,3 +500,56 @@ section, which the outline does not change; the release run covers them.
      - None: the derivative's section of the plan gives them, and the 1.2 rows
        change only the row numbers, which the section's table gives.
      - ``make slice-check``, ``make floorplan-check``
+
+Review of the release 1.3 timing changes
+----------------------------------------
+
+The first draft of release 1.3 also lowered the tile's link and feedthrough inputs to a minimum
+input delay of 0.0 ns (plan, Insertion and skew). That draft was reviewed by reading it against
+the requirements, the plan and the tile's constraints, and by timing the routed tile of that
+draft with each budget. The figures in the failing cases are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - A minimum output delay of 0.20 ns lets an output change 0.15 ns before the tile's
+       reference arrival (required time 0.563 + 0.050 - 0.200 = 0.413 ns at
+       ``east_ft_out[43]``, fast corner), not hold 0.20 ns after it. With inputs at 0.0 ns two
+       tiles that each meet their budgets could miss hold on a direct link by 0.30 ns, and the
+       tile's repair no longer saw 114 feedthrough captures that miss the -0.30 ns budget by up
+       to 0.056 ns.
+     - The inputs stay at -0.30 ns, which is the value the two budgets and the 0.15 ns between
+       adjacent clock pins give. The plan's sentence now states the output budget the right way
+       round, and that a feedthrough needs 0.15 ns.
+     - ``make check-tile`` in every mode with both cell library releases, and ``make
+       flat-timing`` (every link and hop at both corners)
+   * - T2
+     - medium
+     - The 0.15 ns between adjacent tile clock pins is a figure without derates. With 5% OCV on
+       the trunk branches that two neighbours do not share, tiles 3 and 4 differ by 0.074 ns
+       (pins at 0.644 and 0.673 ns, slow), and at the plan's own budgets (pins up to 2.8 ns) the
+       difference could reach 0.40 ns.
+     - None in the budgets: the measured 0.074 ns lies inside the 0.15 ns that the -0.30 ns
+       input budget allows, and flat timing times every link with the derates on both clock
+       paths. The plan's 2.8 ns budget is far above the 0.70 ns measured.
+     - ``make flat-timing`` and ``make clock-report`` at both corners
+   * - T3
+     - low
+     - The tile constraints' comment and the run record repeated the draft's derivation with a
+       feedthrough need of 0.25 ns.
+     - The constraints are back to release 1.2's, and the run record gives the right
+       derivation and keeps the draft as a dropped attempt (runs/tile_kit_libraries.rst).
+     - Reading the plan and the record
+
+The review also checked without fault the spread of register clock arrivals inside a tile
+against the mean-arrival reference, OCV inside the tiles, scan shift, the array's edges (the
+feeders into tile 0 and tile 5 into the collectors) and the antenna diodes, which only add load to
+a hold path.

@@ -671,10 +671,13 @@ skew against the caps. We plan no useful skew.
 
 The clock pins of adjacent tiles must arrive within 0.15 ns of each other.
 Links between tiles cross plain channels that take no delay cells, so a hold
-fix must sit inside the tile. The tile's constraints let each link and feedthrough
-input change 0.30 ns before the tile's own clock edge (a minimum input delay of
--0.30 ns), which makes the tile pad its inputs, and they require each link
-and feedthrough output to hold for 0.20 ns after it.
+fix must sit inside the tile. Each link and feedthrough output has a minimum
+output delay of 0.20 ns, so with the 0.05 ns hold uncertainty it may change
+0.15 ns before the tile's own clock edge at the earliest. A neighbour's clock
+pin arrives up to 0.15 ns before ours, so each link and feedthrough input may
+change 0.30 ns before our edge (a minimum input delay of -0.30 ns), which makes
+the tile pad its inputs. A feedthrough, which has no register, must take
+0.15 ns at the fast corner.
 
 Both insertion and skew are measured at both corners, to all flop and SRAM
 clock pins, by ``scripts/clock_report.tcl`` on the routed databases of both
