@@ -1219,8 +1219,10 @@ crosses on Metal5 leaves each side of that crossing without diffusion until
 Metal5 is made, and in the first release 1.2 run the strip stage's
 ``bist_pattern[9]`` read 206.82 in sign-off against 26.69 in the router's check.
 The top's route stage therefore puts a diode beside each gate of the top and
-beside each tile input on every net of the top that reaches a tile input and has
-wire on Metal5, and routes those nets again (``flow/top/route.tcl``).
+beside each tile input on every net of the top that reaches a tile input, feeds
+a gate of the top and has wire on Metal5, and routes those nets again
+(``flow/top/route.tcl``). A net with no gate of the top gives sign-off nothing to
+count against, and the stricter deck below reads it whole.
 
 Both checks above read the abstract's figures, which sum a pin's metal on each
 layer however the router has split it. We therefore also check the merged GDS of

@@ -20,9 +20,10 @@ detailed_route -output_drc $::env(REPORTS)/9_route_drc.rpt -bottom_routing_layer
 # router's check counts it against the tile's gate behind the pin. A net that crosses on Metal5
 # leaves each side of that bridge without diffusion until Metal5 is made: in the first release 1.2
 # run the strip stage's bist_pattern[9] read 206.82 in sign-off (at most 200) and 26.69 in the
-# router's check. So every net of the top that reaches a tile input and has wire on Metal5 gets a
-# diode beside each gate of the top on it and beside each tile input on it, just outside the tile,
-# and only those nets are routed again.
+# router's check. So every net of the top that reaches a tile input, feeds a gate of the top and
+# has wire on Metal5 gets a diode beside each gate of the top on it and beside each tile input on
+# it, just outside the tile, and only those nets are routed again. A net with no gate of the top
+# gives sign-off no gate to count against; the stricter antenna deck reads those on the merged GDS.
 proc wire_layers {wire} {
     set layers {}
     set decoder [odb::dbWireDecoder]
@@ -44,8 +45,12 @@ foreach tile [$block getInsts] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set gates 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { incr gates }
+        }
         set wire [$net getWire]
-        if {$wire ne "NULL" && "Metal5" in [wire_layers $wire]} {
+        if {$gates > 0 && $wire ne "NULL" && "Metal5" in [wire_layers $wire]} {
             dict set bridged [$net getName] $net
         }
     }
