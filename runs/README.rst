@@ -81,6 +81,11 @@ top_area_recovery, outline 1.2            top       ECO         +0.039 ns  0    
 release_1_2, first run                    top       sign-off    +0.180 ns  0          +0.046 f   ..        0      418,981   c336aac
 release_1_2                               tile      sign-off    +0.047 ns  0          +0.070 f   ..        0      367,454   273143d
 release_1_2                               top       sign-off    +0.180 ns  0          +0.046 f   ..        0      418,992   273143d
+tile_kit_libraries, 1.2 on 0.1.4          tile      det. route  -0.100 ns  ..         ..         ..        ..     367,454   a672b80
+tile_kit_libraries, A                     tile      ECO         0.000 ns   0          +0.055 f   ..        0      ..        ..
+tile_kit_libraries, B                     tile      glob. rte   -0.291 ns  -10.7 ns   ..         1,534     ..     365,371   ..
+tile_kit_libraries, C                     tile      ECO         +0.032 ns  0          +0.017 f   1,845     0      369,031   ..
+tile_kit_libraries, D                     tile      ECO         +0.026 ns  0          ..         1,134     0      367,113   ..
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -112,6 +117,11 @@ capacity at global route; each ran in a build folder of its own with the outline
 command line. The tile's sign-off row there is run t20-slack (slack and electrical groups only). B
 and D stopped before detailed routing, B in the clock tree stage and D at global route; their hold
 is with ideal clocks. The first release_1_2 run failed only sign-off's antenna group, on one net.
+The tile_kit_libraries rows read the kit's cell library release (0.1.4): the first on sign-off's own
+extraction of the 1.2 tile (rebuilt at a672b80, the release 1.2 layout), the others the ECO stage's
+own reading of attempts A to D, each in a build folder of its own with the flow as it stood then.
+Their overflow is the global route's after repair. C became release 1.3, and D was dropped after a
+review (runs/tile_kit_libraries.rst).
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 
