@@ -40,9 +40,7 @@ set gates [get_cells -quiet [setting SYNTH_KEEP {*u_clock_gate.u_cell}]]
 if {[llength $gates] == 0} { error "no clock gate matches [setting SYNTH_KEEP {*u_clock_gate.u_cell}]" }
 set_dont_touch $gates
 
-# The multiplier sets the tile's clock. Built for speed, its worst path read 0.35 ns faster after
-# layout with the kit's cell libraries, for 2% more cell area.
-synthesize -effort high -goal speed -stages $out/stages
+synthesize -stages $out/stages
 report_results
 report_checks -path_count 5
 write_netlist $out/$top.v
