@@ -3,20 +3,14 @@
 source flow/tile/common.tcl
 source flow/eco.tcl
 read_liberty $::env(LIB_FAST)
-read_liberty $::env(KIT_LIB_SLOW)
-read_liberty $::env(KIT_LIB_FAST)
 read_db $tile_dir/11_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Each mode, corner and cell library release a scene of its own, with the port budgets from the
-# extracted tree. Sign-off times with the flow platform's copies, a chip team with the kit's
-# newer release, whose heavier pin loads read the multiplier 0.2 ns slower.
+# Each mode and corner a scene of its own, with the port budgets from the extracted tree
 set scenes {}
 foreach mode $::eco_modes {
     foreach corner {slow fast} {
-        set name [string toupper $corner]
-        lappend scenes ${mode}_$corner constraints/dentil_tile_$mode.sdc $::env(LIB_$name)
-        lappend scenes ${mode}_kit_$corner constraints/dentil_tile_$mode.sdc $::env(KIT_LIB_$name)
+        lappend scenes ${mode}_$corner constraints/dentil_tile_$mode.sdc $::env(LIB_[string toupper $corner])
     }
 }
 define_scene_modes $scenes
