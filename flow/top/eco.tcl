@@ -6,7 +6,16 @@ source [file dirname [info script]]/../eco.tcl
 read_db $::env(RESULTS)/9_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
-define_mode_scenes constraints/dentil_cgra_%s.sdc $corner_views
+
+# Each mode and corner with sign-off's cell libraries and with the kit's newer release
+read_liberty $::env(KIT_LIB_SLOW)
+read_liberty $::env(KIT_LIB_FAST)
+set eco_views $corner_views
+foreach corner {slow fast} {
+    set views [dict get $corner_views $corner]
+    dict set eco_views kit_$corner [lreplace $views 0 0 $::env(KIT_LIB_[string toupper $corner])]
+}
+define_mode_scenes constraints/dentil_cgra_%s.sdc $eco_views
 
 # Hold margin on the core clock's inputs
 # Flat timing counts the block's port budgets from the mean clock arrival of every register, the
@@ -30,4 +39,6 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-eco_stage top $::env(RESULTS) $::env(REPORTS) 9_route 9_1_eco Metal5 0.02
+# Setup is closed with 0.03 ns in hand: the final extraction read the reset's recovery paths to the
+# east strip 0.025 ns worse than the stage's own last reading in the first release 1.3 build.
+eco_stage top $::env(RESULTS) $::env(REPORTS) 9_route 9_1_eco Metal5 0.05 0.03
