@@ -324,7 +324,10 @@ What was not checked
   The nets closest to the limit cross those edges (199.2 inside a configuration
   SRAM).
 * The thinnest margins are the tile's setup, +0.047 ns in sign-off on a port
-  path, and +0.039 ns in flat timing on the multiplier of tile 3. The tile's
-  hand-off SDC, read back with the kit's own cell libraries, gives -0.179 ns on
-  that multiplier path; sign-off and flat timing read the flow platform's copies
-  of the libraries (runs/release_1_2.rst).
+  path, and +0.039 ns in flat timing on the multiplier of tile 3. Sign-off reads
+  the flow platform's copies of the cell libraries (release 0.1.3). Timed with
+  the kit's own release (0.1.4), as ``make handoff-timing`` reads the hand-off
+  views back, the tile misses setup by 0.179 ns on that multiplier path, so a
+  chip timed with the kit's libraries sees this block fail at 155 MHz by that
+  much. The miss is listed in signoff/pending, and its cause and the attempts
+  on it are in runs/tile_kit_libraries.rst and runs/release_1_3.rst.

@@ -2,6 +2,25 @@
 Dentil-CGRA releases
 ====================
 
+Release 1.3 (not made)
+======================
+
+A release 1.3 was to keep the 1.2 outline with a tile synthesized for speed and an ECO stage that
+repairs with both the sign-off copies of the cell libraries and the kit's own release, so that the
+tile also meets timing on the kit's libraries (runs/tile_kit_libraries.rst). The tile closed and
+signed off, but its top did not finish its detailed route and ECO in the time left, so 1.2 stays
+the release (runs/release_1_3.rst). The flow since then builds release 1.2's tile, and adds:
+
+* ``make check-tile``, ``make check-top`` and ``make flat-timing`` time every mode and corner with
+  both library releases, and ``make handoff-timing`` reads the hand-off views back with the kit's
+  and runs in ``make signoff``. On 1.2's tile the kit's release misses setup by 0.179 ns, listed in
+  signoff/pending.
+* ``make tile-path-classes`` lists the tile's setup paths under 0.2 ns by class.
+* The top's antenna diodes follow a rule instead of one named net (plan, Antennas), and the top's
+  ECO repairs in every mode and corner with both library releases and closes setup with 0.03 ns in
+  hand. With the diodes the top's reset recovery to the west feeders read -0.040 ns with the kit's
+  libraries, which that ECO closes. The top therefore differs from the released one in those cells.
+
 Release 1.2
 ===========
 

@@ -86,6 +86,8 @@ tile_kit_libraries, A                     tile      ECO         0.000 ns   0    
 tile_kit_libraries, B                     tile      glob. rte   -0.291 ns  -10.7 ns   ..         1,534     ..     365,371   ..
 tile_kit_libraries, C                     tile      ECO         +0.032 ns  0          +0.017 f   1,845     0      369,031   ..
 tile_kit_libraries, D                     tile      ECO         +0.026 ns  0          ..         1,134     0      367,113   ..
+release_1_3 attempt                       tile      sign-off    +0.043 ns  0          +0.072 f   ..        0      369,045   3a42d2b
+release_1_3 attempt                       top       ECO         -0.811 ns  -17.17 ns  -0.141 f   15,635    11     ..        ..
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -120,8 +122,10 @@ is with ideal clocks. The first release_1_2 run failed only sign-off's antenna g
 The tile_kit_libraries rows read the kit's cell library release (0.1.4): the first on sign-off's own
 extraction of the 1.2 tile (rebuilt at a672b80, the release 1.2 layout), the others the ECO stage's
 own reading of attempts A to D, each in a build folder of its own with the flow as it stood then.
-Their overflow is the global route's after repair. C became release 1.3, and D was dropped after a
-review (runs/tile_kit_libraries.rst).
+Their overflow is the global route's after repair. D was dropped after a review
+(runs/tile_kit_libraries.rst). The release_1_3 rows are the attempt at a release with C: its tile's
+sign-off, and its top's ECO stage with the timing it started from and the violations its detailed
+route still had when it was stopped.
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

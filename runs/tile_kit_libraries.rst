@@ -6,7 +6,7 @@ Liberty (release 0.1.3). The kit installs release 0.1.4, whose pin capacitance r
 so every late load reads heavier, and a chip team will time the block with it. Release 1.2 signed
 off the tile at +0.047 ns, but the hand-off views read back with the kit's libraries gave
 -0.179 ns on a multiplier path. This record finds where the tile's time goes on both releases,
-which stage of our flow saw a lighter load than sign-off, and what was changed for release 1.3.
+which stage of our flow saw a lighter load than sign-off, and what was tried for release 1.3.
 
 Paths by class on the 1.2 tile
 ------------------------------
@@ -175,4 +175,6 @@ met 0.0 ns could miss hold on a direct link by 0.30 ns. Flat timing passed only 
 paths are longer than their budgets. D was dropped and the budgets stay at -0.30 ns
 (doc/design_review.rst, Review of the release 1.3 timing changes).
 
-C is release 1.3, with the ECO of A at both levels.
+C closed the tile on both releases, and its tile signed off (+0.0425 ns setup, +0.0718 ns hold),
+but the top rebuilt around it did not finish its detailed route and ECO in time for a release, so
+release 1.2 stays and the miss stays listed (runs/release_1_3.rst).

@@ -24,18 +24,24 @@ review or a failing test, named in its commit, and none has been made.
 
 Three outlines are built from the frozen RTL by the same scripts, and `make OUTLINE=1.0`, `1.1` or
 `1.2` selects one. Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for
-the older ones), sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.2` and so on) and pictures
-(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`).
+the older ones), sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.2` and so on, set by `RELEASE`)
+and pictures (`doc/images/outline-1.0/`, `doc/images/outline-1.1/`).
 
 | release | outline | tile | top | commit | record |
 |---|---|---|---|---|---|
 | 1.0 | as frozen with the RTL | 846.72 x 635.04 um | 6,920.16 x 801.36 um | `7b6a5ed` | runs/release_1_0.rst |
 | 1.1 | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
 | 1.2 (default) | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
+| 1.3 (not made) | as 1.2, tile synthesized for speed and closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3a42d2b` | runs/release_1_3.rst |
 
-Since release 1.2 the flow keeps the tile's scan port buffers and puts antenna diodes on one strip
-net at every outline, so a rebuilt 1.0 or 1.1 differs in those cells from its release; each
-release's figures are those of its own commit.
+Release 1.2 stays the release. The 1.3 tile closed timing with the kit's own cell libraries and
+signed off, but its top's detailed route took over 40 minutes and its ECO's route did not converge,
+so no release run finished (runs/release_1_3.rst). The default flow builds release 1.2's tile. Its
+top now takes antenna diodes by rule and an ECO that repairs with both cell library releases, so it
+differs from the released top in those cells (runs/release_1_3.rst, What stays). Since release 1.2 the flow keeps the tile's
+scan port buffers and adds antenna diodes to the top, so a rebuilt 1.0 or 1.1 differs in those cells
+from its release. Each release's figures are those of its own commit, and a release is rebuilt by
+checking out that commit.
 
 Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
 and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
@@ -49,9 +55,14 @@ the specification's 62% (`make utilization-check`). Release 1.1 passed sign-off 
 missed the area goal. Every figure below is from the release runs unless the last column names
 another run; the 1.2 figures come from the build of commit `273143d`.
 
+Our layout checks, flat timing and the hand-off read-back now time both levels with sign-off's copies
+of the cell libraries (release 0.1.3) and with the kit's own (0.1.4). With the kit's release the 1.2
+tile misses setup by 0.179 ns on a multiplier path, which stays open in signoff/pending.
+
 | target (specification) | limit | release 1.0 | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|---|
 | core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns; flat +0.113 ns | tile +0.009 ns, top +0.167 ns; flat +0.117 ns | tile +0.047 ns, top +0.180 ns; flat +0.039 ns | release runs, `make flat-timing` |
+| setup with the kit's cell libraries (0.1.4), slow corner | WNS >= 0 | .. | tile -0.043 ns (hand-off read-back) | tile -0.179 ns, top +0.158 ns; flat -0.179 ns (open) | `make check-tile`, `make check-top`, `make flat-timing`, `make handoff-timing` |
 | hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more | tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more | tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more | release runs, `make flat-timing` |
 | APB clock | 20 ns | met in every mode | met in every mode | met in every mode | release runs (sign-off slack group) |
 | insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | 2.88 ns slow, 1.23 ns fast | 2.50 ns slow, 1.08 ns fast | `make clock-report` |
@@ -84,6 +95,13 @@ release builds of commits `85d0d4a` (1.1) and `273143d` (1.2).
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
 release 1.2:
 
+- Setup with the kit's cell libraries: the 1.2 tile reads -0.179 ns on the multiplier of
+  `g_row[3]` in our check, flat timing and the hand-off read-back (-0.100 ns on sign-off's own
+  wires), under the rows `setup_tile_kit`, `flat_setup_func_kit_slow`, `flat_setup_bist_kit_slow`
+  and `handoff_setup_tile`. The cause is in runs/tile_kit_libraries.rst: the multiplier is 28 cells
+  deep, and the flow's route stage and ECO each repaired on a lighter load than sign-off's. Built
+  for speed and closed by an ECO on both releases, the tile read +0.032 ns and signed off (attempt
+  C), but its top did not finish routing in time for a release (runs/release_1_3.rst).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
@@ -103,16 +121,19 @@ Weak points that no check fails on, listed so they are not lost:
   under 62% again. `make utilization-check` runs in CI and fails then.
 - The tile's setup margin in sign-off, +0.047 ns, is thinner than the 0.066 ns by which our flow
   read the tile's register paths more pessimistically in runs/flow_signoff_correlation.rst. It is a
-  port path whose delay is mostly hold delay cells (runs/release_1_2.rst). Flat timing reads
-  +0.039 ns on the multiplier inside tile 3, and the hand-off SDC read back with the kit's own
-  libraries -0.179 ns on that path.
+  port path whose delay is mostly hold delay cells (runs/release_1_2.rst). Those cells serve other
+  branches of the same nets, behind the input buffers that the flow holds as they are or ahead of a
+  register's branch to its port, not the ports' own budgets, which were checked against flat timing
+  and kept (runs/tile_kit_libraries.rst).
 - The 20-row south strip still overflows the global route's held capacity (4.3% of the die), which
   the detailed router resolves in 6 passes; three arrangements of its placement were worse
   (runs/top_area_recovery.rst). The configuration SRAMs' 64-bit read and write buses run along the
   whole strip and are 40% of its long nets.
 - Sign-off's antenna check and the router's read nets into a tile's input differently: one strip net
-  read 206.82 in sign-off and 26.69 in the router's check. That net carries listed diodes; another
-  layout could put a different net over the limit, which only sign-off would show.
+  read 206.82 in sign-off and 26.69 in the router's check in release 1.2. The top's route stage now
+  puts diodes on every net of that kind by rule (58 nets and 121 diodes in the default build), but
+  the rule's premise, that a Metal5 crossing is what leaves a side without diffusion, rests on that
+  one net, and only sign-off and the stricter deck would show a net of another kind.
 - One control mutant of the top survives in every release
   (`g_strip[3].u_strip_stage.column_active` stuck at 1); the testbench sources are locked, and no
   other bench was added for it.
@@ -139,18 +160,23 @@ generated golden signature and test vectors equal what their generators write, r
 both levels, the stuck-fault test and the four-state reset runs. It then builds both levels at full
 size through detailed routing and the ECO stage, with their GDS and the tile's views (`make flow`),
 and runs our own
-checks of the routed levels (`make layout-checks`): each level's layout check in every mode (timing
+checks of the routed levels (`make layout-checks`): each level's layout check in every mode, with
+sign-off's copies of the cell libraries and with the kit's own release (timing
 gaps, constraints that match nothing, macros, supplies, unrouted nets, router violations, and negative
 slack that `signoff/pending` does not list), the slice-site check of the routed tile, the scan shift
-through every chain of the routed netlists, the clock measurement, flat timing and the top's
+through every chain of the routed netlists, the clock measurement, flat timing with both library
+releases and the top's
 utilization of its free rows (`make utilization-check`). Last come the
 equivalence proofs of both routed netlists, `signoff run --early` on each placed level and the
 floorplan check, and outline 1.1 is placed at both levels and held to its floorplan targets
 (`make other-outline`). On the build machine the whole run takes about twenty minutes.
 
-`make signoff` rebuilds both levels and runs every check and then the whole sign-off of the tile and
-of the top, in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
+`make signoff` rebuilds both levels and runs every check, the hand-off timing read-back with the
+kit's cell libraries (`make handoff-timing`) and then the whole sign-off of the tile and of the top,
+in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
+`make tile-path-classes` lists the tile's setup paths under 0.2 ns by class, with both library
+releases (runs/tile_kit_libraries.rst).
 `make strip-demand` counts the nets across the top's south strip by layer and group at global route
 and draws its congestion map (runs/top_strip_demand.rst).
 `make antenna-strict` checks the merged GDS of both levels with a stricter copy of the kit's antenna
