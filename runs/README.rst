@@ -88,6 +88,7 @@ tile_kit_libraries, C                     tile      ECO         +0.032 ns  0    
 tile_kit_libraries, D                     tile      ECO         +0.026 ns  0          ..         1,134     0      367,113   ..
 release_1_3 attempt                       tile      sign-off    +0.043 ns  0          +0.072 f   ..        0      369,045   3a42d2b
 release_1_3 attempt                       top       ECO         -0.811 ns  -17.17 ns  -0.141 f   15,635    11     ..        ..
+release_1_3, default build                top       sign-off    +0.176 ns  0          +0.059 f   ..        0      421,090   bf51909
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -125,7 +126,8 @@ own reading of attempts A to D, each in a build folder of its own with the flow 
 Their overflow is the global route's after repair. D was dropped after a review
 (runs/tile_kit_libraries.rst). The release_1_3 rows are the attempt at a release with C: its tile's
 sign-off, and its top's ECO stage with the timing it started from and the violations its detailed
-route still had when it was stopped.
+route still had when it was stopped. The default build row is the sign-off of the flow as it landed,
+whose top failed only the record group (runs/release_1_3.rst).
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

@@ -94,6 +94,21 @@ What stays
   diodes, the reset's recovery path from ``u_core_reset`` to the west feeders read -0.040 ns with
   the kit's libraries after release 1.2's ECO; this ECO left +0.147 ns with sign-off's libraries
   and +0.042 ns with the kit's, and hold at +0.062 ns and +0.055 ns at the fast corner.
+* The default build (this flow at commit ``bf51909``, in a folder of its own) was signed off at both
+  levels without ``--record``. The tile is release 1.2's and passed
+  (``SIGNOFF PASS dentil_tile-1.2: 29 passed``). The top passed every group but ``record``, which
+  compares its figures with those recorded for release 1.2::
+
+      PASS  antenna      1 of 1 items passed, 104 s
+      PASS  slack        69 of 69 items passed, 243 s
+      PASS  drc          3 of 3 items passed, 2198 s
+      FAIL  record       18 of 19 items passed, 0 s
+              fail excepted_endpoints: 4028, recorded as 4016 (within 0.02)
+      SIGNOFF FAIL dentil_cgra-1.2 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+  Its setup is +0.176 ns (slow corner) and its hold +0.059 ns (fast corner), with 421,090 um2 of
+  cells and 186.3 mW. The record's miss is listed in signoff/pending, since the recorded figures
+  stay those of the release.
 * The tile's ECO went back to release 1.2's, since a tile closed on both releases changes the views
   that the top is placed by, and the top around attempt C did not route in time.
 

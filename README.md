@@ -102,6 +102,9 @@ release 1.2:
   deep, and the flow's route stage and ECO each repaired on a lighter load than sign-off's. Built
   for speed and closed by an ECO on both releases, the tile read +0.032 ns and signed off (attempt
   C), but its top did not finish routing in time for a release (runs/release_1_3.rst).
+- The default build's top, with the antenna rule's diodes and the ECO on both library releases,
+  passes every sign-off group but `record`, whose excepted endpoints (4,028) differ from the 4,016
+  recorded for release 1.2 (`dentil_cgra-1.2:record:excepted_endpoints`, runs/release_1_3.rst).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
