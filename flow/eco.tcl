@@ -302,9 +302,17 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         set nets [dict get [layout_changes $start [layout_snapshot]] nets]
         set violations [route_changes $nets $top_layer $reports/${stage}_drc.rpt]
         set rerouted [lsort -unique [concat $rerouted $nets]]
-        puts "ECO round $round: [llength $nets] nets rerouted, $violations routing violations"
         extract_corners
         set figures [timing_figures]
+        set worst {}
+        foreach side {setup hold} {
+            set values {}
+            dict for {scene entry} $figures {
+                lappend values [lindex [dict get $entry $side] 0]
+            }
+            lappend worst $side [format %.3f [tcl::mathfunc::min {*}$values]]
+        }
+        puts "ECO round $round: [llength $nets] nets rerouted, $violations routing violations, worst $worst"
         if {[timing_closed $figures $setup_target] || [llength $nets] == 0} break
     }
     set rounds [expr {min($round, 3)}]

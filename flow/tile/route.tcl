@@ -18,11 +18,13 @@ global_route -allow_congestion
 route_in_detail $::env(TILE_ROUTE_SECONDS) -output_drc $tile_dir/reports/11_route_drc.rpt -verbose 1
 
 # Setup and hold on extracted wires, at both corners, with the port budgets from the routed tree
-# The repair reads nominal wires at both corners, and larger setup margins only ended its rounds sooner
+# The repair reads nominal wires at both corners, and larger setup margins only ended its rounds sooner.
+# Hold keeps 0.03 ns in hand here: with 0.05 ns the repair undid a round that took the kit's setup
+# from -0.202 to -0.114 ns because it left hold at 0.043 ns; the ECO repairs hold at every corner.
 extract_corners
 read_port_budgets
 set_dont_touch [get_cells input*]
-repair_on_extracted_wires 0.05 0.05 $rules
+repair_on_extracted_wires 0.05 0.03 $rules
 
 # Rings of wire left by the router; one that stays is no open, and the layout check lists it
 puts "rings or markers left: [open_wire_rings]"

@@ -35,7 +35,8 @@ if {$port_margin > 0} {
     }
 }
 
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+# Clock trunk nets on Metal3 to Metal5, as at the global route
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

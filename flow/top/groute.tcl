@@ -24,7 +24,11 @@ global_connect
 # under a tenth, since the cells' pins and rails take it. Metal2 is held back most, where the pins
 # crowd it. The tiles keep Metal1 to Metal4 inside their outline, so over them only Metal5 is open
 # to the top.
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+# The clock's trunk nets (those that reach no register or macro clock pin) keep to Metal3 to Metal5.
+# With Metal1 open to them, the trunk under tiles 0 to 2 was led 3.5 mm round the full south strip,
+# over 550 um of it on Metal1, and came 1.1 ns late at the fast corner: the tiles' clock pins moved
+# 1.6 ns apart and hold repair added 1,435 buffers to the strip, which then did not route.
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 foreach {layer adjustment} $::env(TOP_ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
