@@ -6,7 +6,7 @@ design = "designs/dentil_cgra.json"
 # Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
 [vars]
 outline = "1.2"
-release = "1.2"
+release = "1.3"
 levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
