@@ -7,28 +7,43 @@ set out $::env(HANDOFF_OUT)
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
-# Mean clock arrival at the registers, midway between early and late, which the budgets count from
+# Mean clock arrival at the registers, for the header
 set arrival {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     dict set arrival $name [mean_clock_arrival $name]
 }
 
+# The reference register's own clock arrival, late and early, as the timer counts a budget with a
+# reference pin: a maximum delay from its late arrival and a minimum delay from its early one.
+# Budgets written from the midway arrival differ from sign-off's by half the derates' spread (0.105 ns
+# on the tile at the slow corner): stricter at the outputs and looser at the inputs, on both sides.
+proc reference_pin_arrival {pin side} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no rising arrival of a clock at $pin:\n$text"
+    }
+    return [expr {$side eq "max" ? $late : $early}]
+}
+
 set raw $out.raw
 write_sdc -digits 4 $raw
 
-# Port delays against a reference register become plain delays from the clock port: the mean
-# arrival is added to an input's budget and taken from an output's.
-set pattern {^(set_(input|output)_delay) (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\](.*) -reference_pin \[get_pins \{[^\}]+\}\](.*)$}
+# Port delays against a reference register become plain delays from the clock port: the reference
+# register's arrival on the delay's side is added to an input's budget and taken from an output's.
+set pattern {^(set_(input|output)_delay) (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\](.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$}
 set input [open $raw]
 set lines [split [read $input] "\n"]
 close $input
 set body {}
 set rewritten 0
 foreach line $lines {
-    if {[regexp $pattern $line -> command kind value clock before after]} {
-        set mean [dict get $arrival $clock]
-        set value [expr {$kind eq "input" ? $value + $mean : $value - $mean}]
+    if {[regexp $pattern $line -> command kind value clock before pin after]} {
+        if {![regexp -- {-(max|min)} "$before $after" -> side]} {
+            error "no -max or -min in: $line"
+        }
+        set reference [reference_pin_arrival [get_pins $pin] $side]
+        set value [expr {$kind eq "input" ? $value + $reference : $value - $reference}]
         set line [format "%s %.4f -clock \[get_clocks {%s}\]%s%s" $command $value $clock $before $after]
         incr rewritten
     }
@@ -45,8 +60,10 @@ set output [open $out w]
 set mode [lindex [split [file rootname [file tail $mode_sdc]] _] end]
 puts $output "# $level, $mode mode at the $corner corner"
 puts $output "# Written by the timer from the block's own constraints on the routed database. Port delays"
-puts $output "# count from the clock edge at the block's clock port: the mean clock arrival at the registers"
-puts $output "# is added to each input budget and taken from each output budget."
+puts $output "# count from the clock edge at the block's clock port: the clock arrival at the reference"
+puts $output "# register (the one nearest the mean arrival at the registers) is added to each input budget"
+puts $output "# and taken from each output budget, its late arrival for maximum delays and its early arrival"
+puts $output "# for minimum delays, as the timer counts a budget against that register."
 dict for {clock time} $arrival {
     puts $output [format "#   mean arrival of %s: %.4f ns" $clock $time]
 }
