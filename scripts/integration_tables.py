@@ -126,6 +126,18 @@ def mean_arrivals(sdc):
     return found
 
 
+def reference_arrivals(sdc):
+    """Late arrival of each clock's reference register, which the SDC's maximum delays count from."""
+    found = {}
+    for line in Path(sdc).read_text().splitlines()[:16]:
+        match = re.match(r"#\s+reference register of (\S+): \S+, late ([-\d.]+) ns, early ([-\d.]+) ns", line)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    if not found:
+        raise ValueError(f"{sdc}: no reference register in its header")
+    return found
+
+
 def port_delays(sdc):
     delays = defaultdict(dict)
     pattern = re.compile(r"^set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) "
@@ -197,9 +209,11 @@ def main():
     try:
         width, height, pin_rows, per_side, supplies = outline_and_pins(folder / f"{args.top}.lef", args.top)
         arrivals = {corner: mean_arrivals(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
+        references = {corner: reference_arrivals(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
+        shift_references = {corner: reference_arrivals(folder / f"{args.top}_shift_{corner}.sdc")
+                            for corner in ("slow", "fast")}
         delays = {corner: port_delays(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
         shift_delays = {corner: port_delays(folder / f"{args.top}_shift_{corner}.sdc") for corner in ("slow", "fast")}
-        shift_arrivals = {corner: mean_arrivals(folder / f"{args.top}_shift_{corner}.sdc") for corner in ("slow", "fast")}
         clocks = {corner: clock_report(path) for corner, path in zip(("slow", "fast"), args.clock_report)}
         chains, flops, count = scan_rows(folder / "scan_chains.tsv")
     except (OSError, ValueError) as error:
@@ -250,8 +264,10 @@ def main():
             found = delays[corner].get((port, kind, clock))
             if not found or len(found.get("max", ())) != 1 or len(found.get("min", ())) != 1:
                 sys.exit(f"integration tables: {port} has no single {kind} delay at the {corner} corner")
-            mean = arrivals[corner][clock]
-            budget = next(iter(found["max"])) - mean if kind == "input" else next(iter(found["max"])) + mean
+            if clock not in references[corner]:
+                sys.exit(f"integration tables: no reference register of {clock} at the {corner} corner")
+            late = references[corner][clock]
+            budget = next(iter(found["max"])) - late if kind == "input" else next(iter(found["max"])) + late
             cells.append(f"{budget:.2f}")
             cells.append(f"{next(iter(found['max'])):.2f} / {next(iter(found['min'])):.2f}")
         rows.append(cells)
@@ -262,8 +278,10 @@ def main():
                 found = shift_delays[corner].get((port, kind, clock))
                 if not found or len(found.get("max", ())) != 1 or len(found.get("min", ())) != 1:
                     sys.exit(f"integration tables: {port} has no single {kind} delay on {clock} at the {corner} corner")
-                mean = shift_arrivals[corner][clock]
-                budget = next(iter(found["max"])) - mean if kind == "input" else next(iter(found["max"])) + mean
+                if clock not in shift_references[corner]:
+                    sys.exit(f"integration tables: no reference register of {clock} in shift at the {corner} corner")
+                late = shift_references[corner][clock]
+                budget = next(iter(found["max"])) - late if kind == "input" else next(iter(found["max"])) + late
                 cells += [f"{budget:.2f}", f"{next(iter(found['max'])):.2f} / {next(iter(found['min'])):.2f}"]
             rows.append(cells)
     text = note + table(["ports", "dir", "clock", "budget slow", "SDC max / min slow", "budget fast",

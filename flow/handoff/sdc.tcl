@@ -37,12 +37,15 @@ set lines [split [read $input] "\n"]
 close $input
 set body {}
 set rewritten 0
+set references {}
 foreach line $lines {
     if {[regexp $pattern $line -> command kind value clock before pin after]} {
         if {![regexp -- {-(max|min)} "$before $after" -> side]} {
             error "no -max or -min in: $line"
         }
         set reference [reference_pin_arrival [get_pins $pin] $side]
+        dict set references $clock pin $pin
+        dict set references $clock $side $reference
         set value [expr {$kind eq "input" ? $value + $reference : $value - $reference}]
         set line [format "%s %.4f -clock \[get_clocks {%s}\]%s%s" $command $value $clock $before $after]
         incr rewritten
@@ -66,6 +69,10 @@ puts $output "# and taken from each output budget, its late arrival for maximum 
 puts $output "# for minimum delays, as the timer counts a budget against that register."
 dict for {clock time} $arrival {
     puts $output [format "#   mean arrival of %s: %.4f ns" $clock $time]
+}
+dict for {clock reference} $references {
+    puts $output [format "#   reference register of %s: %s, late %.4f ns, early %.4f ns" $clock \
+        [dict get $reference pin] [dict get $reference max] [dict get $reference min]]
 }
 puts $output [join $body "\n"]
 close $output
