@@ -12,7 +12,8 @@ resets, supply and test pins, and what we did not check. The ports and registers
 are specified in "Dentil-CGRA interface", and the design behind them in
 "Dentil-CGRA plan".
 
-These notes describe release 1.2, the default outline (``make OUTLINE=1.2``).
+These notes describe release 1.3, built on the default outline
+(``make OUTLINE=1.2``), whose outline, ports and pins are those of release 1.2.
 Releases 1.1 and 1.0 have the same ports, clocks and supplies on wider outlines,
 and their views come from ``make OUTLINE=1.1`` and ``OUTLINE=1.0``. Tables
 marked as generated are written by ``scripts/integration_tables.py`` from the
@@ -27,9 +28,9 @@ Views
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
-and timing views in OpenSTA. On the build of the release 1.2 run (commit
-``273143d``, runs/release_1_2.rst) every read-back passed, once the layout check
-compared pin edges within a rounding error (see that record). The block's files are in
+and timing views in OpenSTA. On the build of the release 1.3 run (commit
+``38fc7dd``, runs/release_1_3.rst), with the hand-off constraints written at
+commit ``a5067fc``, every read-back passed. The block's files are in
 ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================
@@ -109,9 +110,9 @@ would drop about 24 mV (2%) at the block's middle with its whole current (plan,
 Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
 of each stripe. See "What was not checked" for the current it leaves out.
 
-The release 1.2 run gives 24.99 mW for a tile and 186.3 mW for the block, the six
+The release 1.3 run gives 25.00 mW for a tile and 186.5 mW for the block, the six
 tiles' own power included, both from a simulation without cell delays, so glitch
-power is left out. The top's IR drop in that run is 0.42% and a tile's 0.09%.
+power is left out. The top's IR drop in that run is 0.41% and a tile's 0.09%.
 
 Clocks
 ======
@@ -144,7 +145,7 @@ the chip's registers that it exchanges data with, the chip's tree delivers ``clk
 to the block's pin earlier than to those registers by about the budget reference.
 The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
 ``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
-clock-report`` on the build of the release 1.2 run.
+clock-report`` on the build of the release 1.3 run.
 
 Resets
 ======
@@ -194,8 +195,13 @@ stream-in budget, for example). Sign-off timed each with an ``sg13g2_buf_4``
 driving every input and 10 fF on every output.
 
 In the hand-off SDC each budget is written out against the clock edge at the
-block's clock port: the mean arrival is added to an input's budget and taken
-from an output's, at each corner. For example, stream-in data launched on a
+block's clock port, as sign-off's timer counts it from its reference register
+(the register nearest the mean arrival): that register's late arrival is added
+to an input's maximum budget and taken from an output's, and its early arrival
+likewise for the minimum budgets, at each corner. Release 1.2's SDC counted
+both from the midway arrival, which asked the derates' half spread (0.105 ns in
+the tile at the slow corner) more at the outputs and less at the inputs than
+sign-off. For example, stream-in data launched on a
 ``clk`` edge must reach the block's pins no earlier than the budget reference and
 no later than 2.9 ns after it, both counted from the moment that edge reaches the
 block's clock pin, and the SDC states the two as ``set_input_delay -min`` and
@@ -211,13 +217,12 @@ budget.
 
 The hand-off SDC holds the constraints that sign-off read, written out by the timer
 on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
-SPEF, it gives a worst setup slack of +0.158 ns at the slow corner and a worst
-hold slack of +0.033 ns at the fast corner in the ``func`` mode (``make
-handoff-check`` on the build of the release 1.2 run). That run's sign-off of
-the top gave +0.180 ns and +0.046 ns. The two differ because sign-off extracts its
-own wires, and because it counts each budget from one reference register, whose
-clock arrival it derates with the rest of the tree, where the hand-off SDC counts
-from the mean.
+SPEF and the kit's cell libraries (release 0.1.4), it gives the block a worst setup
+slack of +0.120 ns at the slow corner and a worst hold slack of +0.054 ns at the
+fast corner in the ``func`` mode, and the tile +0.013 ns and +0.046 ns (``make
+handoff-timing`` on the build of the release 1.3 run). That run's sign-off, with
+the flow platform's copies of the libraries (0.1.3) and its own extraction, gave
+the top +0.156 ns and +0.061 ns and the tile +0.065 ns and +0.071 ns.
 
 Modes and test pins
 ===================
@@ -289,9 +294,9 @@ slow tables and an estimate, which the routed timing replaces.
 The top's sign-off timing reads each tile through its timing view, which is an
 abstract model, so the top's setup and hold figures are estimates in that sense.
 Flat timing across both levels, which reads both netlists, confirms them: setup
-+0.039 ns at the slow corner and hold +0.046 ns at the fast one, and every hold
-path between tiles has +0.69 ns or more (``make flat-timing`` in the release
-1.2 run). The timing views in this hand-off are abstract models
++0.193 ns at the slow corner and hold +0.064 ns at the fast one with sign-off's
+libraries, +0.013 ns and +0.054 ns with the kit's, and every hold path between
+tiles has +0.70 ns or more (``make flat-timing`` in the release 1.3 run). The timing views in this hand-off are abstract models
 too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
 so the chip's timer may see a view arc tighter than the block's own constraints
 allow.
@@ -323,11 +328,11 @@ What was not checked
   levels (``make antenna-strict``, runs/antenna_strict.rst) and found no marker.
   The nets closest to the limit cross those edges (199.2 inside a configuration
   SRAM).
-* The thinnest margins are the tile's setup, +0.047 ns in sign-off on a port
-  path, and +0.039 ns in flat timing on the multiplier of tile 3. Sign-off reads
-  the flow platform's copies of the cell libraries (release 0.1.3). Timed with
-  the kit's own release (0.1.4), as ``make handoff-timing`` reads the hand-off
-  views back, the tile misses setup by 0.179 ns on that multiplier path, so a
-  chip timed with the kit's libraries sees this block fail at 155 MHz by that
-  much. The miss is listed in signoff/pending, and its cause and the attempts
-  on it are in runs/tile_kit_libraries.rst and runs/release_1_3.rst.
+* The thinnest margins are the tile's setup with the kit's own cell libraries
+  (release 0.1.4), +0.013 ns on an ALU path of tile 3 in our layout check, flat
+  timing and the hand-off read-back, and the tile's setup in sign-off,
+  +0.065 ns on a feedthrough port, with the flow platform's copies (0.1.3),
+  which sign-off reads. Release 1.2's tile missed by 0.179 ns with the kit's
+  libraries; the cause and the attempts are in runs/tile_kit_libraries.rst.
+  A chip team that times with either library release sees the block meet
+  155 MHz, with little in hand on the kit's.

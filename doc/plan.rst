@@ -669,6 +669,12 @@ The top's own flops and SRAMs are balanced to the tile flops, so they arrive
 within the same 0.55 ns window. That leaves 0.5 ns of insertion and 0.15 ns of
 skew against the caps. We plan no useful skew.
 
+The trunk's nets, those that reach no register or macro clock pin, route on
+Metal3 to Metal5 only. The south strip is the top's most crowded area, and a
+trunk net that the global router was free to lead over Metal1 went round the
+whole strip once, with 1.1 ns of wire delay, which moved the tile clock pins
+1.7 ns apart (runs/tile_kit_libraries.rst, The top around these tiles).
+
 The clock pins of adjacent tiles must arrive within 0.15 ns of each other.
 Links between tiles cross plain channels that take no delay cells, so a hold
 fix must sit inside the tile. Each link and feedthrough output has a minimum

@@ -2,24 +2,81 @@
 Dentil-CGRA releases
 ====================
 
-Release 1.3 (not made)
-======================
+Release 1.3
+===========
 
-A release 1.3 was to keep the 1.2 outline with a tile synthesized for speed and an ECO stage that
-repairs with both the sign-off copies of the cell libraries and the kit's own release, so that the
-tile also meets timing on the kit's libraries (runs/tile_kit_libraries.rst). The tile closed and
-signed off, but its top did not finish its detailed route and ECO in the time left, so 1.2 stays
-the release (runs/release_1_3.rst). The flow since then builds release 1.2's tile, and adds:
+Release 1.3 keeps the area recovery outline, RTL, constraints and synthesis of release 1.2, and
+closes timing at both levels with the kit's own cell libraries (release 0.1.4) as well as with
+sign-off's copies (0.1.3). The tile ``dentil_tile`` is 748.80 x 718.20 um, placed six times, and the
+top ``dentil_cgra`` is 6,352.80 x 801.36 um (5.09 mm2) with its ten SRAMs. It comes from one
+``make signoff`` run on a clean checkout of commit ``38fc7dd`` with ``build/`` empty, followed by
+``make antenna-strict`` on that run's databases and by ``make handoff``, ``make handoff-check`` and
+``make integration-tables`` at commit ``a5067fc``, which changes how the hand-off constraints
+write the port budgets (runs/release_1_3.rst). It is the default; ``make OUTLINE=1.1`` and
+``OUTLINE=1.0`` still build the earlier outlines, and release 1.2 is rebuilt from commit
+``273143d``.
 
+The views are those of 1.2, written by the same targets, with the same outline, pin layers and
+supplies. For the chip, three things change. The tile and the top meet setup and hold with the
+kit's libraries. The hand-off SDC counts each port budget from the reference register's late
+arrival for maximum delays and its early arrival for minimum delays, as sign-off's timer does,
+where 1.2's counted both from the midway arrival (integration notes, Port budgets). And the pin
+placer, which follows the top's placement, put a few pins elsewhere on the same edges: the last
+``s_axis_tdata`` pin 0.84 um further north, ``m_axis_tready``, ``m_axis_tvalid`` and
+``m_axis_tlast`` at 323.40, 328.44 and 336.84 um on the east edge, and the ``scan_out`` pins within
+864.96 to 5,423.04 um on the south edge; the top's own scan chains are 400 to 593 flops long
+(integration notes, Outline and pins, Scan chains).
+
+Sign-off
+--------
+
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile-1.3``  ``dentil_cgra-1.3``  limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 PASS                 every group
+setup slack, slow corner           +0.065 ns            +0.156 ns            >= 0
+hold slack, fast corner            +0.071 ns            +0.061 ns            >= 0
+insertion and skew, slow           ..                   2.58 ns, 0.33 ns     5.1, 0.7
+static IR drop                     0.09%                0.41%                1%, 2%
+die area                           537,788 um2          5,090,880 um2        538,000,
+                                                                             5,270,000
+utilization                        68.4% of the core    62.1% of the free    68%, 62%
+                                                        rows
+power, typical corner              25.00 mW             186.5 mW (block)     ..
+================================== ==================== ==================== ==========
+
+With the kit's libraries our layout checks read the tile at +0.013 ns and the top at +0.118 ns of
+setup, and +0.046 ns and +0.054 ns of hold at the fast corner; flat timing reads +0.013 ns and
++0.054 ns, and the hand-off views read back give the same. Every tile-to-tile link holds by
++0.70 ns or more. The stricter antenna deck finds no marker on the merged GDS of either level.
+
+What changed since 1.2
+----------------------
+
+* The tile's route stage keeps 0.03 ns of hold in hand, and its ECO repairs every mode and corner
+  with both library releases, asking 0.02 ns of setup. The top's ECO does the same, asking 0.03 ns.
+* The top's clock trunk nets route on Metal3 to Metal5 (plan, Insertion and skew).
+* The top's antenna diodes go on every net of the top that reaches a tile input, feeds a gate of
+  the top and has wire on Metal5, instead of one named net (plan, Antennas).
 * ``make check-tile``, ``make check-top`` and ``make flat-timing`` time every mode and corner with
   both library releases, and ``make handoff-timing`` reads the hand-off views back with the kit's
-  and runs in ``make signoff``. On 1.2's tile the kit's release misses setup by 0.179 ns, listed in
-  signoff/pending.
-* ``make tile-path-classes`` lists the tile's setup paths under 0.2 ns by class.
-* The top's antenna diodes follow a rule instead of one named net (plan, Antennas), and the top's
-  ECO repairs in every mode and corner with both library releases and closes setup with 0.03 ns in
-  hand. With the diodes the top's reset recovery to the west feeders read -0.040 ns with the kit's
-  libraries, which that ECO closes. The top therefore differs from the released one in those cells.
+  libraries in every ``make signoff``. ``make tile-path-classes`` lists the tile's setup paths
+  under 0.2 ns by class.
+* The hand-off SDC writes port budgets from the reference register's late and early arrivals.
+
+Listed misses
+-------------
+
+================== ================================== ============================================
+item               best figure                        cause
+================== ================================== ============================================
+tile cells         19,167 against the planned 17,000  As in 1.0.
+top cells          8,873 against the planned 25,000   As in 1.0.
+top equivalence    ``scan_out`` left out              As in 1.0.
+================== ================================== ============================================
+
+The tile's setup margin with the kit's libraries (+0.013 ns) and the top's utilization (0.1 points
+over 62%) are the thinnest figures; both pass.
 
 Release 1.2
 ===========

@@ -62,6 +62,8 @@ antenna_strict, 1.1                       top       GDS         ..         ..   
 antenna_strict, 1.1 release               top       GDS         ..         ..         ..         ..        0      ..        85d0d4a
 antenna_strict, 1.2 release               tile      GDS         ..         ..         ..         ..        0      ..        273143d
 antenna_strict, 1.2 release               top       GDS         ..         ..         ..         ..        0      ..        273143d
+antenna_strict, 1.3 release               tile      GDS         ..         ..         ..         ..        0      ..        38fc7dd
+antenna_strict, 1.3 release               top       GDS         ..         ..         ..         ..        0      ..        38fc7dd
 top_derivative_floorplan, east 40 um      top       ECO         -0.311 ns  -3.318 ns  +0.066 f   ..        0      ..        fd5c077
 top_derivative_floorplan, east 60 um      top       ECO         +0.159 ns  0          +0.045 f   ..        0      417,637   fd5c077
 top_derivative_floorplan, east 80 um      top       ECO         +0.030 ns  0          +0.009 f   ..        0      ..        fd5c077
@@ -89,6 +91,18 @@ tile_kit_libraries, D                     tile      ECO         +0.026 ns  0    
 release_1_3 attempt                       tile      sign-off    +0.043 ns  0          +0.072 f   ..        0      369,045   3a42d2b
 release_1_3 attempt                       top       ECO         -0.811 ns  -17.17 ns  -0.141 f   15,635    11     ..        ..
 release_1_3, default build                top       sign-off    +0.176 ns  0          +0.059 f   ..        0      421,090   bf51909
+tile_kit_libraries, E1                    tile      ECO         -0.002 ns  -0.002 ns  +0.057 f   ..        0      ..        ..
+tile_kit_libraries, E2                    tile      ECO         -0.056 ns  -0.154 ns  +0.045 f   ..        0      ..        ..
+tile_kit_libraries, E3                    tile      ECO         -0.002 ns  -0.002 ns  +0.057 f   ..        0      ..        ..
+tile_kit_libraries, E4                    tile      ECO         0.000 ns   0          +0.055 f   ..        0      ..        ..
+tile_kit_libraries, F                     tile      ECO         +0.010 ns  0          +0.048 f   ..        0      ..        ..
+tile_kit_libraries, G                     tile      ECO         +0.013 ns  0          +0.047 f   ..        0      ..        ..
+tile_kit_libraries, top around E4         top       det. route  ..         ..         ..         ..        69418  ..        ..
+tile_kit_libraries, E4, trunks M3-M5      top       ECO         -0.210 ns  ..         +0.031 f   ..        0      ..        ..
+tile_kit_libraries, G                     top       ECO         +0.065 ns  0          +0.052 f   ..        0      ..        ..
+tile_kit_libraries, G, trunks M3-M5       top       ECO         +0.133 ns  0          +0.053 f   ..        0      ..        ..
+release_1_3                               tile      sign-off    +0.065 ns  0          +0.071 f   ..        0      368,046   38fc7dd
+release_1_3                               top       sign-off    +0.156 ns  0          +0.061 f   ..        0      415,441   38fc7dd
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -127,7 +141,13 @@ Their overflow is the global route's after repair. D was dropped after a review
 (runs/tile_kit_libraries.rst). The release_1_3 rows are the attempt at a release with C: its tile's
 sign-off, and its top's ECO stage with the timing it started from and the violations its detailed
 route still had when it was stopped. The default build row is the sign-off of the flow as it landed,
-whose top failed only the record group (runs/release_1_3.rst).
+whose top failed only the record group (runs/release_1_3.rst). The second group of
+tile_kit_libraries rows (E1 to G) are the ECO stage's own reading with the kit's libraries of
+attempts on release 1.2's netlist, each in a build folder of its own, hold at the fast corner with
+the kit's libraries; the top rows are the top built around those tiles, with and without the clock
+trunks on Metal3 to Metal5: the first was stopped in its first detailed route (its DRC column is
+the violation count then), the others are their ECO stage's own reading with the kit's libraries.
+The release_1_3 rows are the release run's sign-off (runs/release_1_3.rst).
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

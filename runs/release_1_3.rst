@@ -1,121 +1,227 @@
-Release 1.3 attempt
-===================
+Release 1.3 run
+===============
 
-Release 1.3 was to be the area recovery outline of release 1.2 with a tile that meets timing with
-the kit's own cell libraries (0.1.4) as well as with sign-off's copies (0.1.3), attempt C of
-runs/tile_kit_libraries.rst: the tile synthesized for speed at high effort, and the ECO stage of
-both levels repairing in every mode and corner with both library releases. The tile closed and
-signed off. The top, rebuilt around the new tile, did not finish its detailed route and ECO within
-the time left for a release run, so no release 1.3 was made and release 1.2 stays the release.
-The default flow went back to release 1.2's tile synthesis and tile ECO; the checks on both library
-releases, the hand-off timing read-back, the path classes, the antenna rule and the top's ECO on
-both releases stay.
+Release 1.3 keeps the area recovery outline of release 1.2 (plan, Area recovery outline) and
+closes the tile's timing on the kit's own cell libraries (release 0.1.4) as well as on sign-off's
+copies (0.1.3). It was made from commit ``38fc7dd`` by one ``make signoff JOBS=8
+SIGNOFF_FLAGS=--record`` run on a fresh clone with ``build/`` empty. The run rebuilt both levels
+from the RTL through synthesis, layout, the ECO stage and the GDS, ran our own checks of the routed
+levels (both library releases, flat timing, the utilization of the top's free rows, the slice
+sites, the scan shift, the clock report) and both equivalence proofs, read the hand-off views back
+in the timer, and then ran the whole sign-off of the tile and of the top. It took 92
+minutes on the build machine, with a CI run of the same commit beside it. ``make antenna-strict``
+ran on the same build while sign-off ran. ``make handoff``, ``make handoff-check`` and
+``make integration-tables`` followed on the same build at commit ``a5067fc``, which
+changes only how the hand-off constraints write the port budgets (below) and documents.
 
-The tile
+What changed since 1.2
+----------------------
+
+The RTL, the constraints, both outlines and the synthesis are those of release 1.2. The flow
+changed in four places (runs/tile_kit_libraries.rst):
+
+* The tile's route stage keeps 0.03 ns of hold in hand instead of 0.05 ns, which keeps a repair
+  round that takes the kit's setup from -0.202 to -0.114 ns on the stage's own extraction.
+* The tile's ECO repairs every mode and corner with both library releases, aiming 0.05 ns above
+  zero and asking 0.02 ns of setup. The top's ECO does the same, asking 0.03 ns (from the first
+  1.3 session).
+* The top's global route keeps the clock's trunk nets on Metal3 to Metal5 (plan, Insertion and
+  skew), and the ECO's reroutes too.
+* The top's route stage puts antenna diodes on nets by rule, not on one named net (plan,
+  Antennas; from the first 1.3 session).
+
+Verdicts
 --------
 
-The tile of attempt C was built in its own folder by ``make flow`` at the state of commit
-``3a42d2b`` and signed off there by ``signoff run signoff/dentil_tile.toml -D release=1.3 --record``
-(the figures were not kept in runs/signoff.csv, since no release followed)::
+::
 
     SIGNOFF PASS dentil_tile-1.3: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS dentil_cgra-1.3: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-================================== ================= ================= ===========================
-figure                             release 1.2       attempt C         run
-================================== ================= ================= ===========================
-sign-off setup, slow corner        +0.047 ns         +0.0425 ns        sign-off slack group
-sign-off hold, fast corner         +0.070 ns         +0.0718 ns        sign-off slack group
-our check, setup, 0.1.3            +0.039 ns         +0.037 ns         ``make check-tile``
-our check, setup, 0.1.4            -0.179 ns         +0.032 ns         ``make check-tile``
-our check, hold, 0.1.4, fast       ..                +0.017 ns         ECO stage (``bist``)
-multiplier, worst path, 0.1.4      -0.179 ns         +0.176 ns         ``make tile-path-classes``
-synthesized cells (all, logic)     20,364, 19,167    21,625, 19,491    synthesis summary
-cell area, utilization             367,454, 68.3%    369,045, 68.6%    sign-off size figures
-power, typical corner              24.99 mW          24.56 mW          sign-off power group
-================================== ================= ================= ===========================
+Every group of both levels passed, the locked ``die_area_um2`` goals among them::
 
-Sign-off's worst setup path of attempt C is the feedthrough ``east_data_in[29]`` to
-``west_ft_out[29]``, whose two delay cells (1.25 ns at the slow corner) sit on the input's port net
-ahead of the input buffer and serve the operand select behind it. Its worst hold path is
-``west_ft_in[31]`` into ``g_row[1].u_pe.out_west[14]``. Sign-off read setup 0.0055 ns better than
-our check.
+    goals  die_area_um2  5.3779e+05 (at most 5.38e+05)          dentil_tile-1.3
+    goals  die_area_um2  5.0909e+06 (at most 5.27e+06)          dentil_cgra-1.3
 
-The top
+Figures
 -------
+
+==================================  ===============  ==================  =========================
+figure                              ``dentil_tile``  ``dentil_cgra``     1.2 (tile, top)
+==================================  ===============  ==================  =========================
+outline (um)                        748.80 x 718.20  6,352.80 x 801.36   the same
+die area (um2)                      537,788          5,090,880           the same
+setup slack, slow corner            +0.065 ns        +0.156 ns           +0.047, +0.180
+hold slack, fast corner             +0.071 ns        +0.061 ns           +0.070, +0.046
+standard-cell area (um2)            368,046          415,441             367,454, 418,992
+utilization                         68.4% of the     62.1% of the free   68.3%, 62.6%
+                                    core             rows
+power (typical corner, workload)    25.00 mW         186.5 mW (block)    24.99, 186.3
+static IR drop, worst rail          0.09%            0.41%               0.09%, 0.42%
+cells (logic, sign-off size group)  19,167           8,873               19,167, 8,870
+==================================  ===============  ==================  =========================
+
+The tile's utilization is sign-off's (cells over the core). The top's is ``make
+utilization-check``: its cells over the rows that the macros and their halos leave free, which must
+be at least 62%; it stands 0.1 points over, the thinnest figure of the release. The outline, pin
+layers and supplies are 1.2's; the pin placer, which follows the top's placement, put
+``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, the last ``s_axis_tdata`` pin and the
+``scan_out`` pins a little elsewhere on their edges (doc/release.rst, Release 1.3).
+
+Timing with both library releases
+---------------------------------
+
+Our checks of the same build, slow corner for setup and fast corner for hold, worst over the
+``func`` and ``bist`` modes (``shift`` has more than 0.4 ns everywhere):
+
+=================================  ==================  ==================  =======================
+check                              sign-off's 0.1.3    kit's 0.1.4         1.2 (0.1.3, 0.1.4)
+=================================  ==================  ==================  =======================
+tile layout check, setup           +0.054 ns           +0.013 ns           +0.039, -0.179
+tile layout check, hold            +0.072 ns           +0.046 ns           +0.070, ..
+top layout check, setup            +0.161 ns           +0.118 ns           +0.039, +0.158
+top layout check, hold             +0.064 ns           +0.054 ns           +0.032, ..
+flat timing, setup                 +0.193 ns           +0.013 ns           +0.039, -0.179
+flat timing, hold                  +0.064 ns           +0.054 ns           +0.046, ..
+hand-off read-back, tile setup     ..                  +0.013 ns           .., -0.179
+hand-off read-back, top setup      ..                  +0.120 ns           .., +0.158
+=================================  ==================  ==================  =======================
+
+The worst setup path with the kit's libraries is inside a tile, an ALU path of ``g_row[3]``
+(``operand_a[0]`` to ``alu_result[3]``, 28 cells); the multiplier that read -0.179 ns in 1.2 holds
++0.036 ns (``make tile-path-classes``, runs/tile_kit_libraries.rst).
+
+The hand-off read-back in ``make signoff`` of the release run still took the hand-off constraints
+as commit ``38fc7dd`` wrote them, with every port budget counted from the registers' midway clock
+arrival (1.589 ns in the tile at the slow corner). It read the tile at -0.048 ns, on the signature
+output ``bist_signature[30]``, which signoff/pending listed then as ``handoff_setup_tile``. The same
+read-back with sign-off's libraries gave -0.009 ns on the tile that sign-off passed at +0.065 ns,
+so the difference was in the constraints, not the libraries: sign-off's timer counts a budget
+against its reference register from that register's own derated arrival, late (1.693 ns) for a
+maximum delay and early (1.484 ns) for a minimum delay, and the midway arrival asked 0.105 ns more
+at every output and 0.105 ns less at every input. Commit ``a5067fc`` writes the budgets
+from the reference register's late and early arrivals (``flow/handoff/sdc.tcl``), so the hand-off
+constraints time the block as sign-off did; read back on this build they give the figures above
+(tile +0.013 ns, top +0.120 ns, hold +0.046 ns and +0.054 ns at the fast corner), and the row left
+signoff/pending.
+
+Worst paths and margins
+-----------------------
+
+From sign-off's timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of each level):
+
+===========  =====  ===================================================================  =========
+level        side   path                                                                 slack
+===========  =====  ===================================================================  =========
+tile         setup  input port ``east_data_in[17]`` to output port ``west_ft_out[17]``   +0.065 ns
+                    (the feedthrough), slow corner, ``func`` and ``bist``
+tile         hold   input port ``config_data[35]`` to ``config_data_band[35]``, fast     +0.071 ns
+                    corner, every mode
+top          setup  input port ``s_axis_tdata[20]`` to ``u_stream_in.buffer_lanes[20]``  +0.156 ns
+                    (stream-in data), slow corner, ``func`` and ``bist``
+top          hold   ``u_in_buffer_3.read_enable_pin`` to the SRAM's ``B_MEN``, fast      +0.061 ns
+                    corner, every mode
+===========  =====  ===================================================================  =========
+
+* Tile setup. The feedthrough's input net runs through two ``sg13g2_dlygate4sd3_1`` cells
+  (1.24 ns at the slow corner) into the input buffer, which also drives the operand select, whose
+  capture registers need that padding for the link inputs' -0.30 ns hold budget; the output buffer
+  then drives the port. The path has 1.5 ns of input budget and 2.8 ns of output budget around
+  1.9 ns of cells (runs/tile_kit_libraries.rst, Hold budgets).
+* Tile hold. The control band's input register takes ``config_data`` from the top's strip with a
+  minimum input delay of 0.0 ns at the tile's mean arrival; the band register sits at the tile's
+  south edge, and the input buffer and hold repair leave 0.071 ns.
+* Top setup. The stream input has its 2.9 ns budget, and the ECO's hold repair of the core
+  inputs, which keeps 0.25 ns more than their budget for flat timing (runs/release_1_1.rst), put two
+  delay cells on it (0.66 and 1.46 ns at the slow corner), the second driving 130 fF with a 0.83 ns
+  slew. This is the path that read -1.543 ns after the ECO's first round, when those cells were
+  new, and that its second and third rounds sized to +0.133 ns on the kit's libraries.
+* Top hold. The SRAM's ``B_MEN`` asks 0.16 ns of hold at the fast corner; the pin register
+  stands beside the SRAM, and one delay cell leaves 0.061 ns.
+
+Margins against the flow-to-sign-off difference, measured again on this build (our layout check
+with sign-off's libraries against sign-off's own reading, worst of each side):
+
+========  =====  ============  ============  ===========
+level     side   our check     sign-off      difference
+========  =====  ============  ============  ===========
+tile      setup  +0.054 ns     +0.065 ns     0.011 ns
+tile      hold   +0.072 ns     +0.071 ns     0.001 ns
+top       setup  +0.161 ns     +0.156 ns     0.005 ns
+top       hold   +0.064 ns     +0.061 ns     0.003 ns
+========  =====  ============  ============  ===========
+
+Our check reads the tile's setup 0.011 ns pessimistic, on the same feedthrough path, and the hold
+within a picosecond. At the top our check reads setup 0.005 ns and hold 0.003 ns below sign-off. Every sign-off margin is larger than the difference on its
+side. The correlation record's 0.066 ns on the tile's register paths (runs/flow_signoff_correlation.rst)
+was measured on a layout whose worst path was a register path; here the tile's worst sign-off path
+is a port path and our check reads it 0.011 ns low, and the tile's register paths have more in hand
+(+0.193 ns flat with sign-off's libraries).
+
+Our own checks on the same build
+--------------------------------
+
+=====================================  ==========================================================
+check                                  result
+=====================================  ==========================================================
+layout check, each level, every mode,  pass (table above)
+both library releases
+utilization of the top's free rows     62.1% (``PASS utilization: 62.1% of the free rows``)
+slice sites (``make slice-check``)     1,008 registers, all at their sites, no order violation
+scan shift, every chain                pass at both levels
+clock report, slow (fast)              insertion 2.58 (1.17) ns, skew 0.33 (0.19) ns, tile trees
+                                       1.63 to 1.66 ns with 0.156 ns inside, block pin to tile
+                                       pins 0.75 to 0.86 ns, adjacent tile pins 0.086 ns, read
+                                       captures within 0.135 ns of their SRAM
+flat timing, both levels, both         pass (table above)
+library releases
+equivalence, both routed netlists      equivalent at both levels (scan enable held at 0)
+hand-off read-back                     pass (table above)
+hand-off check                         pass (``HANDOFF CHECK PASS``), with the read-back above
+stricter antenna deck                  no marker on the tile (14.8 min) or the top (38.7 min),
+                                       nothing accepted under the 220 allowance
+CI on commit ``38fc7dd``               ``.ci/run`` passed on a fresh clone with an empty HOME and
+                                       JOBS=4 in 54.6 minutes, beside the release run
+=====================================  ==========================================================
+
+Attempt C's top
+---------------
+
+The first 1.3 session built the top around attempt C's tile (synthesized for speed, commit
+``3a42d2b``) and stopped it in its first detailed route:
 
 ========================================= ======================================================
 step of the top around attempt C's tile   what was seen
 ========================================= ======================================================
-placement repair                          5,234 ``rebuffer`` cells in the top after placement
 global route                              overflow 15,635 tracks at the end, 5% of the die over
-                                          its held capacity, up to 141% near (2332.8, 86.4) um
-first detailed route                      158,226 violations after its second pass (13,112
-                                          shorts, 8,595 of them on Metal5 in the south strip),
-                                          about 40 minutes to converge; release 1.2's took 6
-                                          passes and 44 seconds
+                                          its held capacity, up to 141% near (2332.8, 86.4) um;
+                                          the congestion report's total overflow 24,232 tracks
+                                          against 18,736 in the default build, most of the
+                                          difference in the strip between x = 1,200 and 4,000 um
+first detailed route                      39,174 violations at its first pass and 158,226 after
+                                          its second (13,112 shorts, 8,595 of them on Metal5 in
+                                          the south strip), about 40 minutes to converge; the
+                                          default build's begins at 12,335 and ends in 4 passes
 diodes on every Metal5 net into a tile    140 nets, 227 diodes, then 175 antenna violations,
                                           repaired in one round
 ECO                                       from -0.811 ns setup (60 endpoints) and -0.141 ns hold
                                           (22) with sign-off's libraries, 99 buffers and 27 hold
                                           cells added; its detailed route then stayed between 11
                                           and 47 violations for 30 minutes and was stopped
-diodes only on nets that feed a gate of   first detailed route again about 40 minutes; after two
-the top (commit ``3a42d2b``)              antenna rounds the route stage stayed at 12 violations
-                                          and was stopped
-release run, fresh clone of ``3a42d2b``   started, stopped in the top's first detailed route
 ========================================= ======================================================
 
-The violations of the ECO's route lay along Metal5 at y = 79.3 um, just under the tile row, beside
-the ``test_mode`` trunk that the first diode rule had routed again, and at the crowded mouth of the
-strip near x = 2,375 um. The same top flow around attempt D's tile (links at 0.0 ns, dropped after
-review) routed and closed in about ten minutes: ECO at +0.086 ns setup and +0.076 ns hold with
-sign-off's libraries and +0.042 ns and +0.051 ns with the kit's, and ``make check-top`` passed in
-every mode with both. The two tops differ only in the placement that their tiles' timing views
-led to, and the top's strip is at the edge of what routes (runs/top_strip_demand.rst), so the cause
-was not settled in the time left.
+That session's record counted 5,234 ``rebuffer`` cells after placement repair as a sign of
+trouble; it is the usual number (5,301 in the default build). What differed was the strip: 3,621
+``rebuffer`` cells there against 3,213, and the congestion above. C's tile has a clock tree
+0.18 ns shorter than 1.2's, and its band inputs ask 0.16 to 0.20 ns more setup, which tightens the
+strip's paths into the tiles. The top around C was not built again with the clock trunk layers of
+release 1.3, so whether those alone would have routed it is not known.
 
-What stays
-----------
+Not run
+-------
 
-* ``make check-tile``, ``make check-top`` and ``make flat-timing`` read both library releases,
-  ``make handoff-timing`` reads the hand-off views back with the kit's and runs in ``make signoff``,
-  and ``make tile-path-classes`` lists the tile's thin paths by class. Each failed on the 1.2 tile
-  at -0.179 ns before that miss was listed in signoff/pending::
-
-      FAULT: setup slack -0.179 ns at slow with the kit libraries, and signoff/pending has no row setup_tile_kit
-      setup func   kit_slow    -0.179  not in signoff/pending
-      dentil_tile func slow: setup slack -0.179 ns, and signoff/pending has no row handoff_setup_tile
-
-* The link and feedthrough budgets are stated the right way round in the plan, and stay.
-* The top's antenna diodes follow a rule in place of one named net (plan, Antennas): every net of
-  the top that reaches a tile input, feeds a gate of the top and has wire on Metal5. Around the 1.2
-  tile that is 58 nets and 121 diodes, and the top routes as quickly as release 1.2's.
-* The top's ECO repairs with both library releases and closes setup with 0.03 ns in hand. With the
-  diodes, the reset's recovery path from ``u_core_reset`` to the west feeders read -0.040 ns with
-  the kit's libraries after release 1.2's ECO; this ECO left +0.147 ns with sign-off's libraries
-  and +0.042 ns with the kit's, and hold at +0.062 ns and +0.055 ns at the fast corner.
-* The default build (this flow at commit ``bf51909``, in a folder of its own) was signed off at both
-  levels without ``--record``. The tile is release 1.2's and passed
-  (``SIGNOFF PASS dentil_tile-1.2: 29 passed``). The top passed every group but ``record``, which
-  compares its figures with those recorded for release 1.2::
-
-      PASS  antenna      1 of 1 items passed, 104 s
-      PASS  slack        69 of 69 items passed, 243 s
-      PASS  drc          3 of 3 items passed, 2198 s
-      FAIL  record       18 of 19 items passed, 0 s
-              fail excepted_endpoints: 4028, recorded as 4016 (within 0.02)
-      SIGNOFF FAIL dentil_cgra-1.2 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
-
-  Its setup is +0.176 ns (slow corner) and its hold +0.059 ns (fast corner), with 421,090 um2 of
-  cells and 186.3 mW. The record's miss is listed in signoff/pending, since the recorded figures
-  stay those of the release.
-* The tile's ECO went back to release 1.2's, since a tile closed on both releases changes the views
-  that the top is placed by, and the top around attempt C did not route in time.
-
-Not done
---------
-
-No ``make handoff``, ``make handoff-check`` or ``make antenna-strict`` ran on a 1.3 build, and the
-top of attempt C was never signed off. The three attempts on the kit's libraries that reached the
-ECO stage (A, C and D of runs/tile_kit_libraries.rst) are recorded with their figures, and the miss
-stays in signoff/pending with release 1.2's figure, -0.179 ns.
+The run did not build outlines 1.0 and 1.1; CI places 1.1 at both levels on every landing. The
+tile's setup margin on the kit's libraries (+0.013 ns) and the top's utilization (0.1 points over
+62%) rest on this one layout: the run repeats exactly at its thread counts, but a change to the
+tile's views or to the top's buffering moves both (runs/tile_kit_libraries.rst, The top around
+these tiles).

@@ -50,6 +50,23 @@ dentil_cgra-1.2,setup_slack_ns,0.180126
 dentil_cgra-1.2,synth_cells,9570
 dentil_cgra-1.2,timed_endpoints,33639
 dentil_cgra-1.2,wire_length_um,3.12698e+06
+dentil_cgra-1.3,bench_cycles,3611
+dentil_cgra-1.3,bench_macs_per_cycle,20
+dentil_cgra-1.3,bench_steady_end_ns,22378.3
+dentil_cgra-1.3,bench_steady_start_ns,20062.7
+dentil_cgra-1.3,cell_area_um2,415441
+dentil_cgra-1.3,core_area_um2,5.03485e+06
+dentil_cgra-1.3,die_area_um2,5.09088e+06
+dentil_cgra-1.3,excepted_endpoints,4030
+dentil_cgra-1.3,exceptions,14
+dentil_cgra-1.3,hold_slack_ns,0.061408
+dentil_cgra-1.3,max_delays_ns,6.45
+dentil_cgra-1.3,period_ns,6.45
+dentil_cgra-1.3,power_mw,186.472
+dentil_cgra-1.3,setup_slack_ns,0.15628
+dentil_cgra-1.3,synth_cells,9577
+dentil_cgra-1.3,timed_endpoints,33646
+dentil_cgra-1.3,wire_length_um,2.99881e+06
 dentil_tile-1.0,bench_cycles,3611
 dentil_tile-1.0,bench_macs_per_cycle,20
 dentil_tile-1.0,bench_steady_end_ns,22378.3
@@ -98,3 +115,19 @@ dentil_tile-1.2,setup_slack_ns,0.047337
 dentil_tile-1.2,synth_cells,20364
 dentil_tile-1.2,timed_endpoints,22415
 dentil_tile-1.2,wire_length_um,1.43967e+06
+dentil_tile-1.3,bench_cycles,3611
+dentil_tile-1.3,bench_macs_per_cycle,20
+dentil_tile-1.3,bench_steady_end_ns,22378.3
+dentil_tile-1.3,bench_steady_start_ns,20062.7
+dentil_tile-1.3,cell_area_um2,368046
+dentil_tile-1.3,core_area_um2,537788
+dentil_tile-1.3,die_area_um2,537788
+dentil_tile-1.3,excepted_endpoints,0
+dentil_tile-1.3,exceptions,7
+dentil_tile-1.3,hold_slack_ns,0.071276
+dentil_tile-1.3,period_ns,6.45
+dentil_tile-1.3,power_mw,25.0026
+dentil_tile-1.3,setup_slack_ns,0.064798
+dentil_tile-1.3,synth_cells,20364
+dentil_tile-1.3,timed_endpoints,22415
+dentil_tile-1.3,wire_length_um,1.43945e+06

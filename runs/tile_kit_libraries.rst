@@ -176,5 +176,110 @@ paths are longer than their budgets. D was dropped and the budgets stay at -0.30
 (doc/design_review.rst, Review of the release 1.3 timing changes).
 
 C closed the tile on both releases, and its tile signed off (+0.0425 ns setup, +0.0718 ns hold),
-but the top rebuilt around it did not finish its detailed route and ECO in time for a release, so
-release 1.2 stays and the miss stays listed (runs/release_1_3.rst).
+but the top rebuilt around it did not finish its detailed route and ECO in the first release 1.3
+session, and the default flow went back to release 1.2's tile.
+
+Attempts on release 1.2's netlist
+---------------------------------
+
+A second round of attempts kept release 1.2's synthesis and placement, each from the route stage or
+the ECO stage of the default build (commit ``bf51909``'s flow, each in a build folder of its own),
+and carried the best through the top. The ECO stage now prints its worst setup and hold after each
+round (``flow/eco.tcl``), which gave the figures below; slack is our slow extraction with the kit's
+libraries (0.1.4) unless marked.
+
+======================================================= ================================ =========
+attempt                                                 rounds (worst setup, kit)        result
+======================================================= ================================ =========
+E1: ECO on both releases, aims 0.05 ns, asks 0.03 ns    three, ending at -0.002 ns       failed
+E1b: E1 with cell moves, pin swaps and gate copies      the same: the repair made no     failed
+allowed in its buffering pass                           move, swap or copy
+E2: route stage with 12% more wire capacitance near its route database -0.247 ns (TNS    failed
+target, six rounds, hold kept at 0.03 ns; ECO as E1     -25.1 against -0.273 and -16.2);
+                                                        ECO ended at -0.056 ns
+E3: ECO aims 0.05 ns, asks 0                            -0.024, -0.006, -0.002 ns        failed
+E4 (as A): ECO aims 0.02 ns, asks 0                     -0.020, 0.000 ns                 closed,
+                                                                                         check
+                                                                                         -0.000 ns
+F: route stage keeps 0.03 ns of hold; ECO as E4         +0.010 ns in one round           closed
+G: F with the ECO aiming 0.05 ns and asking 0.02 ns     +0.011, +0.013 ns (the second    closed,
+                                                        round rerouted nothing)          chosen
+======================================================= ================================ =========
+
+The ECO repairs on global routes of the nets it touches, and they come out of detailed routing
+slower: E3's first round repaired to its aim by its own estimate and read -0.024 ns once routed
+and extracted. More rounds did not gain, so on release 1.2's route database the kit's multiplier
+stops at about zero however the ECO is asked (E1 to E4; E4 read 0.000 ns in the ECO and -0.000 ns,
+under a picosecond negative, in ``make check-tile``).
+
+F is the change that gained. The route stage's log showed a round that took the kit's setup from
+-0.202 to -0.114 ns on its nominal extraction and was undone because it left hold at 0.043 ns,
+under the stage's hold margin of 0.05 ns; the third round was kept at -0.143 ns (the router's
+lines are in tools/log_excerpts.rst). With 0.03 ns the round is kept (-0.143 ns after round 2 on the stage's nominal extraction), the
+route database reads the same -0.273 ns worst at the slow corner but with less to mend behind it,
+and the ECO closes the kit's release in one round. G, the flow of release 1.3, ends at +0.013 ns
+with the kit's libraries and +0.054 ns with sign-off's, hold +0.047 ns and +0.071 ns at the fast
+corner, and the tile's path classes (``make tile-path-classes``, our slow SPEF) read:
+
+============================= ========= ========= ============ ======= ===========
+class (kit's libraries)       endpoints worst     start        stages  delay cells
+                              < 0.2 ns  slack ns  arrival ns           ns
+============================= ========= ========= ============ ======= ===========
+other register (ALU S1)       53        +0.013    2.192        28      0
+multiplier S0 to S1           50        +0.036    2.130        27      0
+link and feedthrough port     27        +0.048    3.196        3       1.247
+signature port                17        +0.054    2.459        3       1.042
+round and switch S2 to S3     9         +0.060    2.381        15      0
+accumulate S1 to S2           4         +0.064    2.131        28      0
+operand select into S0        2         +0.093    2.221        9       0
+============================= ========= ========= ============ ======= ===========
+
+The worst is now an ALU path of ``g_row[3]`` (``operand_a[0]`` to ``alu_result[3]``, 28 cells),
+and the multiplier holds +0.036 ns. The margin is thin; it is what in-place sizing and buffering
+give on this netlist, and attempt C's synthesis for speed gave more (+0.176 ns on the
+multiplier).
+
+The top around these tiles
+--------------------------
+
+The tiles of E4 and G differ from release 1.2's by the ECO's sizing and buffers. E4's slow timing
+view differs from 1.2's by under 0.04 ns on most port arcs, and by up to 0.2 ns on a few signature
+outputs and 0.4 ns on a few feedthrough arcs. Yet the top built around E4's tile did not route:
+its first detailed route began with 52,275 violations and rose to 69,418, where the default build
+begins with 12,335 and ends in four passes. The cause was the clock: at the global route the tile
+clock pin of ``u_tile_0`` arrived at 2.277 ns at the slow corner against 0.600 ns after the
+tree, and ``u_tile_2`` at 1.589 ns. The trunk net ``clknet_2_0__f_clk``, from the strip's
+level-two inverter to the leaf buffers of tiles 0 to 2, had been routed round the full strip: from
+x = 2,162 um east on Metal1 to 2,368 um, up the channel beside tile 3 to the die's north edge,
+1.5 mm west on Metal5, down beside tile 0 and back east, about 3.5 mm in all and 550 um of it on
+Metal1, which added 1.09 ns of wire delay at the fast corner::
+
+    4  0.459  0.065  0.066  0.379 ^ clkbuf_2_0__f_clk/Y (sg13g2_inv_16)
+              2.070  1.089  1.467 ^ clkbuf_leaf_0_clk/A (sg13g2_buf_8)
+    1  0.025  0.068  0.263  1.731 ^ clkbuf_leaf_0_clk/X (sg13g2_buf_8)
+              0.068  0.003  1.734 ^ u_tile_0/clk (dentil_tile)
+
+The global router gave up the net's non-default rule to reduce congestion and led it wherever
+capacity was left. Hold repair then met tile clock pins 1.7 ns apart with 1,435 hold buffers
+(release 1.2's build: 349), 1,329 of them in the south strip, and the strip did not route.
+
+The top's global route now keeps the clock's trunk nets (those that reach no register or macro
+clock pin) on Metal3 to Metal5 (``flow/top/groute.tcl``, and the ECO's reroutes): Metal1 has
+13 times Metal5's resistance per micron. Around E4's tile the tile pins then came within 0.042 ns
+of each other and the first detailed route converged (14,490 violations to none), though the
+trunk still ran long on the upper layers and the top's ECO ended at -0.210 ns, so E4 was not
+carried on. Around G's tile the top was built both ways:
+
+=============================== ============= ============ ============ ===========================
+top around G's tile             hold buffers  first route  passes to    ECO, kit's libraries
+                                at global     violations   no           (setup, hold)
+                                route                      violation
+=============================== ============= ============ ============ ===========================
+clock trunks on Metal1-Metal5   145           11,441       8            closed, +0.065 ns setup
+clock trunks on Metal3-Metal5   86            11,130       7            +0.133 ns, +0.053 ns
+=============================== ============= ============ ============ ===========================
+
+Both routed; the second is the flow of release 1.3 (runs/release_1_3.rst). Attempt C's top was
+not rebuilt with the trunk layers. Its record (runs/release_1_3.rst, Attempt C's top) is corrected
+there: the 5,234 ``rebuffer`` cells counted after its placement are the usual number (5,301 in the
+default build), and what differed was the congestion of the south strip.
