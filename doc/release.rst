@@ -5,7 +5,7 @@ Dentil-CGRA releases
 Release 1.3
 ===========
 
-Release 1.3 keeps the area recovery outline, RTL, constraints and synthesis of release 1.2, and
+Release 1.3 keeps the area recovery outline, RTL, constraints and synthesis settings of release 1.2, and
 closes timing at both levels with the kit's own cell libraries (release 0.1.4) as well as with
 sign-off's copies (0.1.3). The tile ``dentil_tile`` is 748.80 x 718.20 um, placed six times, and the
 top ``dentil_cgra`` is 6,352.80 x 801.36 um (5.09 mm2) with its ten SRAMs. It comes from one

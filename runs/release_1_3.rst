@@ -17,8 +17,9 @@ changes only how the hand-off constraints write the port budgets (below) and doc
 What changed since 1.2
 ----------------------
 
-The RTL, the constraints, both outlines and the synthesis are those of release 1.2. The flow
-changed in four places (runs/tile_kit_libraries.rst):
+The RTL, the constraints, both outlines and the synthesis settings are those of release 1.2; the
+tile's netlist is the same, and the top's synthesis, which reads the tile's timing views, gave
+8,873 logic cells against 8,870. The flow changed in four places (runs/tile_kit_libraries.rst):
 
 * The tile's route stage keeps 0.03 ns of hold in hand instead of 0.05 ns, which keeps a repair
   round that takes the kit's setup from -0.202 to -0.114 ns on the stage's own extraction.
@@ -95,11 +96,12 @@ The hand-off read-back in ``make signoff`` of the release run still took the han
 as commit ``38fc7dd`` wrote them, with every port budget counted from the registers' midway clock
 arrival (1.589 ns in the tile at the slow corner). It read the tile at -0.048 ns, on the signature
 output ``bist_signature[30]``, which signoff/pending listed then as ``handoff_setup_tile``. The same
-read-back with sign-off's libraries gave -0.009 ns on the tile that sign-off passed at +0.065 ns,
-so the difference was in the constraints, not the libraries: sign-off's timer counts a budget
+read-back with sign-off's libraries, run by hand on the identical tile built before the release in
+a folder of its own, gave -0.009 ns on a tile that sign-off passes at +0.065 ns, so the difference
+was in the constraints, not the libraries: sign-off's timer counts a budget
 against its reference register from that register's own derated arrival, late (1.693 ns) for a
-maximum delay and early (1.484 ns) for a minimum delay, and the midway arrival asked 0.105 ns more
-at every output and 0.105 ns less at every input. Commit ``a5067fc`` writes the budgets
+maximum delay and early (1.484 ns) for a minimum delay, and the midway arrival asked about 0.105 ns
+more at every output and less at every input, for setup and for hold alike. Commit ``a5067fc`` writes the budgets
 from the reference register's late and early arrivals (``flow/handoff/sdc.tcl``), so the hand-off
 constraints time the block as sign-off did; read back on this build they give the figures above
 (tile +0.013 ns, top +0.120 ns, hold +0.046 ns and +0.054 ns at the fast corner), and the row left
@@ -129,8 +131,10 @@ top          hold   ``u_in_buffer_3.read_enable_pin`` to the SRAM's ``B_MEN``, f
   then drives the port. The path has 1.5 ns of input budget and 2.8 ns of output budget around
   1.9 ns of cells (runs/tile_kit_libraries.rst, Hold budgets).
 * Tile hold. The control band's input register takes ``config_data`` from the top's strip with a
-  minimum input delay of 0.0 ns at the tile's mean arrival; the band register sits at the tile's
-  south edge, and the input buffer and hold repair leave 0.071 ns.
+  minimum input delay of 0.0 ns at the reference register's early arrival (0.646 ns at the fast
+  corner). The band register's clock comes 0.06 ns later, and the input buffer alone (0.074 ns)
+  leaves 0.071 ns after the 0.05 ns hold uncertainty and the register's -0.10 ns hold time; no
+  delay cell sits on the path.
 * Top setup. The stream input has its 2.9 ns budget, and the ECO's hold repair of the core
   inputs, which keeps 0.25 ns more than their budget for flat timing (runs/release_1_1.rst), put two
   delay cells on it (0.66 and 1.46 ns at the slow corner), the second driving 130 fF with a 0.83 ns
@@ -152,8 +156,8 @@ top       hold   +0.064 ns     +0.061 ns     0.003 ns
 ========  =====  ============  ============  ===========
 
 Our check reads the tile's setup 0.011 ns pessimistic, on the same feedthrough path, and the hold
-within a picosecond. At the top our check reads setup 0.005 ns and hold 0.003 ns below sign-off. Every sign-off margin is larger than the difference on its
-side. The correlation record's 0.066 ns on the tile's register paths (runs/flow_signoff_correlation.rst)
+within a picosecond. At the top our check reads setup 0.005 ns and hold 0.003 ns below sign-off.
+Every sign-off margin is larger than the difference on its side. The correlation record's 0.066 ns on the tile's register paths (runs/flow_signoff_correlation.rst)
 was measured on a layout whose worst path was a register path; here the tile's worst sign-off path
 is a port path and our check reads it 0.011 ns low, and the tile's register paths have more in hand
 (+0.193 ns flat with sign-off's libraries).

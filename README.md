@@ -29,13 +29,13 @@ and pictures (`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.
 outline 1.2, and main builds 1.3 on it.
 
 | release | outline | tile | top | commit | record |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | as frozen with the RTL | 846.72 x 635.04 um | 6,920.16 x 801.36 um | `7b6a5ed` | runs/release_1_0.rst |
 | 1.1 | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
-| 1.2 (default) | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
+| 1.2 | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
 | 1.3 (default) | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
 
-Release 1.3 is the release. It keeps 1.2's RTL, constraints, outline and synthesis, and its flow
+Release 1.3 is the release. It keeps 1.2's RTL, constraints, outline and synthesis settings, and its flow
 repairs the tile and the top with the kit's own cell libraries (0.1.4) beside sign-off's copies
 (0.1.3), keeps the top's clock trunks on Metal3 to Metal5, and puts the top's antenna diodes on
 nets by rule (runs/release_1_3.rst, What changed since 1.2). Its hand-off constraints were written
@@ -51,9 +51,10 @@ and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
 
 Release 1.3 gives `SIGNOFF PASS dentil_tile-1.3` and `SIGNOFF PASS dentil_cgra-1.3` with the locked
 limits, the die-area goals of both levels included, and its top's cells fill 62.1% of its free rows,
-the specification's 62% (`make utilization-check`). Our layout checks, flat timing and the hand-off
-read-back time both levels with sign-off's copies of the cell libraries (0.1.3) and with the kit's
-own (0.1.4), and every one reads setup and hold of at least zero on both. Release 1.2 passed
+the specification's 62% (`make utilization-check`). Our layout checks and flat timing time both
+levels with sign-off's copies of the cell libraries (0.1.3) and with the kit's own (0.1.4), the
+hand-off read-back times the hand-off views with the kit's, and every one reads setup and hold of at
+least zero. Release 1.2 passed
 sign-off at both levels but missed setup by 0.179 ns on the kit's libraries, release 1.1 passed with
 59.1% of the top's free rows, and release 1.0 gave `SIGNOFF PASS` for its tile and `SIGNOFF OPEN`
 for its top, whose die missed the area goal. Every figure below is from the release runs unless
