@@ -124,10 +124,11 @@ Weak points that no check fails on, listed so they are not lost:
 - The top's utilization stands 0.1 points over 62%, and the cells are mostly repair buffers that
   follow the layout, so a change that takes buffers out of the top can bring it under 62% again.
   `make utilization-check` runs in CI and fails then.
-- The top's routability is sensitive to the tile's views: two tiles whose views differ by
-  hundredths of a nanosecond gave tops that routed in 7 passes and did not route at all, until the
-  clock trunks were kept off Metal1 and Metal2 (runs/tile_kit_libraries.rst, The top around these
-  tiles). The 20-row south strip still overflows the global route's held capacity, and the
+- The top's routability is sensitive to the tile's views: of two tiles whose views differ by a few
+  hundredths of a nanosecond on most arcs, one gave a top that routed in 8 passes and the other a
+  top that did not route. With the clock trunks kept off Metal1 and Metal2 both routed, but the
+  second top still missed setup by 0.21 ns after its ECO (runs/tile_kit_libraries.rst, The top
+  around these tiles). The 20-row south strip still overflows the global route's held capacity, and the
   configuration SRAMs' 64-bit read and write buses run along the whole strip and are 40% of its long
   nets (runs/top_area_recovery.rst).
 - The tile's worst sign-off path is a feedthrough port (+0.065 ns) whose delay is mostly two hold
@@ -145,8 +146,8 @@ Weak points that no check fails on, listed so they are not lost:
   (`g_strip[3].u_strip_stage.column_active` stuck at 1); the testbench sources are locked, and no
   other bench was added for it.
 - The top's IR run takes each tile's power from the tile's own bench, entered in the top's
-  configuration, and sign-off's RTL check rests 112 of the tile's 7,464 compare points (103 in 1.2), all product
-  bits, on random cycles.
+  configuration, and sign-off's RTL check rests 112 of the tile's 7,464 compare points (103 in
+  1.2), all product bits, on random cycles.
 - The nets closest to the antenna limit cross hard-block edges: a gate inside `u_config_ram_1` at a
   ratio of 199.2 and tile-to-tile links at about 196 on the stricter deck in 1.1
   (runs/antenna_strict.rst).
