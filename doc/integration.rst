@@ -13,7 +13,8 @@ are specified in "Dentil-CGRA interface", and the design behind them in
 "Dentil-CGRA plan".
 
 These notes describe release 1.3, built on the default outline
-(``make OUTLINE=1.2``), whose outline, ports and pins are those of release 1.2.
+(``make OUTLINE=1.2``), whose outline, ports and pin layers are those of release
+1.2; a few pins sit elsewhere on their edges (Outline and pins).
 Releases 1.1 and 1.0 have the same ports, clocks and supplies on wider outlines,
 and their views come from ``make OUTLINE=1.1`` and ``OUTLINE=1.0``. Tables
 marked as generated are written by ``scripts/integration_tables.py`` from the
