@@ -185,7 +185,9 @@ hand-off check                         pass (``HANDOFF CHECK PASS``), with the r
 stricter antenna deck                  no marker on the tile (14.8 min) or the top (38.7 min),
                                        nothing accepted under the 220 allowance
 CI on commit ``38fc7dd``               ``.ci/run`` passed on a fresh clone with an empty HOME and
-                                       JOBS=4 in 54.6 minutes, beside the release run
+                                       JOBS=4 in 54.6 minutes, beside the release run, and on
+                                       commit ``1a95316`` (this record's first version) in 42.9
+                                       minutes
 =====================================  ==========================================================
 
 Attempt C's top
