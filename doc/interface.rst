@@ -346,6 +346,7 @@ offset name                 access reset       content
 0x034  ``ERROR``            RW1C   0x0000_0000 causes of refused commands and writes
 0x038  ``IRQ_STATUS``       RW1C   0x0000_0000 events
 0x03C  ``IRQ_ENABLE``       RW     0x0000_0000 interrupt enables
+0x040  ``FAULT_HISTORY``    RW1C   0x0000_0000 PEs that failed a sweep since the bit was last cleared
 ====== ==================== ====== =========== ==================================================
 
 Reset values are those after ``rst_n``. A core register keeps its value through
@@ -411,14 +412,25 @@ Software writes a configuration word as ``CONFIG_DATA_LOW`` then
 While a load runs, that write ends with ``apb_pslverr``, stores nothing, leaves
 ``CONFIG_ADDRESS`` unchanged and sets ``ERROR.config_write``.
 
-FAULT_MAP and BIST_INJECT
--------------------------
+FAULT_MAP, FAULT_HISTORY and BIST_INJECT
+----------------------------------------
 
-Bit 4c + r of both registers belongs to PE (c, r) in physical numbering, for
-bits 0 to 23. ``FAULT_MAP`` bit set means that PE's signature differed from
-``BIST_GOLDEN`` in the last sweep. Each sweep rebuilds it, fatal ones too.
-A ``BIST_INJECT`` bit set makes that PE fail each sweep that runs while it is
-set.
+Bit 4c + r of the three registers belongs to PE (c, r) in physical numbering,
+for bits 0 to 23, and bits 31:24 read 0. ``FAULT_MAP`` bit set means that PE's
+signature differed from ``BIST_GOLDEN`` in the last sweep. Each sweep rebuilds
+it, fatal ones too. A ``BIST_INJECT`` bit set makes that PE fail each sweep that
+runs while it is set.
+
+``FAULT_HISTORY`` keeps every failure since software last cleared it, so that a
+PE that failed one sweep and passed the next can be told from one that fails
+every sweep. A bit is set on the ``clk`` edge on which a sweep writes a 1 into
+the same ``FAULT_MAP`` bit. That includes fatal sweeps and failures made by
+``BIST_INJECT``. A passing sweep leaves the register as it is. Writing 1 to a
+bit clears it, and a sweep that sets the bit on the same edge wins over the
+clear. For example, after sweeps that fail PE (2, 1) and then pass, ``FAULT_MAP``
+reads 0 and ``FAULT_HISTORY`` reads 0x0000_0200 until software writes 0x0000_0200
+to it. ``rst_n`` clears the register, ``presetn`` alone leaves it as it is, and
+no interrupt or ``STATUS`` bit follows it.
 
 ERROR, IRQ_STATUS and IRQ_ENABLE
 --------------------------------
@@ -474,7 +486,7 @@ APB block takes no new transfer until the acknowledge has fallen again. The addr
 write data and write flag are held for the core in registers that load only
 while no request is out and have no reset.
 
-A transfer to a byte address above 0x03C passes through the handshake and ends
+A transfer to a byte address above 0x040 passes through the handshake and ends
 with ``apb_pslverr`` and no effect. A write to a read-only register and a read
 of a write-only register end normally, with no effect and 0 read. While the APB
 block sees the core in reset, a core transfer ends at once with ``apb_pslverr``
@@ -525,9 +537,14 @@ or resource, the outcome is one of those below.
        way. Software writes it between sweeps.
    * - a configuration write during a kernel or a sweep
      - Stored normally. Contexts change only through a load.
-   * - a write of 1 to an ``ERROR`` or ``IRQ_STATUS`` bit in the cycle that the
-       bit is set again
+   * - a write of 1 to an ``ERROR``, ``IRQ_STATUS`` or ``FAULT_HISTORY`` bit in
+       the cycle that the bit is set again
      - The bit stays set.
+   * - a read of ``FAULT_MAP`` or ``FAULT_HISTORY`` in the cycle that a sweep
+       updates it
+     - The core takes the read data in the cycle that it performs the read, so
+       the read returns the value from before that sweep, and the next read
+       shows the sweep. Bits set by earlier sweeps read 1 either way.
    * - ``s_axis_tlast`` and the ``KERNEL_COUNT``-th beat
      - Input ends at the first of the two. Later beats wait (``s_axis_tready``
        low) for the next kernel.
