@@ -421,16 +421,34 @@ signature differed from ``BIST_GOLDEN`` in the last sweep. Each sweep rebuilds
 it, fatal ones too. A ``BIST_INJECT`` bit set makes that PE fail each sweep that
 runs while it is set.
 
-``FAULT_HISTORY`` keeps every failure since software last cleared it, so that a
-PE that failed one sweep and passed the next can be told from one that fails
-every sweep. A bit is set on the ``clk`` edge on which a sweep writes a 1 into
-the same ``FAULT_MAP`` bit. That includes fatal sweeps and failures made by
-``BIST_INJECT``. A passing sweep leaves the register as it is. Writing 1 to a
-bit clears it, and a sweep that sets the bit on the same edge wins over the
-clear. For example, after sweeps that fail PE (2, 1) and then pass, ``FAULT_MAP``
-reads 0 and ``FAULT_HISTORY`` reads 0x0000_0200 until software writes 0x0000_0200
-to it. ``rst_n`` clears the register, ``presetn`` alone leaves it as it is, and
-no interrupt or ``STATUS`` bit follows it.
+``FAULT_HISTORY`` keeps every failure since software last cleared it. Every
+sweep in which a PE fails sets that PE's bit, whether or not its ``FAULT_MAP``
+bit was already 1, fatal sweeps and failures made by ``BIST_INJECT`` included.
+A PE that passes leaves its bit as it is. Writing 1 to a bit clears it, and a
+sweep that sets the bit on the same edge wins over the clear. ``rst_n`` clears
+the register, ``presetn`` alone leaves it as it is, and no interrupt or
+``STATUS`` bit follows it. With ``PE_ROWS`` below 4, bits 4c + r with r at or
+above ``PE_ROWS`` read 0 in ``FAULT_MAP`` and ``FAULT_HISTORY``, since no sweep
+fails a PE that does not exist.
+
+A sweep writes all 24 bits of ``FAULT_MAP`` and ``FAULT_HISTORY`` on one ``clk``
+edge. That is the edge that sets ``IRQ_STATUS.sweep_done``, one edge after
+``STATUS.sweep_busy`` falls, so every read that follows a ``STATUS`` read with
+``sweep_busy`` at 0 shows the sweep.
+
+Read together, the two registers tell what the last sweep alone can't. A bit set
+in ``FAULT_HISTORY`` with ``FAULT_MAP`` clear marks a PE that failed at least
+once since the clear and passed the last sweep, so its failure was transient. A
+bit set in both marks a PE that failed the last sweep, and only a further sweep
+tells whether that failure stays. For example, sweeps that fail PE (2, 1) and
+then pass leave ``FAULT_MAP`` at 0 and ``FAULT_HISTORY`` at 0x0000_0200 until
+software writes 0x0000_0200 to it. A clear while a sweep runs can erase the
+sweep's own result, so software clears ``FAULT_HISTORY`` only while
+``STATUS.sweep_busy`` is 0, and after ``presetn`` it reads the register again
+before it repeats a clear that got no response.
+
+``FAULT_HISTORY`` and the decode edge at 0x040 are new in release 1.4. In
+earlier releases a transfer to 0x040 ends with ``apb_pslverr`` and no effect.
 
 ERROR, IRQ_STATUS and IRQ_ENABLE
 --------------------------------
@@ -486,8 +504,10 @@ APB block takes no new transfer until the acknowledge has fallen again. The addr
 write data and write flag are held for the core in registers that load only
 while no request is out and have no reset.
 
-A transfer to a byte address above 0x040 passes through the handshake and ends
-with ``apb_pslverr`` and no effect. A write to a read-only register and a read
+A transfer to a word address (``apb_paddr[11:2]``) above 0x010, which is a byte
+address of 0x044 or more, passes through the handshake and ends with
+``apb_pslverr`` and no effect. Byte addresses 0x040 to 0x043 reach
+``FAULT_HISTORY``, since bits 1:0 of the address are ignored. A write to a read-only register and a read
 of a write-only register end normally, with no effect and 0 read. While the APB
 block sees the core in reset, a core transfer ends at once with ``apb_pslverr``
 and no effect, and a transfer already waiting for the core ends the same way.
@@ -544,7 +564,9 @@ or resource, the outcome is one of those below.
        updates it
      - The core takes the read data in the cycle that it performs the read, so
        the read returns the value from before that sweep, and the next read
-       shows the sweep. Bits set by earlier sweeps read 1 either way.
+       shows the sweep. ``FAULT_MAP`` shows either the whole earlier sweep or
+       the whole new one. Bits of ``FAULT_HISTORY`` that earlier sweeps set,
+       and that were not cleared since, read 1 either way.
    * - ``s_axis_tlast`` and the ``KERNEL_COUNT``-th beat
      - Input ends at the first of the two. Later beats wait (``s_axis_tready``
        low) for the next kernel.
