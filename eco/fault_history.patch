@@ -1,7 +1,7 @@
 Change request: the FAULT_HISTORY register (Dentil-CGRA interface, section
 "FAULT_MAP, FAULT_HISTORY and BIST_INJECT"). Applied with patch -p1 to release 1.3's RTL
-(commit 07dee3e), it gives the RTL of release 1.4; make reverses it on a copy to rebuild the
-base layout. Only the top's core registers change.
+(rtl/, checked against eco/release_1_3_rtl.sha256), it gives the RTL of release 1.4. make
+applies it to a copy for the changed synthesis and the ECO. Only the top's core registers change.
 
 diff --git a/rtl/dentil_cgra.sv b/rtl/dentil_cgra.sv
 index 103a617..6fb8ab1 100644

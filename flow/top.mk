@@ -13,12 +13,22 @@ TOP_DIR        = $(BUILD)/top
 TOP_THREADS    = 4
 TOP_RTL        = rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv \
                  $(filter-out rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv,$(wildcard rtl/*.sv))
+# rtl/ holds release 1.3's RTL, and the FAULT_HISTORY change stands as a patch that make applies to a
+# copy, for the gate-level patch and the ECO on the routed top
+ECO_PATCH      = eco/fault_history.patch
+TOP_CHANGE_RTL_DIR = $(TOP_DIR)/change/rtl
+TOP_CHANGE_RTL = $(patsubst rtl/%,$(TOP_CHANGE_RTL_DIR)/%,$(TOP_RTL))
 TOP_SDC        = constraints/$(TOP)_func.sdc
 TOP_SDC_ALL    = constraints/$(TOP).sdc $(TOP_SDC)
 TOP_NETLIST    = $(TOP_DIR)/synth/$(TOP).v
 TOP_PLACED_DEF = $(TOP_DIR)/6_placed.def
-TOP_FINAL_DEF  = $(TOP_DIR)/10_final.def
-TOP_GDS        = $(TOP_DIR)/10_final.gds
+TOP_BASE       = $(TOP_DIR)/10_final
+TOP_CHANGE_DIR = $(TOP_DIR)/change
+TOP_CHANGE_NETLIST = $(TOP_CHANGE_DIR)/synth/$(TOP).v
+TOP_CHANGED    = $(TOP_DIR)/12_final
+TOP_FINAL      = $(TOP_BASE)
+TOP_FINAL_DEF  = $(TOP_FINAL).def
+TOP_GDS        = $(TOP_FINAL).gds
 TOP_IMAGE      = $(IMAGES)/$(TOP)_placed.png
 TOP_ROUTED_IMAGE = $(IMAGES)/$(TOP)_routed.png
 
@@ -45,7 +55,7 @@ TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIS
           THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
-.PHONY: utilization-check strip-demand synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
+.PHONY: utilization-check strip-demand change-top patch-top synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
         image-routed-top
 
 synth-top: $(TOP_NETLIST)
@@ -56,14 +66,31 @@ groute-top: $(TOP_DIR)/8_groute.def
 route-top: $(TOP_DIR)/9_route.def
 eco-top: $(TOP_DIR)/9_1_eco.def
 final-top: $(TOP_FINAL_DEF)
+change-top: $(TOP_DIR)/11_change.odb
+patch-top: $(TOP_CHANGE_DIR)/patch.txt
 gds-top: $(TOP_GDS)
 image-top: $(TOP_IMAGE)
 image-routed-top: $(TOP_ROUTED_IMAGE)
 
-# Synthesis
+# Changed RTL: a file is rewritten only where its content changes
+$(TOP_CHANGE_RTL) &: $(TOP_RTL) $(ECO_PATCH) eco/release_1_3_rtl.sha256 scripts/change_rtl.sh
+	scripts/change_rtl.sh $(ECO_PATCH) eco/release_1_3_rtl.sha256 $(TOP_CHANGE_RTL_DIR)
+
+# Synthesis of the top, and of the changed RTL for the ECO
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	$(TOP_ENV) $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth.log 2>&1
+
+$(TOP_CHANGE_NETLIST): $(TOP_CHANGE_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
+	mkdir -p $(TOP_CHANGE_DIR)/synth $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_RTL_FILES="$(TOP_CHANGE_RTL)" $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth_change.log 2>&1
+
+# Gate-level patch: cells to add and remove and the nets whose pins change, before any layout step
+TOP_PATCH_LIBS = $(LIB_SLOW) $(foreach sram,$(SRAM_2P) $(SRAM_1P),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_LIB)
+$(TOP_CHANGE_DIR)/patch.txt $(TOP_CHANGE_DIR)/patch_summary.txt &: $(TOP_NETLIST) $(TOP_CHANGE_NETLIST) $(TOP_BASE).v \
+                                                                 scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --base $(TOP_NETLIST) --changed $(TOP_CHANGE_NETLIST) --routed $(TOP_BASE).v \
+	    --liberty $(TOP_PATCH_LIBS) --patch $(TOP_CHANGE_DIR)/patch.txt --summary $(TOP_CHANGE_DIR)/patch_summary.txt
 
 # Layout stages, each from the database of the one before
 
@@ -105,9 +132,21 @@ $(TOP_DIR)/9_1_eco.odb $(TOP_DIR)/9_1_eco.def $(TOP_DIR)/9_1_eco.v &: $(TOP_DIR)
                                                                   flow/parasitics.tcl $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
 	$(SIGNOFF_LIBS) $(call TOP_PNR,eco)
 
-$(TOP_DIR)/10_final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/10_final.v &: $(TOP_DIR)/9_1_eco.odb flow/top/final.tcl \
-                                                                 flow/top/test_report.tcl $(TOP_TIMING_TCL)
-	$(call TOP_PNR,final)
+$(TOP_BASE).odb $(TOP_BASE).def $(TOP_BASE).v &: $(TOP_DIR)/9_1_eco.odb flow/top/final.tcl \
+                                                 flow/top/test_report.tcl $(TOP_TIMING_TCL)
+	FINAL_SOURCE=9_1_eco FINAL_STAGE=10_final $(call TOP_PNR,final)
+
+# Functional ECO on the routed base: the patch placed beside its drivers and loads with every other
+# cell locked, new flops on the existing clock leaves and scan chains, and the touched nets rerouted.
+# It is not yet part of the flow: the router has not routed it clean (runs/functional_eco.rst).
+$(TOP_DIR)/11_change.odb $(TOP_DIR)/11_change.def $(TOP_DIR)/11_change.v &: $(TOP_BASE).odb $(TOP_CHANGE_DIR)/patch.txt \
+        flow/top/change.tcl flow/eco.tcl flow/parasitics.tcl $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
+	$(SIGNOFF_LIBS) PATCH=$(TOP_CHANGE_DIR)/patch.txt $(call TOP_PNR,change)
+
+$(TOP_CHANGED).odb $(TOP_CHANGED).def $(TOP_CHANGED).v &: $(TOP_DIR)/11_change.odb flow/top/final.tcl \
+                                                      flow/top/test_report.tcl $(TOP_TIMING_TCL)
+	FINAL_SOURCE=11_change FINAL_STAGE=12_final $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) \
+	    -log $(TOP_DIR)/logs/final_change.log flow/top/final.tcl
 
 # GDS, merged by KLayout from the cells' own layouts; a master without a layout stops the merge
 TOP_CELL_GDS = $(CELL_GDS) $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds $(TILE_GDS)
@@ -129,11 +168,11 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
 
 # Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
-check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
+check-top: $(TOP_FINAL).odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
 	@for release in signoff kit; do for mode in func bist shift; do \
 	    name=$$mode$$( [ $$release = kit ] && echo _kit ); \
 	    if [ $$release = kit ]; then libs="LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST)"; else libs="$(SIGNOFF_LIBS)"; fi; \
-	    env $(TOP_ENV) $$libs LIBRARY_RELEASE=$$release SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
+	    env $(TOP_ENV) $$libs LIBRARY_RELEASE=$$release CHECK_STAGE=$(notdir $(TOP_FINAL)) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
 	        -log $(TOP_DIR)/logs/check_$$name.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
 	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$name.log; exit 1; }; \
 	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$name.txt; \
@@ -145,7 +184,7 @@ check-top: $(TOP_DIR)/10_final.odb flow/top/check.tcl scripts/layout_checks.tcl 
 # Cells over the free rows of the routed top, by strip, against the specification's 62%. An outline
 # that misses it passes only with its row utilization_top_OUTLINE in signoff/pending.
 UTILIZATION_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) PNR_HOOKS=$(PNR_HOOKS)
-utilization-check: $(TOP_DIR)/10_final.odb scripts/top_utilization.tcl signoff/pending
+utilization-check: $(TOP_FINAL).odb scripts/top_utilization.tcl signoff/pending
 	@$(UTILIZATION_ENV) UTILIZATION_DB=$< $(PNR_RUN) -threads 2 scripts/top_utilization.tcl \
 	    > $(TOP_DIR)/logs/utilization.log 2>&1; status=$$?; \
 	grep -E "^(west|south|east|total|PASS|FAIL)" $(TOP_DIR)/logs/utilization.log || { tail -5 $(TOP_DIR)/logs/utilization.log; exit 1; }; \

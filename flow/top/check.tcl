@@ -3,10 +3,10 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 source scripts/layout_checks.tcl
-read_db $::env(RESULTS)/10_final.odb
+read_db $::env(RESULTS)/$::env(CHECK_STAGE).odb
 define_corner_scenes
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/10_final_$corner.spef
+    read_spef -corner $corner $::env(RESULTS)/$::env(CHECK_STAGE)_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

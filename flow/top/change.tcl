@@ -1,0 +1,506 @@
+# Functional ECO on the routed top: the gate-level patch applied to the base database with every
+# other cell left in its place
+
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../eco.tcl
+read_db $::env(RESULTS)/10_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set started [clock seconds]
+proc microns {value} { ord::dbu_to_microns $value }
+
+# Each mode and corner with sign-off's cell libraries and with the kit's newer release
+read_liberty $::env(KIT_LIB_SLOW)
+read_liberty $::env(KIT_LIB_FAST)
+set eco_views $corner_views
+foreach corner {slow fast} {
+    set views [dict get $corner_views $corner]
+    dict set eco_views kit_$corner [lreplace $views 0 0 $::env(KIT_LIB_[string toupper $corner])]
+}
+define_mode_scenes constraints/dentil_cgra_%s.sdc $eco_views
+
+# Worst slack into the registers that the change joins, by scene
+proc change_slack {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet $pattern] { lappend pins $pin }
+    }
+    set figures {}
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        foreach {side delay} {setup max hold min} {
+            set paths [slack_paths $name $delay -to $pins -group_path_count 1]
+            dict set figures $name $side [expr {[llength $paths] ? [lindex $paths 0 1] : "none"}]
+        }
+    }
+    return $figures
+}
+set joined_before {u_core_regs.read_data_hold*/D u_core_regs.error_hold*/D}
+set joined_after [concat $joined_before {u_core_regs.fault_history*/D}]
+
+extract_corners
+set before [timing_figures]
+set slack_before [change_slack $joined_before]
+set original [layout_snapshot]
+
+# Routing layers as at the global route
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental -allow_congestion
+
+# Fill cells, kept by name and place where no new cell needs their sites
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+
+# The patch
+# Connections to nets of the base wait for the new cells' places, since each joins the branch of its
+# buffer tree nearest to the cell.
+set new_cells {}
+set new_flops {}
+set pending {}
+set patch_nets {}
+set removed 0
+set patch [open $::env(PATCH)]
+foreach line [split [read $patch] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line " "]
+    set action [lindex $fields 0]
+    switch $action {
+        remove {
+            lassign $fields - name master
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+                error "patch removes $name ($master), which the base does not hold"
+            }
+            # Dead cells go whatever their hold: a buffer kept from repair has nothing left to drive.
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        net {
+            odb::dbNet_create $block [lindex $fields 1]
+            dict set patch_nets [lindex $fields 1] 1
+        }
+        add {
+            lassign $fields - name master kind
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            lappend new_cells $inst
+            if {$kind eq "register"} { lappend new_flops $inst }
+        }
+        connect - reconnect {
+            lassign $fields - name pin net_name
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $pin]
+            if {$action eq "reconnect"} { $iterm disconnect }
+            if {$net_name eq "-"} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { error "patch names net $net_name, which the base does not hold" }
+            if {![dict exists $patch_nets $net_name] && ![$iterm isOutputSignal]} {
+                lappend pending [list $inst $pin $net]
+            } else {
+                $iterm connect $net
+            }
+        }
+        default { error "unread patch line: $line" }
+    }
+}
+close $patch
+
+# Scan enables of the new flops, from the scan_en tree like the clock and reset pins
+foreach flop $new_flops {
+    lappend pending [list $flop SCE [$block findNet scan_en]]
+}
+
+# Nets that lost every pin with the removed cells
+set emptied 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr emptied
+        continue
+    }
+    set drivers [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+    if {$drivers == 0} {
+        error "net [$net getName] has loads and no driver after the patch"
+    }
+}
+puts "patch: [llength $new_cells] cells added, $removed removed, $emptied emptied nets destroyed"
+
+# Places of the new cells
+# Each new cell starts at the mean of the pins it joins on base nets of small fanout and of the new
+# cells it shares a net with, relaxed a few times, then is legalized with every base cell locked.
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+set anchors {}
+foreach inst $new_cells { dict set anchors $inst {} }
+foreach entry $pending {
+    lassign $entry inst pin net
+    if {[llength [$net getITerms]] > 12} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict lappend anchors $inst [pin_place $iterm] }
+    }
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            if {[lsearch -exact $new_cells [$other getInst]] < 0} {
+                dict lappend anchors $inst [pin_place $other]
+            }
+        }
+    }
+}
+set places {}
+foreach inst $new_cells {
+    set points [dict get $anchors $inst]
+    if {[llength $points]} {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        dict set places $inst [list $x $y [llength $points]]
+    }
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        set xs {}
+        set ys {}
+        if {[dict exists $places $inst]} {
+            lassign [dict get $places $inst] x y weight
+            if {$weight > 0} { lappend xs {*}[lrepeat $weight $x]; lappend ys {*}[lrepeat $weight $y] }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set neighbor [$other getInst]
+                if {$neighbor ne $inst && [dict exists $places $neighbor]} {
+                    lappend xs [lindex [dict get $places $neighbor] 0]
+                    lappend ys [lindex [dict get $places $neighbor] 1]
+                }
+            }
+        }
+        if {[llength $xs] == 0} continue
+        set weight [expr {[dict exists $places $inst] ? [lindex [dict get $places $inst] 2] : 0}]
+        dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $weight]
+    }
+}
+set targets {}
+foreach inst $new_cells {
+    if {![dict exists $places $inst]} { error "[$inst getName] joins nothing that has a place" }
+    lassign [dict get $places $inst] x y
+    set x [expr {int($x)}]
+    set y [expr {int($y)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set targets $inst [list $x $y]
+}
+# Free sites beside each new cell keep the pins of the patch apart, since its cells gather in the
+# south strip's middle, where the routing is densest.
+set_placement_padding -instances $new_cells -left 3 -right 3
+legalize_changes $original
+set_placement_padding -instances $new_cells -left 0 -right 0
+set displaced {}
+foreach inst $new_cells {
+    lassign [dict get $targets $inst] x y
+    lassign [$inst getLocation] nx ny
+    lappend displaced [list [$inst getName] [microns [expr {abs($nx - $x) + abs($ny - $y)}]]]
+}
+set displaced [lsort -real -decreasing -index 1 $displaced]
+puts "new cells legalized at most [format %.1f [lindex $displaced 0 1]] um from their targets"
+foreach entry [lrange $displaced 0 4] { puts "  [lindex $entry 0] [format %.1f [lindex $entry 1]] um" }
+
+# Branches of a buffer tree: the net and every net behind its buffers
+proc tree_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|clkbuf)_} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [pin_place $iterm] }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+# Joins to the base: the nearest branch with room under the fanout limit of 8. A clock pin joins a
+# leaf of the tree, one that already clocks registers, so the tree is not rebuilt.
+set joined {}
+set splits {}
+foreach entry $pending {
+    lassign $entry inst pin net
+    set clock_pin [expr {$pin eq "CLK"}]
+    lassign [pin_place [$inst findITerm $pin]] x y
+    set best ""
+    set best_distance 1e18
+    foreach branch [tree_nets $net] {
+        if {[load_count $branch] >= 8} continue
+        if {$clock_pin} {
+            set leaf 0
+            foreach iterm [$branch getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+                    [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+            }
+            if {!$leaf} continue
+        }
+        set place [driver_place $branch]
+        if {$place eq ""} continue
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $branch
+            set best_distance $distance
+        }
+    }
+    # Every branch full: a new buffer on the nearest one takes over its load nearest the pin.
+    if {$best eq "" && !$clock_pin} {
+        set full ""
+        set full_distance 1e18
+        foreach branch [tree_nets $net] {
+            set place [driver_place $branch]
+            if {$place eq ""} continue
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$distance < $full_distance} {
+                set full $branch
+                set full_distance $distance
+            }
+        }
+        set moved ""
+        set moved_distance 1e18
+        foreach iterm [$full getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_place $iterm] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $moved_distance} {
+                set moved $iterm
+                set moved_distance $distance
+            }
+        }
+        set split_name eco_split_[llength $splits]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $split_name]
+        set split_net [odb::dbNet_create $block ${split_name}_net]
+        lassign [pin_place $moved] lx ly
+        $buffer setLocation [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]
+        $buffer setPlacementStatus PLACED
+        set held [$full isDoNotTouch]
+        $full setDoNotTouch 0
+        [$buffer findITerm A] connect $full
+        $full setDoNotTouch $held
+        $moved disconnect
+        $moved connect $split_net
+        [$buffer findITerm X] connect $split_net
+        lappend new_cells $buffer
+        lappend splits [list $split_name [$full getName] [[$moved getInst] getName]/[[$moved getMTerm] getName]]
+        set best $split_net
+        set best_distance $moved_distance
+    }
+    if {$best eq ""} { error "no branch of [$net getName] has room for [$inst getName]/$pin" }
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    [$inst findITerm $pin] connect $best
+    $best setDoNotTouch $held
+    lappend joined [list [$inst getName]/$pin [$net getName] [$best getName] [format %.1f [microns $best_distance]]]
+}
+
+if {[llength $splits]} {
+    legalize_changes $original
+}
+
+# Scan chains
+# Each chain is walked from its scan input. A new flop goes into the top's clk chain of the nearest
+# flop, right after it, so that no chain ends on a new flop or on a synchronizer's first stage.
+proc next_scan_pin {net} {
+    # Through the port buffers and the delay cells of hold repair
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+            if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return ""
+}
+proc next_flop {net} {
+    set iterm [next_scan_pin $net]
+    return [expr {$iterm eq "" ? "" : [$iterm getInst]}]
+}
+proc walk_chain {block chain} {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {[set flop [next_flop $net]] ne ""} {
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    return $flops
+}
+set regions {}
+set report [open $reports/scan_chains.txt]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^chain\s+(\d+)\s+(\S+)} $line -> chain region]} { dict set regions $chain $region }
+}
+close $report
+set chain_of {}
+foreach chain [dict keys $regions] {
+    foreach flop [lrange [walk_chain $block $chain] 0 end-1] {
+        if {[dict get $regions $chain] ne "apb"} { dict set chain_of $flop $chain }
+    }
+}
+set stitched {}
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e18
+    dict for {candidate chain} $chain_of {
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no scan chain of the top's clk flops to take [$flop getName]" }
+    set chain [dict get $chain_of $best]
+    set follower [next_scan_pin [[$best findITerm Q] getNet]]
+    set link [$follower getNet]
+    set own [[$flop findITerm Q] getNet]
+    $follower disconnect
+    [$flop findITerm SCD] connect $link
+    $follower connect $own
+    dict set chain_of $flop $chain
+    lappend stitched [list [$flop getName] $chain [$best getName] [format %.1f [microns $best_distance]]]
+}
+
+set report [open $reports/11_scan_chains.txt w]
+dict for {chain region} $regions {
+    set flops [walk_chain $block $chain]
+    puts $report [format "chain %2d  %-6s %5d flops  first %s  last %s" $chain $region [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+
+# Supplies of the new cells, then every net whose pins changed routed again
+global_connect
+set nets [dict get [layout_changes $original [layout_snapshot]] nets]
+set violations [route_changes $nets Metal5 $reports/11_change_drc.rpt]
+
+# Fill: the base's fill cells where they still fit, new ones in the gaps
+set occupied {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [$box yMin]
+    if {![dict exists [dict get $original masters] [$inst getName]]} {
+        dict lappend occupied $row [list [$box xMin] [$box xMax]]
+    }
+}
+set kept_fill 0
+set taken_fill {}
+foreach filler $fillers {
+    lassign $filler name master x y orient
+    set master_object [$db findMaster $master]
+    set right [expr {$x + [$master_object getWidth]}]
+    set clash 0
+    if {[dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $x} { set clash 1; break }
+        }
+    }
+    if {$clash} {
+        lappend taken_fill $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master_object $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr kept_fill
+}
+filler_placement -prefix ECO_FILLER_ $::fill_cells
+global_connect
+check_placement -verbose
+puts "fill: $kept_fill base fill cells kept, [llength $taken_fill] taken out"
+
+# Timing after the change, with both library releases
+extract_corners
+set after [timing_figures]
+set slack_after [change_slack $joined_after]
+set final [layout_snapshot]
+set changes [layout_changes $original $final]
+write_eco_report $reports/11_change.txt top 10_final 1 $before $after $changes $nets \
+    [wires_moved $original $final $nets]
+
+set report [open $reports/11_change_joins.txt w]
+puts $report "Worst slack into the registers that the change joins (ns)"
+puts $report [format "%-12s %-6s %10s %10s" scene side before after]
+dict for {scene values} $slack_before {
+    foreach side {setup hold} {
+        puts $report [format "%-12s %-6s %10s %10s" $scene $side [dict get $values $side] \
+            [dict get $slack_after $scene $side]]
+    }
+}
+puts $report ""
+puts $report "Pins joined to base nets (pin, net in the patch, branch taken, distance in um)"
+foreach entry $joined { puts $report "  [join $entry {  }]" }
+puts $report ""
+puts $report "Buffers added where every branch of a base net was full (buffer, net, load moved to it)"
+foreach entry $splits { puts $report "  [join $entry {  }]" }
+puts $report ""
+puts $report "New flops stitched (flop, chain, after flop, distance in um)"
+foreach entry $stitched { puts $report "  [join $entry {  }]" }
+puts $report ""
+puts $report "Base fill cells taken out: [llength $taken_fill]"
+foreach name $taken_fill { puts $report "  $name" }
+puts $report ""
+puts $report "Run time: [expr {([clock seconds] - $started) / 60.0}] minutes"
+close $report
+
+if {$violations != 0 || ![timing_closed $after]} {
+    write_db $::env(RESULTS)/11_change_failed.odb
+    error "the change left $violations routing violations or missed timing, see $reports/11_change.txt"
+}
+write_db $::env(RESULTS)/11_change.odb
+write_def $::env(RESULTS)/11_change.def
+write_verilog -remove_cells $::fill_cells $::env(RESULTS)/11_change.v
