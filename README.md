@@ -96,6 +96,10 @@ from the release builds of commits `85d0d4a` (1.1), `273143d` (1.2) and `38fc7dd
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
 release 1.3:
 
+- The FAULT_HISTORY register (doc/interface.rst) is specified for release 1.4 and stands as
+  [eco/fault_history.patch](eco/fault_history.patch), with a gate-level patch made by
+  `make patch-top`. Its ECO on the routed top has not yet routed clean (runs/functional_eco.rst),
+  so release 1.4 is not made and rtl/ holds release 1.3's RTL.
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
