@@ -4,7 +4,7 @@ FAULT_HISTORY as an ECO on the routed top
 The FAULT_HISTORY register (Dentil-CGRA interface, section "FAULT_MAP, FAULT_HISTORY and
 BIST_INJECT") is to enter release 1.4 as an ECO on release 1.3's routed top. This record covers
 the first attempts, made on the release 1.3 build (commit 38fc7dd's layout, rebuilt unchanged) with
-the scripts of commit 6c5c4ec. Neither routed clean, so release 1.4 is not made and rtl/ stays at
+the scripts of commit 6c5c4ec. None routed clean, so release 1.4 is not made and rtl/ stays at
 release 1.3's RTL, with the change in ``eco/fault_history.patch``.
 
 Base and changed synthesis
@@ -52,9 +52,12 @@ A         3 free sites each side of new       10,683           22,404 first pass
           cells                                                4,488 at the end
 B         A, and no global-route capacity     4,954            21,826 first pass, 8 min
           held back on any layer                               4,200 at the end
+C         A, with each new logic cell on the  10,597           22,121 first pass, 18 min
+          freed site of a removed cell within                  4,532 at the end
+          40 um of its target
 ========  ==================================  ===============  =================  ===========
 
-In both the router stopped after two starts without progress (see tools/log_excerpts.rst for the
+In each the router stopped after two starts without progress (see tools/log_excerpts.rst for the
 router's messages), and 25 to 29 antenna violations remained after three rounds of repair.
 Nearly all violations lie where the new cells stand, 2,300 to 3,100 um along the south strip
 and below 100 um (3,593 markers of attempt A's last report: 707 in the 100 um square at 2,600 um).
@@ -64,13 +67,14 @@ near the core registers.
 The cause is the placement of the patch, not its size alone. The 291 new cells are pulled to one
 point by the mean of their pins, into the middle of the south strip, which release 1.3 already
 routed at its limit (runs/top_strip_demand.rst). The 161 removed cells free sites scattered over
-the same area. Padding the new cells spread them by a few microns only.
+the same area. Padding the new cells spread them by a few microns only, and attempt C, which put the new logic on
+the sites of the removed cells, gave the same first-pass congestion. The room the patch needs is
+therefore not taken by its cells but by its 631 rerouted nets, which all converge on the core
+registers from across the strip.
 
 Next steps
 ----------
 
-- Place each new cell of a rebuilt bit at the site of a removed cell of the same bit where one
-  fits, so that the new logic takes the routing room of the logic it replaces.
 - Spread the new flops along the strip beside the read data flops of their bits.
 - Route in two steps, the nets of new cells first with the others' wires kept, so that the router
   starts from fewer open nets.
