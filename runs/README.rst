@@ -105,6 +105,7 @@ release_1_3                               tile      sign-off    +0.065 ns  0    
 release_1_3                               top       sign-off    +0.156 ns  0          +0.061 f   ..        0      415,441   38fc7dd
 functional_eco, A                         top       ECO route   ..         ..         ..         10,683    4,488  ..        6c5c4ec
 functional_eco, B                         top       ECO route   ..         ..         ..         4,954     4,200  ..        6c5c4ec
+functional_eco, C                         top       ECO route   ..         ..         ..         10,597    4,532  ..        6c5c4ec
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
