@@ -11,12 +11,13 @@ export TMPDIR ?= /tmp
 # Outline: 1.2 is the area recovery outline with a 20-row south strip, 1.1 the derivative with
 # tiles shaped to the memory column, 1.0 the first release's outline. Each has its own build
 # folder, sign-off output and pictures. TOP_ROUTING_ADJUSTMENT is the global router's capacity
-# held back on each layer of the top. RELEASE names the sign-off levels (dentil_tile-1.3), and each
-# release is rebuilt from its own commit: releases 1.2 and 1.3 share outline 1.2, and this commit
-# builds 1.3 on it.
+# held back on each layer of the top. RELEASE names the sign-off levels (dentil_tile-1.4), and each
+# release is rebuilt from its own commit: releases 1.2, 1.3 and 1.4 share outline 1.2, and this
+# commit builds 1.4 on it, as the FAULT_HISTORY ECO on the routed top of release 1.3 (TOP_ECO).
 OUTLINE ?= 1.2
 ifeq ($(OUTLINE),1.2)
-RELEASE         = 1.3
+RELEASE         = 1.4
+TOP_ECO         = 1
 TILE_BAND_ROWS  = 6
 TILE_LOGIC_ROWS = 6
 TOP_EAST_CORRIDOR = 60

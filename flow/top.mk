@@ -13,11 +13,11 @@ TOP_DIR        = $(BUILD)/top
 TOP_THREADS    = 4
 TOP_RTL        = rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv \
                  $(filter-out rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv,$(wildcard rtl/*.sv))
-# rtl/ holds release 1.3's RTL, and the FAULT_HISTORY change stands as a patch that make applies to a
-# copy, for the gate-level patch and the ECO on the routed top
+# rtl/ holds release 1.4's RTL. The FAULT_HISTORY change also stands as one patch, which make
+# reverses on a copy to rebuild the base of the ECO, release 1.3's routed top, from release 1.3's RTL.
 ECO_PATCH      = eco/fault_history.patch
-TOP_CHANGE_RTL_DIR = $(TOP_DIR)/change/rtl
-TOP_CHANGE_RTL = $(patsubst rtl/%,$(TOP_CHANGE_RTL_DIR)/%,$(TOP_RTL))
+TOP_BASE_RTL_DIR = $(TOP_DIR)/base_rtl
+TOP_BASE_RTL   = $(patsubst rtl/%,$(TOP_BASE_RTL_DIR)/%,$(TOP_RTL))
 TOP_SDC        = constraints/$(TOP)_func.sdc
 TOP_SDC_ALL    = constraints/$(TOP).sdc $(TOP_SDC)
 TOP_NETLIST    = $(TOP_DIR)/synth/$(TOP).v
@@ -26,8 +26,12 @@ TOP_BASE       = $(TOP_DIR)/10_final
 TOP_CHANGE_DIR = $(TOP_DIR)/change
 TOP_CHANGE_NETLIST = $(TOP_CHANGE_DIR)/synth/$(TOP).v
 TOP_CHANGED    = $(TOP_DIR)/12_final
-TOP_FINAL      = $(TOP_BASE)
+# The outline of a release with the change (TOP_ECO = 1) ends with the ECO on the routed base
+TOP_FINAL      = $(if $(filter 1,$(TOP_ECO)),$(TOP_CHANGED),$(TOP_BASE))
 TOP_FINAL_DEF  = $(TOP_FINAL).def
+# The scan chain table and the synthesized netlist that the last layout implements
+TOP_SCAN_REPORT = $(TOP_DIR)/reports/$(if $(filter 1,$(TOP_ECO)),11_scan_chains,scan_chains).txt
+TOP_FINAL_SYNTH = $(if $(filter 1,$(TOP_ECO)),$(TOP_CHANGE_NETLIST),$(TOP_NETLIST))
 TOP_GDS        = $(TOP_FINAL).gds
 TOP_IMAGE      = $(IMAGES)/$(TOP)_placed.png
 TOP_ROUTED_IMAGE = $(IMAGES)/$(TOP)_routed.png
@@ -52,7 +56,7 @@ SIGNOFF_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SIGNOFF_LIBS = LIB_SLOW=$(SIGNOFF_LIB_SLOW) LIB_FAST=$(SIGNOFF_LIB_FAST)
 
 TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports \
-          THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL)"
+          THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_BASE_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
 .PHONY: utilization-check strip-demand change-top patch-top synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
@@ -72,18 +76,18 @@ gds-top: $(TOP_GDS)
 image-top: $(TOP_IMAGE)
 image-routed-top: $(TOP_ROUTED_IMAGE)
 
-# Changed RTL: a file is rewritten only where its content changes
-$(TOP_CHANGE_RTL) &: $(TOP_RTL) $(ECO_PATCH) eco/release_1_3_rtl.sha256 scripts/change_rtl.sh
-	scripts/change_rtl.sh $(ECO_PATCH) eco/release_1_3_rtl.sha256 $(TOP_CHANGE_RTL_DIR)
+# Base RTL: a file is rewritten only where its content changes
+$(TOP_BASE_RTL) &: $(TOP_RTL) $(ECO_PATCH) eco/release_1_3_rtl.sha256 scripts/base_rtl.sh
+	scripts/base_rtl.sh $(ECO_PATCH) eco/release_1_3_rtl.sha256 $(TOP_BASE_RTL_DIR)
 
-# Synthesis of the top, and of the changed RTL for the ECO
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
+# Synthesis of the base top, and of rtl/ for the ECO
+$(TOP_NETLIST): $(TOP_BASE_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	$(TOP_ENV) $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth.log 2>&1
 
-$(TOP_CHANGE_NETLIST): $(TOP_CHANGE_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
+$(TOP_CHANGE_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 	mkdir -p $(TOP_CHANGE_DIR)/synth $(TOP_DIR)/logs
-	$(TOP_ENV) TOP_RTL_FILES="$(TOP_CHANGE_RTL)" $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth_change.log 2>&1
+	$(TOP_ENV) TOP_RTL_FILES="$(TOP_RTL)" $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth_change.log 2>&1
 
 # Gate-level patch: cells to add and remove and the nets whose pins change, before any layout step
 TOP_PATCH_LIBS = $(LIB_SLOW) $(foreach sram,$(SRAM_2P) $(SRAM_1P),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_LIB)
@@ -137,10 +141,11 @@ $(TOP_BASE).odb $(TOP_BASE).def $(TOP_BASE).v &: $(TOP_DIR)/9_1_eco.odb flow/top
 	FINAL_SOURCE=9_1_eco FINAL_STAGE=10_final $(call TOP_PNR,final)
 
 # Functional ECO on the routed base: the patch placed beside its drivers and loads with every other
-# cell locked, new flops on the existing clock leaves and scan chains, and the touched nets rerouted.
-# It is not yet part of the flow: the router has not routed it clean (runs/functional_eco.rst).
-$(TOP_DIR)/11_change.odb $(TOP_DIR)/11_change.def $(TOP_DIR)/11_change.v &: $(TOP_BASE).odb $(TOP_CHANGE_DIR)/patch.txt \
-        flow/top/change.tcl flow/eco.tcl flow/parasitics.tcl $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
+# cell locked, new flops on new leaves of the clock tree's last level and on the scan chains, and the
+# touched nets rerouted (runs/functional_eco.rst).
+$(TOP_DIR)/11_change.odb $(TOP_DIR)/11_change.def $(TOP_DIR)/11_change.v $(TOP_DIR)/reports/11_scan_chains.txt &: \
+        $(TOP_BASE).odb $(TOP_CHANGE_DIR)/patch.txt flow/top/change.tcl flow/eco.tcl flow/parasitics.tcl \
+        $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
 	$(SIGNOFF_LIBS) PATCH=$(TOP_CHANGE_DIR)/patch.txt $(call TOP_PNR,change)
 
 $(TOP_CHANGED).odb $(TOP_CHANGED).def $(TOP_CHANGED).v &: $(TOP_DIR)/11_change.odb flow/top/final.tcl \

@@ -221,6 +221,8 @@ module dentil_cgra
     .context_loaded       (context_loaded),
     .context_error        (context_error),
     .fault_map            (fault_map),
+    .sweep_result         (sweep_result),
+    .sweep_fault_map      (sweep_fault_map),
     .refusal              (refusal),
     .kernel_done          (kernel_done),
     .load_done            (load_done),
