@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """Gate-level patch of a functional ECO, from the resynthesized changed top against the base.
 
-Registers, macros and ports are matched by name. Every net of both synthesized netlists gets a
-structural key (cell, pin and the keys of its inputs, down to registers, macros and ports), so
-logic is matched by cone: an endpoint whose key differs has changed, a changed netlist's net whose
-key the base lacks is new logic, and a base cell whose key the changed netlist lacks is dead. The
-patch names the routed base's own cells and nets, so the layout stage applies it as written.
+Registers, macros and ports are matched by name. Logic is matched by cone: every net of both
+synthesized netlists is simulated on the same random patterns, an endpoint whose patterns differ
+has changed, and a net of the changed netlist whose patterns a routed base net has is reused. A
+changed endpoint keeps its old cone where one gate joins it to the new term: a net of the new cone,
+or, for a new arm that several endpoints share (a new address of a read multiplexer), the new
+state ANDed with one select that is built once for all of them. Otherwise the changed netlist's
+cone is copied down to reused nets. Base cells go only where the patch leaves them without loads.
+The patch names the routed base's own cells and nets, so the layout stage applies it as written.
+Matches rest on the patterns; the equivalence proof of the patched layout checks every one.
 """
 
 import argparse
@@ -521,13 +525,125 @@ def main():
             fixes[index] = best[1:]
             kept_points.append(base_net)
 
+    # Shared select: where the change gives several endpoints a new arm of a choice that the base
+    # leaves at 0 (a new address of a read multiplexer, say), each endpoint keeps its old cone and
+    # takes old | (first & select), or old & !select where the change clears it. first is a net of
+    # the endpoint's new cone that nothing new has to build (a new register's output, a matched
+    # base net), and the select is one AND of such nets, built once for all endpoints. The select's
+    # literals are chosen greedily, each the one that rules out most of the patterns where the term
+    # would set a bit that the new function leaves at 0; every endpoint is then checked on all
+    # patterns, and one that does not fit keeps what the steps above gave it.
+    new_register_nets = {net for inst in new_registers for pin, net in changed.instances[inst][1].items()
+                         if changed.pin_directions(changed.instances[inst][0]).get(pin) == "output"}
+
+    def free_nets(nets):
+        return [term for term in nets if not CONSTANT.match(term) and cost(term) == 0
+                and term in changed_values]
+
+    def popcount(value):
+        return bin(value).count("1")
+
+    def choose_select(cover, forbidden, candidates):
+        # AND of literals (net, inverted) that is 1 on every pattern of cover and 0 on forbidden
+        literals = []
+        select = mask
+        usable = [(value, term, inverted) for value, term, inverted in candidates if value & cover == cover]
+        while select & forbidden:
+            best_literal = None
+            best_kills = 0
+            for value, term, inverted in usable:
+                kills = popcount(select & forbidden & ~value & mask)
+                if kills > best_kills or (kills == best_kills and kills and (term, inverted) < best_literal[1:]):
+                    best_literal = (value, term, inverted)
+                    best_kills = kills
+            if best_literal is None or len(literals) == 12:
+                return None
+            literals.append(best_literal[1:])
+            select &= best_literal[0]
+        return literals, select
+
+    def literal_candidates(nets):
+        candidates = []
+        for term in sorted(set(free_nets(nets))):
+            value = changed_values[term]
+            candidates.append((value, term, False))
+            candidates.append((~value & mask, term, True))
+        return candidates
+
+    selects = []
+    for kind in ("or", "and"):
+        points = []
+        for index, (inst, pin, net) in enumerate(changed_endpoints):
+            if inst == "port" or net is None:
+                continue
+            base_net = base.instances[inst][1].get(pin)
+            if base_net is None or routed.instances[inst][1].get(pin) is None:
+                continue
+            old = base_values[base_net]
+            new = changed_values[net]
+            if kind == "or" and old & ~new & mask == 0 and new != old:
+                extra = new & ~old & mask
+                firsts = [term for term in free_nets(cone_nets(net))
+                          if changed_values[term] & extra == extra]
+                if not firsts:
+                    continue
+                first = min(firsts, key=lambda term: (term not in new_register_nets,
+                                                      popcount(changed_values[term] & ~new & mask), term))
+                points.append((index, old, new, extra, first))
+            elif kind == "and" and new & ~old & mask == 0 and new != old:
+                points.append((index, old, new, old & ~new & mask, None))
+        if not points:
+            continue
+        # A literal of a shared select lies in the new cone of every endpoint that shares it, as
+        # an address bit does; a register that only one endpoint reads cannot be one, however well
+        # its patterns fit the few where the change shows.
+        cover = 0
+        forbidden = 0
+        nets = None
+        for index, old, new, extra, first in points:
+            cover |= extra
+            if kind == "or":
+                forbidden |= changed_values[first] & ~new & mask
+            else:
+                forbidden |= new
+            cone_set = set(cone_nets(changed_endpoints[index][2]))
+            nets = cone_set if nets is None else nets & cone_set
+        chosen = choose_select(cover, forbidden, literal_candidates(nets))
+        if chosen is None:
+            continue
+        literals, select = chosen
+        fitted = []
+        for index, old, new, extra, first in points:
+            joined = old | (changed_values[first] & select) if kind == "or" else old & ~select & mask
+            if joined == new:
+                fitted.append((index, first))
+        rebuilt = sum(cost(changed_endpoints[index][2]) for index, _ in fitted)
+        if not fitted or len(literals) + len(fitted) >= rebuilt:
+            continue
+        name = f"select_{len(selects)}"
+        selects.append((name, literals))
+        for index, first in fitted:
+            if kind == "or":
+                fixes[index] = (((first, False), (name, False)), "sg13g2_a21o_1", "B1", ("A2", "A1"), "X")
+            else:
+                fixes[index] = (name, "sg13g2_nor2b_1", "B_N", "A", "Y")
+            base_net = base.instances[changed_endpoints[index][0]][1].get(changed_endpoints[index][1])
+            if base_net not in kept_points:
+                kept_points.append(base_net)
+    select_names = {name for name, _ in selects}
+
     for index, (_, _, net) in enumerate(changed_endpoints):
         if index in fixes:
             terms = fixes[index][0]
             for term in (terms if isinstance(terms, tuple) else (terms,)):
-                need(term[0] if isinstance(term, tuple) else term)
+                term = term[0] if isinstance(term, tuple) else term
+                if term not in select_names:
+                    need(term)
         elif net is not None:
             need(net)
+    for _, literals in selects:
+        for term, _ in literals:
+            need(term)
     for inst in new_registers:
         cell, pins = changed.instances[inst]
         directions = changed.pin_directions(cell)
@@ -560,8 +676,10 @@ def main():
             outputs = [net for pin, net in pins.items() if directions.get(pin) == "output" and net is not None]
             if not outputs:
                 continue
+            # Only cells that the patch leaves without loads go, not those the base already left so
             if all(all(load[0] in removed or load in released for load in routed.loads[net])
-                   and net not in routed.outputs and net not in read_by_patch for net in outputs):
+                   and net not in routed.outputs and net not in read_by_patch for net in outputs) \
+                    and any(routed.loads[net] for net in outputs):
                 removed.add(inst)
                 growing = True
 
@@ -625,6 +743,46 @@ def main():
                 summary_nets.add(target)
             kind_of_pin = "clock" if pin == "CLK" and kind == "register" else directions.get(pin, "input")
             lines.append(f"connect {name} {pin} {target} {kind_of_pin}")
+    def resolve(term):
+        if term in new_nets:
+            return net_names[term]
+        return database_name(existing[term], existing[term] in routed.escaped)
+
+    # Shared selects: inverted literals NORed in fours, then everything ANDed in fours
+    select_targets = {}
+    for name, literals in selects:
+        cell_count = 0
+
+        def gate(master, inputs, output_pin):
+            nonlocal cell_count
+            gate_name = f"{args.prefix}{name}_{cell_count}"
+            cell_count += 1
+            lines.append(f"net {gate_name}_net")
+            lines.append(f"add {gate_name} {master} logic")
+            for gate_pin, target in zip("ABCD", inputs):
+                lines.append(f"connect {gate_name} {gate_pin} {target} input")
+                summary_nets.add(target)
+            lines.append(f"connect {gate_name} {output_pin} {gate_name}_net output")
+            summary_added.append((gate_name, master))
+            summary_nets.add(f"{gate_name}_net")
+            return f"{gate_name}_net"
+
+        positives = [resolve(term) for term, inverted in literals if not inverted]
+        negatives = [resolve(term) for term, inverted in literals if inverted]
+        for start in range(0, len(negatives), 4):
+            group = negatives[start:start + 4]
+            if len(group) == 1:
+                positives.append(gate("sg13g2_inv_1", group, "Y"))
+            else:
+                positives.append(gate(f"sg13g2_nor{len(group)}_1", group, "Y"))
+        while len(positives) > 1:
+            merged = []
+            for start in range(0, len(positives), 4):
+                group = positives[start:start + 4]
+                merged.append(group[0] if len(group) == 1 else gate(f"sg13g2_and{len(group)}_1", group, "X"))
+            positives = merged
+        select_targets[name] = positives[0]
+
     for index, (inst, pin, net) in enumerate(changed_endpoints):
         routed_inst = database_name(inst, inst in routed.escaped)
         if index in fixes:
@@ -639,8 +797,7 @@ def main():
             term_pins = term_pin if isinstance(term_pin, tuple) else (term_pin,)
             for one_term, one_pin in zip(terms, term_pins):
                 one_term, inverted = one_term if isinstance(one_term, tuple) else (one_term, False)
-                term_target = net_names[one_term] if one_term in new_nets else \
-                    database_name(existing[one_term], existing[one_term] in routed.escaped)
+                term_target = select_targets[one_term] if one_term in select_targets else resolve(one_term)
                 summary_nets.add(term_target)
                 if inverted:
                     inverter = f"{name}_{one_pin.lower()}_inverter"
@@ -685,6 +842,9 @@ def main():
                          for term in terms]
                 form = f" ({fixes[index][1]} with {' and '.join(names)})"
             summary.write(f"  {inst}/{pin}{form}\n")
+        for name, literals in selects:
+            summary.write(f"{name}: AND of " + ", ".join(("not " if inverted else "") + term
+                                                         for term, inverted in literals) + "\n")
         summary.write(f"new registers: {len(new_registers)}\n")
         summary.write(f"cells to add: {len(summary_added)}\n")
         for name, master in summary_added:
@@ -695,8 +855,10 @@ def main():
         summary.write(f"nets whose pins change: {len(summary_nets)}\n")
         for net in sorted(summary_nets):
             summary.write(f"  {net}\n")
-        summary.write("Clock, reset and scan enable pins of new registers join leaf nets of the existing trees, "
-                      "and each new register joins a scan chain, in the layout stage.\n")
+        leaves = (len(new_registers) + 7) // 8
+        summary.write(f"The layout stage adds {leaves} clock leaf buffers, one for each group of up to 8 new registers "
+                      "on the tree's last level; reset and scan enable pins join branches of the existing trees, "
+                      "and each new register joins a scan chain.\n")
     print(f"changed endpoints {len(changed_endpoints)}, new registers {len(new_registers)}, "
           f"cells to add {len(summary_added)}, cells to remove {len(removed)}, "
           f"nets whose pins change {len(summary_nets)}")
