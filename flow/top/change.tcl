@@ -48,11 +48,11 @@ set before [timing_figures]
 set slack_before [change_slack $joined_before]
 set original [layout_snapshot]
 
-# Routing layers as at the global route
+# Routing layers and the capacity held back on each, as at the outline's global route
 set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $::env(TOP_ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental -allow_congestion
 
 # Fill cells, kept by name and place where no new cell needs their sites
@@ -179,8 +179,27 @@ foreach inst $new_cells {
         dict set places $inst [list $x $y [llength $points]]
     }
 }
+# A new cell that drives a base register's input stands at that input: the register and the cone it
+# kept lie there, and the cell's other inputs come from afar whatever its place.
+set pinned {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {[$load isInputSignal] && [lsearch -exact $new_cells $register] < 0 &&
+                [string match sg13g2_sdf* [[$register getMaster] getName]]} {
+                lassign [pin_place $load] x y
+                dict set places $inst [list $x $y 1]
+                dict set pinned $inst 1
+            }
+        }
+    }
+}
+puts "new cells at the register input they drive: [dict size $pinned]"
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $pinned $inst]} continue
         set xs {}
         set ys {}
         if {[dict exists $places $inst]} {
@@ -263,9 +282,110 @@ proc driver_place {net} {
     return {}
 }
 
-# Joins to the base: the nearest branch with room under the fanout limit of 8. A clock pin joins a
-# leaf of the tree, one that already clocks registers, so the tree is not rebuilt.
 set joined {}
+
+# Clocks of the new flops: new leaves beside the tree's own
+# Every leaf near the core registers already clocks 8 registers, the fanout limit, and the nearest
+# leaves with room stand up to 2.8 mm away in the south strip's west end, so joining those took 15
+# clock nets across the strip, the densest part of the top. Instead the new flops are taken in groups
+# of up to 8 along the strip, and each group gets a leaf buffer of its own, of the master of the
+# leaves beside it, on the nearest net of the tree's last level with room. The new flops are then
+# clocked through as many buffers as their neighbours, and no cell or sink of the tree changes.
+set leaf_joins {}
+set data_pending {}
+foreach entry $pending {
+    lassign $entry inst pin net
+    if {$pin eq "CLK"} {
+        lappend leaf_joins $entry
+    } else {
+        lappend data_pending $entry
+    }
+}
+set pending $data_pending
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set leaves {}
+set leaf_parents {}
+foreach {clock_name} [lsort -unique [lmap entry $leaf_joins {[lindex $entry 2] getName}]] {
+    foreach branch [tree_nets [$block findNet $clock_name]] {
+        if {![clocks_registers $branch]} continue
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+                set parent [[$buffer findITerm A] getNet]
+                lappend leaves [list $buffer $parent]
+                dict set leaf_parents [$parent getName] $parent
+            }
+        }
+    }
+}
+set by_x [lsort -integer -index 1 [lmap entry $leaf_joins {
+    list $entry [lindex [pin_place [[lindex $entry 0] findITerm CLK]] 0]}]]
+set groups {}
+set count [llength $by_x]
+set group_count [expr {($count + 7) / 8}]
+for {set index 0} {$index < $group_count} {incr index} {
+    set first [expr {$index * $count / $group_count}]
+    set last [expr {($index + 1) * $count / $group_count - 1}]
+    lappend groups [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+}
+set new_leaves {}
+foreach group $groups {
+    set xs {}; set ys {}
+    foreach entry $group {
+        lassign [pin_place [[lindex $entry 0] findITerm CLK]] x y
+        lappend xs $x; lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # The nearest leaf gives the master; the nearest parent net with room takes the new leaf
+    set model ""
+    set model_distance 1e18
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $model_distance} { set model [lindex $leaf 0]; set model_distance $distance }
+    }
+    set parent ""
+    set parent_distance 1e18
+    dict for {name candidate} $leaf_parents {
+        if {[load_count $candidate] >= 8} continue
+        set place [driver_place $candidate]
+        if {$place eq ""} continue
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $parent_distance} { set parent $candidate; set parent_distance $distance }
+    }
+    if {$parent eq ""} { error "no net of the clock tree's last level has room for a new leaf" }
+    set name eco_clkbuf_leaf_[llength $new_leaves]
+    set buffer [odb::dbInst_create $block [$model getMaster] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set held [$parent isDoNotTouch]
+    $parent setDoNotTouch 0
+    [$buffer findITerm A] connect $parent
+    $parent setDoNotTouch $held
+    [$buffer findITerm X] connect $leaf_net
+    foreach entry $group {
+        [[lindex $entry 0] findITerm CLK] connect $leaf_net
+        lappend joined [list [[lindex $entry 0] getName]/CLK [[lindex $entry 2] getName] [$leaf_net getName] \
+            [format %.1f [microns [expr {abs([lindex [pin_place [[lindex $entry 0] findITerm CLK]] 0] - $x) + \
+            abs([lindex [pin_place [[lindex $entry 0] findITerm CLK]] 1] - $y)}]]]]
+    }
+    lappend new_cells $buffer
+    lappend new_leaves [list $name [[$buffer getMaster] getName] [$parent getName] [llength $group] \
+        [format %.1f [microns $parent_distance]] [format "%.1f %.1f" [microns $x] [microns $y]]]
+}
+puts "clock: [llength $leaf_joins] new flops on [llength $new_leaves] new leaves"
+foreach leaf $new_leaves { puts "  [join $leaf {  }]" }
+
+# Joins to the base: the nearest branch with room under the fanout limit of 8.
 set splits {}
 foreach entry $pending {
     lassign $entry inst pin net
@@ -341,7 +461,7 @@ foreach entry $pending {
     lappend joined [list [$inst getName]/$pin [$net getName] [$best getName] [format %.1f [microns $best_distance]]]
 }
 
-if {[llength $splits]} {
+if {[llength $splits] || [llength $new_leaves]} {
     legalize_changes $original
 }
 
@@ -422,10 +542,88 @@ dict for {chain region} $regions {
 }
 close $report
 
+# Repair of what the change joins, before its routes
+# Every base cell is held, so repair only sizes new cells and buffers nets; the new nets of wide
+# fanout (the shared selects, the new flops' set and clear) get their trees here, and the long
+# joins their repeaters. Parasitics are estimated from the placement for this step alone.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists [dict get $original masters] [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+legalize_changes $original
+
 # Supplies of the new cells, then every net whose pins changed routed again
 global_connect
 set nets [dict get [layout_changes $original [layout_snapshot]] nets]
+
+# Touched nets by the half perimeter of their pins' box, the longest first, before they are routed
+set spans {}
+foreach name $nets {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_place $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength [$net getBTerms]]} {
+        lassign [driver_place $net] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$ys]] x0 x1 y0 y1
+    lappend spans [list $name [format %.1f [microns [expr {$x1 - $x0 + $y1 - $y0}]]] [llength [$net getITerms]] \
+        [format "%.0f-%.0f" [microns $x0] [microns $x1]] [format "%.0f-%.0f" [microns $y0] [microns $y1]]]
+}
+set report [open $reports/11_change_spans.txt w]
+puts $report "Nets whose pins the change touches, before routing (net, half perimeter um, pins, x um, y um)"
+foreach entry [lsort -real -decreasing -index 1 $spans] { puts $report "  [join $entry {  }]" }
+close $report
 set violations [route_changes $nets Metal5 $reports/11_change_drc.rpt]
+
+# Repair on the routed wires
+# The joins load base nets with wire that the placement's estimate undercounts, so each round times
+# the routed change on a new extraction and repairs what it misses, again with every base cell held
+# (new cells sized, nets buffered), then legalizes and routes what the round changed. The stage asks
+# 0.03 ns of setup, as the top's ECO stage does.
+set repair_rounds 0
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners
+    set figures [timing_figures]
+    if {[timing_closed $figures 0.03] || $violations != 0} break
+    incr repair_rounds
+    set start [layout_snapshot]
+    global_route -start_incremental -allow_congestion
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists [dict get $original masters] [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    if {[side_fails $figures limits] > 0} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+    repair_timing -hold -hold_margin 0.05
+    foreach inst $held_cells { $inst setDoNotTouch 0 }
+    legalize_changes $start
+    set round_nets [dict get [layout_changes $start [layout_snapshot]] nets]
+    set violations [route_changes $round_nets Metal5 $reports/11_change_drc.rpt]
+    set nets [lsort -unique [concat $nets $round_nets]]
+    puts "repair round $round: [llength $round_nets] nets routed again, $violations routing violations"
+}
 
 # Fill: the base's fill cells where they still fit, new ones in the gaps
 set occupied {}
@@ -469,7 +667,7 @@ set after [timing_figures]
 set slack_after [change_slack $joined_after]
 set final [layout_snapshot]
 set changes [layout_changes $original $final]
-write_eco_report $reports/11_change.txt top 10_final 1 $before $after $changes $nets \
+write_eco_report $reports/11_change.txt top 10_final $repair_rounds $before $after $changes $nets \
     [wires_moved $original $final $nets]
 
 set report [open $reports/11_change_joins.txt w]
