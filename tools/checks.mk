@@ -14,13 +14,13 @@ CHECK_MODES      = func bist shift
 
 # Databases of the last stage of each level; laypnr reads them, plain OpenROAD can't
 CHECK_TILE_ODB  ?= $(BUILD)/tile/11_1_eco.odb
-CHECK_TOP_ODB   ?= $(BUILD)/top/10_final.odb
+CHECK_TOP_ODB   ?= $(TOP_FINAL).odb
 
 # Extracted parasitics by corner; where one is left empty, the placement estimate stands in
 CHECK_TILE_SPEF_SLOW ?= $(BUILD)/tile/final/dentil_tile_slow.spef
 CHECK_TILE_SPEF_FAST ?= $(BUILD)/tile/final/dentil_tile_fast.spef
-CHECK_TOP_SPEF_SLOW  ?= $(BUILD)/top/10_final_slow.spef
-CHECK_TOP_SPEF_FAST  ?= $(BUILD)/top/10_final_fast.spef
+CHECK_TOP_SPEF_SLOW  ?= $(TOP_FINAL)_slow.spef
+CHECK_TOP_SPEF_FAST  ?= $(TOP_FINAL)_fast.spef
 
 # Netlists are written from the same databases, so that they match the parasitics
 CHECK_TILE_NETLIST ?= $(CHECKS_DIR)/levels/dentil_tile.v

@@ -25,10 +25,11 @@ $(EQUIV_DIR)/tile/pass: $(TILE_FINAL)/$(TILE).v $(TILE_NETLIST) designs/$(TILE).
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/tile)
 	touch $@
 
-# Top: the routed netlist; tiles and SRAMs compared at their pins; the stitched scan outputs leave both sides
-$(EQUIV_DIR)/top/pass: $(TOP_DIR)/10_final.v $(TOP_NETLIST) $(TILE_LIB) designs/$(TOP).json $(wildcard rtl/*.sv) \
+# Top: the last routed netlist against rtl/, with the stages of the synthesis it implements (after the
+# ECO, that of rtl/); tiles and SRAMs compared at their pins; the stitched scan outputs leave both sides
+$(EQUIV_DIR)/top/pass: $(TOP_FINAL).v $(TOP_FINAL_SYNTH) $(TILE_LIB) designs/$(TOP).json $(wildcard rtl/*.sv) \
                        tools/equiv_job.py
-	$(EQUIV_JOB) --design designs/$(TOP).json --netlist $(TOP_DIR)/10_final.v --stages $(TOP_DIR)/synth/stages \
+	$(EQUIV_JOB) --design designs/$(TOP).json --netlist $(TOP_FINAL).v --stages $(dir $(TOP_FINAL_SYNTH))stages \
 	    --work $(EQUIV_DIR)/top $(foreach lib,$(EQUIV_SRAM_LIBS) $(TILE_LIB),--box-lib $(lib)) --blackbox dentil_tile \
 	    --clock clk --clock pclk --constant scan_en=0 --remove-output scan_out
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/top)
