@@ -13,13 +13,13 @@ HANDOFF_SPEF_CORNERS = slow fast
 # The flow's extraction has one RC model, so both corners carry the same wires.
 HANDOFF_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
 HANDOFF_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE)_fast.spef
-HANDOFF_TOP_SPEF_slow  ?= $(TOP_DIR)/10_final_slow.spef
-HANDOFF_TOP_SPEF_fast  ?= $(TOP_DIR)/10_final_fast.spef
+HANDOFF_TOP_SPEF_slow  ?= $(TOP_FINAL)_slow.spef
+HANDOFF_TOP_SPEF_fast  ?= $(TOP_FINAL)_fast.spef
 
 export LIB_SLOW LIB_TYP LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
 HANDOFF_PNR = $(PNR_RUN) -threads $(HANDOFF_THREADS)
 HANDOFF_TILE_ENV = HANDOFF_LEVEL=$(TILE) HANDOFF_DB=$(TILE_DIR)/11_1_eco.odb
-HANDOFF_TOP_ENV  = HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_DIR)/10_final.odb HANDOFF_TILE_VIEWS=$(TILE_VIEWS)
+HANDOFF_TOP_ENV  = HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_FINAL).odb HANDOFF_TILE_VIEWS=$(TILE_VIEWS)
 
 HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/$(TILE), .gds .lef .v _lvs.v \
                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
@@ -91,7 +91,7 @@ $(HANDOFF_TOP)/$(TOP).gds: $(TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_DIR)/10_final.odb
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_FINAL).odb
 	mkdir -p $(@D)
 	cp $(HANDOFF_TOP_SPEF_$*) $@
 
@@ -99,7 +99,7 @@ $(HANDOFF_TOP)/$(TILE)%: $(HANDOFF_TILE)/$(TILE)%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_lvs.v $(HANDOFF_TOP)/$(TOP).lef &: $(TOP_DIR)/10_final.odb \
+$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_lvs.v $(HANDOFF_TOP)/$(TOP).lef &: $(TOP_FINAL).odb \
                                                                               flow/handoff/netlists.tcl
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	$(HANDOFF_TOP_ENV) HANDOFF_OUT=$(HANDOFF_TOP) $(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_netlists.log \
@@ -116,14 +116,14 @@ $(HANDOFF_WORK)/$(TOP)_views_func.sdc: constraints/$(TOP)_func.sdc $(HANDOFF_WOR
 	sed -e 's|\[file join \[file dirname \[info script\]\] $(TOP).sdc\]|$(abspath $(HANDOFF_WORK))/$(TOP)_views.sdc|' $< > $@
 	grep -q '$(TOP)_views.sdc' $@
 
-$(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(HANDOFF_WORK)/$(TOP)_views_func.sdc \
+$(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_FINAL).odb $(TILE_VIEWS)/$(TILE)_%.lib $(HANDOFF_WORK)/$(TOP)_views_func.sdc \
                              flow/handoff/model.tcl flow/handoff/level.tcl
 	mkdir -p $(@D)
 	$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_TOP_SPEF_$(if $(filter typ,$*),slow,$*)) \
 	HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(TOP)_views_func.sdc HANDOFF_OUT=$(HANDOFF_TOP) \
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_model.log flow/handoff/model.tcl
 
-$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/10_final.odb $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib \
+$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_FINAL).odb $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib \
                              flow/handoff/sdc.tcl flow/handoff/level.tcl $(wildcard constraints/$(TOP)*.sdc)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
