@@ -671,6 +671,90 @@ class Array:
         return failed_columns, fatal
 
 
+def fault_bits(signatures, golden):
+    """FAULT_MAP value of a sweep: bit 4c + r set for each PE (c, r) whose signature differs."""
+    return sum(1 << (4 * column + row) for (column, row), value in signatures.items()
+               if value != golden)
+
+
+# core register offsets of the fault registers, and the last mapped byte address
+
+REG_FAULT_MAP = 0x02C
+REG_BIST_INJECT = 0x030
+REG_FAULT_HISTORY = 0x040
+LAST_REGISTER = REG_FAULT_HISTORY
+PE_BITS = (1 << 24) - 1
+
+
+def register_mapped(address):
+    """A transfer above the last register ends with apb_pslverr and no effect. Byte address
+    bits 1:0 are ignored."""
+    return (address & 0xFFC) <= LAST_REGISTER
+
+
+def next_history(history, set_bits, clear_bits):
+    """A sweep that sets a bit on the edge of a clear wins over it."""
+    return (history & ~clear_bits) | set_bits
+
+
+class FaultRegisters:
+    """FAULT_MAP, FAULT_HISTORY and BIST_INJECT as the core steps them, one clk edge at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """rst_n"""
+        self.fault_map = 0
+        self.fault_history = 0
+        self.bist_inject = 0
+
+    def apb_reset(self):
+        """presetn alone reaches no core register."""
+
+    def read(self, address):
+        word = address & 0xFFC
+        if word == REG_FAULT_MAP:
+            return self.fault_map
+        if word == REG_FAULT_HISTORY:
+            return self.fault_history
+        if word == REG_BIST_INJECT:
+            return self.bist_inject
+        raise KeyError("0x%03x is not a fault register" % address)
+
+    def edge(self, access=None, sweep_map=None):
+        """One clk edge. access is (write, address, data) for a transfer that the core
+        performs on this edge, and sweep_map the 24 results that a sweep writes on it.
+        Returns (read_data, error); a read returns the value from before the edge."""
+        read_data = 0
+        error = False
+        clear_bits = 0
+        if access is not None:
+            write, address, data = access
+            word = address & 0xFFC
+            if not register_mapped(address):
+                error = True
+            elif not write:
+                read_data = self.read(address)
+            elif word == REG_FAULT_HISTORY:
+                clear_bits = data & PE_BITS
+            elif word == REG_BIST_INJECT:
+                self.bist_inject = data & PE_BITS
+        set_bits = 0
+        if sweep_map is not None:
+            self.fault_map = sweep_map & PE_BITS
+            set_bits = self.fault_map
+        self.fault_history = next_history(self.fault_history, set_bits, clear_bits)
+        return read_data, error
+
+    def sweep(self, array, golden, access=None):
+        """A whole sweep of the array with the current BIST_INJECT, whose results land on one
+        edge together with access. Returns what finish_sweep gives and the access's outcome."""
+        signatures = array.sweep(inject_mask=self.bist_inject)
+        outcome = self.edge(access, sweep_map=fault_bits(signatures, golden))
+        return array.finish_sweep(signatures, golden), outcome
+
+
 def pe_bist_signature(start_state=None, rows=1):
     """MISR of one PE driven with the band sequence of a sweep. During a sweep every PE
     sees only the pattern bus, so the single PE stands for all 24."""

@@ -92,6 +92,105 @@ def test_bist():
     check(failed == [1] and not fatal and array.retired == 1, "column 1 retired")
 
 
+def test_fault_history():
+    golden = model.bist_golden()
+    array = model.Array()
+    registers = model.FaultRegisters()
+    history = model.REG_FAULT_HISTORY
+    fault_map = model.REG_FAULT_MAP
+    pe_2_1 = 1 << (4 * 2 + 1)
+    check(registers.read(history) == 0, "FAULT_HISTORY 0 after rst_n")
+
+    # set by a failed sweep, kept by a passing one
+    registers.edge((True, model.REG_BIST_INJECT, pe_2_1))
+    (failed, fatal), _ = registers.sweep(array, golden)
+    check(failed == [2] and not fatal, "PE (2, 1) retires column 2")
+    check(registers.read(fault_map) == pe_2_1, "FAULT_MAP after the failed sweep")
+    check(registers.read(history) == pe_2_1, "FAULT_HISTORY set by the failed sweep")
+    registers.edge((True, model.REG_BIST_INJECT, 0))
+    registers.sweep(array, golden)
+    check(registers.read(fault_map) == 0, "FAULT_MAP after the passing sweep")
+    check(registers.read(history) == 0x0000_0200, "FAULT_HISTORY kept by a passing sweep")
+
+    # fatal sweeps count too
+    two_columns = (1 << (4 * 1 + 2)) | (1 << (4 * 4 + 0))
+    registers.edge((True, model.REG_BIST_INJECT, two_columns))
+    (failed, fatal), _ = registers.sweep(array, golden)
+    check(fatal, "failures in columns 1 and 4 are fatal")
+    check(registers.read(history) == pe_2_1 | two_columns, "FAULT_HISTORY after the fatal sweep")
+
+    # presetn keeps it, 0 and bits 31:24 clear nothing
+    registers.apb_reset()
+    registers.edge((True, history, 0))
+    registers.edge((True, history, 0xFF00_0000))
+    check(registers.read(history) == pe_2_1 | two_columns, "writes of 0 and of bits 31:24")
+
+    # write 1 to clear, one bit then all
+    registers.edge((True, history, pe_2_1))
+    check(registers.read(history) == two_columns, "one bit cleared")
+    registers.edge((True, history, 0xFFFF_FFFF))
+    check(registers.read(history) == 0, "all bits cleared")
+
+    # a clear on the sweep's edge loses for the bits the sweep sets and works for the others
+    registers.edge((True, model.REG_BIST_INJECT, pe_2_1))
+    registers.sweep(array, golden)
+    registers.edge((True, model.REG_BIST_INJECT, two_columns))
+    _, outcome = registers.sweep(array, golden, access=(True, history, pe_2_1 | two_columns))
+    check(outcome == (0, False), "clear on the sweep's edge ends normally")
+    check(registers.read(history) == two_columns, "the sweep wins over the clear of its own bits")
+
+    # a read on the sweep's edge returns the value from before
+    registers.edge((True, history, 0xFFFF_FFFF))
+    registers.edge((True, model.REG_BIST_INJECT, pe_2_1))
+    _, outcome = registers.sweep(array, golden, access=(False, history, 0))
+    check(outcome == (0, False), "read on the sweep's edge returns the old value")
+    check(registers.edge((False, history, 0)) == (pe_2_1, False), "the next read shows the sweep")
+
+    # rst_n clears it
+    registers.reset()
+    check(registers.read(history) == 0, "FAULT_HISTORY after rst_n")
+
+
+def test_decode_edge():
+    check(model.register_mapped(0x03C) and model.register_mapped(0x040), "0x03C and 0x040 mapped")
+    check(model.register_mapped(0x043), "byte address bits 1:0 are ignored")
+    for address in (0x044, 0x04C, 0x0FC, 0x440, 0xFFC):
+        check(not model.register_mapped(address), "0x%03x is outside the map" % address)
+    registers = model.FaultRegisters()
+    registers.edge(sweep_map=0x00F0_00F0)
+    check(registers.edge((True, 0x044, 0xFFFF_FFFF)) == (0, True), "write of 0x044 refused")
+    check(registers.edge((False, 0x840, 0)) == (0, True), "read of 0x840 refused")
+    check(registers.read(model.REG_FAULT_HISTORY) == 0x00F0_00F0, "refused writes leave FAULT_HISTORY")
+
+
+def test_clear_winning_is_caught():
+    """The history test must fail when a clear wins over the sweep on the same edge."""
+    saved = model.next_history
+    model.next_history = lambda history, set_bits, clear_bits: (history | set_bits) & ~clear_bits
+    try:
+        test_fault_history()
+    except AssertionError as error:
+        print("expected failure with the clear winning: %s" % error)
+        return
+    finally:
+        model.next_history = saved
+    raise AssertionError("a clear that wins over the sweep went unnoticed")
+
+
+def test_old_decode_edge_is_caught():
+    """The decode test must fail with the map ending at 0x03C."""
+    saved = model.LAST_REGISTER
+    model.LAST_REGISTER = 0x03C
+    try:
+        test_decode_edge()
+    except AssertionError as error:
+        print("expected failure with the map ending at 0x03C: %s" % error)
+        return
+    finally:
+        model.LAST_REGISTER = saved
+    raise AssertionError("a map ending at 0x03C went unnoticed")
+
+
 def test_bad_rounding_is_caught():
     """The arithmetic test must fail when the rounding constant is wrong."""
     saved = model.ROUND_CONSTANT
@@ -148,9 +247,10 @@ def test_broken_remap_is_caught():
 
 
 def main():
-    tests = [test_arithmetic, test_remap, test_unknown_state, test_bist,
-             test_bad_rounding_is_caught, test_short_warmup_is_caught,
-             test_broken_remap_is_caught]
+    tests = [test_arithmetic, test_remap, test_unknown_state, test_bist, test_fault_history,
+             test_decode_edge, test_bad_rounding_is_caught, test_short_warmup_is_caught,
+             test_broken_remap_is_caught, test_clear_winning_is_caught,
+             test_old_decode_edge_is_caught]
     failed = 0
     for test in tests:
         try:
