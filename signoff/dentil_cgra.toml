@@ -1,21 +1,19 @@
 # Block top: sign-off configuration that follows the implementation
-include = ["signoff/dentil_cgra.limits.toml", "signoff/dentil_cgra_power_$outline.toml"]
+include = ["signoff/dentil_cgra.limits.toml", "signoff/dentil_cgra_power_$outline.toml",
+           "signoff/dentil_cgra_change_$outline.toml"]
 name = "dentil_cgra-$release"
 design = "designs/dentil_cgra.json"
 
 # Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
 [vars]
 outline = "1.2"
-release = "1.3"
+release = "1.4"
 levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
 patience = 4
 
-[files]
-synth = "$levels/top/synth/dentil_cgra.v"
-def = "$levels/top/10_final.def"
-gds = "$levels/top/10_final.gds"
+# The layout files follow the outline: dentil_cgra_change_$outline.toml
 
 [[mode]]
 name = "func"

@@ -6,7 +6,7 @@ design = "designs/dentil_tile.json"
 # Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
 [vars]
 outline = "1.2"
-release = "1.3"
+release = "1.4"
 levels = "build"
 
 # The bench of six tiles takes minutes to build, so every tool gets four times its time-out
