@@ -14,6 +14,107 @@ set reports $::env(REPORTS)
 set started [clock seconds]
 proc microns {value} { ord::dbu_to_microns $value }
 
+# Legalization of the patch: every cell of the base is locked whatever its placement status, so
+# that only cells the change adds move
+proc legalize_patch {original} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set status [$inst getPlacementStatus]
+        if {[dict exists [dict get $original masters] [$inst getName]] && $status ne "LOCKED" &&
+            $status ne "NONE" && $status ne "UNPLACED"} {
+            lappend held [list $inst $status]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach entry $held {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    set moved [moved_base_cells $original]
+    if {[llength $moved]} {
+        error "[llength $moved] cells of the base moved, such as [lrange $moved 0 4]"
+    }
+}
+
+# Cells and nets of the base held for repair
+# Repair sizes and places only cells that the change adds, and buffers only the nets that the change
+# joins or makes (open_nets), so that it works on the paths the change joins and on no other.
+proc hold_base {original open_nets} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists [dict get $original masters] [$inst getName]]} continue
+        lappend held [list inst $inst [$inst isDoNotTouch] [$inst getPlacementStatus]]
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
+    }
+    set open {}
+    foreach name $open_nets { dict set open $name 1 }
+    foreach name [dict keys [dict get $original pins]] {
+        if {[dict exists $open $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend held [list net $net [$net isDoNotTouch] {}]
+        $net setDoNotTouch 1
+    }
+    return $held
+}
+proc release_base {held} {
+    foreach entry $held {
+        lassign $entry kind object touch status
+        $object setDoNotTouch $touch
+        if {$kind eq "inst"} { $object setPlacementStatus $status }
+    }
+}
+
+# Nets of the paths into the endpoints that miss setup_target or hold, back to registers, blocks
+# and ports: since the base met every mode at both library releases, these are the paths that the
+# change has joined or loaded
+proc failing_cone_nets {setup_target} {
+    set endpoints {}
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        foreach {delay target} [list max $setup_target min 0.0] {
+            foreach path [slack_paths $name $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+                dict set endpoints [lindex $path 0] 1
+            }
+        }
+    }
+    set queue {}
+    foreach endpoint [dict keys $endpoints] {
+        foreach pin [get_pins -quiet $endpoint] { lappend queue [sta::sta_to_db_pin $pin] }
+    }
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set master [[$driver getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} { lappend queue $input }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Cells of the base that stand elsewhere than in the base
+proc moved_base_cells {original} {
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists [dict get $original places] $name] &&
+            [dict get $original places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
 # Each mode and corner with sign-off's cell libraries and with the kit's newer release
 read_liberty $::env(KIT_LIB_SLOW)
 read_liberty $::env(KIT_LIB_FAST)
@@ -236,7 +337,7 @@ foreach inst $new_cells {
 # Free sites beside each new cell keep the pins of the patch apart, since its cells gather in the
 # south strip's middle, where the routing is densest.
 set_placement_padding -instances $new_cells -left 3 -right 3
-legalize_changes $original
+legalize_patch $original
 set_placement_padding -instances $new_cells -left 0 -right 0
 set displaced {}
 foreach inst $new_cells {
@@ -462,20 +563,20 @@ foreach entry $pending {
 }
 
 if {[llength $splits] || [llength $new_leaves]} {
-    legalize_changes $original
+    legalize_patch $original
 }
 
 # Scan chains
 # Each chain is walked from its scan input. A new flop goes into the top's clk chain of the nearest
 # flop, right after it, so that no chain ends on a new flop or on a synchronizer's first stage.
 proc next_scan_pin {net} {
-    # Through the port buffers and the delay cells of hold repair
+    # Through the port buffers, the delay cells of hold repair and the inverter pairs of setup repair
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {![$iterm isInputSignal]} continue
             if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
-            if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf_|dlygate|inv_)} [[[$iterm getInst] getMaster] getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
@@ -543,22 +644,20 @@ dict for {chain region} $regions {
 close $report
 
 # Repair of what the change joins, before its routes
-# Every base cell is held, so repair only sizes new cells and buffers nets; the new nets of wide
-# fanout (the shared selects, the new flops' set and clear) get their trees here, and the long
-# joins their repeaters. Parasitics are estimated from the placement for this step alone.
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists [dict get $original masters] [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
+# Every base cell is held, and every base net but those that the change joins and those on paths
+# into endpoints that miss their targets, so repair only sizes new cells and buffers those nets; the
+# new nets of wide fanout (the shared selects, the new flops' set and clear) get their trees here,
+# and the long joins their repeaters. Parasitics are estimated from the placement for this step.
 estimate_parasitics -placement
+set held_cells [hold_base $original [concat [dict get [layout_changes $original [layout_snapshot]] nets] \
+    [failing_cone_nets 0.05]]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
-foreach inst $held_cells { $inst setDoNotTouch 0 }
-legalize_changes $original
+repair_design -slew_margin 20 -cap_margin 20
+release_base $held_cells
+puts "base cells moved by repair: [llength [moved_base_cells $original]]"
+legalize_patch $original
 
 # Supplies of the new cells, then every net whose pins changed routed again
 global_connect
@@ -594,9 +693,9 @@ set violations [route_changes $nets Metal5 $reports/11_change_drc.rpt]
 
 # Repair on the routed wires
 # The joins load base nets with wire that the placement's estimate undercounts, so each round times
-# the routed change on a new extraction and repairs what it misses, again with every base cell held
-# (new cells sized, nets buffered), then legalizes and routes what the round changed. The stage asks
-# 0.03 ns of setup, as the top's ECO stage does.
+# the routed change on a new extraction and repairs what it misses, again with the base's cells and
+# its nets held but for those that the change joins and those on failing paths, then legalizes and routes what the round changed. The stage asks 0.03 ns
+# of setup, as the top's ECO stage does, and repairs the limits again after the hold buffers.
 set repair_rounds 0
 for {set round 1} {$round <= 3} {incr round} {
     extract_corners
@@ -605,20 +704,16 @@ for {set round 1} {$round <= 3} {incr round} {
     incr repair_rounds
     set start [layout_snapshot]
     global_route -start_incremental -allow_congestion
-    set held_cells {}
-    foreach inst [$block getInsts] {
-        if {[dict exists [dict get $original masters] [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held_cells $inst
-        }
-    }
+    set held_cells [hold_base $original [concat $nets [failing_cone_nets 0.03]]]
     if {[side_fails $figures limits] > 0} {
         repair_design -slew_margin 20 -cap_margin 20
     }
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
     repair_timing -hold -hold_margin 0.05
-    foreach inst $held_cells { $inst setDoNotTouch 0 }
-    legalize_changes $start
+    repair_design -slew_margin 20 -cap_margin 20
+    release_base $held_cells
+    puts "base cells moved by repair: [llength [moved_base_cells $original]]"
+    legalize_patch $original
     set round_nets [dict get [layout_changes $start [layout_snapshot]] nets]
     set violations [route_changes $round_nets Metal5 $reports/11_change_drc.rpt]
     set nets [lsort -unique [concat $nets $round_nets]]
