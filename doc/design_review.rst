@@ -561,8 +561,8 @@ The specification of the FAULT_HISTORY register (interface, section "FAULT_MAP, 
 and BIST_INJECT") was read once before the RTL, against the requirements, the plan and the
 reference model, hunting failures at limits, errors and mode changes. Nine findings came back
 (H1 to H9), each with its failing case, and the specification was corrected for all that needed
-it. The bench tests named below are being written and have not landed yet, so no finding is
-shown covered by a passing run in this commit.
+it. The last column names the test that covers each finding in release 1.4 (the bench runs are
+those of tb/README.rst), or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -580,56 +580,65 @@ shown covered by a passing run in this commit.
        ``apb_pslverr``.
      - The edge is a word address: above 0x010 (byte 0x044 and up) ends with ``apb_pslverr``,
        and bytes 0x040 to 0x043 reach FAULT_HISTORY.
-     - Accesses at 0x040 to 0x043 end normally and act, 0x044 and 0x047 end with
-       ``apb_pslverr`` and no effect
+     - ``registers`` run: single bits cleared and read at bytes 0x041 to 0x043; 0x044, 0x047
+       and above (0x440 and 0xC40 among them) end with ``apb_pslverr`` and leave the register
    * - H2
      - medium
      - The row on reads during a sweep's update said that bits set by earlier sweeps read 1
        either way, for FAULT_MAP too, which each sweep rebuilds.
      - The sentence holds for FAULT_HISTORY alone; FAULT_MAP shows the whole earlier sweep or
        the whole new one.
-     - Back-to-back FAULT_MAP reads across a clean sweep's update edge
+     - ``bist`` run: reads of FAULT_MAP across the sweep that replaces the failure of PE (2, 1)
+       by a passing sweep give the whole old or the whole new value
    * - H3
      - medium
      - A PE that failed, was cleared and failed again wrote 1 over 1 in FAULT_MAP, so a reading
        of "set when FAULT_MAP changes to 1" left FAULT_HISTORY clear.
      - Every sweep in which a PE fails sets its bit, whether or not FAULT_MAP already had it.
-     - Fail, clear, fail again with the same injection: the bit reads 1
+     - ``registers`` run: a second failure of PE (2, 1) after a clear sets the bit again while
+       FAULT_MAP keeps 1
    * - H4
      - medium
      - The interface promised FAULT_HISTORY at 0x040 while release 1.3 ends that access with
        ``apb_pslverr``.
      - The interface names release 1.4 as the first that has the register.
-     - The register map test per release
+     - ``registers`` run of each release: in 1.4 bytes 0x040 to 0x043 reach the register; release
+       1.3's bench, rebuilt from its own commit, ends 0x040 with ``apb_pslverr``
    * - H5
      - low
      - Nothing said that the 24 bits change on one edge, or how that edge relates to
        ``STATUS.sweep_busy``.
      - Both registers are written on the edge that sets ``IRQ_STATUS.sweep_done``, one edge
        after ``sweep_busy`` falls.
-     - Reads during a sweep with failures in columns 0 and 5, each all old or all new
+     - ``bist`` run: reads across the sweep with new failures in columns 0 and 5 at once, each
+       all old or all new, and the update edge found by placed reads
    * - H6
      - low
      - With ``PE_ROWS`` below 4 the bits of missing PEs were unspecified.
      - They read 0 in FAULT_MAP and FAULT_HISTORY, since no sweep fails a PE that does not
        exist.
-     - None at the default ``PE_ROWS`` of 4; held out with the sizing parameter's other cases
+     - None: the bench runs at the default ``PE_ROWS`` of 4 only
    * - H7
      - low
      - A failure in the last sweep looks the same in both registers whether it is transient or
        permanent.
      - The interface says what the two registers tell together, and that only a further sweep
        tells a lasting failure.
-     - Failures in sweeps 1 and 3 of three: both registers read the bit
+     - ``bist`` run: the failure of PE (2, 1) kept in FAULT_HISTORY through the passing sweep
+       after it while FAULT_MAP reads 0. The case of failures in sweeps 1 and 3 of three is not
+       run
    * - H8
      - low
      - A clear that lands just after a sweep set the bit erases that sweep's result, and a clear
        repeated after ``presetn`` can do the same.
      - Software clears only while ``sweep_busy`` is 0, and reads again after ``presetn`` before
        repeating a clear.
-     - A clear one edge after the update edge, and ``presetn`` in each cycle of a clear
+     - ``bist`` run: clears placed from one edge before the update edge to four after keep the
+       bit up to that edge and lose it after; ``reset_apb`` run: ``presetn`` in each cycle of a
+       clear
    * - H9
      - low
      - The 24 new flops change the lengths of the top's scan chains, and so the tester's load.
      - None in the interface; the chain table is generated from the new netlist.
-     - The scan shift simulation and the chain table of the changed layout
+     - ``make scan-shift`` on the changed layout with the ECO's chain table (chains 29 and 30
+       grow by 16 and 8 flops), and the hand-off chain table traced from the changed netlist

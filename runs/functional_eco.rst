@@ -2,10 +2,10 @@ FAULT_HISTORY as an ECO on the routed top
 =========================================
 
 The FAULT_HISTORY register (Dentil-CGRA interface, section "FAULT_MAP, FAULT_HISTORY and
-BIST_INJECT") is to enter release 1.4 as an ECO on release 1.3's routed top. This record covers
-the first attempts, made on the release 1.3 build (commit 38fc7dd's layout, rebuilt unchanged) with
-the scripts of commit 6c5c4ec. None routed clean, so release 1.4 is not made and rtl/ stays at
-release 1.3's RTL, with the change in ``eco/fault_history.patch``.
+BIST_INJECT") enters release 1.4 as an ECO on release 1.3's routed top. This record covers the
+first attempts (A to C, scripts of commit 6c5c4ec), which did not route, the probes that found
+their cause, and the stage that routes and meets timing (commit 7cfa584). All ran on the release
+1.3 build (commit 38fc7dd's layout, rebuilt unchanged), at 4 threads.
 
 Base and changed synthesis
 --------------------------
@@ -72,12 +72,155 @@ the sites of the removed cells, gave the same first-pass congestion. The room th
 therefore not taken by its cells but by its 631 rerouted nets, which all converge on the core
 registers from across the strip.
 
-Next steps
-----------
+What the first attempts missed
+------------------------------
 
-- Spread the new flops along the strip beside the read data flops of their bits.
-- Route in two steps, the nets of new cells first with the others' wires kept, so that the router
-  starts from fewer open nets.
+Attempts A to C blamed the congestion on the rerouted nets. Probes D to R, run with the patch of
+6c5c4ec, tested that and found two other causes. Runs D to W used working versions of the scripts
+between commits 6c5c4ec and 7cfa584, each change below committed with the stage.
 
-Not run: timing after the change, the frozen and equivalence checks of sign-off, the scan shift
-through the new chains and every later check, since no attempt reached a routed database.
+========  ===================================================  ==================================
+attempt   change                                               result
+========  ===================================================  ==================================
+D, E      A, and every signal net whose wires pass within 20   the global router refused
+          or 60 um of a new cell routed again with the patch   (GRT-0232, 31,439 and 32,879 of
+          (1,279 and 1,423 nets more)                          overflow)
+F         A, with every signal net routed again                refused (68,035 of overflow)
+G         D, with a whole global route in place of the         3,364 violations after 24 passes;
+          incremental one                                      the router rested
+H         F, with a whole global route                         179,347 violations in the second
+                                                               pass; stopped by hand
+P         placement only, with a report of every touched       the joins of the 24 new flops'
+          net's span                                           clock pins ran 962 to 2,798 um
+========  ===================================================  ==================================
+
+Probe P showed the first cause. The rule "join the nearest leaf of the clock tree with room under
+the fanout limit of 8" found every leaf near the core registers full, and the nearest with room
+stood in the south strip's west end, so 15 clock nets of up to 2.8 mm crossed the strip on Metal3
+to Metal5, the layers the strip had least of. Each group of up to 8 new flops now gets a leaf
+buffer of its own, of the master of the leaves beside it, on the nearest net of the tree's last
+level with room (under 100 um away): the new flops are clocked through as many buffers as their
+neighbours, and no cell or sink of the tree changes. With that alone (Q, incremental route) the
+router still had 11,071 violations after 8 passes, and with a whole global route and the 20 um
+rip-up (R) 5,085 after 6; both were stopped by hand.
+
+The second cause was the patch itself. It rebuilt 17 of the 24 read data bits' multiplexer, whose
+inputs are core registers spread over 2 mm, so its 291 cells pulled their joins to the strip's
+middle from across it. ``scripts/eco_patch.py`` now finds the new arm that the changed endpoints
+share: each read data bit keeps its old cone and takes ``old | (FAULT_HISTORY[i] AND select)`` in
+one a21o, with the select (the word address 0x010 and the access) built once, and ``error_hold``
+takes ``old AND NOT select``. The select's literals are taken greedily among nets that lie in the
+new cone of every endpoint that shares it, and every endpoint is checked on all 65,536 patterns;
+the equivalence proofs of the routed netlist (below) confirm the result. Base cells go only where
+the patch leaves them without loads; the older script also took out four clock leaf buffers that
+the base already left unloaded.
+
+========================================  ========  =========  ==========  ===============
+patch                                     changed   cells      cells       nets whose
+                                          ends      to add     to remove   pins change
+========================================  ========  =========  ==========  ===============
+function, one-gate rectification (A-C)    25        291        161         739
+function, shared select (S onwards)       25        157        0           246
+========================================  ========  =========  ==========  ===============
+
+The list (``build/top/change/patch_summary.txt``) also says that the layout stage adds 3 clock
+leaf buffers for the 24 new flops. Two more faults of the layout stage came out on the way: it set
+outline 1.1's global-route capacities instead of outline 1.2's (``TOP_ROUTING_ADJUSTMENT``), and
+its scan chain walk stopped at the inverter pairs of setup repair, which gave four chains too short
+in the renewed chain table (fixed in 7cfa584, before any check read it).
+
+========  ===================================================  ==================================
+attempt   change                                               result
+========  ===================================================  ==================================
+S         shared-select patch, new clock leaves                converging (3 violations after 51
+                                                               passes); stopped for U
+T         S, whole global route and 20 um rip-up               converging; stopped for U
+U         S, outline 1.2's capacities                          routed clean; setup -3.865 ns: the
+                                                               a21o of a read data bit stood up to
+                                                               200 um from its register
+V         U, a new cell that drives a base register's input    routed clean; setup -0.108 ns,
+          placed at that input; repair of the new nets         hold -0.069 ns (kit, fast), one
+          (fanout, slew, setup, hold) before the route         limit
+W         V, and up to three rounds of repair on the routed    routed clean, met every mode at
+          wires, each on a new extraction                      both library releases
+========  ===================================================  ==================================
+
+W's repair could still move or buffer base cells that the change does not touch: in one build a
+hold round added buffers on the west SRAM's write data, 2 mm from the change, and moved a base
+buffer onto a fill cell. The committed stage (7cfa584) therefore holds every base cell locked and
+``dont_touch`` during repair, and every base net but those the change joins and those on paths into
+endpoints that miss the stage's targets; its legalization stops if a base cell moved.
+
+The ECO stage
+-------------
+
+``make change-top`` (flow/top/change.tcl, from ``10_final``, writes ``11_change``), then the final
+stage (``12_final``):
+
+1. The fill cells are recorded and taken out, the patch applied (no cell removed), and each new
+   cell placed at the mean of the pins it joins, or at the base register's input it drives, then
+   legalized with every base cell locked.
+2. Clock pins get the new leaves above; reset and scan enable pins join the nearest branch of
+   their trees with room under the fanout limit; each new flop goes into the top clk chain of the
+   nearest flop, right after it, and the chain table is written anew
+   (``reports/11_scan_chains.txt``: chain 29 grows from 484 to 500 flops and chain 30 from 483 to
+   491).
+3. Repair before the route, with the base held as above, on the placement's estimate.
+4. The touched nets' wires are destroyed, the incremental global route updated, and the router
+   routes them, with the antenna rule (three rounds of repair at most).
+5. Up to three rounds of repair on the routed wires, each legalized and routed as in 4.
+6. The base's fill cells go back where no new cell stands; new fill closes the gaps.
+
+Predicted and measured counts
+-----------------------------
+
+From the build of commit 7cfa584 (``reports/11_change.txt``; sign-off's ``frozen`` figures agree on
+cells):
+
+====================  =========  ========  ==================================================
+figure                predicted  measured  cause of the difference
+====================  =========  ========  ==================================================
+cells added           160        255       95 repair cells: 61 buffers and inverters of setup
+                                           repair, 35 of fanout, slew and capacitance repair
+                                           (the select drives 24 gates, the new flops' set and
+                                           clear 24 each) and 5 hold cells
+cells removed         0          0
+cells moved           0          0
+base fill cells out   ..         464       the list does not foretell fill
+nets rerouted         246        425       the repair cells' nets and the nets their joins
+                                           split
+other nets moved      ..         1,028     the router moves wires of untouched nets to make
+                                           way; their pins do not change
+====================  =========  ========  ==================================================
+
+The goals in ``signoff/dentil_cgra_change_1.2.toml`` hold the list as a floor (every listed cell
+and net is in) and cells moved and removed at 0; sign-off counts nets rerouted by their wires, the
+moved ones included.
+
+Slack on the paths the change joins
+-----------------------------------
+
+Worst slack into ``read_data_hold``, ``error_hold`` and (after) ``fault_history``, ``func`` mode
+(``reports/11_change_joins.txt``):
+
+=============================  ==========  =========
+scene                          before      after
+=============================  ==========  =========
+slow, sign-off's libraries     +0.459 ns   +0.126 ns
+slow, kit libraries            +0.401 ns   +0.056 ns
+fast, sign-off's libraries     +0.246 ns   +0.246 ns  (hold)
+fast, kit libraries            +0.242 ns   +0.242 ns  (hold)
+=============================  ==========  =========
+
+The whole top after the ECO: setup +0.119 ns (sign-off's libraries) and +0.028 ns (kit's), against
++0.177 and +0.133 ns before; hold +0.064 and +0.054 ns at the fast corner, as before; no slew,
+capacitance or fanout limit missed, in every mode. The read data paths lose most: the a21o and the
+new loads on the address bits come on top of the base's read multiplexer, and the pclk-to-clk
+``max_delay`` of 6.45 ns binds them.
+
+Run time
+--------
+
+The ECO stage took 4.6 minutes at 4 threads (its own report), and its final stage (extraction,
+reports) under a minute more. Rebuilding the top from synthesis to ``10_final`` took NN minutes in
+the release run (runs/release_1_4.rst).
