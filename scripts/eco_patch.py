@@ -352,6 +352,10 @@ def main():
     simulation = Simulation(args.patterns, args.seed)
     base_values = simulation.run(base)
     changed_values = simulation.run(changed)
+    # Nets are reused from the routed base by their own patterns: repair after synthesis may have
+    # rewired cells, so that a routed net no longer computes what the synthesized net of the same
+    # driver did (an inverter pair swapped behind new buffers, say)
+    routed_values = simulation.run(routed)
 
     # A net is matched by its function only where its patterns are neither nearly constant nor rare,
     # so that they tell it from every other net. The equivalence proof of the patched layout checks
@@ -376,6 +380,18 @@ def main():
             continue
         if routed_net(net) is not None:
             base_by_value[value] = net
+    # A routed net that keeps its synthesized name and function comes first
+    routed_by_value = {}
+    for net, value in sorted(base_values.items()):
+        if CONSTANT.match(net) or not telling(value) or value in routed_by_value:
+            continue
+        if net in routed.drivers and routed_values.get(net) == value:
+            routed_by_value[value] = net
+    for net, value in sorted(routed_values.items()):
+        if CONSTANT.match(net) or not telling(value) or value in routed_by_value:
+            continue
+        if net in routed.drivers:
+            routed_by_value[value] = net
 
     # Changed endpoints: those whose function differs; every input of a new register is new
     base_points = endpoints(base)
@@ -432,9 +448,10 @@ def main():
             existing[net] = mapped
             return
         value = changed_values[net]
-        if telling(value) and value in base_by_value:
-            reused_base.add(base_by_value[value])
-            existing[net] = routed_net(base_by_value[value])
+        if telling(value) and value in routed_by_value:
+            if value in base_by_value:
+                reused_base.add(base_by_value[value])
+            existing[net] = routed_by_value[value]
             return
         new_nets[net] = inst
         if inst in new_cells:
@@ -454,7 +471,7 @@ def main():
         driver = changed.drivers.get(net)
         if CONSTANT.match(net) or driver is None or driver[0] == "port" or not changed.is_logic(driver[0]):
             return 0
-        if telling(changed_values[net]) and changed_values[net] in base_by_value:
+        if telling(changed_values[net]) and changed_values[net] in routed_by_value:
             return 0
         cell, pins = changed.instances[driver[0]]
         directions = changed.pin_directions(cell)
