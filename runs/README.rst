@@ -109,7 +109,7 @@ functional_eco, C                         top       ECO route   ..         ..   
 functional_eco, P (clock joins)           top       placement   ..         ..         ..         ..        ..     ..        ..
 functional_eco, U (shared select)         top       ECO route   -3.865 ns  -62.36 ns  +0.064 f   3,856 gr  0      ..        ..
 functional_eco, V (pinned, repair)        top       ECO route   -0.108 ns  -0.35 ns   -0.038 f   2,050 gr  0      ..        ..
-functional_eco, stage                     top       ECO route   +0.119 ns  0          +0.064 f   2,036 gr  0      ..        7cfa584
+functional_eco, stage                     top       ECO route   +0.123 ns  0          +0.064 f   1,935 gr  0      ..        3306c13
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -4,7 +4,8 @@ FAULT_HISTORY as an ECO on the routed top
 The FAULT_HISTORY register (Dentil-CGRA interface, section "FAULT_MAP, FAULT_HISTORY and
 BIST_INJECT") enters release 1.4 as an ECO on release 1.3's routed top. This record covers the
 first attempts (A to C, scripts of commit 6c5c4ec), which did not route, the probes that found
-their cause, and the stage that routes and meets timing (commit 7cfa584). All ran on the release
+their cause, and the stage that routes and meets timing (commit 7cfa584, with the patch fix of
+commit aef10f0; released from 3306c13). All ran on the release
 1.3 build (commit 38fc7dd's layout, rebuilt unchanged), at 4 threads.
 
 Base and changed synthesis
@@ -151,6 +152,14 @@ buffer onto a fill cell. The committed stage (7cfa584) therefore holds every bas
 ``dont_touch`` during repair, and every base net but those the change joins and those on paths into
 endpoints that miss the stage's targets; its legalization stops if a base cell moved.
 
+Sign-off's ``equiv`` and ``rtl`` checks of 7cfa584's layout then failed on one register,
+``u_core_regs.fault_history[3]``, and the ``registers`` and ``reset_apb`` gate-level runs with it
+(writing 0 cleared bit 3). The patch script mapped each synthesized base net to the routed net of
+the same driver, and the base's repair had swapped an inverter pair behind new buffers, so the
+routed ``_03056_`` carried ``hold_write_data[3]`` where the synthesized one carried its complement.
+Commit aef10f0 reuses base nets by the routed netlist's own patterns; the patch changed in that one
+connection, and every check of the release passes on it.
+
 The ECO stage
 -------------
 
@@ -174,53 +183,63 @@ stage (``12_final``):
 Predicted and measured counts
 -----------------------------
 
-From the build of commit 7cfa584 (``reports/11_change.txt``; sign-off's ``frozen`` figures agree on
-cells):
+From the release run of commit 3306c13 (``reports/11_change.txt``; sign-off's ``frozen`` figures
+agree on cells):
 
 ====================  =========  ========  ==================================================
 figure                predicted  measured  cause of the difference
 ====================  =========  ========  ==================================================
-cells added           160        255       95 repair cells: 61 buffers and inverters of setup
-                                           repair, 35 of fanout, slew and capacitance repair
+cells added           160        244       155 of the patch's 157 cells and the 3 clock leaves
+                                           stand; repair before the route took out the 2
+                                           buffers that the changed synthesis had put on the
+                                           select's fanout and built its own tree. 86 repair
+                                           cells came in: 49 buffers and inverters of setup
+                                           repair, 32 of fanout, slew and capacitance repair
                                            (the select drives 24 gates, the new flops' set and
                                            clear 24 each) and 5 hold cells
 cells removed         0          0
 cells moved           0          0
-base fill cells out   ..         464       the list does not foretell fill
-nets rerouted         246        425       the repair cells' nets and the nets their joins
-                                           split
-other nets moved      ..         1,028     the router moves wires of untouched nets to make
+base fill cells out   ..         458       the list does not foretell fill
+nets rerouted         246        412       the repair cells' nets and the nets their joins
+                                           split (sign-off counts 1,794, by wires, the moved
+                                           ones included)
+other nets moved      ..         1,015     the router moves wires of untouched nets to make
                                            way; their pins do not change
 ====================  =========  ========  ==================================================
 
-The goals in ``signoff/dentil_cgra_change_1.2.toml`` hold the list as a floor (every listed cell
-and net is in) and cells moved and removed at 0; sign-off counts nets rerouted by their wires, the
-moved ones included.
+The goals in ``signoff/dentil_cgra_change_1.2.toml`` hold the list's counts as a floor and cells
+moved and removed at 0. The floor counts cells, so it does not by itself show that each listed cell
+stands; the two buffers above are the only ones that do not.
 
 Slack on the paths the change joins
 -----------------------------------
 
 Worst slack into ``read_data_hold``, ``error_hold`` and (after) ``fault_history``, ``func`` mode
-(``reports/11_change_joins.txt``):
+(``reports/11_change_joins.txt`` of the release run):
 
 =============================  ==========  =========
 scene                          before      after
 =============================  ==========  =========
-slow, sign-off's libraries     +0.459 ns   +0.126 ns
-slow, kit libraries            +0.401 ns   +0.056 ns
+slow, sign-off's libraries     +0.459 ns   +0.123 ns
+slow, kit libraries            +0.401 ns   +0.046 ns
 fast, sign-off's libraries     +0.246 ns   +0.246 ns  (hold)
 fast, kit libraries            +0.242 ns   +0.242 ns  (hold)
 =============================  ==========  =========
 
-The whole top after the ECO: setup +0.119 ns (sign-off's libraries) and +0.028 ns (kit's), against
-+0.177 and +0.133 ns before; hold +0.064 and +0.054 ns at the fast corner, as before; no slew,
-capacitance or fanout limit missed, in every mode. The read data paths lose most: the a21o and the
-new loads on the address bits come on top of the base's read multiplexer, and the pclk-to-clk
-``max_delay`` of 6.45 ns binds them.
+The whole top after the ECO, in the stage's own timing: setup +0.123 ns (sign-off's libraries) and
++0.046 ns (kit's), against +0.177 and +0.133 ns before; hold +0.064 and +0.054 ns at the fast
+corner, as before; no slew, capacitance or fanout limit missed, in every mode. Sign-off reads the
+changed top at +0.154 ns setup and +0.061 ns hold (runs/release_1_4.rst). The read data paths lose
+most: the a21o and the new loads on the address bits come on top of the base's read multiplexer,
+and the pclk-to-clk ``max_delay`` of 6.45 ns binds them.
 
 Run time
 --------
 
-The ECO stage took 4.6 minutes at 4 threads (its own report), and its final stage (extraction,
-reports) under a minute more. Rebuilding the top from synthesis to ``10_final`` took NN minutes in
-the release run (runs/release_1_4.rst).
+In the release run of commit 3306c13 (runs/release_1_4.rst), on a fresh clone with ``build/``
+empty, the ECO took 3.9 minutes from the changed synthesis to ``12_final`` at 4 threads: 5 s of
+synthesis, about 30 s for the gate-level patch, 3.2 minutes for the ECO stage itself and 5 s for the
+final stage. Rebuilding the base top from synthesis to ``10_final`` took 7.0 minutes in the same run
+(the tile's views written at 18:30:29, ``10_final`` at 18:37:26, by the logs' times). The ECO is
+therefore not quicker by much here; its worth is that the base's cells and clock tree stay as
+signed off in release 1.3.

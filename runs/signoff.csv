@@ -67,6 +67,23 @@ dentil_cgra-1.3,setup_slack_ns,0.15628
 dentil_cgra-1.3,synth_cells,9577
 dentil_cgra-1.3,timed_endpoints,33646
 dentil_cgra-1.3,wire_length_um,2.99881e+06
+dentil_cgra-1.4,bench_cycles,3630
+dentil_cgra-1.4,bench_macs_per_cycle,20
+dentil_cgra-1.4,bench_steady_end_ns,22494.4
+dentil_cgra-1.4,bench_steady_start_ns,20178.8
+dentil_cgra-1.4,cell_area_um2,419141
+dentil_cgra-1.4,core_area_um2,5.03485e+06
+dentil_cgra-1.4,die_area_um2,5.09088e+06
+dentil_cgra-1.4,excepted_endpoints,4222
+dentil_cgra-1.4,exceptions,14
+dentil_cgra-1.4,hold_slack_ns,0.061408
+dentil_cgra-1.4,max_delays_ns,6.45
+dentil_cgra-1.4,period_ns,6.45
+dentil_cgra-1.4,power_mw,186.716
+dentil_cgra-1.4,setup_slack_ns,0.154345
+dentil_cgra-1.4,synth_cells,9700
+dentil_cgra-1.4,timed_endpoints,33862
+dentil_cgra-1.4,wire_length_um,3.067e+06
 dentil_tile-1.0,bench_cycles,3611
 dentil_tile-1.0,bench_macs_per_cycle,20
 dentil_tile-1.0,bench_steady_end_ns,22378.3
@@ -131,3 +148,19 @@ dentil_tile-1.3,setup_slack_ns,0.064798
 dentil_tile-1.3,synth_cells,20364
 dentil_tile-1.3,timed_endpoints,22415
 dentil_tile-1.3,wire_length_um,1.43945e+06
+dentil_tile-1.4,bench_cycles,3630
+dentil_tile-1.4,bench_macs_per_cycle,20
+dentil_tile-1.4,bench_steady_end_ns,22494.4
+dentil_tile-1.4,bench_steady_start_ns,20178.8
+dentil_tile-1.4,cell_area_um2,368046
+dentil_tile-1.4,core_area_um2,537788
+dentil_tile-1.4,die_area_um2,537788
+dentil_tile-1.4,excepted_endpoints,0
+dentil_tile-1.4,exceptions,7
+dentil_tile-1.4,hold_slack_ns,0.071276
+dentil_tile-1.4,period_ns,6.45
+dentil_tile-1.4,power_mw,24.9901
+dentil_tile-1.4,setup_slack_ns,0.064798
+dentil_tile-1.4,synth_cells,20364
+dentil_tile-1.4,timed_endpoints,22415
+dentil_tile-1.4,wire_length_um,1.43945e+06
