@@ -2,6 +2,69 @@
 Dentil-CGRA releases
 ====================
 
+Release 1.4
+===========
+
+Release 1.4 adds the FAULT_HISTORY register (interface, section "FAULT_MAP, FAULT_HISTORY and
+BIST_INJECT"): a sticky record, at 0x040, of every PE that a sweep has failed since software last
+cleared it, so that flight software tells a transient failure from a permanent one. It is the one
+RTL change since the freeze (commit ``09f5160``), also kept as one patch,
+``eco/fault_history.patch``. The tile is release 1.3's. The top is release 1.3's routed top with
+the change made as an ECO on its database: main rebuilds the base from release 1.3's RTL (the patch
+reversed on a copy of ``rtl/``), ``scripts/eco_patch.py`` writes the gate-level patch from the
+synthesis of ``rtl/`` against it, and ``flow/top/change.tcl`` places and routes that patch with
+every cell of the base in its place (runs/functional_eco.rst). It comes from one ``make signoff``
+run on a clean checkout of commit ``3306c13`` with ``build/`` empty, followed on that build by
+``make antenna-strict``, ``make handoff``, ``make handoff-check`` and ``make integration-tables``
+(runs/release_1_4.rst). It is the default; ``make OUTLINE=1.1`` and ``OUTLINE=1.0`` still build the
+earlier outlines (without the change), and releases 1.2 and 1.3 are rebuilt from their commits.
+
+For the chip, the block's outline, pins, pin order, supplies and port budgets are those of 1.3, and
+the register map gains FAULT_HISTORY, with addresses from 0x044 up now ending with
+``apb_pslverr`` (0x040 before). The top's scan chains 29 and 30 are 500 and 491 flops long (484
+and 483 in 1.3), and the chains hold 17,808 flops in all (integration notes, Scan chains). The
+top's clk skew across the block is 0.45 ns at the slow corner (0.33 ns in 1.3), since the new
+flops come through new leaf buffers up to 0.12 ns after the other registers.
+
+The ECO
+-------
+
+========================================  ==================================================
+figure                                    release 1.4
+========================================  ==================================================
+changed endpoints (patch)                 25: ``read_data_hold[23:0]`` and ``error_hold``
+cells the patch adds and removes          157 and 0 (24 flops, 24 a21o at the read data
+                                          flops, one shared select, the flops' set and clear)
+nets whose pins change (patch)            246
+cells added in the layout                 244: 155 of the patch's, 3 clock leaf buffers, 86 of
+                                          repair
+cells removed, moved (sign-off)           0, 0
+nets rerouted (sign-off, by wires)        1,794
+run time                                  3.9 minutes from the changed synthesis to
+                                          ``12_final``; 7.0 for the base top from synthesis
+========================================  ==================================================
+
+Sign-off
+--------
+
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile-1.4``  ``dentil_cgra-1.4``  limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 PASS, ``[frozen]``   every group
+setup slack, slow corner           +0.065 ns            +0.154 ns            >= 0
+hold slack, fast corner            +0.071 ns            +0.061 ns            >= 0
+insertion and skew, slow           ..                   2.70 ns, 0.45 ns     5.1, 0.7
+static IR drop                     0.09%                0.41%                1%, 2%
+utilization                        68.4% of the core    62.7% of the free    68%, 62%
+                                                        rows
+power, typical corner              24.99 mW             186.7 mW (block)     ..
+================================== ==================== ==================== ==========
+
+With the kit's libraries our layout checks read the changed top at +0.046 ns of setup and
++0.054 ns of hold; flat timing reads +0.013 ns (inside a tile, as in 1.3), and the hand-off
+read-back +0.013 ns for the tile and +0.046 ns for the top.
+
+
 Release 1.3
 ===========
 
@@ -12,7 +75,7 @@ top ``dentil_cgra`` is 6,352.80 x 801.36 um (5.09 mm2) with its ten SRAMs. It co
 ``make signoff`` run on a clean checkout of commit ``38fc7dd`` with ``build/`` empty, followed by
 ``make antenna-strict`` on that run's databases and by ``make handoff``, ``make handoff-check`` and
 ``make integration-tables`` at commit ``a5067fc``, which changes how the hand-off constraints
-write the port budgets (runs/release_1_3.rst). It is the default; ``make OUTLINE=1.1`` and
+write the port budgets (runs/release_1_3.rst). It was the default until release 1.4; ``make OUTLINE=1.1`` and
 ``OUTLINE=1.0`` still build the earlier outlines, and release 1.2 is rebuilt from commit
 ``273143d``.
 
@@ -318,3 +381,107 @@ out, and each tile draws its own bench's power in the top's IR run. Current dens
 DRC runs the kit's deck with its extra rules. The stricter antenna deck was run on this release's
 layout after the release, with no marker at either level (runs/antenna_strict.rst). Detailed lists are in the
 integration notes (What was not checked) and each run record.
+
+Figures of releases 1.0 and 1.1
+-------------------------------
+
+The README status table gives releases 1.2 to 1.4. These are the columns of the two older
+releases that it no longer holds, as each release run measured them (runs/release_1_0.rst,
+runs/release_1_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - target (specification)
+     - limit
+     - release 1.0
+     - release 1.1
+   * - core clock, setup at the slow corner with OCV
+     - 6.45 ns, WNS >= 0
+     - tile +0.109 ns, top +0.186 ns; flat +0.113 ns
+     - tile +0.009 ns, top +0.167 ns; flat +0.117 ns
+   * - setup with the kit's cell libraries (0.1.4), slow corner
+     - WNS >= 0
+     - ..
+     - tile -0.043 ns (hand-off read-back)
+   * - hold, every corner
+     - >= 0
+     - tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more
+     - tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more
+   * - APB clock
+     - 20 ns
+     - met in every mode
+     - met in every mode
+   * - insertion delay, block pin to any flop or SRAM
+     - 5.1 ns
+     - 2.37 ns slow, 1.01 ns fast
+     - 2.88 ns slow, 1.23 ns fast
+   * - skew across the block
+     - 0.7 ns
+     - 0.27 ns slow, 0.13 ns fast
+     - 0.43 ns slow, 0.15 ns fast
+   * - tile tree, skew inside a tile
+     - 1.8 ns, 0.2 ns
+     - 1.46 ns, 0.13 ns (slow)
+     - 1.46 ns, 0.15 ns (slow)
+   * - block pin to tile pins, adjacent tile pins
+     - 2.8 ns, 0.15 ns
+     - 0.81 ns, 0.04 ns (slow)
+     - 1.27 ns, 0.11 ns (slow)
+   * - SRAM read capture against its SRAM's clock
+     - 0.3 ns
+     - 0.09 ns (slow)
+     - 0.08 ns (slow)
+   * - port budgets (stream in 2.9, stream out 2.6, APB 9 ns)
+     - as stated
+     - sign-off passes at both levels
+     - sign-off passes at both levels
+   * - throughput
+     - 20 MACs a cycle
+     - 20.00
+     - 20.00
+   * - scripted registers after routing
+     - within two rows of their sites, in slice and bit order
+     - all 1,008 at 0 rows
+     - all 1,008 at 0 rows
+   * - utilization
+     - tile 68%, top 62%
+     - tile 68.4%; top 37% of its free rows (open)
+     - tile 69.1%; top 59.1% of its free rows (open)
+   * - die area (outline goal of the locked limits)
+     - tile 538,000 um2, top 5,270,000 um2
+     - tile 537,701 um2; top 5,545,539 um2 (missed)
+     - tile 537,585 um2; top 5,127,806 um2
+   * - channels between tiles
+     - at most 25 um
+     - 20.16 um
+     - 20.16 um
+   * - routing layers
+     - tile Metal1-4, top Metal1-5
+     - as set; router and sign-off DRC clean
+     - as set; router and sign-off DRC clean
+   * - static IR drop
+     - 3% per rail (1% tile, 2% top)
+     - tile 0.04%, top 0.42%
+     - tile 0.07%, top 0.41%
+   * - antennas on the merged GDS, nets across tile and SRAM edges included
+     - kit's ratio of 200 (220 accepted on the stricter deck)
+     - no marker at the tile or the top
+     - no marker at the tile or the top
+   * - outline cap
+     - 7 mm2
+     - 5.55 mm2
+     - 5.13 mm2
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100% at both levels
+     - 100% and 100% at both levels
+   * - mutants caught
+     - 85% of all, 70% in control logic
+     - tile 100% and 100%, top 100% and 95%
+     - tile 100% and 100%, top 100% and 95%
+   * - cells
+     - tile 17,000, top 25,000, block 127,000
+     - 19,167, 8,973, 123,975 (open)
+     - 19,167, 8,935, 123,937 (open)

@@ -18,88 +18,96 @@ the block is in [doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze and releases
 
-The RTL is frozen at commit `07dee3e` (the last change to `rtl/`, which moved the SRAM wrapper's
-two-port assertion onto the requests). From there on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit, and none has been made.
+The RTL was frozen at commit `07dee3e` (the SRAM wrapper's two-port assertion moved onto the
+requests). From there on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. One change has been made since: the FAULT_HISTORY register (commit `09f5160`),
+for the change request of the interface's section "FAULT_MAP, FAULT_HISTORY and BIST_INJECT". It
+stands in `rtl/` and as one patch, [eco/fault_history.patch](eco/fault_history.patch), which make
+reverses on a copy to rebuild release 1.3's RTL, the base of the ECO.
 
-Three outlines are built from the frozen RTL by the same scripts, and `make OUTLINE=1.0`, `1.1` or
-`1.2` selects one. Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for
-the older ones), sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.3` and so on, set by `RELEASE`)
-and pictures (`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2 and 1.3 share
-outline 1.2, and main builds 1.3 on it.
+Three outlines are built by the same scripts, and `make OUTLINE=1.0`, `1.1` or `1.2` selects one.
+Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for the older ones),
+sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.4` and so on, set by `RELEASE`) and pictures
+(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2, 1.3 and 1.4 share outline
+1.2, and main builds 1.4 on it: the top is release 1.3's, rebuilt from release 1.3's RTL, with the
+FAULT_HISTORY change made on its routed database as an ECO (`TOP_ECO`). Outlines 1.0 and 1.1 end at
+the base top, without the change; since `rtl/` holds release 1.4's RTL, their sign-off from main
+fails its `rtl` check, and they are signed off from their own commits.
 
 | release | outline | tile | top | commit | record |
 |---|---|---|---|---|---|
 | 1.0 | as frozen with the RTL | 846.72 x 635.04 um | 6,920.16 x 801.36 um | `7b6a5ed` | runs/release_1_0.rst |
 | 1.1 | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
 | 1.2 | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
-| 1.3 (default) | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
+| 1.3 | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
+| 1.4 (default) | as 1.3, with FAULT_HISTORY as an ECO on 1.3's routed top | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3306c13` | runs/release_1_4.rst |
 
-Release 1.3 is the release. It keeps 1.2's RTL, constraints, outline and synthesis settings, and its flow
-repairs the tile and the top with the kit's own cell libraries (0.1.4) beside sign-off's copies
-(0.1.3), keeps the top's clock trunks on Metal3 to Metal5, and puts the top's antenna diodes on
-nets by rule (runs/release_1_3.rst, What changed since 1.2). Its hand-off constraints were written
-again at commit `a5067fc`, which counts each port budget as sign-off does. Since release 1.2 the
-flow keeps the tile's scan port buffers, adds antenna diodes to the top and routes the top's clock
-trunks on the upper layers, so a rebuilt 1.0 or 1.1 differs from its release. Each release's
-figures are those of its own commit, and a release is rebuilt by checking out that commit.
+Release 1.4 is the release. Its tile is release 1.3's, rebuilt unchanged. Its top is release 1.3's
+routed top with the FAULT_HISTORY change placed and routed as an ECO: every cell of 1.3's top keeps
+its place, and the clock tree keeps its cells and sinks, with 24 new flops on 3 new leaf buffers
+(runs/functional_eco.rst, runs/release_1_4.rst). Release 1.3 kept 1.2's RTL, constraints, outline
+and synthesis settings, and its flow repairs both levels with the kit's own cell libraries (0.1.4)
+beside sign-off's copies (0.1.3). Since release 1.2 the flow keeps the tile's scan port buffers,
+adds antenna diodes to the top and routes the top's clock trunks on the upper layers, so a rebuilt
+1.0 or 1.1 differs from its release. Each release's figures are those of its own commit, and a
+release is rebuilt by checking out that commit.
 
 Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
 and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
 
 ## Status
 
-Release 1.3 gives `SIGNOFF PASS dentil_tile-1.3` and `SIGNOFF PASS dentil_cgra-1.3` with the locked
-limits, the die-area goals of both levels included, and its top's cells fill 62.1% of its free rows,
-the specification's 62% (`make utilization-check`). Our layout checks and flat timing time both
-levels with sign-off's copies of the cell libraries (0.1.3) and with the kit's own (0.1.4), the
-hand-off read-back times the hand-off views with the kit's, and every one reads setup and hold of at
-least zero. Release 1.2 passed
-sign-off at both levels but missed setup by 0.179 ns on the kit's libraries, release 1.1 passed with
-59.1% of the top's free rows, and release 1.0 gave `SIGNOFF PASS` for its tile and `SIGNOFF OPEN`
-for its top, whose die missed the area goal. Every figure below is from the release runs unless
-the last column names another run; the 1.3 figures come from the build of commit `38fc7dd`.
+Release 1.4 gives `SIGNOFF PASS dentil_tile-1.4` and `SIGNOFF PASS dentil_cgra-1.4` with the locked
+limits, the die-area goals of both levels included, and the top's sign-off configuration holds the
+`[frozen]` table: against release 1.3's routed top as main rebuilds it, ports, pins, pin order,
+outline and placement are unchanged, and the clock tree gains only the 24 FAULT_HISTORY flops and
+their 3 leaf buffers; 244 cells were added and none removed, resized or moved
+(runs/release_1_4.rst). Its top's cells fill 62.7% of its free rows (`make utilization-check`).
+Our layout checks and flat timing time both levels with sign-off's copies of the cell libraries
+(0.1.3) and with the kit's own (0.1.4), the hand-off read-back times the hand-off views with the
+kit's, and every one reads setup and hold of at least zero. Release 1.3 passed sign-off at both
+levels on both library releases, release 1.2 passed but missed setup by 0.179 ns on the kit's
+libraries; the columns of releases 1.0 and 1.1 are in [doc/release.rst](doc/release.rst) (Figures
+of releases 1.0 and 1.1). Every figure below is from the release runs unless the last column names
+another run; the 1.4 figures come from the build of commit `3306c13`, the 1.3 figures from that of
+`38fc7dd`.
 
-| target (specification) | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | run |
-|---|---|---|---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.109 ns, top +0.186 ns; flat +0.113 ns | tile +0.009 ns, top +0.167 ns; flat +0.117 ns | tile +0.047 ns, top +0.180 ns; flat +0.039 ns | tile +0.065 ns, top +0.156 ns; flat +0.193 ns | release runs, `make flat-timing` |
-| setup with the kit's cell libraries (0.1.4), slow corner | WNS >= 0 | .. | tile -0.043 ns (hand-off read-back) | tile -0.179 ns, top +0.158 ns; flat -0.179 ns (missed) | tile +0.013 ns, top +0.118 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.120 ns | `make check-tile`, `make check-top`, `make flat-timing`, `make handoff-timing` |
-| hold, every corner | >= 0 | tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more | tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more | tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries); links +0.70 ns or more | release runs, `make flat-timing` |
-| APB clock | 20 ns | met in every mode | met in every mode | met in every mode | met in every mode | release runs (sign-off slack group) |
-| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.37 ns slow, 1.01 ns fast | 2.88 ns slow, 1.23 ns fast | 2.50 ns slow, 1.08 ns fast | 2.58 ns slow, 1.17 ns fast | `make clock-report` |
-| skew across the block | 0.7 ns | 0.27 ns slow, 0.13 ns fast | 0.43 ns slow, 0.15 ns fast | 0.37 ns slow, 0.14 ns fast | 0.33 ns slow, 0.19 ns fast | `make clock-report` |
-| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.46 ns, 0.13 ns (slow) | 1.46 ns, 0.15 ns (slow) | 1.65 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | `make clock-report` |
-| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.81 ns, 0.04 ns (slow) | 1.27 ns, 0.11 ns (slow) | 0.70 ns, 0.06 ns (slow) | 0.86 ns, 0.09 ns (slow) | `make clock-report` |
-| SRAM read capture against its SRAM's clock | 0.3 ns | 0.09 ns (slow) | 0.08 ns (slow) | 0.13 ns (slow) | 0.14 ns (slow) | `make clock-report` |
-| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | sign-off passes at both levels | sign-off passes at both levels | release runs |
-| throughput | 20 MACs a cycle | 20.00 | 20.00 | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
-| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
-| utilization | tile 68%, top 62% | tile 68.4%; top 37% of its free rows (open) | tile 69.1%; top 59.1% of its free rows (open) | tile 68.3%; top 62.6% of its free rows | tile 68.4%; top 62.1% of its free rows | release runs, `make utilization-check` |
-| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,701 um2; top 5,545,539 um2 (missed) | tile 537,585 um2; top 5,127,806 um2 | tile 537,788 um2; top 5,090,880 um2 | tile 537,788 um2; top 5,090,880 um2 | release runs (sign-off goals) |
-| channels between tiles | at most 25 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um | `make floorplan-check` |
-| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.04%, top 0.42% | tile 0.07%, top 0.41% | tile 0.09%, top 0.42% | tile 0.09%, top 0.41% | release runs, runs/top_ir.rst |
-| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
-| outline cap | 7 mm2 | 5.55 mm2 | 5.13 mm2 | 5.09 mm2 | 5.09 mm2 | doc/plan.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
-| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | release runs |
-| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,973, 123,975 (open) | 19,167, 8,935, 123,937 (open) | 19,167, 8,870, 123,872 (open) | 19,167, 8,873, 123,875 (open) | release runs (size group) |
+| target (specification) | limit | release 1.2 | release 1.3 | release 1.4 | run |
+|---|---|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.047 ns, top +0.180 ns; flat +0.039 ns | tile +0.065 ns, top +0.156 ns; flat +0.193 ns | tile +0.065 ns, top +0.154 ns; flat +0.123 ns | release runs, `make flat-timing` |
+| setup with the kit's cell libraries (0.1.4), slow corner | WNS >= 0 | tile -0.179 ns, top +0.158 ns; flat -0.179 ns (missed) | tile +0.013 ns, top +0.118 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.120 ns | tile +0.013 ns, top +0.046 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.046 ns | `make check-tile`, `make check-top`, `make flat-timing`, `make handoff-timing` |
+| hold, every corner | >= 0 | tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries); links +0.70 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries) | release runs, `make flat-timing` |
+| APB clock | 20 ns | met in every mode | met in every mode | met in every mode | release runs (sign-off slack group) |
+| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.50 ns slow, 1.08 ns fast | 2.58 ns slow, 1.17 ns fast | 2.70 ns slow, 1.22 ns fast | `make clock-report` |
+| skew across the block | 0.7 ns | 0.37 ns slow, 0.14 ns fast | 0.33 ns slow, 0.19 ns fast | 0.45 ns slow, 0.24 ns fast | `make clock-report` |
+| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.65 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | `make clock-report` |
+| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.70 ns, 0.06 ns (slow) | 0.86 ns, 0.09 ns (slow) | 0.86 ns, 0.09 ns (slow) | `make clock-report` |
+| SRAM read capture against its SRAM's clock | 0.3 ns | 0.13 ns (slow) | 0.14 ns (slow) | 0.14 ns (slow) | `make clock-report` |
+| port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | sign-off passes at both levels | release runs |
+| throughput | 20 MACs a cycle | 20.00 | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
+| scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
+| utilization | tile 68%, top 62% | tile 68.3%; top 62.6% of its free rows | tile 68.4%; top 62.1% of its free rows | tile 68.4%; top 62.7% of its free rows | release runs, `make utilization-check` |
+| die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,788 um2; top 5,090,880 um2 | tile 537,788 um2; top 5,090,880 um2 | tile 537,788 um2; top 5,090,880 um2 | release runs (sign-off goals) |
+| channels between tiles | at most 25 um | 20.16 um | 20.16 um | 20.16 um | `make floorplan-check` |
+| routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.09%, top 0.42% | tile 0.09%, top 0.41% | tile 0.09%, top 0.41% | release runs, runs/top_ir.rst |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
+| outline cap | 7 mm2 | 5.09 mm2 | 5.09 mm2 | 5.09 mm2 | doc/plan.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
+| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 100% | release runs |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,870, 123,872 (open) | 19,167, 8,873, 123,875 (open) | 19,167, 9,068, 124,070 (open) | release runs (size group) |
 
 The stricter antenna deck stands in where sign-off's antenna check cannot see: sign-off does not
 follow a net across a tile's or an SRAM's edge, so `make antenna-strict` runs the kit's antenna
 deck, made stricter at run time, on the merged GDS of each level. It is our own check, not part of
-sign-off, and it does not run in CI (4 to 40 minutes a level). Its 1.1, 1.2 and 1.3 results are
-from the release builds of commits `85d0d4a` (1.1), `273143d` (1.2) and `38fc7dd` (1.3).
+sign-off, and it does not run in CI (4 to 40 minutes a level). Its 1.1 to 1.4 results are from
+the release builds of commits `85d0d4a` (1.1), `273143d` (1.2), `38fc7dd` (1.3) and `3306c13` (1.4).
 
 ## Open
 
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
-release 1.3:
+release 1.4:
 
-- The FAULT_HISTORY register (doc/interface.rst) is specified for release 1.4 and stands as
-  [eco/fault_history.patch](eco/fault_history.patch), with a gate-level patch made by
-  `make patch-top`. Its ECO on the routed top has not yet routed clean (runs/functional_eco.rst),
-  so release 1.4 is not made and rtl/ holds release 1.3's RTL.
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
@@ -109,25 +117,40 @@ release 1.3:
   missed setup by 0.179 ns with the kit's cell libraries; that release stays as it was made, and
   the rows that listed its miss left signoff/pending with release 1.3.
 
-Closed in release 1.3 (runs/release_1_3.rst, runs/tile_kit_libraries.rst): timing with the kit's
-own cell libraries at both levels, in flat timing and in the hand-off read-back (tile +0.013 ns,
-where 1.2 read -0.179 ns), after the tile's route stage kept a repair round that its hold margin had
-undone and its ECO repaired with both library releases; the top's clock trunks, which the global
-router could lead round the whole south strip on Metal1, now keep to Metal3 to Metal5; the antenna
-diodes follow a rule instead of a named net; and the hand-off constraints count each port budget
-as sign-off does. Closed in release 1.2: the top's utilization, 62.6% of its free rows with a
-20-row south strip (runs/top_strip_demand.rst, runs/top_area_recovery.rst). Closed in 1.1: the
-top's area goal and the tile's output ports (runs/tile_port_timing.rst).
+Not run: the design review's case H7 of failures in sweeps 1 and 3 of three, and every
+`PE_ROWS` other than 4 (H6); doc/design_review.rst, Review of the FAULT_HISTORY change.
+
+Closed in release 1.4 (runs/release_1_4.rst, runs/functional_eco.rst): the FAULT_HISTORY register,
+in the RTL, the model and the bench (its directed tests, the random register traffic, and a port
+level test that catches `column_active` held at 1 in a retired column's strip stage, the mutant that
+survived every earlier release), placed and routed as an ECO on release 1.3's routed top with every
+start cell kept (`SIGNOFF PASS dentil_cgra-1.4` with the `[frozen]` table). Closed in release 1.3
+(runs/release_1_3.rst, runs/tile_kit_libraries.rst): timing with the kit's own cell libraries at
+both levels, the top's clock trunks kept to Metal3 to Metal5, antenna diodes by rule, and hand-off
+constraints that count each port budget as sign-off does. Closed in release 1.2: the top's
+utilization (runs/top_strip_demand.rst, runs/top_area_recovery.rst). Closed in 1.1: the top's area
+goal and the tile's output ports (runs/tile_port_timing.rst).
 
 Weak points that no check fails on, listed so they are not lost:
+
+- The gate-level patch matches logic by random-pattern signatures (65,536 patterns). A match that
+  rests on a name instead of the routed net's own function once took FAULT_HISTORY[3]'s clear from
+  the wrong polarity; sign-off's `equiv` and `rtl` checks, our equivalence proof and two gate-level
+  bench runs failed on it before the fix (runs/functional_eco.rst). The shared select of the read
+  data was chosen on 10 covering patterns; the proofs, not the patterns, confirm it.
+- The ECO raises the top's clk skew across the block from 0.33 to 0.45 ns at the slow corner (limit
+  0.7 ns), and takes the top's setup with the kit's libraries from +0.118 to +0.046 ns on the read
+  data paths, which carry the new a21o and the address bits' new loads; a further change to the core
+  registers' read path has little room left.
 
 - The tile's setup margin with the kit's libraries is +0.013 ns (an ALU path of `g_row[3]`; the
   multiplier holds +0.036 ns). It is what in-place sizing and buffering give on the balanced
   synthesis: asked for more, the ECO ended at -0.002 ns (runs/tile_kit_libraries.rst). Synthesis
   for speed gave the multiplier +0.176 ns (attempt C), but its top was not carried through.
-- The top's utilization stands 0.1 points over 62%, and the cells are mostly repair buffers that
-  follow the layout, so a change that takes buffers out of the top can bring it under 62% again.
-  `make utilization-check` runs in CI and fails then.
+- The top's utilization stands 0.7 points over 62% (0.1 points in release 1.3, before the ECO's
+  244 cells), and the cells are mostly repair buffers that follow the layout, so a change that takes
+  buffers out of the top can bring it under 62% again. `make utilization-check` runs in CI and
+  fails then.
 - The top's routability is sensitive to the tile's views: of two tiles whose views differ by a few
   hundredths of a nanosecond on most arcs, one gave a top that routed in 8 passes and the other a
   top that did not route. With the clock trunks kept off Metal1 and Metal2 both routed, but the
@@ -146,9 +169,13 @@ Weak points that no check fails on, listed so they are not lost:
   diodes on every net of that kind by rule, but the rule's premise, that a Metal5 crossing is what
   leaves a side without diffusion, rests on that one net, and only sign-off and the stricter deck
   would show a net of another kind.
-- One control mutant of the top survives in every release
-  (`g_strip[3].u_strip_stage.column_active` stuck at 1); the testbench sources are locked, and no
-  other bench was added for it.
+- The control mutant that survived every release up to 1.3
+  (`g_strip[3].u_strip_stage.column_active` stuck at 1) is caught in 1.4 by a port-level probe of
+  the `stream_gaps` run alone; no assertion in the bench watches `column_active` itself, since
+  sign-off's design check rejects hierarchical probes.
+- The ECO stage's repair rounds are bounded at three; in development one round's repair moved a
+  base cell that was only held by `dont_touch`, and the stage now also locks every base cell and
+  stops if one moved (runs/functional_eco.rst).
 - The top's IR run takes each tile's power from the tile's own bench, entered in the top's
   configuration, and sign-off's RTL check rests 112 of the tile's 7,464 compare points (103 in
   1.2), all product bits, on random cycles.
@@ -182,11 +209,16 @@ utilization of its free rows (`make utilization-check`). Last come the
 equivalence proofs of both routed netlists, `signoff run --early` on each placed level and the
 floorplan check, and outline 1.1 is placed at both levels and held to its floorplan targets
 (`make other-outline`). On the build machine the whole run took 45 to 55 minutes with `JOBS=4`
-beside other runs.
+or 6 beside other runs.
+
+At outline 1.2 the top's flow ends with the FAULT_HISTORY ECO: `make patch-top` writes the
+gate-level patch and its list (`build/top/change/patch_summary.txt`), `make change-top` applies it
+to the routed base (`11_change`), and the final stage writes `12_final`, which the checks, the
+GDS, the hand-off and sign-off read.
 
 `make signoff` rebuilds both levels and runs every check, the hand-off timing read-back with the
 kit's cell libraries (`make handoff-timing`) and then the whole sign-off of the tile and of the top,
-in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make final-tile`, `make gds-top`, `make image-tile`,
+in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make patch-top`, `make change-top`, `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
 `make tile-path-classes` lists the tile's setup paths under 0.2 ns by class, with both library
 releases (runs/tile_kit_libraries.rst).
@@ -205,6 +237,7 @@ routed databases, without running sign-off again, and `make handoff-check` reads
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
+| eco/ | the FAULT_HISTORY change as one patch, and release 1.3's RTL checksums that its reversal must give |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the generators of the golden signature and vectors |
 | tests/ | test vectors written by the model, the stuck-fault test and the scan shift test |
