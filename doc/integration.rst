@@ -12,9 +12,10 @@ resets, supply and test pins, and what we did not check. The ports and registers
 are specified in "Dentil-CGRA interface", and the design behind them in
 "Dentil-CGRA plan".
 
-These notes describe release 1.3, built on the default outline
-(``make OUTLINE=1.2``), whose outline, ports and pin layers are those of release
-1.2; a few pins sit elsewhere on their edges (Outline and pins).
+These notes describe release 1.4, built on the default outline
+(``make OUTLINE=1.2``), whose outline, ports, pins and pin layers are those of
+release 1.3: its top is release 1.3's routed top with the FAULT_HISTORY register
+added as an ECO that kept every pin and cell in place (runs/release_1_4.rst).
 Releases 1.1 and 1.0 have the same ports, clocks and supplies on wider outlines,
 and their views come from ``make OUTLINE=1.1`` and ``OUTLINE=1.0``. Tables
 marked as generated are written by ``scripts/integration_tables.py`` from the
@@ -29,9 +30,8 @@ Views
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
-and timing views in OpenSTA. On the build of the release 1.3 run (commit
-``38fc7dd``, runs/release_1_3.rst), with the hand-off constraints written at
-commit ``a5067fc``, every read-back passed. The block's files are in
+and timing views in OpenSTA. On the build of the release 1.4 run (commit
+``3306c13``, runs/release_1_4.rst) every read-back passed. The block's files are in
 ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================
@@ -111,7 +111,7 @@ would drop about 24 mV (2%) at the block's middle with its whole current (plan,
 Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
 of each stripe. See "What was not checked" for the current it leaves out.
 
-The release 1.3 run gives 25.00 mW for a tile and 186.5 mW for the block, the six
+The release 1.4 run gives 24.99 mW for a tile and 186.7 mW for the block, the six
 tiles' own power included, both from a simulation without cell delays, so glitch
 power is left out. The top's IR drop in that run is 0.41% and a tile's 0.09%.
 
@@ -146,7 +146,9 @@ the chip's registers that it exchanges data with, the chip's tree delivers ``clk
 to the block's pin earlier than to those registers by about the budget reference.
 The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
 ``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
-clock-report`` on the build of the release 1.3 run.
+clock-report`` on the build of the release 1.4 run. Its 24 FAULT_HISTORY flops
+come up to 0.12 ns after the top's other registers, through leaf buffers of their
+own, which sets the block's skew.
 
 Resets
 ======
@@ -219,11 +221,13 @@ budget.
 The hand-off SDC holds the constraints that sign-off read, written out by the timer
 on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
 SPEF and the kit's cell libraries (release 0.1.4), it gives the block a worst setup
-slack of +0.120 ns at the slow corner and a worst hold slack of +0.054 ns at the
+slack of +0.046 ns at the slow corner and a worst hold slack of +0.054 ns at the
 fast corner in the ``func`` mode, and the tile +0.013 ns and +0.046 ns (``make
-handoff-timing`` on the build of the release 1.3 run). That run's sign-off, with
-the flow platform's copies of the libraries (0.1.3) and its own extraction, gave
-the top +0.156 ns and +0.061 ns and the tile +0.065 ns and +0.071 ns.
+handoff-timing`` on the build of the release 1.4 run). The top's setup with the
+kit's libraries is on the core registers' read data paths, which the ECO
+lengthened (+0.120 ns in release 1.3). That run's sign-off, with the flow
+platform's copies of the libraries (0.1.3) and its own extraction, gave the top
++0.154 ns and +0.061 ns and the tile +0.065 ns and +0.071 ns.
 
 Modes and test pins
 ===================
@@ -295,9 +299,9 @@ slow tables and an estimate, which the routed timing replaces.
 The top's sign-off timing reads each tile through its timing view, which is an
 abstract model, so the top's setup and hold figures are estimates in that sense.
 Flat timing across both levels, which reads both netlists, confirms them: setup
-+0.193 ns at the slow corner and hold +0.064 ns at the fast one with sign-off's
++0.123 ns at the slow corner and hold +0.064 ns at the fast one with sign-off's
 libraries, +0.013 ns and +0.054 ns with the kit's, and every hold path between
-tiles has +0.70 ns or more (``make flat-timing`` in the release 1.3 run). The timing views in this hand-off are abstract models
+tiles has +0.70 ns or more (``make flat-timing`` in the release 1.4 run). The timing views in this hand-off are abstract models
 too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
 so the chip's timer may see a view arc tighter than the block's own constraints
 allow.

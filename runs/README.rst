@@ -103,6 +103,8 @@ tile_kit_libraries, G                     top       ECO         +0.065 ns  0    
 tile_kit_libraries, G, trunks M3-M5       top       ECO         +0.133 ns  0          +0.053 f   ..        0      ..        ..
 release_1_3                               tile      sign-off    +0.065 ns  0          +0.071 f   ..        0      368,046   38fc7dd
 release_1_3                               top       sign-off    +0.156 ns  0          +0.061 f   ..        0      415,441   38fc7dd
+release_1_4                               tile      sign-off    +0.065 ns  0          +0.071 f   ..        0      368,046   3306c13
+release_1_4                               top       sign-off    +0.154 ns  0          +0.061 f   ..        0      419,141   3306c13
 functional_eco, A                         top       ECO route   ..         ..         ..         10,683    4,488  ..        6c5c4ec
 functional_eco, B                         top       ECO route   ..         ..         ..         4,954     4,200  ..        6c5c4ec
 functional_eco, C                         top       ECO route   ..         ..         ..         10,597    4,532  ..        6c5c4ec
