@@ -943,7 +943,8 @@ cells and the top about 9,000. The tile's flops (566 a PE and 112 in the band)
 match the plan, and the extra 13% is select logic around the contexts and the
 operands and the signature's inputs. The top comes out at about a third of its plan because its FIFOs live in
 the SRAMs and the remap table, fault map and loader are small. Nothing was added
-or removed to move either count.
+or removed to move either count. Release 1.4 adds the FAULT_HISTORY register to the top, whose
+sign-off then counts 9,068 logic cells (124,070 for the block, runs/release_1_4.rst).
 
 Areas and utilization
 ---------------------
