@@ -11,13 +11,14 @@ export TMPDIR ?= /tmp
 # Outline: 1.2 is the area recovery outline with a 20-row south strip, 1.1 the derivative with
 # tiles shaped to the memory column, 1.0 the first release's outline. Each has its own build
 # folder, sign-off output and pictures. TOP_ROUTING_ADJUSTMENT is the global router's capacity
-# held back on each layer of the top. RELEASE names the sign-off levels (dentil_tile-1.4), and each
-# release is rebuilt from its own commit: releases 1.2, 1.3 and 1.4 share outline 1.2, and this
-# commit builds 1.4 on it, as the FAULT_HISTORY ECO on the routed top of release 1.3 (TOP_ECO).
+# held back on each layer of the top. RELEASE names the sign-off levels (dentil_tile-1.5), and each
+# release is rebuilt from its own commit: releases 1.2 to 1.5 share outline 1.2. Release 1.4 was the
+# FAULT_HISTORY ECO on the routed top of release 1.3 (TOP_ECO = 1); release 1.5 lays both levels
+# out afresh from rtl/ for the 165 MHz grade.
 OUTLINE ?= 1.2
 ifeq ($(OUTLINE),1.2)
-RELEASE         = 1.4
-TOP_ECO         = 1
+RELEASE         = 1.5
+TOP_ECO         = 0
 TILE_BAND_ROWS  = 6
 TILE_LOGIC_ROWS = 6
 TOP_EAST_CORRIDOR = 60
@@ -49,6 +50,12 @@ else
 $(error OUTLINE is 1.0, 1.1 or 1.2, not $(OUTLINE))
 endif
 export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN TOP_ROUTING_ADJUSTMENT
+# Speed grade: the layout is built and repaired at 6.06 ns (165 MHz) and checked at both grades'
+# periods, 6.45 ns being 155 MHz. The constraints read CLOCK_PERIOD.
+CLOCK_PERIOD ?= 6.06
+GRADE_PERIODS = 6.06 6.45
+export CLOCK_PERIOD
+
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D release=$(RELEASE) -D levels=$(BUILD)
 
 include flow/tile.mk

@@ -72,19 +72,21 @@ set_output_delay {*}$apb_arrival -max $apb_quarter [get_ports {scan_out[31]}]
 set_output_delay {*}$apb_arrival -min 0.0 [get_ports {scan_out[31]}]
 
 # Asynchronous resets
+# Both bounds are the functional core period, in the shift mode too
+source [file join [file dirname [info script]] dentil_grade.sdc]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock pclk 0.0 [get_ports presetn]
 # Both resets assert at any time and are released through a two-flop synchronizer in their own
 # domain, so hold means nothing here. The bound keeps the assertion within one core period of
 # every reset pin, including the test-mode path from rst_n straight to all reset pins.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer, or in a holding
 # register that is sampled only after the synchronized request, so only the wire and logic delay
 # is bounded, to one core period, and hold is not checked.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

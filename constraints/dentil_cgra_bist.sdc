@@ -1,7 +1,8 @@
 # Dentil-CGRA top, BIST sweep mode
 
 # Clocks
-create_clock -name clk -period 6.45 [get_ports clk]
+source [file join [file dirname [info script]] dentil_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # Test pins

@@ -3,7 +3,8 @@
 # times each mode with its own case analysis.
 
 # Clocks
-create_clock -name clk -period 6.45 [get_ports clk]
+source [file join [file dirname [info script]] dentil_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 source [file join [file dirname [info script]] dentil_tile.sdc]
 source [file join [file dirname [info script]] dentil_tile_drivers.sdc]

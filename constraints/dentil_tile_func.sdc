@@ -1,7 +1,8 @@
 # Dentil-CGRA tile, functional mode
 
 # Clocks
-create_clock -name clk -period 6.45 [get_ports clk]
+source [file join [file dirname [info script]] dentil_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Test pins
 # scan_en and test_mode are tied low in operation. bist_en stays free, so paths from it are timed.

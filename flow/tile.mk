@@ -8,8 +8,8 @@ TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_pe_alu.sv r
                rtl/dentil_tile.sv
 TILE_SDC     = constraints/dentil_tile_func.sdc
 TILE_FLOW_SDC = constraints/dentil_tile_flow.sdc
-TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC) $(TILE_FLOW_SDC)
-TILE_MODE_SDC = constraints/dentil_tile.sdc constraints/dentil_tile_drivers.sdc \
+TILE_SDC_ALL = constraints/dentil_tile.sdc constraints/dentil_grade.sdc constraints/dentil_tile_drivers.sdc $(TILE_SDC) $(TILE_FLOW_SDC)
+TILE_MODE_SDC = constraints/dentil_tile.sdc constraints/dentil_grade.sdc constraints/dentil_tile_drivers.sdc \
                 $(foreach mode,func bist shift,constraints/dentil_tile_$(mode).sdc)
 TILE_NETLIST = $(TILE_DIR)/synth/$(TILE).v
 TILE_PLACED_DEF = $(TILE_DIR)/8_placed.def

@@ -13,13 +13,15 @@ TOP_DIR        = $(BUILD)/top
 TOP_THREADS    = 4
 TOP_RTL        = rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv \
                  $(filter-out rtl/dentil_pkg.sv rtl/dentil_bist_pkg.sv,$(wildcard rtl/*.sv))
-# rtl/ holds release 1.4's RTL. The FAULT_HISTORY change also stands as one patch, which make
-# reverses on a copy to rebuild the base of the ECO, release 1.3's routed top, from release 1.3's RTL.
+# rtl/ holds FAULT_HISTORY. Where a release is the FAULT_HISTORY ECO (TOP_ECO = 1), the change also
+# stands as one patch, which make reverses on a copy to rebuild the base of the ECO, release 1.3's
+# routed top, from release 1.3's RTL. Otherwise the top is synthesized from rtl/.
 ECO_PATCH      = eco/fault_history.patch
 TOP_BASE_RTL_DIR = $(TOP_DIR)/base_rtl
 TOP_BASE_RTL   = $(patsubst rtl/%,$(TOP_BASE_RTL_DIR)/%,$(TOP_RTL))
 TOP_SDC        = constraints/$(TOP)_func.sdc
-TOP_SDC_ALL    = constraints/$(TOP).sdc $(TOP_SDC)
+TOP_SYNTH_RTL  = $(if $(filter 1,$(TOP_ECO)),$(TOP_BASE_RTL),$(TOP_RTL))
+TOP_SDC_ALL    = constraints/$(TOP).sdc constraints/dentil_grade.sdc $(TOP_SDC)
 TOP_NETLIST    = $(TOP_DIR)/synth/$(TOP).v
 TOP_PLACED_DEF = $(TOP_DIR)/6_placed.def
 TOP_BASE       = $(TOP_DIR)/10_final
@@ -56,7 +58,7 @@ SIGNOFF_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SIGNOFF_LIBS = LIB_SLOW=$(SIGNOFF_LIB_SLOW) LIB_FAST=$(SIGNOFF_LIB_FAST)
 
 TOP_ENV = TECH_LEF=$(TOP_TECH_LEF) TILE_LEF=$(TOP_TILE_LEF) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports \
-          THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_BASE_RTL)"
+          THREADS=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_SYNTH_RTL)"
 TOP_PNR = $(TOP_ENV) $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 
 .PHONY: utilization-check strip-demand change-top patch-top synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top check-top image-top \
@@ -80,8 +82,8 @@ image-routed-top: $(TOP_ROUTED_IMAGE)
 $(TOP_BASE_RTL) &: $(TOP_RTL) $(ECO_PATCH) eco/release_1_3_rtl.sha256 scripts/base_rtl.sh
 	scripts/base_rtl.sh $(ECO_PATCH) eco/release_1_3_rtl.sha256 $(TOP_BASE_RTL_DIR)
 
-# Synthesis of the base top, and of rtl/ for the ECO
-$(TOP_NETLIST): $(TOP_BASE_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
+# Synthesis of the top (the ECO's base where TOP_ECO = 1), and of rtl/ for the ECO
+$(TOP_NETLIST): $(TOP_SYNTH_RTL) $(TOP_SDC_ALL) $(TILE_LIB) tools/synth_top.tcl
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	$(TOP_ENV) $(SYNTH_RUN) tools/synth_top.tcl $@ > $(TOP_DIR)/logs/synth.log 2>&1
 
