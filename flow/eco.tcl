@@ -1,6 +1,7 @@
 # ECO stage of a routed level, shared by the tile and the top
 
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/hold_loads.tcl
 
 set ::eco_modes {func bist shift}
 
@@ -296,6 +297,8 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         }
         if {[side_fails $figures hold] > 0} {
             repair_missed_hold $margin
+            hold_behind_feedthrough
+            hold_to_loads 30
         }
         legalize_changes $start
 

@@ -79,10 +79,10 @@ $(TILE_DIR)/8_placed.odb $(TILE_PLACED_DEF) &: $(TILE_DIR)/7_spines.odb flow/til
 	$(call TILE_PNR,detail)
 
 # Clock tree and global route, timed at the slow and fast corners together
-$(TILE_DIR)/9_cts.odb $(TILE_DIR)/9_cts.def &: $(TILE_DIR)/8_placed.odb flow/tile/cts.tcl $(TILE_SDC_ALL)
+$(TILE_DIR)/9_cts.odb $(TILE_DIR)/9_cts.def &: $(TILE_DIR)/8_placed.odb flow/tile/cts.tcl flow/hold_loads.tcl $(TILE_SDC_ALL)
 	$(call TILE_PNR,cts)
 
-$(TILE_DIR)/10_groute.odb $(TILE_DIR)/10_groute.def &: $(TILE_DIR)/9_cts.odb flow/tile/groute.tcl $(TILE_SDC_ALL)
+$(TILE_DIR)/10_groute.odb $(TILE_DIR)/10_groute.def &: $(TILE_DIR)/9_cts.odb flow/tile/groute.tcl flow/hold_loads.tcl $(TILE_SDC_ALL)
 	$(call TILE_PNR,groute)
 
 $(TILE_DIR)/reports/8_placed_%_timing.txt: $(TILE_DIR)/8_placed.odb flow/tile/timing.tcl $(TILE_SDC_ALL)
@@ -136,7 +136,7 @@ $(TILE_DIR)/11_route.odb $(TILE_DIR)/11_route.def &: $(TILE_DIR)/10_groute.odb f
 
 # ECO on the routed tile, judged in every sign-off mode; a closed tile passes through unchanged
 $(TILE_DIR)/11_1_eco.odb $(TILE_DIR)/11_1_eco.def $(TILE_DIR)/11_1_eco.v &: $(TILE_DIR)/11_route.odb flow/tile/eco.tcl \
-                                                                         flow/eco.tcl flow/parasitics.tcl $(TILE_MODE_SDC)
+                                                                         flow/eco.tcl flow/hold_loads.tcl flow/parasitics.tcl $(TILE_MODE_SDC)
 	$(SIGNOFF_LIBS) $(call TILE_PNR,eco)
 
 # Sign-off files: DEF, netlist and parasitics, then the GDS with the cells' drawn layouts

@@ -121,7 +121,7 @@ $(TOP_PLACED_DEF): $(TOP_DIR)/5_stitch.odb flow/top/place.tcl flow/top/test_sign
 	$(call TOP_PNR,place)
 
 # Clock trees and routing, timed at the slow and fast corners together
-TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl flow/parasitics.tcl $(TILE_LIB_FAST)
+TOP_TIMING_TCL = flow/top/corners.tcl flow/top/reports.tcl flow/top/clock_report.tcl flow/parasitics.tcl flow/hold_loads.tcl $(TILE_LIB_FAST)
 
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/7_cts.def &: $(TOP_PLACED_DEF) flow/top/cts.tcl flow/top/sram_clocks.tcl $(TOP_TIMING_TCL)
 	$(call TOP_PNR,cts)
@@ -133,8 +133,8 @@ $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.def &: $(TOP_DIR)/8_groute.odb flow/to
 	$(call TOP_PNR,route)
 
 # ECO on the routed top, judged in every sign-off mode; a closed top passes through unchanged
-TOP_MODE_SDC = constraints/$(TOP).sdc $(foreach mode,func bist shift,constraints/$(TOP)_$(mode).sdc)
-$(TOP_DIR)/9_1_eco.odb $(TOP_DIR)/9_1_eco.def $(TOP_DIR)/9_1_eco.v &: $(TOP_DIR)/9_route.odb flow/top/eco.tcl flow/eco.tcl \
+TOP_MODE_SDC = constraints/$(TOP).sdc constraints/dentil_grade.sdc $(foreach mode,func bist shift,constraints/$(TOP)_$(mode).sdc)
+$(TOP_DIR)/9_1_eco.odb $(TOP_DIR)/9_1_eco.def $(TOP_DIR)/9_1_eco.v &: $(TOP_DIR)/9_route.odb flow/top/eco.tcl flow/eco.tcl flow/hold_loads.tcl \
                                                                   flow/parasitics.tcl $(TOP_MODE_SDC) $(TOP_TIMING_TCL)
 	$(SIGNOFF_LIBS) $(call TOP_PNR,eco)
 

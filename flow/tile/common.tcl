@@ -2,6 +2,7 @@
 
 source $::env(PNR_HOOKS)
 source flow/parasitics.tcl
+source flow/hold_loads.tcl
 set tile_dir $::env(TILE_DIR)
 set tile_top dentil_tile
 

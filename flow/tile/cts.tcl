@@ -94,6 +94,8 @@ report_corners 9_tree
 set_dont_touch [get_cells input*]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+hold_behind_feedthrough
+hold_to_loads 30
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+hold_behind_feedthrough
+hold_to_loads 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $tile_dir/reports/10_congestion_repaired.rpt
 

@@ -4,6 +4,7 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/../hold_loads.tcl
 read_db $::env(RESULTS)/6_placed.odb
 read_sdc $::env(SDC)
 define_corner_scenes
@@ -32,6 +33,7 @@ report_stage 7_tree
 # The SRAM data and mask inputs need about 0.9 ns of hold, and extraction takes up to 0.04 ns of it.
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+hold_to_loads 30
 detailed_placement
 check_placement -verbose
 

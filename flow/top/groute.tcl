@@ -4,6 +4,7 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/../hold_loads.tcl
 read_db $::env(RESULTS)/7_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
@@ -43,6 +44,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+hold_to_loads 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
 
