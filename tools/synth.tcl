@@ -40,7 +40,8 @@ set gates [get_cells -quiet [setting SYNTH_KEEP {*u_clock_gate.u_cell}]]
 if {[llength $gates] == 0} { error "no clock gate matches [setting SYNTH_KEEP {*u_clock_gate.u_cell}]" }
 set_dont_touch $gates
 
-synthesize -stages $out/stages
+# High effort for speed, since the 165 MHz grade's stages leave no slack for the balanced build
+synthesize -effort high -goal speed -stages $out/stages
 report_results
 report_checks -path_count 5
 write_netlist $out/$top.v
