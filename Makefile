@@ -147,5 +147,21 @@ signoff: flow
 	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
 	exit $$status
 
+# Hold repair's cells on the setup paths under 0.2 ns of the routed levels, at each grade's period
+DELAY_REPORTS = $(BUILD)/delay_cells
+.PHONY: delay-cells-report
+delay-cells-report: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE)_slow.spef $(TOP_FINAL).odb $(TOP_FINAL)_slow.spef \
+                    scripts/setup_delay_cells.tcl
+	mkdir -p $(DELAY_REPORTS)
+	for period in $(GRADE_PERIODS); do \
+	    CLOCK_PERIOD=$$period TILE_SDC=constraints/dentil_tile_func.sdc DELAY_LEVEL=tile DELAY_DB=$(TILE_DIR)/11_1_eco.odb \
+	        DELAY_SPEF=$(TILE_FINAL)/$(TILE)_slow.spef DELAY_OUTPUT=$(DELAY_REPORTS)/tile_$$period.tsv $(SIGNOFF_LIBS) \
+	        $(PNR_RUN) -threads 4 -log $(DELAY_REPORTS)/tile_$$period.log scripts/setup_delay_cells.tcl || exit 1; \
+	    CLOCK_PERIOD=$$period DELAY_LEVEL=top DELAY_DB=$(TOP_FINAL).odb DELAY_SPEF=$(TOP_FINAL)_slow.spef \
+	        DELAY_OUTPUT=$(DELAY_REPORTS)/top_$$period.tsv $(TOP_ENV) $(SIGNOFF_LIBS) \
+	        $(PNR_RUN) -threads 4 -log $(DELAY_REPORTS)/top_$$period.log scripts/setup_delay_cells.tcl || exit 1; \
+	done
+	tail -n 1 $(DELAY_REPORTS)/*.tsv
+
 clean:
 	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
