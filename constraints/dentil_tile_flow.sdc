@@ -13,4 +13,4 @@ source [file join [file dirname [info script]] dentil_tile_drivers.sdc]
 # These paths cross the tile on the crowded Metal3 and lost 0.4 ns from placement to the routed
 # tile (run tile_06). The flow asks 0.3 ns more of them, so that placement and repair keep them
 # short; sign-off times the real budget.
-set_input_delay {*}$tile_arrival -max 3.95 [get_ports {west_ft_in[*] east_ft_in[*]}]
+set_input_delay {*}$tile_arrival -max [format %.3f [expr {$feedthrough_in_max + 0.30}]] [get_ports {west_ft_in[*] east_ft_in[*]}]
