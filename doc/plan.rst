@@ -855,6 +855,8 @@ a feedthrough output must leave 2.80 ns before the next edge, all counted from t
 mean clock arrival at the tile's registers. A direct link between neighbors uses
 the same launch budget and leaves the capture side 4.75 ns. The whole hop is also
 timed as one path across three tiles by the flat timing script, at both corners.
+These are the shares of the 155 MHz grade. At 6.06 ns the launch and capture tiles
+keep theirs and the feedthrough gets 1.56 ns (see `165 MHz budget`_).
 
 Clock-domain crossings
 ----------------------
@@ -1502,3 +1504,279 @@ their caps.
 ``make utilization-check`` measures the utilization on the routed top and fails under 62%.
 The margin is 4,300 um2 of cells, about 0.6 points, so a change that takes
 buffers out of the top can bring it under the specification again.
+
+165 MHz budget
+==============
+
+Release 1.5 closes the same block, in the same outline and pins, at 6.06 ns (165 MHz), and the same
+layout must still pass at 6.45 ns. The clock period is a setting of the constraints
+(``CLOCK_PERIOD``, read by ``constraints/dentil_grade.sdc``), so one flow builds both grades. The
+faster clock takes 0.39 ns from every path of one cycle. This section shares that cut out before any
+layout at 6.06 ns.
+
+The figures come from two sources. The release 1.4 layout (commit ``3306c13``, tile ``11_1_eco`` and
+top ``12_final``) was timed at 6.06 ns at the slow corner on our own extraction, the tile alone with
+its port budgets at sign-off's reference arrival, as ``make check-tile`` times it, and the block
+flat, as ``make flat-timing`` does. Both cell library releases were read: the kit's (0.1.4), which
+reads slower on every path here, and sign-off's copy (0.1.3). The logic of each PE stage also comes
+from the trial synthesis of the 1.4 tile RTL at 6.06 ns, at default effort and at high effort for
+speed, timed with an ideal clock and pin loads only, beside 1.4's own netlist timed the same way.
+The trial netlists have not been laid out, so the stage figures below are estimates.
+
+PE stages
+---------
+
+A register-to-register path in the tile has the period less the uncertainty, the clock's part, the
+launch register's clock to output and the capture register's setup time for its logic. The clock's
+part is the launch register's late arrival less the capture register's early one, less the
+reconvergence credit of their shared tree. On the 1.4 tile this is 0.06 to 0.08 ns for a stage
+inside a PE, and 0.20 ns for the operand select, whose band register sits on another branch. With
+the kit's libraries, at 6.06 ns:
+
+=========================== ===== ======== ====== ========= ========= ======= =========
+stage (worst path)          clock clock to setup  time for  1.4 logic 1.4     stages
+                                  output          logic     and wires slack
+=========================== ===== ======== ====== ========= ========= ======= =========
+S0 to S1, multiplier        0.063 0.469    0.349  4.979     5.334     -0.354  27
+S1, ALU                     0.065 0.531    0.496  4.768     5.146     -0.377  28
+S1 to S2, accumulate        0.062 0.439    0.334  5.025     5.351     -0.326  28
+S2 to S3, round and switch  0.081 0.688    0.389  4.702     5.032     -0.330  15
+into S0, operand select     0.201 0.486    0.338  4.835     5.131     -0.297  9
+=========================== ===== ======== ====== ========= ========= ======= =========
+
+For example the ALU has 6.06 - 0.20 - 0.065 - 0.531 - 0.496 = 4.768 ns for its 28 cells, which
+took 5.146 ns on the 1.4 layout. Wires between the cells add under 0.03 ns to any of these paths.
+The time is in the cells and the loads they drive. With sign-off's libraries the same stages read
+-0.151, -0.193, -0.095, -0.113 and -0.197 ns.
+
+The trial synthesis shortens the logic of three stages. Timed with pin loads only, the logic of the
+worst path of each stage reads (ns):
+
+=========================== ============ ============== ============ ========== ==========
+stage                       1.4 netlist  trial, default trial, speed best gain  estimate,
+                            (6.45 ns)                                           kit
+=========================== ============ ============== ============ ========== ==========
+S0 to S1, multiplier        4.507        4.155          4.172        0.352      -0.00
+S1, ALU                     4.388        4.108          4.121        0.280      -0.10
+S1 to S2, accumulate        4.373        4.169          4.154        0.219      -0.11
+S2 to S3, round and switch  3.559        3.235          3.651        0.324      -0.01
+=========================== ============ ============== ============ ========== ==========
+
+The estimate adds the best gain to the 1.4 slack. The layout stretched 1.4's logic in the three deep
+stages by 17 to 22% over these pin-load figures, so the real gain can be somewhat larger, and the
+repairs at 6.06 ns will push harder than 1.4's, which stopped once 6.45 ns was met. Even so,
+synthesis alone leaves the ALU and the 40-bit accumulate about 0.1 ns short on the kit's libraries,
+and every stage needs some margin. The RTL restructuring within their stages must therefore gain
+about 0.15 ns on the ALU and the accumulate loop. The multiplier and the round and switch stage sit
+at zero and want about 0.1 ns more. The speed synthesis made the round and switch stage slower
+(3.651 against 3.559 ns), so neither setting is the better one on every stage.
+
+The operand select into S0 is not a logic problem. Its worst path runs from ``bist_pattern_band[0]``
+through a ``sg13g2_buf_1`` that drives six loads across the PE (0.91 ns) and a ``sg13g2_nand4_1``
+driving 92 fF (1.44 ns), so the repair at 6.06 ns must size it. It had +0.093 ns at 6.45 ns and the
+repair left it there.
+
+Bypass hop at 6.06 ns
+---------------------
+
+The hop keeps its structure: two channels of 0.05 ns, two neighbour pairs of clock pins 0.15 ns
+apart and the 0.20 ns uncertainty. That leaves
+
+    6.06 - 0.20 - 2 x 0.05 - 2 x 0.15 = 5.46 ns
+
+for the three tiles, against 5.85 ns at 6.45 ns. The launch and the capture tile carry registers and
+logic, and the feedthrough is only buffers and wire, so the feedthrough takes the whole cut:
+
+============================================================= ========= =========
+segment                                                       6.45 ns   6.06 ns
+============================================================= ========= =========
+tile k: clock to ``out_east`` and wire to the east pin        1.30      1.30
+channel                                                       0.05      0.05
+clock skew between tiles k and k+1                            0.15      0.15
+tile k+1: feedthrough, west pin to east pin                   1.95      1.56
+channel                                                       0.05      0.05
+clock skew between tiles k+1 and k+2                          0.15      0.15
+tile k+2: west pin through the W and operand selects to setup 2.60      2.60
+setup uncertainty                                             0.20      0.20
+total                                                         6.45      6.06
+============================================================= ========= =========
+
+Against the 1.4 layout at 6.06 ns (kit's libraries, sign-off's in brackets):
+
+====================================================== ================ ======== ========
+piece                                                  measured         share    margin
+====================================================== ================ ======== ========
+launch, register to ``*_data_out`` from the mean clock 1.128 (1.125)    1.30     +0.17
+feedthrough, ``*_data_in`` to ``*_ft_out``             1.720 (1.718)    1.56     -0.16
+capture, ``*_ft_in`` to the operand register           2.472 (2.367)    2.60     +0.13
+direct link capture, ``*_data_in`` to a register       4.464 (4.338)    4.36     -0.10
+channel, tile edge to the next tile's first cell       0.003 to 0.073   0.05
+adjacent tile clock pins (no derates), slow and fast   0.085, 0.065     0.15
+====================================================== ================ ======== ========
+
+The feedthrough figure leaves out the two hold delay cells that ``east_data_in[17]`` carries ahead
+of the branch to ``west_ft_out[17]`` (1.25 ns). The flow will move those cells behind the branch,
+onto the operand select whose capture needs them, so the budget does not count them. Even without
+them the feedthrough misses its share by 0.16 ns. Its worst path is two ``sg13g2_buf_1``, the input
+buffer driving the tile's whole width (1.07 ns) and the output buffer (0.69 ns), because the flow
+holds every input buffer at its synthesized size. The flow must size a feedthrough's input buffer
+for its wire as it sizes the output buffers, which gains far more than 0.16 ns. A faster feedthrough
+must still take 0.15 ns at the fast corner for hold, which a 750 um wire with two buffers does. The
+direct link misses on the valid bit's fire logic, where a ``sg13g2_a22oi_1`` drives the operand
+enables across the PE (1.36 ns), which the repair at 6.06 ns must size.
+
+The real hops, timed flat across three tiles at 6.06 ns, meet by +0.35 ns or more (kit's libraries)
+on all eight, and the direct links by +0.26 ns, so the shares are about the tiles' independence, not
+the block's timing.
+
+Tile port budgets
+-----------------
+
+The shares give the tile's port budgets, counted from the mean clock arrival at the tile's
+registers. Each is a function of the period in ``constraints/dentil_tile.sdc``, and at 6.45 ns every
+value is that of release 1.4, so the one layout that meets 6.06 ns also meets the 155 MHz budgets.
+The hold side does not depend on the period: outputs may change 0.15 ns before the tile's own clock
+and inputs 0.30 ns before it (see Insertion and skew), at both grades.
+
+=================== ====== =============== =============== =========================================
+ports               side   6.45 ns         6.06 ns         rule
+                           (min, max)      (min, max)
+=================== ====== =============== =============== =========================================
+``*_data_out*``     output 0.20, 4.95      0.20, 4.56      period less 0.20 and the launch share
+``*_data_in*``      input  -0.30, 1.50     -0.30, 1.50     launch share, channel and skew
+``*_ft_out*``       output 0.20, 2.80      0.20, 2.80      capture share, channel and skew
+``*_ft_in*``        input  -0.30, 3.65     -0.30, 3.26     period less 0.20 and the capture share
+band inputs         input  0.0, 3.0        0.0, 3.0        the strip keeps 3.0 ns
+``bist_signature*`` output 0.0, 4.0        0.0, 3.61       the tile keeps 2.25 ns
+``rst_n``           input  0.0, 3.0        0.0, 2.805      (period - 0.45) / 2
+``scan_in*``,       both   a quarter of    as at 6.45 ns   shift mode, 40 ns
+``scan_out*``              the period
+=================== ====== =============== =============== =========================================
+
+The band inputs are the band registers' own, with the strip stage under the tile as the source. At
+6.06 ns the tile side meets its 2.86 ns by +0.72 ns and the strip side reaches the tile pins at most
+about 1.7 ns after the tile's mean clock, so the 3.0 ns stays. The signature path takes 2.2 ns in
+the tile with its two delay cells, which the flow will also move behind the branch, and the top
+needs about 2.4 ns of its 3.61 ns to the strip stage's compare. The reset fans out to thousands of
+flops on both sides: at 6.06 ns the tile needs 2.91 ns of its 3.055 ns and the top about 2.74 ns of
+its 2.805 ns, so the reset is the tightest boundary of the tile after the feedthrough. The flow's
+copy of the constraints asks 0.30 ns more of the feedthrough captures, as before (3.95 and 3.56 ns).
+For the sign-off configurations the 6.06 ns column gives the ``[[timing.port]]`` figures, with the
+reset's maximum as 2.80 ns, under the constraints' 2.805.
+
+On the 1.4 tile at 6.06 ns these budgets leave the link outputs at +0.17 ns, the feedthrough
+captures at +0.13 ns, the signature outputs at +0.05 ns and the reset at +0.18 ns (kit's libraries),
+where 1.4's fixed values read -0.22, -0.26, -0.34 and -0.02 ns.
+
+Stream ports
+------------
+
+The top's port budgets are the specification's and do not move with the period, so the logic behind
+each port loses the whole 0.39 ns:
+
+================================ ======= ======= ====== ========== =================================
+path                             budget  left at slack, slack,     limited by
+                                 (ns)    6.06 ns kit    sign-off's
+================================ ======= ======= ====== ========== =================================
+``s_axis_tdata`` to a register   2.9 in  2.96    -0.22  -0.17      two hold delay cells, 2.12 ns
+``s_axis_tvalid``, ``tlast``     2.9 in  2.96    +0.38  +0.45      logic
+register to ``s_axis_tready``    2.9 out 2.96    +1.20  +1.23
+register to ``m_axis_*``         2.6 out 3.26    +0.73  +0.78
+``m_axis_tready`` to a register  2.6 in  3.26    -0.03  +0.07      a 2.73 ns buffer tree to the 64
+                                                                   data enables
+APB (``pclk``, 20 ns)            9.0     10.4    +6.76  +6.82
+================================ ======= ======= ====== ========== =================================
+
+On the stream-in lanes the delay cells sit between the input buffer and the branch to the lane's
+captures, and without them the lane meets by about +1.9 ns. They move behind the branch with the
+tile's. The ready of stream out reaches the 64 data registers through a tree of buffers that the
+repair built for 6.45 ns, and the layout at 6.06 ns must build it 0.1 ns faster, by placing the
+stream-out queue closer to its port or sizing the tree.
+
+SRAM read capture
+-----------------
+
+The read capture loses its margin at 6.06 ns. For the output buffers:
+
+=========================================== ========== ==========
+item                                        6.45 ns    6.06 ns
+=========================================== ========== ==========
+period                                      6.45       6.06
+setup uncertainty                           -0.20      -0.20
+clock to ``B_DOUT`` (5.30 ns) with 5% OCV   -5.56      -5.56
+scan flop setup                             -0.32      -0.32
+capture clock against the SRAM's            -0.15      -0.15
+margin                                      +0.22      -0.17
+=========================================== ========== ==========
+
+The last row is measured on the 1.4 top with derates and the reconvergence credit
+(``u_out_buffer_1``, read data bit 0). Flat at 6.06 ns the input buffers read -0.10 ns, the output
+buffers -0.17 ns and the configuration SRAMs +0.02 ns (-0.12, -0.19 and +0.01 ns with the kit's
+libraries). No logic sits between the macro and the flop, so only the clock can pay: each buffer's
+captures must be clocked about 0.25 ns after its SRAM at the slow corner, which leaves 0.08 ns, and
+each configuration SRAM's captures about 0.1 ns after it. Leading the SRAM's clock pin serves better
+than delaying the captures, since the SRAM's inputs have nanoseconds to spare for setup and gain the
+same 0.25 ns for hold, so fewer delay cells are needed in front of them (see SRAM hold). The clock
+report's check of a capture's spread against its SRAM (0.3 ns) must then count from the planned
+offset.
+
+Crossings
+---------
+
+A crossing between ``clk`` and ``pclk`` must settle within one core period, now 6.06 ns, on the data
+path alone. The worst runs from the APB block's held address (``hold_address[9]``) through the core
+register decode and read multiplexer into ``u_core_regs.read_data_hold[7]``, with 5.22 ns of wire
+and logic and a setup time of 0.34 ns, so it misses by 0.27 ns (0.34 ns with the kit's libraries).
+It passes the 1.4 ECO's patch of the read multiplexer and a ``sg13g2_a221oi_1`` that drives 71 fF in
+1.19 ns. The top of release 1.5 is synthesized from ``rtl/`` and laid out afresh at 6.06 ns, and its
+repair must bring that path under 5.72 ns. The crossings from ``clk`` to ``pclk`` meet by +4.4 ns,
+and the reset ports by +5.1 ns.
+
+Clock and useful skew
+---------------------
+
+The clock does not change with the period. Release 1.4's routed block measures (release run, ``make
+clock-report``, no derates):
+
+============================================= =========== =========== ========
+figure                                        slow        fast        limit
+============================================= =========== =========== ========
+insertion to any flop or SRAM                 2.70        1.22        5.1
+skew across the block                         0.45        0.24        0.7
+block pin to tile clock pins                  0.75-0.86   0.34-0.42   2.8
+adjacent tile clock pins                      0.085       0.065       0.15
+tile tree and skew inside a tile              1.66, 0.16  0.69, 0.05  1.8, 0.2
+============================================= =========== =========== ========
+
+The insertion cap leaves 2.4 ns at the slow corner, so it binds nothing. The skew cap binds: it
+leaves 0.25 ns at the slow corner and 0.46 ns at the fast one. In 1.4 the top's latest flops are the
+ECO's new ones (2.70 ns), and release 1.3's top, without them, spread only 0.33 ns, which leaves
+0.37 ns. The read captures use that room: with each SRAM's clock pin 0.25 ns earlier the earliest
+sink moves from 2.25 to about 2.08 ns, and the block spreads about 0.50 ns without the ECO's leaves
+(0.62 ns with them). No other useful skew is planned, because the tile stages and the tile ports
+count from the mean arrival, and a register clocked apart from it moves its slack from one side of a
+port to the other.
+
+What must change
+----------------
+
+================================= ============= ===================================================
+path                              kit at 6.06   change
+                                  ns, 1.4
+================================= ============= ===================================================
+S1 ALU, S1 to S2 accumulate       -0.38, -0.33  synthesis for speed and RTL restructuring within
+                                                the stage, about 0.15 ns beyond synthesis
+S0 to S1 multiplier, S2 to S3     -0.35, -0.33  synthesis (at zero), about 0.1 ns from the RTL or
+                                                the repair
+operand select into S0            -0.30         repair sizing the BIST pattern's loads
+feedthrough                       -0.16         delay cells behind the branch, input buffer sized
+                                                for its wire (flow)
+direct link capture               -0.10         repair sizing the valid bit's fire logic
+signature outputs, stream-in      -0.34, -0.22  delay cells behind the branch (flow)
+SRAM read capture                 -0.19         SRAM clock pins 0.25 ns ahead of their captures
+                                                (flow)
+``pclk`` to ``clk`` crossing      -0.34         repair of the fresh top at 6.06 ns
+``m_axis_tready``                 -0.03         stream-out placement or its ready tree
+link outputs, feedthrough         -0.22, -0.26  the budgets above
+captures, reset                   -0.02
+================================= ============= ===================================================
