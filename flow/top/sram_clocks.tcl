@@ -4,9 +4,13 @@
 # the read path by 0.2 ns. Each SRAM's clock pins are therefore moved to a new leaf buffer that is
 # a sibling of one of its captures' leaf buffers: same parent net, same cell, placed at the pins.
 # The buffer and its net take different names, since a netlist can't give one name to both.
+# At 6.06 ns the read path (clock pin, access time, wire to the capture) is up to 0.19 ns longer
+# than the period allows, so the new leaf hangs one level above the captures' leaves where that
+# level has room, and the SRAM's clock leads its captures by about one buffer stage.
 
 set block [ord::get_db_block]
 set moved 0
+set leading 0
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -52,20 +56,37 @@ foreach sram $srams {
             dict set leaves $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         }
     }
+    set nearest [lsort -command {apply {{a b} { expr {[dict get $::leaves $a] < [dict get $::leaves $b] ? -1 : 1} }}} \
+        [dict keys $leaves]]
     set sibling ""
-    foreach leaf [lsort -command {apply {{a b} { expr {[dict get $::leaves $a] < [dict get $::leaves $b] ? -1 : 1} }}} [dict keys $leaves]] {
-        set parent [[$leaf findITerm A] getNet]
-        if {[fanout_of $parent] < 8} {
+    set parent ""
+    foreach leaf $nearest {
+        set upper [driver_of [[$leaf findITerm A] getNet]]
+        # Only through a buffer, so the new leaf keeps the clock's polarity
+        if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} continue
+        set upper_net [[$upper findITerm A] getNet]
+        if {[fanout_of $upper_net] < 8} {
             set sibling $leaf
+            set parent $upper_net
+            incr leading
             break
+        }
+    }
+    if {$sibling eq ""} {
+        foreach leaf $nearest {
+            if {[fanout_of [[$leaf findITerm A] getNet]] < 8} {
+                set sibling $leaf
+                set parent [[$leaf findITerm A] getNet]
+                puts "sram clocks: [$sram getName] gets no lead, every level above its captures' leaves is full"
+                break
+            }
         }
     }
     if {$sibling eq ""} {
         error "[$sram getName]: every leaf of its read captures hangs on a full parent"
     }
 
-    # New leaf on the sibling's parent, driving the SRAM's clock pins
-    set parent [[$sibling findITerm A] getNet]
+    # New leaf, the size of the captures' leaves, driving the SRAM's clock pins
     set name [string map {. _} [$sram getName]]
     set buffer [odb::dbInst_create $block [$sibling getMaster] ${name}_clock_leaf]
     set net [odb::dbNet_create $block ${name}_clock]
@@ -92,4 +113,4 @@ foreach sram $srams {
     }
     incr moved
 }
-puts "sram clocks: $moved SRAMs clocked from a sibling of their captures' leaves"
+puts "sram clocks: $moved SRAMs on leaves of their own, $leading of them a level above their captures' leaves"
