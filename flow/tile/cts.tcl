@@ -21,8 +21,7 @@ estimate_parasitics -placement
 # the tile, and the repairs left them at sg13g2_buf_1 where the port paths met the flow's margins.
 # Each output's buffer, and a register that feeds one, gets the smallest size of its kind that
 # drives at most 20 fF for each unit of drive. A cell is never made smaller, and the slices'
-# registers, which are placed firm, keep their size. The inputs' buffers keep theirs, because a
-# faster feedthrough only takes more hold padding.
+# registers, which are placed firm, keep their size.
 set load_per_drive 0.020
 proc size_for_load {cell kind sizes} {
     if {![regexp "^${kind}_(\[0-9\]+)\$" [get_property $cell ref_name] - size] ||
@@ -62,6 +61,26 @@ foreach cell $output_buffers {
     if {[llength $input] != 1} continue
     set source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     size_for_load [get_cells -of_objects $source] sg13g2_sdfrbpq {1 2}
+}
+estimate_parasitics -placement
+
+# Feedthrough input buffers sized for their loads too
+# Hold repair's cells now go behind the branch to the operand select (flow/hold_loads.tcl), so a
+# faster feedthrough no longer takes padding on its own path. At 6.06 ns two sg13g2_buf_1 left the
+# feedthrough 0.16 ns over its share of the bypass hop.
+foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $port]] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {![string match input* [get_full_name $cell]]} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set feeds_output 0
+        foreach next [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            if {[string match output* [get_full_name [get_cells -of_objects $next]]]} { set feeds_output 1 }
+        }
+        if {$feeds_output} {
+            size_for_load $cell sg13g2_buf {1 2 4 8 16}
+        }
+    }
 }
 estimate_parasitics -placement
 
