@@ -642,3 +642,148 @@ those of tb/README.rst), or says that none does.
      - None in the interface; the chain table is generated from the new netlist.
      - ``make scan-shift`` on the changed layout with the ECO's chain table (chains 29 and 30
        grow by 16 and 8 flops), and the hand-off chain table traced from the changed netlist
+
+Review of the 165 MHz budget
+----------------------------
+
+This review was made by reading the plan's 165 MHz budget section against the requirements only,
+and its figures are its own, worked from the constraints, the locked limits and both releases of
+the cell and SRAM libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The estimate takes each stage's best of the two trial netlists, but the tile is
+       synthesized once, at high effort for speed. That netlist makes round and switch (S2 to
+       S3) slower than 1.4's (3.651 against 3.559 ns), so at 6.06 ns and the slow corner the
+       stage reads -0.330 - 0.092 = -0.42 ns with the kit's libraries (0.1.4) and -0.21 ns with
+       sign-off's (0.1.3), or about -0.46 ns if the layout stretches the loss as it stretched
+       this stage's logic in 1.4 (41%). The plan asks only 0.1 ns of this stage.
+     - The estimate is given for the setting that is built (for speed: multiplier -0.02, ALU
+       -0.11, accumulate -0.11 and round and switch -0.42 ns on the kit's libraries). Round and
+       switch then needs about 0.5 ns from the RTL or the repair, like the ALU and the
+       accumulate.
+     - open
+   * - G2
+     - medium
+     - The flow leads each SRAM's clock by one buffer stage, and one stage is 0.25 ns only for a
+       weak buffer. At the slow corner, with 20 to 50 fF and a 0.15 ns input slew, a
+       ``sg13g2_buf_8`` takes 0.17 to 0.19 ns and a ``sg13g2_buf_16`` 0.16 to 0.17 ns in both
+       releases, and the captures' early clock counts the stage at 95%. With a ``sg13g2_buf_8``
+       stage the read capture of ``u_out_buffer_1`` (read data bit 0) ends near -0.02 ns with the
+       kit's libraries and 0.00 ns with sign-off's, not +0.08 ns. At the fast corner the same
+       stage is 0.09 to 0.10 ns, so an SRAM input gains about 0.1 ns of hold and not 0.25 ns. A
+       data or mask input that misses by 0.35 ns there before repair, with 0.10 ns kept in hand,
+       still needs 0.35 ns, more than one ``sg13g2_dlygate4sd3_1`` gives (0.26 ns, 0.25 ns
+       derated), and keeps its two cells.
+     - The lead is planned as a delay of 0.25 ns at the slow corner. After the tree the flow
+       measures each SRAM's lead and stops below 0.25 ns, also where the level above the
+       captures is full (which now only prints a message), and takes a second level where one
+       is short. The claim that the lead saves hold cells is dropped.
+     - open
+   * - G3
+     - medium
+     - The requirements list the insertion and skew caps among the targets at the slow corner
+       with OCV, and the plan's clock figures have no derates. With 5% late on the latest sink
+       and 5% early on the earliest, 1.4 already spreads 2.70 x 1.05 - 2.25 x 0.95 = 0.70 ns,
+       and with the planned lead the block spreads 2.70 x 1.05 - 2.08 x 0.95 = 0.86 ns (0.73 ns
+       without the ECO's leaves), before the credit for the shared root of the tree. Under that
+       reading the 0.25 ns that the plan spends on the lead is not there.
+     - The plan states which reading of the cap binds. If it is read with OCV, the clock report
+       measures late minus early arrival with the shared path's credit, the lead is held to
+       what that leaves (about 0.2 ns on 1.3's spread of 0.33 ns), and the rest of the read
+       path's 0.19 ns is found outside the clock.
+     - open
+   * - G4
+     - medium
+     - No sign-off configuration includes the 165 MHz limits, and neither sets
+       ``CLOCK_PERIOD`` in its modes, so both time the period that make exports (6.06 ns unless
+       set). At 6.06 ns the tile's constraints give ``*_data_out*`` a maximum of 4.56 ns where
+       the configuration asks at least 4.95 ns (3.26 against 3.65 ns on ``*_ft_in*``, 3.61
+       against 4.0 ns on the signatures and 2.805 against 3.0 ns on ``rst_n``), so the tile
+       fails. With ``CLOCK_PERIOD=6.45`` both levels can pass while nothing holds the layout to
+       the 165 MHz limits (6.06 ns clock and crossing bound). Both grades' records would also
+       share the names ``dentil_tile-1.5`` and ``dentil_cgra-1.5``.
+     - One configuration for each level and grade, which includes that grade's limits, sets
+       ``CLOCK_PERIOD`` in every mode's variables and names the grade (``dentil_tile-1.5-165``).
+       Both take the port figures of the 6.06 ns column, which the 6.45 ns constraints also
+       meet, and ``make signoff`` runs all four.
+     - open
+   * - G5
+     - high
+     - The hand-off constraints carry no grade. ``make handoff`` writes
+       ``dentil_cgra_func_slow.sdc`` and its siblings from the ``CLOCK_PERIOD`` that make
+       exports, and their rules do not depend on it, so a second run at the other grade
+       rebuilds nothing. Written at 6.45 ns and handed over with the 165 MHz part, they give
+       ``clk`` 6.45 ns and bound the crossings and ``rst_n`` at 6.45 ns. The chip's timing,
+       like the project's own read-back of the same files, then passes the crossing from
+       ``hold_address[9]`` to ``u_core_regs.read_data_hold[7]`` that 1.4 misses by 0.27 ns at
+       6.06 ns. The view check (``scripts/handoff_model.tcl``) sets ``clk`` to 6.45 ns whatever
+       the grade.
+     - Each grade's constraints are written under a name or folder of their own
+       (``dentil_cgra_func_slow_165.sdc``) and rebuilt when the period changes, and the view
+       check takes the period from the same setting. The integration notes give both grades'
+       periods and bounds.
+     - open
+   * - G6
+     - medium
+     - In the ``shift`` mode ``test_mode`` is 1 and ``rst_n`` drives every reset pin through
+       the core reset's multiplexer, under the bound of one core period. The timer adds neither
+       uncertainty nor clock latency to that bound. By the plan's own figures the path is the
+       top's reset distribution behind the stage register (2.74 ns less the stage's clock to
+       output, about 2.3 ns) and the tile's 2.88 ns with recovery, at least 5.2 ns before the
+       wire from the pin to the multiplexer, so at most about 0.9 ns is left at 6.06 ns. The
+       +5.1 ns that the section gives the reset ports can only be the functional mode's paths
+       into the synchronizers.
+     - The section budgets this path and gives its slack in the ``shift`` mode at both periods,
+       beside the reset's split.
+     - open
+   * - G7
+     - low
+     - Each ``s_axis_tdata`` bit has one capture (``buffer_lanes``, loaded on every edge for
+       that reason), so its 2.12 ns of hold cells serve that capture, and the flow only moves
+       them beside it. The lane keeps them. With the chain driving a few fF
+       (``sg13g2_dlygate4sd3_1`` at 0.61 to 0.64 ns each, slow, 5% derate) the lane takes about
+       1.06 + 1.3 = 2.4 ns of its 2.96 ns, which is +0.6 ns and not +1.9 ns. The signature
+       outputs' two cells follow a register, and the flow moves only chains on an input port's
+       net, so they stay too and the signatures keep the +0.05 ns that the new budget gives
+       them on 1.4 (kit's libraries).
+     - The section gives the lane's margin with its cells. If the signatures need more than
+       +0.05 ns, the flow also moves a chain behind a register that drives an output.
+     - open
+   * - G8
+     - low
+     - Arithmetic: the tile's reset need is given as 2.91 ns, where the +0.179 ns at 2.805 ns
+       (and -0.016 ns at 3.0 ns) give 6.06 - 0.20 - 2.805 - 0.179 = 2.876 ns. The feedthrough's
+       two buffers (1.07 + 0.69 = 1.76 ns) take more than the 1.720 ns measured for its whole
+       path. The table of changes lists the signatures at -0.34 ns under the delay cell fix,
+       which is the old fixed budget's figure, while the new budget already brings them to
+       +0.05 ns. The SRAM table takes 5.30 x 1.05 as 5.56 ns (5.565), and the SRAM read margin
+       section gives 5.31 ns.
+     - The figures are corrected in the plan.
+     - open
+
+The review also checked without fault the period and its cut of 0.39 ns, the PE stage
+arithmetic, the hop's 5.46 ns and its shares, and every tile port budget at both grades. No
+6.45 ns budget asks more than its 6.06 ns one, the outputs keep the same required time at both
+periods, and the minimum delays do not move, so a layout that meets 6.06 ns meets 6.45 ns at the
+tile ports, the stream and APB ports and the crossings. The stream, APB and read capture
+arithmetic, the reset's split (2.805 + 3.055 = 5.86 ns), the crossing's 5.72 ns target (the timer
+counts no uncertainty against that bound) and the insertion cap also hold. A feedthrough with its
+input buffer sized from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` still takes 0.18 to 0.21 ns over
+750 um of Metal3 at the fast corner with derates, above its 0.15 ns, in both releases. The two
+library releases differ in pin capacitance ranges rather than delay tables, so the kit's release
+reads maximum paths slower and minimum paths slightly faster.
+
+No synthesis, layout or timing run was made for this review. The figures of the 1.4 layout and
+of the trial netlists are taken as the plan gives them, and the shared-path credit of the clock
+tree, the hop through bit 17 with its hold cells in flat timing, the ``bist`` and ``shift``
+modes' tile budgets and the configuration SRAMs' read capture were not worked.
