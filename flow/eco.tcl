@@ -156,7 +156,8 @@ proc legalize_changes {before} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old $name] &&
-            [dict get $old $name] eq [[$inst getMaster] getName]} {
+            [dict get $old $name] eq [[$inst getMaster] getName] &&
+            [dict get $before places $name] eq [concat [$inst getLocation] [$inst getOrient]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -267,7 +268,12 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
     extract_corners
     set before [timing_figures]
 
-    if {[timing_closed $before $setup_target]} {
+    # Delay cells that the route stage's repair left ahead of a branch or away from their loads move
+    # first; the first round then legalizes and routes them, and repairs any hold they leave.
+    set original [layout_snapshot]
+    set moved [expr {[hold_behind_feedthrough] + [hold_to_loads 30]}]
+
+    if {$moved == 0 && [timing_closed $before $setup_target]} {
         write_eco_report $report $level $source 0 $before $before {} {} {}
         foreach kind {odb def} {
             file copy -force $folder/$source.$kind $folder/$stage.$kind
@@ -278,13 +284,12 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         return
     }
 
-    set original [layout_snapshot]
     remove_fillers
     set figures $before
     set rerouted {}
     set violations 0
     for {set round 1} {$round <= 3} {incr round} {
-        set start [layout_snapshot]
+        set start [expr {$round == 1 ? $original : [layout_snapshot]}]
         global_route -start_incremental -allow_congestion
         if {[side_fails $figures limits] > 0} {
             repair_design
@@ -316,7 +321,7 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
             lappend worst $side [format %.3f [tcl::mathfunc::min {*}$values]]
         }
         puts "ECO round $round: [llength $nets] nets rerouted, $violations routing violations, worst $worst"
-        if {[timing_closed $figures $setup_target] || [llength $nets] == 0} break
+        if {[timing_closed $figures $setup_target] || ([llength $nets] == 0 && $round > 1)} break
     }
     set rounds [expr {min($round, 3)}]
 

@@ -103,6 +103,16 @@ proc place_chain_at {chain centre} {
     }
 }
 
+# An output buffer, or hold cells in a row that end at one
+proc reaches_output_buffer {inst} {
+    while {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set loads [net_loads [hold_output_net $inst]]
+        if {[llength $loads] != 1} { return 0 }
+        set inst [[lindex $loads 0] getInst]
+    }
+    string match output* [$inst getName]
+}
+
 # A chain on a port's net ahead of the port's input buffer, where that buffer also drives an output
 # buffer (a feedthrough), goes behind the buffer onto the other loads:
 #   port -> chain -> input buffer -> {output buffer, loads}
@@ -124,7 +134,7 @@ proc hold_behind_feedthrough {} {
         set kept {}
         set loads {}
         foreach iterm [net_loads $branch_net] {
-            if {[string match output* [[$iterm getInst] getName]]} {
+            if {[reaches_output_buffer [$iterm getInst]]} {
                 lappend kept $iterm
             } else {
                 lappend loads $iterm
