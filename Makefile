@@ -58,6 +58,12 @@ export CLOCK_PERIOD
 
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D release=$(RELEASE) -D levels=$(BUILD)
 
+# Sign-off configurations of each level, the 165 MHz grade first. Both read the same build, and
+# each grade's design file gives the bench its period.
+TILE_CONFIGS = dentil_tile_165 dentil_tile
+TOP_CONFIGS  = dentil_cgra_165 dentil_cgra
+GRADE_DESIGNS = $(patsubst %,designs/%_165.json,dentil_tile dentil_cgra)
+
 include flow/tile.mk
 include flow/top.mk
 include tools/equiv.mk
@@ -87,18 +93,38 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --output $(BUILD)/generated/cases
 	diff -r rtl/dentil_bist_pkg.sv $(BUILD)/generated/dentil_bist_pkg.sv
 	diff -r tests/cases $(BUILD)/generated/cases
+	mkdir -p $(BUILD)/generated/designs
+	for design in $(GRADE_DESIGNS); do \
+	    $(PYTHON) scripts/grade_design.py --design $${design%_165.json}.json --period-ns 6.06 \
+	        --output $(BUILD)/generated/$$design || exit 1; \
+	    diff $$design $(BUILD)/generated/$$design || exit 1; \
+	done
 
-# Function checks at both levels
+# Design files of the 165 MHz grade, written from the base ones
+.PHONY: grade-designs
+grade-designs:
+	for design in $(GRADE_DESIGNS); do \
+	    $(PYTHON) scripts/grade_design.py --design $${design%_165.json}.json --period-ns 6.06 --output $$design || exit 1; \
+	done
+
+# Function checks at both levels, the bench at each grade's period
 bench:
-	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/tile-bench
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/cgra-bench
+	status=0; \
+	for config in $(TILE_CONFIGS) $(TOP_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(JOBS) \
+	        --out $(BUILD)/signoff/$$config-bench || status=1; \
+	done; \
+	exit $$status
 
+# Coverage and mutants run once, at the 165 MHz grade: both grades read the same RTL and bench, and
+# only the bench's clock period differs. The whole sign-off runs them at both grades.
 coverage:
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only lock,design,coverage -j $(JOBS) --out $(BUILD)/signoff/cgra-coverage
+	signoff run signoff/dentil_cgra_165.toml $(SIGNOFF_VARS) --only lock,design,coverage -j $(JOBS) \
+	    --out $(BUILD)/signoff/dentil_cgra_165-coverage
 
 mutants:
-	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/tile-mutants
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/cgra-mutants
+	signoff run signoff/dentil_tile_165.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/dentil_tile_165-mutants
+	signoff run signoff/dentil_cgra_165.toml $(SIGNOFF_VARS) --only mutants -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra_165-mutants
 
 # Real stuck faults in one PE during a sweep
 fault-test:
@@ -106,8 +132,14 @@ fault-test:
 
 # Constraints and taps on the placed levels
 early: place-tile views-tile place-top
-	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) --early $(TILE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/tile-early
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) --early $(TOP_PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/cgra-early
+	for config in $(TILE_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_VARS) --early $(TILE_PLACED_DEF) -j $(JOBS) \
+	        --out $(BUILD)/signoff/$$config-early || exit 1; \
+	done
+	for config in $(TOP_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_VARS) --early $(TOP_PLACED_DEF) -j $(JOBS) \
+	        --out $(BUILD)/signoff/$$config-early || exit 1; \
+	done
 
 floorplan-check: place-tile place-top
 	BUILD=$(BUILD) TILE_PLACED_DEF=$(TILE_PLACED_DEF) TOP_PLACED_DEF=$(TOP_PLACED_DEF) TILE_LEF=$(TILE_LEF) \
@@ -124,10 +156,11 @@ test: tools-check model-test cases-check bench coverage mutants fault-test four-
       early floorplan-check other-outline
 
 # The top's sign-off feed points and tile power for this outline, from the routed top and the tile's
-# recorded sign-off figures
+# recorded sign-off figures. Both grades read the file, so the tile's power is that of the 165 MHz
+# grade, the higher of the two.
 power-sources: $(TOP_FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --outline $(OUTLINE) \
-	    --tile-mw $$(awk -F, '$$1 == "dentil_tile-$(RELEASE)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
+	    --tile-mw $$(awk -F, '$$1 == "dentil_tile_165-$(RELEASE)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
 	    --output signoff/dentil_cgra_power_$(OUTLINE).toml
 
 # The other outline placed at both levels and held to its floorplan targets
@@ -137,14 +170,15 @@ other-outline:
 	env -u TILE_VIEWS -u TILE_LEF -u TILE_LIB -u TILE_LIB_FAST -u TILE_GDS \
 	    $(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
 
-# The whole sign-off of each level, the tile first so that the top's levels check has it, with our own
-# checks and the hand-off timing read-back. A run that renews the figures in runs/signoff.csv gives
-# SIGNOFF_FLAGS=--record.
+# The whole sign-off of each level at both grades, the tiles first so that each top's levels check has
+# the tile's run of its grade, with our own checks and the hand-off timing read-back. A run that renews
+# the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 signoff: flow
 	status=0; \
 	$(MAKE) -k layout-checks equiv handoff-timing || status=1; \
-	signoff run signoff/dentil_tile.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_tile || status=1; \
-	signoff run signoff/dentil_cgra.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/dentil_cgra || status=1; \
+	for config in $(TILE_CONFIGS) $(TOP_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
 	exit $$status
 
 # Hold repair's cells on the setup paths under 0.2 ns of the routed levels, at each grade's period

@@ -1,40 +1,22 @@
-# Column tile: sign-off configuration that follows the implementation
-include = "signoff/dentil_tile.limits.toml"
+# Column tile, 155 MHz grade
+include = ["signoff/dentil_tile.limits.toml", "signoff/dentil_tile_build.toml"]
 name = "dentil_tile-$release"
 design = "designs/dentil_tile.json"
-
-# Outline, release and build folder; make gives all three (OUTLINE, RELEASE)
-[vars]
-outline = "1.2"
-release = "1.4"
-levels = "build"
-
-# The bench of six tiles takes minutes to build, so every tool gets four times its time-out
-patience = 4
-
-[files]
-synth = "$levels/tile/synth/dentil_tile.v"
-def = "$levels/tile/final/dentil_tile.def"
-gds = "$levels/tile/final/dentil_tile.gds"
-
-# Memories of the top, which the bench around the tile needs
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/dentil_tile_func.sdc"]
+vars = { CLOCK_PERIOD = "6.45" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/dentil_tile_bist.sdc"]
+vars = { CLOCK_PERIOD = "6.45" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dentil_tile_shift.sdc"]
+vars = { CLOCK_PERIOD = "6.45" }
 
 # Port budgets of the tile, derived in the plan from the bypass hop and the south strip
 [[timing.port]]
@@ -98,10 +80,3 @@ input_pct = [0.0, 25.0]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0.0, 25.0]
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL declares the scan ports with the outputs tied low; the chains are stitched after placement"
