@@ -74,7 +74,7 @@ include flow/handoff.mk
 include mk/antenna.mk
 
 .PHONY: all flow test model-test cases-check bench coverage mutants fault-test early floorplan-check slice-check \
-        layout-checks signoff clean other-outline power-sources
+        layout-checks outline-pins-check signoff clean other-outline power-sources
 
 all: flow
 
@@ -149,11 +149,23 @@ floorplan-check: place-tile place-top
 slice-check: $(TILE_DIR)/11_1_eco.def
 	$(PYTHON) scripts/check_slice_sites.py --sites $(TILE_DIR)/reports/slice_sites.tsv --def $<
 
+# Outline, pins, pin layers and directions of both levels' hand-off abstracts against release 1.4's, so
+# that the chip takes either release without a change to its floorplan
+OUTLINE_PINS_DIR = $(BUILD)/outline_pins
+outline-pins-check: $(HANDOFF_TILE)/$(TILE).lef $(HANDOFF_TOP)/$(TOP).lef scripts/outline_pins.py
+	mkdir -p $(OUTLINE_PINS_DIR)
+	status=0; \
+	for level in $(TILE) $(TOP); do \
+	    $(PYTHON) scripts/outline_pins.py --lef $(HANDOFF)/$$level/$$level.lef --output $(OUTLINE_PINS_DIR)/$$level.tsv \
+	        --reference views/$${level}_pins_1.4.tsv || status=1; \
+	done; \
+	exit $$status
+
 # Our own checks of the routed levels, the top's utilization of its free rows among them
 layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks utilization-check
 
-test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks equiv \
-      early floorplan-check other-outline
+test: tools-check model-test cases-check bench coverage mutants fault-test four-state flow layout-checks \
+      outline-pins-check equiv early floorplan-check other-outline
 
 # The top's sign-off feed points and tile power for this outline, from the routed top and the tile's
 # recorded sign-off figures. Both grades read the file, so the tile's power is that of the 165 MHz
