@@ -151,24 +151,34 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_FINAL)/$(TILE).def scripts/merge_gds.py
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --output $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { cat $(TILE_DIR)/logs/gds.log; exit 1; }
 	cat $(TILE_DIR)/logs/gds.log
 
-# Checks of the routed tile, in each mode and corner, with sign-off's cell libraries and with the kit's;
-# a constraint that matches nothing shows as a warning in the log
+# Checks of the routed tile, in each mode and corner, with sign-off's cell libraries and with the kit's,
+# at both grades' clock periods (reports/12_check_func_slow_kit_6.06.txt); a constraint that matches
+# nothing shows as a warning in the log. Every session runs before a failure counts.
 CHECK_LIBS_signoff = $(SIGNOFF_LIBS)
 CHECK_LIBS_kit     = LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST)
-check-tile: $(TILE_DIR)/11_1_eco.odb flow/tile/check.tcl flow/parasitics.tcl scripts/layout_checks.tcl signoff/pending
-	@for release in signoff kit; do for mode in func bist shift; do for corner in slow fast; do \
-	    name=$${mode}_$$corner$$( [ $$release = kit ] && echo _kit ); \
+check-tile: $(TILE_DIR)/11_1_eco.odb flow/tile/check.tcl flow/parasitics.tcl scripts/layout_checks.tcl signoff/pending \
+            $(TILE_MODE_SDC)
+	@[ -n "$(GRADE_PERIODS)" ] || { echo "no grade periods: GRADE_PERIODS is empty"; exit 1; }; \
+	failed=0; \
+	for period in $(GRADE_PERIODS); do for release in signoff kit; do for mode in func bist shift; do for corner in slow fast; do \
+	    name=$${mode}_$$corner$$( [ $$release = kit ] && echo _kit )_$$period; \
 	    if [ $$release = kit ]; then libs="$(CHECK_LIBS_kit)"; else libs="$(CHECK_LIBS_signoff)"; fi; \
-	    env $$libs LIBRARY_RELEASE=$$release TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc \
+	    rm -f $(TILE_DIR)/reports/12_check.txt; \
+	    env $$libs LIBRARY_RELEASE=$$release TILE_CORNER=$$corner TILE_SDC=constraints/dentil_tile_$$mode.sdc CLOCK_PERIOD=$$period \
 	        $(PNR_RUN) -threads $(TILE_THREADS) -log $(TILE_DIR)/logs/check_$$name.log flow/tile/check.tcl > /dev/null 2>&1; \
 	    status=$$?; \
 	    tail -n 1 $(TILE_DIR)/reports/12_check.txt 2>/dev/null; \
-	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$name.txt; \
-	    [ $$status -eq 0 ] || { grep FAULT $(TILE_DIR)/logs/check_$$name.log; exit 1; }; \
-	    if grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$name.log; then \
-	        echo "check-tile $$mode $$corner $$release libraries: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-tile $$mode $$corner $$release libraries: PASS"; \
-	done; done; done
+	    cp $(TILE_DIR)/reports/12_check.txt $(TILE_DIR)/reports/12_check_$$name.txt 2>/dev/null || status=1; \
+	    if [ $$status -ne 0 ]; then \
+	        grep FAULT $(TILE_DIR)/logs/check_$$name.log; \
+	        echo "check-tile $$mode $$corner $$release libraries at $$period ns: FAIL"; failed=1; \
+	    elif grep -E "not found|matches no" $(TILE_DIR)/logs/check_$$name.log; then \
+	        echo "check-tile $$mode $$corner $$release libraries at $$period ns: a constraint matches nothing"; failed=1; \
+	    else \
+	        echo "check-tile $$mode $$corner $$release libraries at $$period ns: PASS"; \
+	    fi; \
+	done; done; done; done; \
+	exit $$failed
 
 # Setup paths under 0.2 ns by class at the slow corner, with sign-off's cell libraries and with the kit's,
 # on our extraction and, once sign-off has run, on sign-off's own

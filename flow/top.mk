@@ -174,19 +174,31 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL_DEF) flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
 
-# Checks of the routed top, in each mode; a constraint that matches nothing shows as a warning in the log
-check-top: $(TOP_FINAL).odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending
-	@for release in signoff kit; do for mode in func bist shift; do \
-	    name=$$mode$$( [ $$release = kit ] && echo _kit ); \
+# Checks of the routed top, in each mode, with sign-off's cell libraries and with the kit's, at both
+# grades' clock periods (reports/11_check_func_kit_6.06.txt); a constraint that matches nothing shows
+# as a warning in the log. Every session runs before a failure counts.
+check-top: $(TOP_FINAL).odb flow/top/check.tcl scripts/layout_checks.tcl signoff/pending $(TOP_MODE_SDC) \
+           constraints/dentil_grade.sdc
+	@[ -n "$(GRADE_PERIODS)" ] || { echo "no grade periods: GRADE_PERIODS is empty"; exit 1; }; \
+	failed=0; \
+	for period in $(GRADE_PERIODS); do for release in signoff kit; do for mode in func bist shift; do \
+	    name=$$mode$$( [ $$release = kit ] && echo _kit )_$$period; \
 	    if [ $$release = kit ]; then libs="LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST)"; else libs="$(SIGNOFF_LIBS)"; fi; \
-	    env $(TOP_ENV) $$libs LIBRARY_RELEASE=$$release CHECK_STAGE=$(notdir $(TOP_FINAL)) SDC=constraints/$(TOP)_$$mode.sdc $(PNR_RUN) -threads $(TOP_THREADS) \
-	        -log $(TOP_DIR)/logs/check_$$name.log flow/top/check.tcl > /dev/null 2>&1; status=$$?; \
-	    [ $$status -eq 0 ] || { grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$name.log; exit 1; }; \
-	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$name.txt; \
-	    if grep -E "not found|matches no" $(TOP_DIR)/logs/check_$$name.log; then \
-	        echo "check-top $$mode $$release libraries: a constraint matches nothing"; exit 1; fi; \
-	    echo "check-top $$mode $$release libraries: PASS"; \
-	done; done
+	    rm -f $(TOP_DIR)/reports/11_check.txt; \
+	    env $(TOP_ENV) $$libs LIBRARY_RELEASE=$$release CHECK_STAGE=$(notdir $(TOP_FINAL)) SDC=constraints/$(TOP)_$$mode.sdc \
+	        CLOCK_PERIOD=$$period $(PNR_RUN) -threads $(TOP_THREADS) -log $(TOP_DIR)/logs/check_$$name.log flow/top/check.tcl \
+	        > /dev/null 2>&1; status=$$?; \
+	    cp $(TOP_DIR)/reports/11_check.txt $(TOP_DIR)/reports/11_check_$$name.txt 2>/dev/null || status=1; \
+	    if [ $$status -ne 0 ]; then \
+	        grep -E "FAULT|Error" $(TOP_DIR)/logs/check_$$name.log; \
+	        echo "check-top $$mode $$release libraries at $$period ns: FAIL"; failed=1; \
+	    elif grep -E "not found|matches no" $(TOP_DIR)/logs/check_$$name.log; then \
+	        echo "check-top $$mode $$release libraries at $$period ns: a constraint matches nothing"; failed=1; \
+	    else \
+	        echo "check-top $$mode $$release libraries at $$period ns: PASS"; \
+	    fi; \
+	done; done; done; \
+	exit $$failed
 
 # Cells over the free rows of the routed top, by strip, against the specification's 62%. An outline
 # that misses it passes only with its row utilization_top_OUTLINE in signoff/pending.
