@@ -53,7 +53,10 @@ export TILE_BAND_ROWS TILE_LOGIC_ROWS TOP_EAST_CORRIDOR TOP_PORT_HOLD_MARGIN TOP
 # Speed grade: the layout is built and repaired at 6.06 ns (165 MHz) and checked at both grades'
 # periods, 6.45 ns being 155 MHz. The constraints read CLOCK_PERIOD.
 CLOCK_PERIOD ?= 6.06
-GRADE_PERIODS = 6.06 6.45
+GRADES = 165 155
+GRADE_PERIOD_165 = 6.06
+GRADE_PERIOD_155 = 6.45
+GRADE_PERIODS = $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
 export CLOCK_PERIOD
 
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D release=$(RELEASE) -D levels=$(BUILD)

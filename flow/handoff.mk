@@ -9,6 +9,11 @@ HANDOFF_MODES     = func bist shift
 HANDOFF_CORNERS   = slow typ fast
 HANDOFF_SPEF_CORNERS = slow fast
 
+# Constraints of both speed grades, named by the grade's clock in MHz, with its period beside it
+HANDOFF_SDC_NAMES = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                        $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(grade)_$(mode)_$(corner).sdc)))
+HANDOFF_GRADE_PERIODS = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+
 # Parasitics by corner
 # The flow's extraction has one RC model, so both corners carry the same wires.
 HANDOFF_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
@@ -23,14 +28,12 @@ HANDOFF_TOP_ENV  = HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_FINAL).odb HANDOFF_TILE
 
 HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/$(TILE), .gds .lef .v _lvs.v \
                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
-                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(mode)_$(corner).sdc))) \
+                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) $(HANDOFF_SDC_NAMES)) \
                      $(HANDOFF_TILE)/placement/slices.tcl $(HANDOFF_TILE)/placement/common.tcl \
                      $(HANDOFF_TILE)/placement/slice_sites.tsv $(HANDOFF_TILE)/scan_chains.tsv
 HANDOFF_TOP_FILES  = $(addprefix $(HANDOFF_TOP)/$(TOP), .gds .lef .v _lvs.v \
                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
-                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(mode)_$(corner).sdc))) \
+                         $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) $(HANDOFF_SDC_NAMES)) \
                      $(HANDOFF_TOP)/$(TILE).v $(HANDOFF_TOP)/$(TILE)_lvs.v $(HANDOFF_TOP)/scan_chains.tsv
 
 .PHONY: handoff handoff-check
@@ -59,13 +62,18 @@ $(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)_lvs.v &: $(TILE_DIR)/11_1_eco.
 	$(HANDOFF_TILE_ENV) HANDOFF_OUT=$(HANDOFF_TILE) $(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TILE)_netlists.log \
 	    flow/handoff/netlists.tcl
 
-# Constraints of each mode at each corner, with the port budgets as numbers
+# Constraints of each grade and mode at each corner (dentil_tile_165_func_slow.sdc), with the port
+# budgets as numbers
+handoff_grade  = $(word 1,$(subst _, ,$(1)))
+handoff_mode   = $(word 2,$(subst _, ,$(1)))
+handoff_corner = $(word 3,$(subst _, ,$(1)))
+
 $(HANDOFF_TILE)/$(TILE)_%.sdc: $(TILE_DIR)/11_1_eco.odb $(TILE_FINAL)/$(TILE)_slow.spef flow/handoff/sdc.tcl \
-                               flow/handoff/level.tcl $(wildcard constraints/$(TILE)*.sdc)
+                               flow/handoff/level.tcl $(wildcard constraints/$(TILE)*.sdc) constraints/dentil_grade.sdc
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	$(HANDOFF_TILE_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_TILE_SPEF_$(word 2,$(subst _, ,$*))) \
-	HANDOFF_MODE_SDC=constraints/$(TILE)_$$mode.sdc HANDOFF_OUT=$@ \
+	$(HANDOFF_TILE_ENV) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SPEF=$(HANDOFF_TILE_SPEF_$(call handoff_corner,$*)) \
+	CLOCK_PERIOD=$(GRADE_PERIOD_$(call handoff_grade,$*)) HANDOFF_GRADE=$(call handoff_grade,$*) \
+	HANDOFF_MODE_SDC=constraints/$(TILE)_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TILE)_$*_sdc.log flow/handoff/sdc.tcl
 
 # Slice placement script and the sites it wrote
@@ -108,12 +116,14 @@ $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_lvs.v $(HANDOFF_TOP)/$(TOP).lef &:
 # Timing views, each corner in a session of its own and without the input drivers, which the
 # model would count into every arc. The typical view reads the slow corner's wires, since the
 # extraction has no typical model of its own.
-$(HANDOFF_WORK)/$(TOP)_views.sdc: constraints/$(TOP).sdc
+# The copies source the grade's period from constraints/.
+$(HANDOFF_WORK)/$(TOP)_views.sdc: constraints/$(TOP).sdc constraints/dentil_grade.sdc
 	mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
 
 $(HANDOFF_WORK)/$(TOP)_views_func.sdc: constraints/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_views.sdc
-	sed -e 's|\[file join \[file dirname \[info script\]\] $(TOP).sdc\]|$(abspath $(HANDOFF_WORK))/$(TOP)_views.sdc|' $< > $@
+	sed -e 's|\[file join \[file dirname \[info script\]\] $(TOP).sdc\]|$(abspath $(HANDOFF_WORK))/$(TOP)_views.sdc|' \
+	    -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints|' $< > $@
 	grep -q '$(TOP)_views.sdc' $@
 
 $(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_FINAL).odb $(TILE_VIEWS)/$(TILE)_%.lib $(HANDOFF_WORK)/$(TOP)_views_func.sdc \
@@ -124,11 +134,12 @@ $(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_FINAL).odb $(TILE_VIEWS)/$(TILE)_%.lib $(HAND
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_model.log flow/handoff/model.tcl
 
 $(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_FINAL).odb $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib \
-                             flow/handoff/sdc.tcl flow/handoff/level.tcl $(wildcard constraints/$(TOP)*.sdc)
+                             flow/handoff/sdc.tcl flow/handoff/level.tcl $(wildcard constraints/$(TOP)*.sdc) \
+                             constraints/dentil_grade.sdc
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_TOP_SPEF_$(word 2,$(subst _, ,$*))) \
-	HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc HANDOFF_OUT=$@ \
+	$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF_$(call handoff_corner,$*)) \
+	CLOCK_PERIOD=$(GRADE_PERIOD_$(call handoff_grade,$*)) HANDOFF_GRADE=$(call handoff_grade,$*) \
+	HANDOFF_MODE_SDC=constraints/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
 	$(HANDOFF_PNR) -log $(HANDOFF_WORK)/$(TOP)_$*_sdc.log flow/handoff/sdc.tcl
 
 # Read-back of every view: layout in KLayout, the LVS netlist against the simulation netlist, and
@@ -152,27 +163,28 @@ define handoff_level_check
 	tail -n 1 $(HANDOFF_CHECK)/$(1)_lvs_netlist.log; \
 	$(PYTHON) scripts/handoff_wrapper.py --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
 	    --output $(HANDOFF_CHECK)/$(1)_in_place.v > /dev/null || status=1; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF_CHECK)/$(1)_$${corner}_view.log; \
-	    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+	for pair in $(HANDOFF_GRADE_PERIODS); do for corner in $(HANDOFF_CORNERS); do \
+	    grade=$${pair%:*}; period=$${pair#*:}; \
+	    log=$(HANDOFF_CHECK)/$(1)_$${grade}_$${corner}_view.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_PERIOD=$$period \
 	    HANDOFF_PLACE=$(HANDOFF_CHECK)/$(1)_in_place.v $(HANDOFF_STA) scripts/handoff_model.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(Warning|Error)" $$log && status=1; \
-	    grep -E " view: |^FAIL" $$log || { echo "$(1) $$corner view: no result"; status=1; }; \
-	done;
+	    grep -E " view at |^FAIL" $$log || { echo "$(1) $$grade $$corner view: no result"; status=1; }; \
+	done; done;
 endef
 
 # Timing read-back: each level's hand-off netlist with its parasitics and the hand-off constraints of
-# every mode and corner, timed with the kit's own cell libraries as a chip team times the block.
+# every grade, mode and corner, timed with the kit's own cell libraries as a chip team times the block.
 # Negative slack fails unless signoff/pending lists it.
 define handoff_level_timing
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
-	    log=$(HANDOFF_TIMING)/$(1)_$${mode}_$${corner}.log; \
-	    LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) $(HANDOFF_STA) scripts/handoff_netlist.tcl \
-	        > $$log 2>&1 || status=1; \
+	for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
+	    log=$(HANDOFF_TIMING)/$(1)_$${grade}_$${mode}_$${corner}.log; \
+	    LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode \
+	    HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) \
+	    $(HANDOFF_STA) scripts/handoff_netlist.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(Warning|Error)" $$log && status=1; \
-	    grep -E " registers, |^FAIL|^pending|no row" $$log || { echo "$(1) $$mode $$corner: no result"; status=1; }; \
-	done; done;
+	    grep -E " registers, |^FAIL|^pending|no row" $$log || { echo "$(1) $$grade $$mode $$corner: no result"; status=1; }; \
+	done; done; done;
 endef
 
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing

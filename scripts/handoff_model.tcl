@@ -6,9 +6,9 @@ read_liberty $::env(HANDOFF_FOLDER)/${level}_$corner.lib
 read_verilog $::env(HANDOFF_PLACE)
 link_design ${level}_in_place
 
-# Clocks of the level, asynchronous to each other
+# Clocks of the level, asynchronous to each other, clk at the grade's period
 set clocks {}
-foreach {name period} {clk 6.45 pclk 20.0} {
+foreach {name period} [list clk $::env(HANDOFF_PERIOD) pclk 20.0] {
     if {[llength [get_ports -quiet $name]]} {
         create_clock -name $name -period $period [get_ports $name]
         lappend clocks -group $name
@@ -41,10 +41,10 @@ if {[string trim $setup] ne ""} {
     puts $setup
 }
 
-puts [format "%s %s view: %d pins, %d of %d clocks with a tree delay, setup %.3f ns, hold %.3f ns" \
-    $level $corner [llength [get_pins u_block/*]] $checked [llength [all_clocks]] \
+puts [format "%s %s view at %s ns: %d pins, %d of %d clocks with a tree delay, setup %.3f ns, hold %.3f ns" \
+    $level $corner $::env(HANDOFF_PERIOD) [llength [get_pins u_block/*]] $checked [llength [all_clocks]] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$checked != [llength [all_clocks]] || [string trim $setup] ne ""} {
-    puts "FAIL $level $corner view"
+    puts "FAIL $level $corner view at $::env(HANDOFF_PERIOD) ns"
     exit 1
 }

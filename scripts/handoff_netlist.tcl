@@ -2,6 +2,7 @@
 
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_FOLDER)
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
@@ -18,7 +19,7 @@ read_verilog $folder/$level.v
 link_design $level
 
 read_spef $folder/${level}_$corner.spef
-read_sdc $folder/${level}_${mode}_$corner.sdc
+read_sdc $folder/${level}_${grade}_${mode}_$corner.sdc
 
 # Every driver with a load has its extracted wire
 set unannotated 0
@@ -42,11 +43,11 @@ if {[string trim $setup] ne ""} {
 
 set registers [llength [all_registers]]
 set slacks [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts [format "%s %s %s: %d instances, %d registers, setup %.3f ns, hold %.3f ns, %d unannotated drivers with loads" \
-    $level $mode $corner [llength [get_cells -hierarchical *]] $registers \
+puts [format "%s %s %s %s: %d instances, %d registers, setup %.3f ns, hold %.3f ns, %d unannotated drivers with loads" \
+    $level $grade $mode $corner [llength [get_cells -hierarchical *]] $registers \
     [dict get $slacks setup] [dict get $slacks hold] $unannotated]
 if {$unannotated > 0 || [string trim $setup] ne "" || $registers == 0} {
-    puts "FAIL $level $mode $corner"
+    puts "FAIL $level $grade $mode $corner"
     exit 1
 }
 
@@ -64,15 +65,15 @@ foreach check {setup hold} {
     if {$slack >= 0} continue
     set row handoff_${check}_$short
     if {[dict exists $pending $row]} {
-        puts [format "pending: %s %s %s %s slack %.3f ns is listed as %s" $level $mode $corner $check $slack $row]
+        puts [format "pending: %s %s %s %s %s slack %.3f ns is listed as %s" $level $grade $mode $corner $check $slack $row]
     } else {
-        puts [format "%s %s %s: %s slack %.3f ns, and signoff/pending has no row %s" $level $mode $corner $check $slack $row]
+        puts [format "%s %s %s %s: %s slack %.3f ns, and signoff/pending has no row %s" $level $grade $mode $corner $check $slack $row]
         incr missed
     }
 }
 if {$missed} {
     report_checks -path_delay max -digits 3
     report_checks -path_delay min -digits 3
-    puts "FAIL $level $mode $corner"
+    puts "FAIL $level $grade $mode $corner"
     exit 1
 }

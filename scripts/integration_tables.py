@@ -196,6 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="the block's hand-off folder")
     parser.add_argument("--top", default="dentil_cgra")
+    parser.add_argument("--grade", default="165", help="speed grade whose constraints give the port tables")
     parser.add_argument("--clock-report", nargs=2, metavar=("SLOW", "FAST"), required=True)
     parser.add_argument("--run", required=True, help="the run that made the views, as the notes name it")
     parser.add_argument("--output", required=True, help="folder of the generated includes")
@@ -208,12 +209,13 @@ def main():
             f".. Do not edit: run make integration-tables after a new run.\n\n")
     try:
         width, height, pin_rows, per_side, supplies = outline_and_pins(folder / f"{args.top}.lef", args.top)
-        arrivals = {corner: mean_arrivals(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
-        references = {corner: reference_arrivals(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
-        shift_references = {corner: reference_arrivals(folder / f"{args.top}_shift_{corner}.sdc")
-                            for corner in ("slow", "fast")}
-        delays = {corner: port_delays(folder / f"{args.top}_func_{corner}.sdc") for corner in ("slow", "fast")}
-        shift_delays = {corner: port_delays(folder / f"{args.top}_shift_{corner}.sdc") for corner in ("slow", "fast")}
+        func = {corner: folder / f"{args.top}_{args.grade}_func_{corner}.sdc" for corner in ("slow", "fast")}
+        shift = {corner: folder / f"{args.top}_{args.grade}_shift_{corner}.sdc" for corner in ("slow", "fast")}
+        arrivals = {corner: mean_arrivals(path) for corner, path in func.items()}
+        references = {corner: reference_arrivals(path) for corner, path in func.items()}
+        shift_references = {corner: reference_arrivals(path) for corner, path in shift.items()}
+        delays = {corner: port_delays(path) for corner, path in func.items()}
+        shift_delays = {corner: port_delays(path) for corner, path in shift.items()}
         clocks = {corner: clock_report(path) for corner, path in zip(("slow", "fast"), args.clock_report)}
         chains, flops, count = scan_rows(folder / "scan_chains.tsv")
     except (OSError, ValueError) as error:

@@ -61,7 +61,8 @@ foreach line $lines {
 
 set output [open $out w]
 set mode [lindex [split [file rootname [file tail $mode_sdc]] _] end]
-puts $output "# $level, $mode mode at the $corner corner"
+puts $output [format "# %s, %s mode at the %s corner, %s MHz grade: clk period %.2f ns in this mode" $level $mode \
+    $corner $::env(HANDOFF_GRADE) [get_property [get_clocks clk] period]]
 puts $output "# Written by the timer from the block's own constraints on the routed database. Port delays"
 puts $output "# count from the clock edge at the block's clock port: the clock arrival at the reference"
 puts $output "# register (the one nearest the mean arrival at the registers) is added to each input budget"
