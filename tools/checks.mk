@@ -29,11 +29,11 @@ CHECK_TOP_NETLIST  ?= $(CHECKS_DIR)/levels/dentil_cgra.v
 export LIB_SLOW LIB_FAST SRAM_DIR SRAM_2P SRAM_1P PLATFORM_DIR
 
 CHECK_PNR  = $(SIGNOFF_LIBS) $(CHECK_RUN)
-CHECK_KIT_PNR = LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) LIBRARY_RELEASE=kit $(CHECK_RUN)
-CHECK_RUN  = CHECKS_DIR=$(CHECKS_DIR) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-             CHECK_TILE_ESTIMATE=$(CHECKS_DIR)/levels/dentil_tile_estimated.spef \
-             CHECK_TOP_ESTIMATE=$(CHECKS_DIR)/levels/dentil_cgra_estimated.spef \
-             $(PNR_RUN) -threads $(CHECKS_THREADS)
+CHECK_KIT_LIBS = LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) LIBRARY_RELEASE=kit
+CHECK_RUN  = CHECKS_DIR=$(CHECKS_DIR) $(CHECK_LEVELS) $(PNR_RUN) -threads $(CHECKS_THREADS)
+CHECK_LEVELS = CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+               CHECK_TILE_ESTIMATE=$(CHECKS_DIR)/levels/dentil_tile_estimated.spef \
+               CHECK_TOP_ESTIMATE=$(CHECKS_DIR)/levels/dentil_cgra_estimated.spef
 CHECK_SLOW = CHECK_CORNER=slow CHECK_TILE_SPEF=$(CHECK_TILE_SPEF_SLOW) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_SLOW)
 CHECK_FAST = CHECK_CORNER=fast CHECK_TILE_SPEF=$(CHECK_TILE_SPEF_FAST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_FAST)
 
@@ -58,18 +58,29 @@ clock-report: check-levels
 	exit $$status
 
 # Setup and hold in every mode at both corners with both cell library releases, then the summary against
-# signoff/pending
+# signoff/pending, at each grade's clock period. The sessions of a period stand in flat_PERIOD/ and its
+# summary in flat_timing_PERIOD.txt. Both periods run before a miss counts.
+FLAT_RUN = $(CHECK_LEVELS) $(PNR_RUN) -threads $(CHECKS_THREADS)
 flat-timing: check-levels
-	rm -rf $(CHECKS_DIR)/flat $(CHECKS_DIR)/flat_timing.txt
-	mkdir -p $(CHECKS_DIR)/flat
-	for mode in $(CHECK_MODES); do \
-	    $(CHECK_SLOW) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_slow.log \
-	        scripts/flat_timing.tcl || exit 1; \
-	    $(CHECK_FAST) CHECK_MODE=$$mode $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_fast.log \
-	        scripts/flat_timing.tcl || exit 1; \
-	    $(CHECK_SLOW) CHECK_MODE=$$mode $(CHECK_KIT_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_slow.log \
-	        scripts/flat_timing.tcl || exit 1; \
-	    $(CHECK_FAST) CHECK_MODE=$$mode $(CHECK_KIT_PNR) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_fast.log \
-	        scripts/flat_timing.tcl || exit 1; \
-	done
-	FLAT_SUMMARY=1 $(CHECK_PNR) -log $(CHECKS_DIR)/logs/flat_summary.log scripts/flat_timing.tcl
+	rm -rf $(CHECKS_DIR)/flat $(CHECKS_DIR)/flat_timing.txt $(CHECKS_DIR)/flat_[0-9]* $(CHECKS_DIR)/flat_timing_*.txt
+	[ -n "$(GRADE_PERIODS)" ] || { echo "no grade periods: GRADE_PERIODS is empty"; exit 1; }
+	status=0; \
+	for period in $(GRADE_PERIODS); do \
+	    folder=$(CHECKS_DIR)/flat_$$period; \
+	    mkdir -p $$folder/flat; \
+	    for mode in $(CHECK_MODES); do \
+	        session="CHECK_MODE=$$mode CLOCK_PERIOD=$$period CHECKS_DIR=$$folder"; \
+	        env $(CHECK_SLOW) $$session $(SIGNOFF_LIBS) $(FLAT_RUN) -log $(CHECKS_DIR)/logs/flat_$${mode}_slow_$$period.log \
+	            scripts/flat_timing.tcl || exit 1; \
+	        env $(CHECK_FAST) $$session $(SIGNOFF_LIBS) $(FLAT_RUN) -log $(CHECKS_DIR)/logs/flat_$${mode}_fast_$$period.log \
+	            scripts/flat_timing.tcl || exit 1; \
+	        env $(CHECK_SLOW) $$session $(CHECK_KIT_LIBS) $(FLAT_RUN) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_slow_$$period.log \
+	            scripts/flat_timing.tcl || exit 1; \
+	        env $(CHECK_FAST) $$session $(CHECK_KIT_LIBS) $(FLAT_RUN) -log $(CHECKS_DIR)/logs/flat_$${mode}_kit_fast_$$period.log \
+	            scripts/flat_timing.tcl || exit 1; \
+	    done; \
+	    FLAT_SUMMARY=1 CHECKS_DIR=$$folder $(SIGNOFF_LIBS) $(PNR_RUN) -threads $(CHECKS_THREADS) \
+	        -log $(CHECKS_DIR)/logs/flat_summary_$$period.log scripts/flat_timing.tcl || status=1; \
+	    cp $$folder/flat_timing.txt $(CHECKS_DIR)/flat_timing_$$period.txt || status=1; \
+	done; \
+	exit $$status
