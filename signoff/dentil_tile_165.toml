@@ -18,9 +18,10 @@ name = "shift"
 sdc = ["constraints/dentil_tile_shift.sdc"]
 vars = { CLOCK_PERIOD = "6.06" }
 
-# Port budgets of the tile at 6.06 ns
-# Placeholder: these are the 155 MHz figures until the plan's 165 MHz budget gives the link,
-# feedthrough, band and signature budgets of this grade.
+# Port budgets of the tile at 6.06 ns, from the plan's 165 MHz budget
+# The launch and capture tiles keep their shares of the bypass hop and the feedthrough gives up the
+# 0.39 ns, so the link outputs and feedthrough inputs move by the period's cut, as do the signature
+# outputs and the reset.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -29,7 +30,7 @@ against = "mean"
 
 [[timing.port]]
 name = "*_data_out*"
-output_ns = [0.2, 4.95]
+output_ns = [0.2, 4.56]
 
 [[timing.port]]
 name = "*_data_in*"
@@ -41,7 +42,7 @@ output_ns = [0.2, 2.8]
 
 [[timing.port]]
 name = "*_ft_in*"
-input_ns = [-0.3, 3.65]
+input_ns = [-0.3, 3.26]
 
 [[timing.port]]
 name = "config_*"
@@ -49,7 +50,7 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "bist_signature*"
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.61]
 
 [[timing.port]]
 name = "bist_*"
@@ -73,7 +74,7 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.8]
 
 [[timing.port]]
 name = "scan_in*"
