@@ -5,8 +5,12 @@
 # a sibling of one of its captures' leaf buffers: same parent net, same cell, placed at the pins.
 # The buffer and its net take different names, since a netlist can't give one name to both.
 # At 6.06 ns the read path (clock pin, access time, wire to the capture) is up to 0.19 ns longer
-# than the period allows, so the new leaf hangs one level above the captures' leaves where that
-# level has room, and the SRAM's clock leads its captures by about one buffer stage.
+# than the period allows, so the read port's clock (B_CLK of a two-port SRAM) gets a leaf of its
+# own one level above the captures' leaves where that level has room, and leads its captures by
+# about one buffer stage. The write port keeps a sibling leaf: a lead there only asks hold delay
+# cells of every data and mask pin, and the first 6.06 ns top took 555 more of them, crowded
+# between the east strip's SRAMs, and did not route. The single-port configuration SRAMs keep
+# theirs too, since their read capture meets the period and their write pins are many.
 
 set block [ord::get_db_block]
 set moved 0
@@ -31,20 +35,9 @@ set srams {}
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend srams $inst }
 }
-foreach sram $srams {
 
-    # Leaf buffers of the read captures, nearest to the SRAM's clock pin first
-    set clock_pins {}
-    foreach iterm [$sram getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[string match *_CLK $pin] && ![string match *BIST* $pin] && [$iterm getNet] ne "NULL"} {
-            lappend clock_pins $iterm
-        }
-    }
-    if {![llength $clock_pins]} {
-        error "[$sram getName] has no connected clock pin"
-    }
-    lassign [[lindex $clock_pins 0] getAvgXY] - pin_x pin_y
+# Leaf buffers of an SRAM's read captures, nearest to a pin first
+proc capture_leaves {sram pin_x pin_y} {
     set leaves {}
     foreach iterm [$sram getITerms] {
         if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
@@ -56,20 +49,32 @@ foreach sram $srams {
             dict set leaves $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         }
     }
-    set nearest [lsort -command {apply {{a b} { expr {[dict get $::leaves $a] < [dict get $::leaves $b] ? -1 : 1} }}} \
-        [dict keys $leaves]]
+    lsort -command [list apply {{leaves a b} { expr {[dict get $leaves $a] < [dict get $leaves $b] ? -1 : 1} }} $leaves] \
+        [dict keys $leaves]
+}
+
+# A new leaf for some of an SRAM's clock pins, a level above the captures' leaves when asked to lead
+proc sram_clock_leaf {sram clock_pins lead suffix} {
+    set block [ord::get_db_block]
+    lassign [[lindex $clock_pins 0] getAvgXY] - pin_x pin_y
+    set nearest [capture_leaves $sram $pin_x $pin_y]
     set sibling ""
     set parent ""
-    foreach leaf $nearest {
-        set upper [driver_of [[$leaf findITerm A] getNet]]
-        # Only through a buffer, so the new leaf keeps the clock's polarity
-        if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} continue
-        set upper_net [[$upper findITerm A] getNet]
-        if {[fanout_of $upper_net] < 8} {
-            set sibling $leaf
-            set parent $upper_net
-            incr leading
-            break
+    if {$lead} {
+        foreach leaf $nearest {
+            set upper [driver_of [[$leaf findITerm A] getNet]]
+            # Only through a buffer, so the new leaf keeps the clock's polarity
+            if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} continue
+            set upper_net [[$upper findITerm A] getNet]
+            if {[fanout_of $upper_net] < 8} {
+                set sibling $leaf
+                set parent $upper_net
+                incr ::leading
+                break
+            }
+        }
+        if {$sibling eq ""} {
+            puts "sram clocks: [$sram getName] gets no lead, every level above its captures' leaves is full"
         }
     }
     if {$sibling eq ""} {
@@ -77,7 +82,6 @@ foreach sram $srams {
             if {[fanout_of [[$leaf findITerm A] getNet]] < 8} {
                 set sibling $leaf
                 set parent [[$leaf findITerm A] getNet]
-                puts "sram clocks: [$sram getName] gets no lead, every level above its captures' leaves is full"
                 break
             }
         }
@@ -86,8 +90,8 @@ foreach sram $srams {
         error "[$sram getName]: every leaf of its read captures hangs on a full parent"
     }
 
-    # New leaf, the size of the captures' leaves, driving the SRAM's clock pins
-    set name [string map {. _} [$sram getName]]
+    # New leaf, the size of the captures' leaves, driving the clock pins
+    set name [string map {. _} [$sram getName]]$suffix
     set buffer [odb::dbInst_create $block [$sibling getMaster] ${name}_clock_leaf]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
@@ -111,6 +115,29 @@ foreach sram $srams {
         }
         odb::dbNet_destroy $old
     }
+}
+
+foreach sram $srams {
+    set write_pins {}
+    set read_pins {}
+    foreach iterm [$sram getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match *_CLK $pin] || [string match *BIST* $pin] || [$iterm getNet] eq "NULL"} continue
+        if {$pin eq "B_CLK"} {
+            lappend read_pins $iterm
+        } else {
+            lappend write_pins $iterm
+        }
+    }
+    if {![llength $write_pins] && ![llength $read_pins]} {
+        error "[$sram getName] has no connected clock pin"
+    }
+    if {[llength $write_pins]} {
+        sram_clock_leaf $sram $write_pins 0 ""
+    }
+    if {[llength $read_pins]} {
+        sram_clock_leaf $sram $read_pins 1 _read
+    }
     incr moved
 }
-puts "sram clocks: $moved SRAMs on leaves of their own, $leading of them a level above their captures' leaves"
+puts "sram clocks: $moved SRAMs on leaves of their own, $leading read ports a level above their captures' leaves"
