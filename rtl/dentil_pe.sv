@@ -243,7 +243,13 @@ module dentil_pe
     endcase
   end
 
-  assign accumulate_sum = accumulate_base + accumulate_addend;
+  dentil_prefix_adder #(.WIDTH(ACCUMULATOR_WIDTH), .SKLANSKY(1'b1)) u_accumulate_adder (
+    .a(accumulate_base),
+    .b(accumulate_addend),
+    .carry_in(1'b0),
+    .sum(accumulate_sum),
+    .carry_out()
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
