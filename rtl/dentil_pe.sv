@@ -61,6 +61,7 @@ module dentil_pe
   logic bist_exit;
 
   logic signed [DATA_WIDTH-1:0] alu_value;
+  logic signed [PRODUCT_WIDTH-1:0] multiplied;
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [DATA_WIDTH-1:0] alu_result;
   logic valid1;
@@ -205,6 +206,12 @@ module dentil_pe
     .result(alu_value)
   );
 
+  dentil_pe_multiplier u_multiplier (
+    .a(operand_a),
+    .b(operand_b),
+    .product(multiplied)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
@@ -212,7 +219,7 @@ module dentil_pe
       valid1 <= 1'b0;
     end else if (!control_q.stall) begin
       if (valid0) begin
-        product <= operand_a * operand_b;
+        product <= multiplied;
         alu_result <= alu_value;
       end
       valid1 <= valid0 & ~bist_exit;
