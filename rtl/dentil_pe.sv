@@ -77,7 +77,10 @@ module dentil_pe
   logic [COUNT_WIDTH-1:0] count;
   logic valid2;
 
-  logic signed [ACCUMULATOR_WIDTH-FRACTION_BITS:0] rounded;
+  logic [ACCUMULATOR_WIDTH-FRACTION_BITS-1:0] kept_bits;
+  logic [DATA_WIDTH-1:0] rounded;
+  logic positive_limit;
+  logic negative_limit;
   logic signed [DATA_WIDTH-1:0] result;
   logic [LINK_WIDTH-1:0] result_link;
   logic [LINK_WIDTH-1:0] alu_link;
@@ -275,16 +278,29 @@ module dentil_pe
   end
 
   // S3 round half up and saturate
-  // Adding half an LSB and shifting equals adding bit 14 after the shift
-  assign rounded = {accumulator[ACCUMULATOR_WIDTH-1], accumulator[ACCUMULATOR_WIDTH-1:FRACTION_BITS]} + {25'h0, accumulator[FRACTION_BITS-1]};
+  // Adding half an LSB and shifting equals adding bit 14 after the shift. The limits are decided on
+  // the 25 kept bits before the increment, and only 32767 plus the carry needs the rounded word. A
+  // kept value of -32769 that rounds up to -32768 is taken as the negative limit, which is the same word.
+  assign kept_bits = accumulator[ACCUMULATOR_WIDTH-1:FRACTION_BITS];
+
+  dentil_prefix_adder #(.WIDTH(DATA_WIDTH), .SKLANSKY(1'b1)) u_round_adder (
+    .a(kept_bits[DATA_WIDTH-1:0]),
+    .b('0),
+    .carry_in(accumulator[FRACTION_BITS-1]),
+    .sum(rounded),
+    .carry_out()
+  );
+
+  assign positive_limit = !kept_bits[24] && (kept_bits[23:15] != '0 || rounded[15]);
+  assign negative_limit = kept_bits[24] && kept_bits[23:15] != '1;
 
   always_comb begin
-    if (rounded > 26'sd32767) begin
+    if (positive_limit) begin
       result = MAX_VALUE;
-    end else if (rounded < -26'sd32768) begin
+    end else if (negative_limit) begin
       result = MIN_VALUE;
     end else begin
-      result = rounded[DATA_WIDTH-1:0];
+      result = rounded;
     end
   end
 
