@@ -52,8 +52,12 @@ module dentil_pe
   logic [LINK_WIDTH-1:0] south_link;
 
   logic [DATA_WIDTH-1:0] register_file [REGISTER_FILE_DEPTH];
-  logic [LINK_WIDTH-1:0] source_a;
-  logic [LINK_WIDTH-1:0] source_b;
+  logic [DATA_WIDTH-1:0] source_a;
+  logic [DATA_WIDTH-1:0] source_b;
+  logic reads_west;
+  logic reads_east;
+  logic reads_north;
+  logic reads_south;
   logic fire;
   logic signed [DATA_WIDTH-1:0] operand_a;
   logic signed [DATA_WIDTH-1:0] operand_b;
@@ -159,29 +163,37 @@ module dentil_pe
   // S0 operand select
   always_comb begin
     case (control.src_a)
-      SRC_WEST: source_a = west_link;
-      SRC_EAST: source_a = east_link;
-      SRC_NORTH: source_a = north_link;
-      SRC_SOUTH: source_a = south_link;
-      SRC_REGISTER: source_a = {1'b1, register_file[control.rf_a]};
-      SRC_IMMEDIATE: source_a = {1'b1, control.imm};
-      default: source_a = {1'b1, 16'h0000};
+      SRC_WEST: source_a = west_link[DATA_WIDTH-1:0];
+      SRC_EAST: source_a = east_link[DATA_WIDTH-1:0];
+      SRC_NORTH: source_a = north_link[DATA_WIDTH-1:0];
+      SRC_SOUTH: source_a = south_link[DATA_WIDTH-1:0];
+      SRC_REGISTER: source_a = register_file[control.rf_a];
+      SRC_IMMEDIATE: source_a = control.imm;
+      default: source_a = '0;
     endcase
   end
 
   always_comb begin
     case (control.src_b)
-      SRC_WEST: source_b = west_link;
-      SRC_EAST: source_b = east_link;
-      SRC_NORTH: source_b = north_link;
-      SRC_SOUTH: source_b = south_link;
-      SRC_REGISTER: source_b = {1'b1, register_file[control.rf_b]};
-      SRC_IMMEDIATE: source_b = {1'b1, control.imm};
-      default: source_b = {1'b1, 16'h0000};
+      SRC_WEST: source_b = west_link[DATA_WIDTH-1:0];
+      SRC_EAST: source_b = east_link[DATA_WIDTH-1:0];
+      SRC_NORTH: source_b = north_link[DATA_WIDTH-1:0];
+      SRC_SOUTH: source_b = south_link[DATA_WIDTH-1:0];
+      SRC_REGISTER: source_b = register_file[control.rf_b];
+      SRC_IMMEDIATE: source_b = control.imm;
+      default: source_b = '0;
     endcase
   end
 
-  assign fire = source_a[LINK_VALID] & source_b[LINK_VALID];
+  // Firing
+  // Every link that an operand reads must be valid, and the other sources always are. The link valid
+  // bits arrive late from the ports, so each enters the last gate before the operand enables.
+  assign reads_west = control.src_a == SRC_WEST || control.src_b == SRC_WEST;
+  assign reads_east = control.src_a == SRC_EAST || control.src_b == SRC_EAST;
+  assign reads_north = control.src_a == SRC_NORTH || control.src_b == SRC_NORTH;
+  assign reads_south = control.src_a == SRC_SOUTH || control.src_b == SRC_SOUTH;
+  assign fire = (!reads_west || west_link[LINK_VALID]) && (!reads_east || east_link[LINK_VALID])
+             && (!reads_north || north_link[LINK_VALID]) && (!reads_south || south_link[LINK_VALID]);
 
   // Sweep exit
   // The last BIST edge clears every valid bit, so no sweep result reaches the next kernel.
@@ -194,8 +206,8 @@ module dentil_pe
       valid0 <= 1'b0;
     end else if (!control_q.stall) begin
       if (fire) begin
-        operand_a <= source_a[DATA_WIDTH-1:0];
-        operand_b <= source_b[DATA_WIDTH-1:0];
+        operand_a <= source_a;
+        operand_b <= source_b;
       end
       valid0 <= fire & ~bist_exit;
     end
