@@ -34,3 +34,39 @@ $(EQUIV_DIR)/top/pass: $(TOP_FINAL).v $(TOP_FINAL_SYNTH) $(TILE_LIB) designs/$(T
 	    --clock clk --clock pclk --constant scan_en=0 --remove-output scan_out
 	$(call EQUIV_PROVE,$(EQUIV_DIR)/top)
 	touch $@
+
+# RTL equivalence with release 1.4 at each level: rtl/ synthesized into generic gates, against release
+# 1.4's RTL as the reference, which git fetches from the release commit. Registers pair one to one by name.
+# Mapped netlists would not do: synthesis stores a register that resets to 1 as the complement, and the
+# checker pairs a complement only where every clear is plain, which the top's test-mode reset bypass is not.
+# At the top the tiles are black boxes compared at their pins, as are the SRAMs.
+RTL_EQUIV_DIR     = $(BUILD)/rtl_equiv
+RTL_EQUIV_RELEASE = 3306c13
+RTL_EQUIV_SYNTH   = SYNTH_THREADS=$(EQUIV_THREADS) $(SYNTH_RUN) tools/synth_gates.tcl
+RTL_EQUIV_JOB     = $(EQUIV_JOB) --reference $(RTL_EQUIV_RELEASE) --paired --generic
+
+.PHONY: rtl-equiv rtl-equiv-tile rtl-equiv-top
+
+rtl-equiv: rtl-equiv-tile rtl-equiv-top
+rtl-equiv-tile: $(RTL_EQUIV_DIR)/tile/pass
+rtl-equiv-top: $(RTL_EQUIV_DIR)/top/pass
+
+$(RTL_EQUIV_DIR)/tile/$(TILE).gates.v: $(TILE_RTL) tools/synth_gates.tcl
+	mkdir -p $(RTL_EQUIV_DIR)/tile
+	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_NETLIST=$@ $(RTL_EQUIV_SYNTH) > $(RTL_EQUIV_DIR)/tile/synth.log 2>&1
+
+$(RTL_EQUIV_DIR)/tile/pass: $(RTL_EQUIV_DIR)/tile/$(TILE).gates.v tools/equiv_job.py
+	$(RTL_EQUIV_JOB) --design designs/$(TILE).json --netlist $< --work $(RTL_EQUIV_DIR)/tile/proof --clock clk
+	$(call EQUIV_PROVE,$(RTL_EQUIV_DIR)/tile/proof)
+	touch $@
+
+$(RTL_EQUIV_DIR)/top/$(TOP).gates.v: $(TOP_RTL) tools/synth_gates.tcl
+	mkdir -p $(RTL_EQUIV_DIR)/top
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_NETLIST=$@ SYNTH_BLACKBOXES=$(TILE) \
+	SYNTH_LIBS="$(EQUIV_SRAM_LIBS)" SYNTH_RESETS="rst_n presetn" $(RTL_EQUIV_SYNTH) > $(RTL_EQUIV_DIR)/top/synth.log 2>&1
+
+$(RTL_EQUIV_DIR)/top/pass: $(RTL_EQUIV_DIR)/top/$(TOP).gates.v tools/equiv_job.py
+	$(RTL_EQUIV_JOB) --design designs/$(TOP).json --netlist $< --work $(RTL_EQUIV_DIR)/top/proof \
+	    $(foreach lib,$(EQUIV_SRAM_LIBS),--box-lib $(lib)) --blackbox $(TILE) --clock clk --clock pclk
+	$(call EQUIV_PROVE,$(RTL_EQUIV_DIR)/top/proof)
+	touch $@

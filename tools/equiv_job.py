@@ -14,7 +14,7 @@ def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages")
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--box-lib", action="append", default=[])
@@ -25,6 +25,9 @@ def arguments():
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--synth", default="gatesyn")
+    parser.add_argument("--reference", help="commit whose design file and RTL make the reference")
+    parser.add_argument("--paired", action="store_true", help="registers pair one to one by name")
+    parser.add_argument("--generic", action="store_true", help="the netlist holds generic gates")
     return parser.parse_args()
 
 
@@ -50,16 +53,37 @@ def remove_outputs(text, top, ports):
     return text[:header.start(1)] + "\n    " + ports_text + text[header.end(1):]
 
 
+# A file as the given commit holds it
+def committed(commit, path):
+    result = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"no {path} at {commit}: {result.stderr.strip()}")
+    return result.stdout
+
+
 def main():
     args = arguments()
-    with open(args.design) as design_file:
-        design = json.load(design_file)
-    args.top = design["top"]
     # Real folders only, inputs one below the working folder
     work = os.path.realpath(args.work)
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
+
+    # Design and sources, from the working tree or from a commit
+    if args.reference:
+        design = json.loads(committed(args.reference, args.design))
+        files = []
+        for path in design["files"]:
+            copy = os.path.join(work, "reference", path)
+            os.makedirs(os.path.dirname(copy), exist_ok=True)
+            with open(copy, "w") as target:
+                target.write(committed(args.reference, path))
+            files.append(copy)
+    else:
+        with open(args.design) as design_file:
+            design = json.load(design_file)
+        files = [os.path.realpath(path) for path in design["files"]]
+    args.top = design["top"]
     libs = [os.path.realpath(lib) for lib in args.lib]
     box_libs = [os.path.realpath(lib) for lib in args.box_lib]
 
@@ -73,7 +97,7 @@ def main():
     for port in args.remove_output:
         command += ["--remove-port", port]
     command += ["-o", reference, "--findings", os.path.join(work, "ref.findings")]
-    command += [os.path.realpath(path) for path in design["files"]]
+    command += files
     subprocess.run(command, check=True)
 
     # Netlist copy and synthesis stages
@@ -83,7 +107,8 @@ def main():
         netlist = remove_outputs(netlist, args.top, args.remove_output)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if args.stages:
+        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     # Job, as gatesyn help ref shows, with every clock and the held inputs
     lines = [
@@ -93,18 +118,21 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libs + box_libs)}",
-        "mode: replace",
+        "registers: paired" if args.paired else "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        f"clock: {quoted(args.clock)}",
     ]
+    if args.generic:
+        lines.append("fine_cells: both")
+    lines.append(f"clock: {quoted(args.clock)}")
     if len(args.clock) > 1:
         lines.append("control_rule: off")
     if args.constant:
         values = ", ".join(item.replace("=", ": ") for item in args.constant)
         lines.append(f"constants: {{{values}}}")
+    if args.stages:
+        lines.append("hints: ['in/stages']")
     lines += [
-        "hints: ['in/stages']",
         "report_json: report.json",
         "log_file: eqcheck.log",
         f"threads: {args.threads}",
