@@ -4,9 +4,7 @@
     "rtl/dentil_pkg.sv",
     "rtl/dentil_bist_pkg.sv",
     "rtl/dentil_clock_gate.sv",
-    "rtl/dentil_prefix_adder.sv",
     "rtl/dentil_pe_alu.sv",
-    "rtl/dentil_pe_multiplier.sv",
     "rtl/dentil_pe.sv",
     "rtl/dentil_tile.sv"
   ],

@@ -4,7 +4,7 @@ TILE         = dentil_tile
 TILE_DIR     = $(BUILD)/tile
 TILE_THREADS = 6
 TILE_ROUTE_THREADS = 8
-TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_prefix_adder.sv rtl/dentil_pe_alu.sv rtl/dentil_pe_multiplier.sv rtl/dentil_pe.sv \
+TILE_RTL     = rtl/dentil_pkg.sv rtl/dentil_clock_gate.sv rtl/dentil_pe_alu.sv rtl/dentil_pe.sv \
                rtl/dentil_tile.sv
 TILE_SDC     = constraints/dentil_tile_func.sdc
 TILE_FLOW_SDC = constraints/dentil_tile_flow.sdc

@@ -52,12 +52,8 @@ module dentil_pe
   logic [LINK_WIDTH-1:0] south_link;
 
   logic [DATA_WIDTH-1:0] register_file [REGISTER_FILE_DEPTH];
-  logic [DATA_WIDTH-1:0] source_a;
-  logic [DATA_WIDTH-1:0] source_b;
-  logic reads_west;
-  logic reads_east;
-  logic reads_north;
-  logic reads_south;
+  logic [LINK_WIDTH-1:0] source_a;
+  logic [LINK_WIDTH-1:0] source_b;
   logic fire;
   logic signed [DATA_WIDTH-1:0] operand_a;
   logic signed [DATA_WIDTH-1:0] operand_b;
@@ -65,7 +61,6 @@ module dentil_pe
   logic bist_exit;
 
   logic signed [DATA_WIDTH-1:0] alu_value;
-  logic signed [PRODUCT_WIDTH-1:0] multiplied;
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [DATA_WIDTH-1:0] alu_result;
   logic valid1;
@@ -81,10 +76,7 @@ module dentil_pe
   logic [COUNT_WIDTH-1:0] count;
   logic valid2;
 
-  logic [ACCUMULATOR_WIDTH-FRACTION_BITS-1:0] kept_bits;
-  logic [DATA_WIDTH-1:0] rounded;
-  logic positive_limit;
-  logic negative_limit;
+  logic signed [ACCUMULATOR_WIDTH-FRACTION_BITS:0] rounded;
   logic signed [DATA_WIDTH-1:0] result;
   logic [LINK_WIDTH-1:0] result_link;
   logic [LINK_WIDTH-1:0] alu_link;
@@ -163,37 +155,29 @@ module dentil_pe
   // S0 operand select
   always_comb begin
     case (control.src_a)
-      SRC_WEST: source_a = west_link[DATA_WIDTH-1:0];
-      SRC_EAST: source_a = east_link[DATA_WIDTH-1:0];
-      SRC_NORTH: source_a = north_link[DATA_WIDTH-1:0];
-      SRC_SOUTH: source_a = south_link[DATA_WIDTH-1:0];
-      SRC_REGISTER: source_a = register_file[control.rf_a];
-      SRC_IMMEDIATE: source_a = control.imm;
-      default: source_a = '0;
+      SRC_WEST: source_a = west_link;
+      SRC_EAST: source_a = east_link;
+      SRC_NORTH: source_a = north_link;
+      SRC_SOUTH: source_a = south_link;
+      SRC_REGISTER: source_a = {1'b1, register_file[control.rf_a]};
+      SRC_IMMEDIATE: source_a = {1'b1, control.imm};
+      default: source_a = {1'b1, 16'h0000};
     endcase
   end
 
   always_comb begin
     case (control.src_b)
-      SRC_WEST: source_b = west_link[DATA_WIDTH-1:0];
-      SRC_EAST: source_b = east_link[DATA_WIDTH-1:0];
-      SRC_NORTH: source_b = north_link[DATA_WIDTH-1:0];
-      SRC_SOUTH: source_b = south_link[DATA_WIDTH-1:0];
-      SRC_REGISTER: source_b = register_file[control.rf_b];
-      SRC_IMMEDIATE: source_b = control.imm;
-      default: source_b = '0;
+      SRC_WEST: source_b = west_link;
+      SRC_EAST: source_b = east_link;
+      SRC_NORTH: source_b = north_link;
+      SRC_SOUTH: source_b = south_link;
+      SRC_REGISTER: source_b = {1'b1, register_file[control.rf_b]};
+      SRC_IMMEDIATE: source_b = {1'b1, control.imm};
+      default: source_b = {1'b1, 16'h0000};
     endcase
   end
 
-  // Firing
-  // Every link that an operand reads must be valid, and the other sources always are. The link valid
-  // bits arrive late from the ports, so each enters the last gate before the operand enables.
-  assign reads_west = control.src_a == SRC_WEST || control.src_b == SRC_WEST;
-  assign reads_east = control.src_a == SRC_EAST || control.src_b == SRC_EAST;
-  assign reads_north = control.src_a == SRC_NORTH || control.src_b == SRC_NORTH;
-  assign reads_south = control.src_a == SRC_SOUTH || control.src_b == SRC_SOUTH;
-  assign fire = (!reads_west || west_link[LINK_VALID]) && (!reads_east || east_link[LINK_VALID])
-             && (!reads_north || north_link[LINK_VALID]) && (!reads_south || south_link[LINK_VALID]);
+  assign fire = source_a[LINK_VALID] & source_b[LINK_VALID];
 
   // Sweep exit
   // The last BIST edge clears every valid bit, so no sweep result reaches the next kernel.
@@ -206,8 +190,8 @@ module dentil_pe
       valid0 <= 1'b0;
     end else if (!control_q.stall) begin
       if (fire) begin
-        operand_a <= source_a;
-        operand_b <= source_b;
+        operand_a <= source_a[DATA_WIDTH-1:0];
+        operand_b <= source_b[DATA_WIDTH-1:0];
       end
       valid0 <= fire & ~bist_exit;
     end
@@ -221,12 +205,6 @@ module dentil_pe
     .result(alu_value)
   );
 
-  dentil_pe_multiplier u_multiplier (
-    .a(operand_a),
-    .b(operand_b),
-    .product(multiplied)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
@@ -234,7 +212,7 @@ module dentil_pe
       valid1 <= 1'b0;
     end else if (!control_q.stall) begin
       if (valid0) begin
-        product <= multiplied;
+        product <= operand_a * operand_b;
         alu_result <= alu_value;
       end
       valid1 <= valid0 & ~bist_exit;
@@ -265,13 +243,7 @@ module dentil_pe
     endcase
   end
 
-  dentil_prefix_adder #(.WIDTH(ACCUMULATOR_WIDTH), .SKLANSKY(1'b1)) u_accumulate_adder (
-    .a(accumulate_base),
-    .b(accumulate_addend),
-    .carry_in(1'b0),
-    .sum(accumulate_sum),
-    .carry_out()
-  );
+  assign accumulate_sum = accumulate_base + accumulate_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,29 +262,16 @@ module dentil_pe
   end
 
   // S3 round half up and saturate
-  // Adding half an LSB and shifting equals adding bit 14 after the shift. The limits are decided on
-  // the 25 kept bits before the increment, and only 32767 plus the carry needs the rounded word. A
-  // kept value of -32769 that rounds up to -32768 is taken as the negative limit, which is the same word.
-  assign kept_bits = accumulator[ACCUMULATOR_WIDTH-1:FRACTION_BITS];
-
-  dentil_prefix_adder #(.WIDTH(DATA_WIDTH), .SKLANSKY(1'b1)) u_round_adder (
-    .a(kept_bits[DATA_WIDTH-1:0]),
-    .b('0),
-    .carry_in(accumulator[FRACTION_BITS-1]),
-    .sum(rounded),
-    .carry_out()
-  );
-
-  assign positive_limit = !kept_bits[24] && (kept_bits[23:15] != '0 || rounded[15]);
-  assign negative_limit = kept_bits[24] && kept_bits[23:15] != '1;
+  // Adding half an LSB and shifting equals adding bit 14 after the shift
+  assign rounded = {accumulator[ACCUMULATOR_WIDTH-1], accumulator[ACCUMULATOR_WIDTH-1:FRACTION_BITS]} + {25'h0, accumulator[FRACTION_BITS-1]};
 
   always_comb begin
-    if (positive_limit) begin
+    if (rounded > 26'sd32767) begin
       result = MAX_VALUE;
-    end else if (negative_limit) begin
+    end else if (rounded < -26'sd32768) begin
       result = MIN_VALUE;
     end else begin
-      result = rounded;
+      result = rounded[DATA_WIDTH-1:0];
     end
   end
 
