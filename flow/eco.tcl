@@ -271,7 +271,7 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
     # Delay cells that the route stage's repair left ahead of a branch or away from their loads move
     # first; the first round then legalizes and routes them, and repairs any hold they leave.
     set original [layout_snapshot]
-    set moved [expr {[hold_behind_feedthrough] + [hold_to_loads 30]}]
+    set moved [expr {[hold_behind_feedthrough] + [hold_to_loads 30 $::hold_load_ports]}]
 
     if {$moved == 0 && [timing_closed $before $setup_target]} {
         write_eco_report $report $level $source 0 $before $before {} {} {}
@@ -303,7 +303,7 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         if {[side_fails $figures hold] > 0} {
             repair_missed_hold $margin
             hold_behind_feedthrough
-            hold_to_loads 30
+            hold_to_loads 30 $::hold_load_ports
         }
         legalize_changes $start
 

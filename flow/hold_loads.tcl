@@ -5,6 +5,11 @@
 # behind the branch to the loads whose capture needs it, and next to those loads. Cells are only
 # reconnected and placed; the next legalization and routing take them from there.
 
+# Ports whose chains go to their loads; a level may narrow it before its stages source this file
+if {![info exists ::hold_load_ports]} {
+    set ::hold_load_ports *
+}
+
 # Chains of hold repair's cells (hold<N>), first cell first; each inner net has one load
 proc hold_chains {} {
     set block [ord::get_db_block]
@@ -155,14 +160,23 @@ proc hold_behind_feedthrough {} {
 }
 
 # A chain that a port's input buffer drives goes next to its loads, so that the buffer drives the
-# wire. Chains already within max_distance um of their loads' centre stay.
-proc hold_to_loads {max_distance} {
+# wire. Chains already within max_distance um of their loads' centre stay, and so do those of ports
+# that match none of the patterns.
+proc hold_to_loads {max_distance {ports *}} {
     set moved 0
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     foreach chain [hold_chains] {
         set first [lindex $chain 0]
         set driver [hold_input_driver $first]
         if {$driver eq "" || ![string match input* [$driver getName]]} continue
+        set port_net [[hold_input_pin $driver] getNet]
+        set port ""
+        foreach bterm [$port_net getBTerms] { set port [$bterm getName] }
+        set matched 0
+        foreach pattern $ports {
+            if {[string match $pattern $port]} { set matched 1 }
+        }
+        if {!$matched} continue
         set loads [net_loads [hold_output_net [lindex $chain end]]]
         if {[llength $loads] == 0} continue
         set centre [pins_centre $loads]

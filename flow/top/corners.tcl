@@ -19,3 +19,8 @@ proc define_corner_scenes {} {
         define_scene $corner -liberty $views
     }
 }
+
+# Hold cells go to their loads only on the stream inputs. The APB inputs' loads sit 700 um or more
+# from their pins in the strip's middle, and moving their chains there crowded it: the first
+# 6.06 ns top's ECO lost 1.3 ns of setup in its first round.
+set ::hold_load_ports {s_axis_*}

@@ -33,7 +33,7 @@ report_stage 7_tree
 # The SRAM data and mask inputs need about 0.9 ns of hold, and extraction takes up to 0.04 ns of it.
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
-hold_to_loads 30
+hold_to_loads 30 $::hold_load_ports
 detailed_placement
 check_placement -verbose
 

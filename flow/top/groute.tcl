@@ -44,7 +44,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-hold_to_loads 30
+hold_to_loads 30 $::hold_load_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repaired.rpt
 
