@@ -32,6 +32,7 @@
       "rtl/dentil_stream_in.sv",
       "rtl/dentil_row_feeder.sv",
       "rtl/dentil_row_collector.sv",
+      "rtl/dentil_output_select.sv",
       "rtl/dentil_stream_out.sv",
       "rtl/dentil_config_loader.sv",
       "rtl/dentil_remap_table.sv",

@@ -59,6 +59,8 @@ module dentil_stream_out (
   logic        pop;
   logic [64:0] low_beat;
   logic [64:0] high_beat;
+  logic        output_load;
+  logic [64:0] output_next;
 
   // row checks
   for (genvar row = 0; row < 4; row++) begin : g_row
@@ -156,15 +158,28 @@ module dentil_stream_out (
   end
 
   // output register
+  // m_axis_tready arrives late in the cycle, so the load choice is made in the last gate before
+  // each register
+  assign output_load = !m_axis_tvalid || m_axis_tready;
+
+  dentil_output_select u_output_select (
+    .load(output_load),
+    .next_value(queue[queue_head]),
+    .current_value({m_axis_tlast, m_axis_tdata}),
+    .selected(output_next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata  <= '0;
       m_axis_tlast  <= 1'b0;
-    end else if (!m_axis_tvalid || m_axis_tready) begin
-      m_axis_tvalid <= pop;
-      m_axis_tdata  <= queue[queue_head][63:0];
-      m_axis_tlast  <= queue[queue_head][64];
+    end else begin
+      if (output_load) begin
+        m_axis_tvalid <= pop;
+      end
+      m_axis_tdata  <= output_next[63:0];
+      m_axis_tlast  <= output_next[64];
     end
   end
 
