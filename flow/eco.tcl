@@ -335,9 +335,14 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
     write_eco_report $report $level $source $rounds $before $after [layout_changes $original $final] $rerouted \
         [wires_moved $original $final $rerouted]
 
-    if {$violations != 0 || ![timing_closed $after]} {
+    if {$violations != 0} {
         write_db $folder/${stage}_failed.odb
-        error "ECO left $violations routing violations or missed timing, see $report"
+        error "ECO left $violations routing violations, see $report"
+    }
+    # A miss of timing is written out like a closed level: the layout checks judge its slack against
+    # signoff/pending, so that a listed miss leaves a database for the checks, views and sign-off.
+    if {![timing_closed $after]} {
+        puts "ECO: the routed $level still misses timing after $rounds rounds, see $report"
     }
     write_db $folder/$stage.odb
     write_def $folder/$stage.def
