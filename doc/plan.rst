@@ -1618,7 +1618,7 @@ The feedthrough figure leaves out the two hold delay cells that ``east_data_in[1
 of the branch to ``west_ft_out[17]`` (1.25 ns). The flow will move those cells behind the branch,
 onto the operand select whose capture needs them, so the budget does not count them. Even without
 them the feedthrough misses its share by 0.16 ns. Its worst path is two ``sg13g2_buf_1``, the input
-buffer driving the tile's whole width (1.07 ns) and the output buffer (0.69 ns), because the flow
+buffer driving the tile's whole width and the output buffer taking nearly all of the 1.720 ns, because the flow
 holds every input buffer at its synthesized size. The flow must size a feedthrough's input buffer
 for its wire as it sizes the output buffers, which gains far more than 0.16 ns. A faster feedthrough
 must still take 0.15 ns at the fast corner for hold, which a 750 um wire with two buffers does. The
@@ -1658,7 +1658,7 @@ The band inputs are the band registers' own, with the strip stage under the tile
 about 1.7 ns after the tile's mean clock, so the 3.0 ns stays. The signature path takes 2.2 ns in
 the tile with its two delay cells, which the flow will also move behind the branch, and the top
 needs about 2.4 ns of its 3.61 ns to the strip stage's compare. The reset fans out to thousands of
-flops on both sides: at 6.06 ns the tile needs 2.91 ns of its 3.055 ns and the top about 2.74 ns of
+flops on both sides: at 6.06 ns the tile needs 2.88 ns of its 3.055 ns and the top about 2.74 ns of
 its 2.805 ns, so the reset is the tightest boundary of the tile after the feedthrough. The flow's
 copy of the constraints asks 0.30 ns more of the feedthrough captures, as before (3.95 and 3.56 ns).
 For the sign-off configurations the 6.06 ns column gives the ``[[timing.port]]`` figures, with the
@@ -1703,7 +1703,7 @@ item                                        6.45 ns    6.06 ns
 =========================================== ========== ==========
 period                                      6.45       6.06
 setup uncertainty                           -0.20      -0.20
-clock to ``B_DOUT`` (5.30 ns) with 5% OCV   -5.56      -5.56
+clock to ``B_DOUT`` (5.30 ns) with 5% OCV   -5.57      -5.57
 scan flop setup                             -0.32      -0.32
 capture clock against the SRAM's            -0.15      -0.15
 margin                                      +0.22      -0.17
@@ -1718,7 +1718,9 @@ each configuration SRAM's captures about 0.1 ns after it. Leading the SRAM's clo
 than delaying the captures, since the SRAM's inputs have nanoseconds to spare for setup and gain the
 same 0.25 ns for hold, so fewer delay cells are needed in front of them (see SRAM hold). The clock
 report's check of a capture's spread against its SRAM (0.3 ns) must then count from the planned
-offset.
+offset. The flow leads only the read port's clock (``B_CLK`` of the two-port SRAMs), by one buffer
+level of the tree, which gives 0.16 to 0.19 ns at the slow corner rather than 0.25 ns; the write
+ports and the configuration SRAMs keep a leaf beside their captures' leaves.
 
 Crossings
 ---------
@@ -1772,7 +1774,7 @@ operand select into S0            -0.30         repair sizing the BIST pattern's
 feedthrough                       -0.16         delay cells behind the branch, input buffer sized
                                                 for its wire (flow)
 direct link capture               -0.10         repair sizing the valid bit's fire logic
-signature outputs, stream-in      -0.34, -0.22  delay cells behind the branch (flow)
+signature outputs, stream-in      +0.05, -0.22  delay cells behind the branch (flow)
 SRAM read capture                 -0.19         SRAM clock pins 0.25 ns ahead of their captures
                                                 (flow)
 ``pclk`` to ``clk`` crossing      -0.34         repair of the fresh top at 6.06 ns
