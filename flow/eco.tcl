@@ -268,10 +268,12 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
     extract_corners
     set before [timing_figures]
 
-    # Delay cells that the route stage's repair left ahead of a branch or away from their loads move
-    # first; the first round then legalizes and routes them, and repairs any hold they leave.
+    # Delay cells that the route stage's repair left ahead of a feedthrough's branch move first; the
+    # first round then legalizes and routes them, and repairs any hold they leave. Chains are not
+    # moved to their loads here: among the routed top's locked cells, 30 stream-input chains moved
+    # 200 to 460 um were legalized far from both ends, and the round read -3.0 ns.
     set original [layout_snapshot]
-    set moved [expr {[hold_behind_feedthrough] + [hold_to_loads 30 $::hold_load_ports]}]
+    set moved [hold_behind_feedthrough]
 
     if {$moved == 0 && [timing_closed $before $setup_target]} {
         write_eco_report $report $level $source 0 $before $before {} {} {}
@@ -303,7 +305,6 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         if {[side_fails $figures hold] > 0} {
             repair_missed_hold $margin
             hold_behind_feedthrough
-            hold_to_loads 30 $::hold_load_ports
         }
         legalize_changes $start
 

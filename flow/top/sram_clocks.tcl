@@ -5,12 +5,11 @@
 # a sibling of one of its captures' leaf buffers: same parent net, same cell, placed at the pins.
 # The buffer and its net take different names, since a netlist can't give one name to both.
 # At 6.06 ns the read path (clock pin, access time, wire to the capture) is up to 0.19 ns longer
-# than the period allows, so the read port's clock (B_CLK of a two-port SRAM) gets a leaf of its
-# own one level above the captures' leaves where that level has room, and leads its captures by
-# about one buffer stage. The write port keeps a sibling leaf: a lead there only asks hold delay
-# cells of every data and mask pin, and the first 6.06 ns top took 555 more of them, crowded
-# between the east strip's SRAMs, and did not route. The single-port configuration SRAMs keep
-# theirs too, since their read capture meets the period and their write pins are many.
+# than the period allows, so the read port's clock gets a leaf of its own one level above the
+# captures' leaves where that level has room, and leads its captures by
+# about one buffer stage. A two-port SRAM's write port keeps a sibling leaf of the captures'
+# leaves. The single-port configuration SRAMs read and write on one port, which leads as well,
+# since their read capture read -0.32 ns at the global route of a 6.06 ns top without it.
 
 set block [ord::get_db_block]
 set moved 0
@@ -123,7 +122,7 @@ foreach sram $srams {
     foreach iterm [$sram getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![string match *_CLK $pin] || [string match *BIST* $pin] || [$iterm getNet] eq "NULL"} continue
-        if {$pin eq "B_CLK"} {
+        if {$pin eq "B_CLK" || [string match *_1P_* [[$sram getMaster] getName]]} {
             lappend read_pins $iterm
         } else {
             lappend write_pins $iterm
