@@ -259,6 +259,10 @@ proc write_eco_report {path level source rounds before after changes rerouted mo
 
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Rounds of repair, each judged on a new extraction. The 6.06 ns top's first round reads worst,
+# since hold repair pads paths whose wires it has just taken away, and the later rounds win it back.
+set ::eco_rounds 5
+
 # The stage
 # A closed level is passed on as it is. Otherwise each round repairs, legalizes and routes the
 # changes, and is judged on a new extraction, until every scene is met with setup_target in hand.
@@ -290,7 +294,7 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
     set figures $before
     set rerouted {}
     set violations 0
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= $::eco_rounds} {incr round} {
         set start [expr {$round == 1 ? $original : [layout_snapshot]}]
         global_route -start_incremental -allow_congestion
         if {[side_fails $figures limits] > 0} {
@@ -324,7 +328,7 @@ proc eco_stage {level folder reports source stage top_layer margin {setup_target
         puts "ECO round $round: [llength $nets] nets rerouted, $violations routing violations, worst $worst"
         if {[timing_closed $figures $setup_target] || ([llength $nets] == 0 && $round > 1)} break
     }
-    set rounds [expr {min($round, 3)}]
+    set rounds [expr {min($round, $::eco_rounds)}]
 
     filler_placement $::fill_cells
     global_connect
