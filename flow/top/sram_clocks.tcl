@@ -52,20 +52,6 @@ proc capture_leaves {sram pin_x pin_y} {
         [dict keys $leaves]
 }
 
-# A buffer on a clock net, placed at the pins, whose output net it returns
-proc sram_clock_stage {block net master name x y} {
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm connect $output }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
 # A new leaf for some of an SRAM's clock pins, a level above the captures' leaves when asked to lead
 proc sram_clock_leaf {sram clock_pins lead suffix} {
     set block [ord::get_db_block]
@@ -84,24 +70,6 @@ proc sram_clock_leaf {sram clock_pins lead suffix} {
                 set parent $upper_net
                 incr ::leading
                 break
-            }
-        }
-        # Where every such level is full, two levels up with two buffers in a row, which leads by
-        # the same one stage
-        if {$sibling eq ""} {
-            foreach leaf $nearest {
-                set upper [driver_of [[$leaf findITerm A] getNet]]
-                if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} continue
-                set second [driver_of [[$upper findITerm A] getNet]]
-                if {$second eq "" || ![string match sg13g2_buf_* [[$second getMaster] getName]]} continue
-                set second_net [[$second findITerm A] getNet]
-                if {[fanout_of $second_net] < 8} {
-                    set sibling $leaf
-                    set parent [sram_clock_stage $block $second_net [$leaf getMaster] \
-                        [string map {. _} [$sram getName]]${suffix}_clock_stage $pin_x $pin_y]
-                    incr ::leading
-                    break
-                }
             }
         }
         if {$sibling eq ""} {
