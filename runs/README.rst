@@ -112,6 +112,14 @@ functional_eco, P (clock joins)           top       placement   ..         ..   
 functional_eco, U (shared select)         top       ECO route   -3.865 ns  -62.36 ns  +0.064 f   3,856 gr  0      ..        ..
 functional_eco, V (pinned, repair)        top       ECO route   -0.108 ns  -0.35 ns   -0.038 f   2,050 gr  0      ..        ..
 functional_eco, stage                     top       ECO route   +0.123 ns  0          +0.064 f   1,935 gr  0      ..        3306c13
+speed_grade_165, tile 1                   tile      ECO         +0.025 ns  0          +0.020 f   1,675 gr  0      377,207   93fc95e
+speed_grade_165, tile 2 (RTL)             tile      synthesis   -0.42 est  ..         ..         ..        ..     324,137   2eb1cd1
+speed_grade_165, tile 1b                  tile      ECO         +0.031 ns  0          +0.032 f   1,675 gr  0      377,092   561378f
+speed_grade_165, top 1                    top       det. route  -0.689 gr  -46.9 gr   ..         ..        401    ..        a3b3a25
+speed_grade_165, top 2                    top       ECO         -0.076 ns  -1.61 ns   +0.054 f   ..        0      ..        561378f
+speed_grade_165, top 4                    top       ECO         -0.853 ns  -9.29 ns   -0.147 f   ..        0      ..        6e80c14
+speed_grade_165, top 6                    top       ECO         -0.188 ns  -3.59 ns   +0.054 f   ..        0      ..        cf52174
+speed_grade_165, top 7                    top       glob. rte   -1.855 gr  -24.7 gr   ..         ..        ..     ..        cf52174
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -157,6 +165,11 @@ the kit's libraries; the top rows are the top built around those tiles, with and
 trunks on Metal3 to Metal5: the first was stopped in its first detailed route (its DRC column is
 the violation count then), the others are their ECO stage's own reading with the kit's libraries.
 The release_1_3 rows are the release run's sign-off (runs/release_1_3.rst).
+The speed_grade_165 rows are the 6.06 ns attempts (runs/speed_grade_165.rst): the ECO stage's own
+reading with the kit's libraries, the global route's estimate ("gr") where a run stopped there, the
+synthesis estimate for the restructured RTL, and in top 1's DRC column the violations of its first
+detailed route. A commit names the flow that the run used, with its tile rebuilt from release 1.4's
+RTL.
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 
