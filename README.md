@@ -27,12 +27,14 @@ reverses on a copy to rebuild release 1.3's RTL, the base of the ECO.
 
 Three outlines are built by the same scripts, and `make OUTLINE=1.0`, `1.1` or `1.2` selects one.
 Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for the older ones),
-sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.4` and so on, set by `RELEASE`) and pictures
-(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2, 1.3 and 1.4 share outline
-1.2, and main builds 1.4 on it: the top is release 1.3's, rebuilt from release 1.3's RTL, with the
-FAULT_HISTORY change made on its routed database as an ECO (`TOP_ECO`). Outlines 1.0 and 1.1 end at
-the base top, without the change; since `rtl/` holds release 1.4's RTL, their sign-off from main
-fails its `rtl` check, and they are signed off from their own commits.
+sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.5` and so on, set by `RELEASE`) and pictures
+(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2 to 1.4 share outline 1.2, and
+main now builds the release 1.5 work on it: both levels laid out afresh at 6.06 ns for a 165 MHz
+grade, the top synthesized from `rtl/` with FAULT_HISTORY and no ECO (`TOP_ECO = 0`), and the same
+layout checked at 6.45 ns (155 MHz). The period is a setting of the constraints (`CLOCK_PERIOD`,
+`constraints/dentil_grade.sdc`). Since release 1.5 the stream-out output register takes its load
+choice in a kept two-way select (`rtl/dentil_output_select.sv`), with the same registers and next
+values; `make rtl-equiv` proves each level's RTL equal to release 1.4's.
 
 | release | outline | tile | top | commit | record |
 |---|---|---|---|---|---|
@@ -40,7 +42,8 @@ fails its `rtl` check, and they are signed off from their own commits.
 | 1.1 | derivative, tiles shaped to the memory column (plan, Derivative outline) | 756.48 x 710.64 um | 6,398.88 x 801.36 um | `85d0d4a` | runs/release_1_1.rst |
 | 1.2 | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
 | 1.3 | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
-| 1.4 (default) | as 1.3, with FAULT_HISTORY as an ECO on 1.3's routed top | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3306c13` | runs/release_1_4.rst |
+| 1.4 | as 1.3, with FAULT_HISTORY as an ECO on 1.3's routed top | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3306c13` | runs/release_1_4.rst |
+| 1.5 (main, not released) | as 1.4, both levels laid out at 6.06 ns (165 MHz) and checked at 6.45 ns | 748.80 x 718.20 um | 6,352.80 x 801.36 um | .. | runs/speed_grade_165.rst |
 
 Release 1.4 is the release. Its tile is release 1.3's, rebuilt unchanged. Its top is release 1.3's
 routed top with the FAULT_HISTORY change placed and routed as an ECO: every cell of 1.3's top keeps
@@ -53,7 +56,22 @@ adds antenna diodes to the top and routes the top's clock trunks on the upper la
 release is rebuilt by checking out that commit.
 
 Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
-and `make handoff-check` on it ([doc/release.rst](doc/release.rst)).
+and `make handoff-check` on it ([doc/release.rst](doc/release.rst)). A release is rebuilt from its
+own commit (`git checkout 3306c13` for release 1.4, then `make signoff`); main's `make signoff`
+builds the 1.5 work and signs it off at both grades (`dentil_tile_165`, `dentil_cgra_165`,
+`dentil_tile`, `dentil_cgra`).
+
+### Release 1.5 work (165 MHz)
+
+The tile closes at 6.06 ns on both cell library releases with release 1.4's RTL: +0.031 ns setup
+with the kit's libraries, +0.035 ns with sign-off's, hold +0.032 ns (the ECO stage's reading,
+runs/speed_grade_165.rst, tile 1b); sign-off's own slack group gave +0.034 ns and +0.021 ns on the
+first such tile. The top does not close yet: its best layout reads -0.160 ns at 6.06 ns (-0.188 ns
+with the kit's libraries) on the read captures of one input buffer SRAM, whose read clock found no
+room for its lead, and on three stream inputs, with hold met and every mode met at 6.45 ns (top
+attempt 6). The misses stand in signoff/pending. Release 1.5 has not been signed off, handed off or
+antenna-checked; the 165 MHz budget and its review are in doc/plan.rst (165 MHz budget) and
+doc/design_review.rst (Review of the 165 MHz budget).
 
 ## Status
 
@@ -108,6 +126,11 @@ the release builds of commits `85d0d4a` (1.1), `273143d` (1.2), `38fc7dd` (1.3) 
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
 release 1.4:
 
+- The 165 MHz grade: the top misses 6.06 ns by 0.160 ns (0.188 ns with the kit's libraries) in
+  our layout checks and flat timing (`setup_top`, `setup_top_kit`, `flat_setup`;
+  runs/speed_grade_165.rst). Release 1.5's sign-off, hand-off and antenna runs have not been made.
+- The design review of the 165 MHz budget (G1 to G8) has findings that no run covers yet, among
+  them the reading of the skew cap with OCV (G3) and the SRAM lead's size (G2).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
@@ -132,6 +155,17 @@ utilization (runs/top_strip_demand.rst, runs/top_area_recovery.rst). Closed in 1
 goal and the tile's output ports (runs/tile_port_timing.rst).
 
 Weak points that no check fails on, listed so they are not lost:
+
+- At 6.06 ns a feedthrough can carry hold repair's cells on its own branch, for its own hold: on
+  `east_data_in[9]` two delay cells give 0.385 ns at the fast corner where the path missed the
+  repair's 0.05 ns margin by 0.004 ns, and cost 0.94 ns of its setup at the slow corner
+  (+0.031 ns left). The signature outputs carry 1.3 to 1.5 ns of delay cells between the register
+  and the output buffer. Neither shares its cells with another capture (`make delay-cells-report`).
+- The top's ECO at 6.06 ns reads worst after its first round (-3.0 ns) and wins it back over the
+  next rounds; the cause, hold repair padding paths whose wires it has just removed, is inferred
+  and not traced.
+- The restructured PE datapath (prefix adders, a Booth multiplier) stands in the history
+  (commits `ce9c025` to `f544968`) and was never laid out; two mutants survived it.
 
 - The gate-level patch matches logic by random-pattern signatures (65,536 patterns). A match that
   rests on a name instead of the routed net's own function once took FAULT_HISTORY[3]'s clear from
@@ -247,3 +281,4 @@ routed databases, without running sign-off again, and `make handoff-check` reads
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | runs/ | the run table and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
+| views/ | release 1.4's outline and pin tables, which `make outline-pins-check` holds the new build to |
