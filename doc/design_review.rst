@@ -671,7 +671,8 @@ the cell and SRAM libraries.
        -0.11, accumulate -0.11 and round and switch -0.42 ns on the kit's libraries). Round and
        switch then needs about 0.5 ns from the RTL or the repair, like the ALU and the
        accumulate.
-     - open
+     - Tile 1b of runs/speed_grade_165.rst: at 6.06 ns no round and switch path is under +0.2 ns,
+       so no RTL change was needed there
    * - G2
      - medium
      - The flow leads each SRAM's clock by one buffer stage, and one stage is 0.25 ns only for a
@@ -688,7 +689,8 @@ the cell and SRAM libraries.
        measures each SRAM's lead and stops below 0.25 ns, also where the level above the
        captures is full (which now only prints a message), and takes a second level where one
        is short. The claim that the lead saves hold cells is dropped.
-     - open
+     - open; the flow leads by one buffer level, and top attempt 6 (runs/speed_grade_165.rst) left
+       one SRAM without a lead
    * - G3
      - medium
      - The requirements list the insertion and skew caps among the targets at the slow corner
@@ -716,7 +718,8 @@ the cell and SRAM libraries.
        ``CLOCK_PERIOD`` in every mode's variables and names the grade (``dentil_tile-1.5-165``).
        Both take the port figures of the 6.06 ns column, which the 6.45 ns constraints also
        meet, and ``make signoff`` runs all four.
-     - open
+     - signoff/dentil_tile_165.toml and signoff/dentil_cgra_165.toml with the 6.06 ns port figures;
+       ``make bench`` runs all four configurations in CI
    * - G5
      - high
      - The hand-off constraints carry no grade. ``make handoff`` writes
@@ -732,7 +735,9 @@ the cell and SRAM libraries.
        (``dentil_cgra_func_slow_165.sdc``) and rebuilt when the period changes, and the view
        check takes the period from the same setting. The integration notes give both grades'
        periods and bounds.
-     - open
+     - ``make handoff`` writes each grade's constraints under its own name, and ``make handoff-
+       check`` reads both back (run on release 1.4's layout, where 6.06 ns fails as it must); not
+       yet run on a 1.5 layout
    * - G6
      - medium
      - In the ``shift`` mode ``test_mode`` is 1 and ``rst_n`` drives every reset pin through
@@ -745,7 +750,8 @@ the cell and SRAM libraries.
        into the synchronizers.
      - The section budgets this path and gives its slack in the ``shift`` mode at both periods,
        beside the reset's split.
-     - open
+     - ``make check-top`` times the ``shift`` mode at both periods; top attempt 6 met it at 6.06 ns
+       (+0.450 ns with the kit's libraries)
    * - G7
      - low
      - Each ``s_axis_tdata`` bit has one capture (``buffer_lanes``, loaded on every edge for
@@ -769,7 +775,7 @@ the cell and SRAM libraries.
        +0.05 ns. The SRAM table takes 5.30 x 1.05 as 5.56 ns (5.565), and the SRAM read margin
        section gives 5.31 ns.
      - The figures are corrected in the plan.
-     - open
+     - corrected in doc/plan.rst
 
 The review also checked without fault the period and its cut of 0.39 ns, the PE stage
 arithmetic, the hop's 5.46 ns and its shares, and every tile port budget at both grades. No
