@@ -120,6 +120,7 @@ speed_grade_165, top 2                    top       ECO         -0.076 ns  -1.61
 speed_grade_165, top 4                    top       ECO         -0.853 ns  -9.29 ns   -0.147 f   ..        0      ..        6e80c14
 speed_grade_165, top 6                    top       ECO         -0.188 ns  -3.59 ns   +0.054 f   ..        0      ..        cf52174
 speed_grade_165, top 7                    top       glob. rte   -1.855 gr  -24.7 gr   ..         ..        ..     ..        cf52174
+speed_grade_165, top 8                    top       ECO         -0.176 ns  -3.29 ns   +0.014 f   ..        0      ..        ..
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The

@@ -160,6 +160,8 @@ attempt     change                                           global route before
                                                                                                                hold +0.054
 7           an SRAM with a full level above its captures'    -1.855       ..             ..                    stopped
             leaves leads two levels up
+8           as 7, the first of the two buffers beside the    -0.128       -0.705/-0.885, -3.537 (874 nets)     -0.151/-0.176,
+            upper level's driver                                          hold -0.186                          hold +0.014
 =========== ================================================ ============ ============== ===================== ===================
 
 In attempts 2 and 3 the ECO's first round also moved the APB inputs' and then the stream inputs'
@@ -184,7 +186,13 @@ in a row.
 That attempt read -1.855 ns at the global route (-0.337 ns in attempt 5), on paths from the BIST
 sequencer into the remap table, and was stopped there. The likely cause, which was not traced, is
 the new load on an upper tree net that now reached the SRAM's pins across the strip and delayed
-every sink under it. The lead went back to one level, so the flow of this commit is attempt 6's.
+every sink under it. Attempt 8 put the first of the two buffers beside the driver of the level it
+joins, so that the upper net takes no wire across the strip: the global route read its best,
+-0.128 ns (TNS -2.45 ns), but after the ECO ``u_in_buffer_3``'s read captures still read -0.151 ns
+(-0.176 ns with the kit's libraries), with four stream inputs at -0.086 ns and the configuration
+SRAM's captures at zero. The long wire from that buffer to the SRAM's leaf takes back most of the
+lead. A gain of 0.009 ns did not justify the change, and the flow of this commit is attempt 6's,
+with the lead at one level.
 
 Where the top stands
 --------------------
