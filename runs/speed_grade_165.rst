@@ -90,6 +90,15 @@ module. At 70% utilization in a fixed outline, 9.4% more cell area and a worse e
 carried to layout, since release 1.4's RTL already closed. The RTL is back to release 1.4's, and
 the two mutants that the locked bench did not catch in the restructured RTL went with it.
 
+That comparison is weaker than it looks. Where modules are kept whole, synthesis replaces its
+layout estimate with a timing of the whole on longer wires and less repair, so the two estimates
+above are not like for like. A later version of the restructured RTL, with the adders' constant
+inputs made parameters so that stitching finds its tie cell, was placed with the flow's repair and
+the kit's libraries (ideal clocks, placement wires): worst +0.313 ns against +0.113 ns for release
+1.4's RTL, multiplier +0.335 against +0.113 ns, at 371,789 against 351,418 um2 of placed cells (69%
+against 65%). That version is not in this repository's history and was never routed; it is the
+first thing to try if the tile's margin is needed.
+
 Tile, attempt 1b: the released flow
 -----------------------------------
 
