@@ -220,11 +220,37 @@ ECO's rounds) each moved the worst path, and none closed 6.06 ns; the top is not
   it has just taken away,
 * the stream inputs' hold cells sized or moved at the global route stage.
 
+Our checks on the build of this flow
+------------------------------------
+
+A fresh clone of commit ``3a38dd6`` built with ``.ci/run`` (empty home folder) gave the same tile
+and the same top as tile 1b and top attempt 6, to the picosecond. On that build:
+
+================================= ====================================================================
+check                             result
+================================= ====================================================================
+``make check-tile``               every mode, corner and library release met at 6.06 and 6.45 ns
+``make check-top``                6.06 ns: -0.160 ns (-0.188 ns kit) in func and bist, listed; shift
+                                  met; hold +0.062 ns (+0.054 ns kit); 6.45 ns: every mode met
+``make flat-timing``              6.06 ns: the same four misses, listed; 6.45 ns: met
+``make clock-report``             insertion 2.506 ns slow, 1.090 ns fast; skew 0.384 ns slow,
+                                  0.176 ns fast; read captures within 0.245 ns of the planned lead
+``make utilization-check``        62.8% of the top's free rows
+``make scan-shift``, ``equiv``    pass at both levels
+``make floorplan-check``          pass at both levels
+================================= ====================================================================
+
+The clock report first failed there: counted from each SRAM's own arrival, the read captures of
+``u_in_buffer_0`` and ``u_out_buffer_1`` stood 0.302 and 0.301 ns after their SRAMs, over the
+0.3 ns limit, because the lead puts them there on purpose. The report now counts from the planned
+0.25 ns lead, as the plan asks, and with the limit lowered to 0.2 ns it fails on ``u_in_buffer_3``
+(0.245 ns slow, 0.277 ns fast), the SRAM without a lead.
+
 What was not run
 ----------------
 
 No ``make signoff`` of release 1.5, no sign-off of the 6.06 ns top, no hand-off of 1.5, no
-``make antenna-strict``, IR drop, power or clock report at 6.06 ns on a finished top. The tile's
+``make antenna-strict``, IR drop or power of a finished 1.5 top. The tile's
 sign-off slack and electrical groups were run once on attempt 1's tile (``dentil_tile_165``:
 setup +0.034 ns, hold +0.021 ns); the tile of this commit's flow is built with a later ECO stage
 (no chain moved to its loads, five rounds), whose figures come from the CI run of this commit.
