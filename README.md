@@ -69,7 +69,9 @@ runs/speed_grade_165.rst, tile 1b); sign-off's own slack group gave +0.034 ns an
 first such tile. The top does not close yet: its best layout reads -0.160 ns at 6.06 ns (-0.188 ns
 with the kit's libraries) on the read captures of one input buffer SRAM, whose read clock found no
 room for its lead, and on three stream inputs, with hold met and every mode met at 6.45 ns (top
-attempt 6). The misses stand in signoff/pending. Release 1.5 has not been signed off, handed off or
+attempt 6). On that layout the clock report gives 2.506 ns of insertion and 0.384 ns of skew at the
+slow corner, and the top's cells fill 62.8% of its free rows (clean build of commit `3a38dd6`,
+runs/speed_grade_165.rst). The misses stand in signoff/pending. Release 1.5 has not been signed off, handed off or
 antenna-checked; the 165 MHz budget and its review are in doc/plan.rst (165 MHz budget) and
 doc/design_review.rst (Review of the 165 MHz budget).
 
