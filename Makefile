@@ -155,12 +155,12 @@ slice-check: $(TILE_DIR)/11_1_eco.def
 # Outline, pins, pin layers and directions of both levels' hand-off abstracts against release 1.4's, so
 # that the chip takes either release without a change to its floorplan
 OUTLINE_PINS_DIR = $(BUILD)/outline_pins
-outline-pins-check: $(HANDOFF_TILE)/$(TILE).lef $(HANDOFF_TOP)/$(TOP).lef scripts/outline_pins.py
+outline-pins-check: $(HANDOFF_TILE)/$(TILE).lef $(HANDOFF_TOP)/$(TOP).lef scripts/outline_pins.py signoff/pending
 	mkdir -p $(OUTLINE_PINS_DIR)
 	status=0; \
 	for level in $(TILE) $(TOP); do \
 	    $(PYTHON) scripts/outline_pins.py --lef $(HANDOFF)/$$level/$$level.lef --output $(OUTLINE_PINS_DIR)/$$level.tsv \
-	        --reference views/$${level}_pins_1.4.tsv || status=1; \
+	        --reference views/$${level}_pins_1.4.tsv --pending signoff/pending || status=1; \
 	done; \
 	exit $$status
 

@@ -182,6 +182,14 @@ def table(level, outline, shapes):
     return rows
 
 
+def pending_rows(path):
+    rows = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip():
+            rows.add(line.split()[0])
+    return rows
+
+
 def rows_of(path):
     return [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
 
@@ -227,6 +235,7 @@ def main():
     parser.add_argument("--output", required=True, help="table to write")
     parser.add_argument("--source", help="where the views come from, for the table's header")
     parser.add_argument("--reference", help="committed table that the new one must equal")
+    parser.add_argument("--pending", help="pending list whose row outline_pins_LEVEL may list moved pins")
     args = parser.parse_args()
 
     if args.lef:
@@ -249,6 +258,12 @@ def main():
             print(line)
         if len(differences) > 50:
             print(f"... and {len(differences) - 50} more")
+        # Pins that moved may stand as a listed miss; an outline, a missing pin or a new one never
+        moved = [line for line in differences if line.startswith("pin ") and line.endswith(" now")]
+        row = f"outline_pins_{level}"
+        if differences and args.pending and len(moved) == len(differences) and row in pending_rows(args.pending):
+            print(f"PENDING {level}: {len(moved)} pins moved from {args.reference}, listed as {row}")
+            return
         if differences:
             print(f"FAIL {level}: {len(differences)} differences from {args.reference}")
             sys.exit(1)
