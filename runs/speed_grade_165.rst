@@ -246,6 +246,14 @@ The clock report first failed there: counted from each SRAM's own arrival, the r
 0.25 ns lead, as the plan asks, and with the limit lowered to 0.2 ns it fails on ``u_in_buffer_3``
 (0.245 ns slow, 0.277 ns fast), the SRAM without a lead.
 
+The outline and pin check then failed on the top: 120 of its 288 pins (``s_axis_tdata``, the
+``m_axis`` port and four ``scan_out`` bits) stand elsewhere on their edges than in release 1.4,
+because the floorplan stage places the pins within their regions from the netlist, which 1.5
+synthesizes afresh. The outline, every layer and the tile's 732 pins equal release 1.4's. The miss
+stands in signoff/pending (``outline_pins_dentil_cgra``); the check passes a listed move of pins
+but never an outline change, a missing pin or a new one. The fix is to place every top pin from
+release 1.4's table, which moves the top's layout again, so it waits for the next top attempt.
+
 What was not run
 ----------------
 

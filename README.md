@@ -131,6 +131,10 @@ release 1.4:
 - The 165 MHz grade: the top misses 6.06 ns by 0.160 ns (0.188 ns with the kit's libraries) in
   our layout checks and flat timing (`setup_top`, `setup_top_kit`, `flat_setup`;
   runs/speed_grade_165.rst). Release 1.5's sign-off, hand-off and antenna runs have not been made.
+- 120 of the top's 288 pins (the stream ports and four scan outputs) stand elsewhere on their
+  edges than in release 1.4, since the floorplan places pins from the freshly synthesized netlist;
+  the outline, the layers and the tile's pins are release 1.4's (`outline_pins_dentil_cgra`,
+  `make outline-pins-check`). The flow must place every top pin from the release 1.4 table.
 - The design review of the 165 MHz budget (G1 to G8) has findings that no run covers yet, among
   them the reading of the skew cap with OCV (G3) and the SRAM lead's size (G2).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
