@@ -254,6 +254,9 @@ stands in signoff/pending (``outline_pins_dentil_cgra``); the check passes a lis
 but never an outline change, a missing pin or a new one. The fix is to place every top pin from
 release 1.4's table, which moves the top's layout again, so it waits for the next top attempt.
 
+``.ci/run`` then passed on a fresh clone of commit ``fcd8b26`` with an empty home folder (JOBS=12,
+45.9 minutes), with the top's listed misses reported as pending.
+
 What was not run
 ----------------
 
