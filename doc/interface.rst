@@ -469,7 +469,7 @@ bit    ``ERROR`` field      set when
                             above 512
 ====== ==================== ==================================================
 
-A refused ``KERNEL_START`` sets every cause that holds, so for example a start on
+A refused start sets every cause that holds, so for example a start on
 an untested array with an unloaded context sets bits 1 and 3.
 
 ====== ================== ====================================================
@@ -479,7 +479,8 @@ bit    ``IRQ_STATUS``     set when
                           completes without results
 1      ``load_done``      the last word of a load has reached its context
 2      ``sweep_done``     a sweep has updated the fault map and remap table
-3      ``error``          an event sets an ``ERROR`` bit
+3      ``error``          an event sets an ``ERROR`` bit, whether or not the
+                          bit is already 1
 ====== ================== ====================================================
 
 Writing 1 to a bit of ``ERROR`` or ``IRQ_STATUS`` clears it, and an event in the
@@ -509,8 +510,11 @@ address of 0x044 or more, passes through the handshake and ends with
 ``apb_pslverr`` and no effect. Byte addresses 0x040 to 0x043 reach
 ``FAULT_HISTORY``, since bits 1:0 of the address are ignored. A write to a read-only register and a read
 of a write-only register end normally, with no effect and 0 read. While the APB
-block sees the core in reset, a core transfer ends at once with ``apb_pslverr``
-and no effect, and a transfer already waiting for the core ends the same way.
+block sees the core in reset, a core transfer waits up to four ``pclk`` cycles
+for the core to leave it. If the core leaves reset in that time, the transfer
+goes on normally, and otherwise it ends with ``apb_pslverr`` and no effect after
+five wait states. A transfer already waiting for the core's acknowledge ends
+with ``apb_pslverr`` as soon as the APB block sees the reset.
 
 Where requests meet
 ===================
@@ -543,7 +547,8 @@ or resource, the outcome is one of those below.
    * - a second start of the same kind while one runs
      - Refused, ``ERROR.busy`` set.
    * - ``COMMAND`` with more than one bit set
-     - All starts are refused and ``ERROR.busy`` set.
+     - All starts are refused. ``ERROR.busy`` is set, together with every
+       other cause that holds for a start that the write requests.
    * - a sweep that changes the retired column, and loaded contexts
      - All contexts lose their ``loaded`` and ``failed`` marks. A later kernel
        start is refused (``ERROR.not_loaded``) until the context is reloaded.
