@@ -68,9 +68,9 @@
       "+test=workload",
       "+test=stream_gaps +seed=1",
       "+test=back_to_back",
-      "+test=config_load",
-      "+test=bist",
-      "+test=reset_core",
+      "+test=config_load,load_end",
+      "+test=bist,sweep_end",
+      "+test=reset_core,reset_read",
       "+test=reset_apb",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=arith",
