@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stream_gaps +seed=1",
-      "+test=back_to_back",
+      "+test=back_to_back,uneven_rows",
       "+test=config_load,load_end",
       "+test=bist,sweep_end",
       "+test=reset_core,reset_read",
