@@ -241,7 +241,8 @@ module dentil_array_control #(
     end
   end
 
-  assign kernel_busy = state != IDLE;
+  // kernel_busy falls with the kernel_done pulse, on the edge that sets IRQ_STATUS.kernel_done
+  assign kernel_busy = state != IDLE || kernel_done;
   assign kernel_complete = state == STREAM;
 
 endmodule

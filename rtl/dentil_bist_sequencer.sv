@@ -23,7 +23,9 @@ module dentil_bist_sequencer
 
   // Step counts the cycles since the first pattern at this stage. The compare registers under
   // the tiles see a signature four cycles after the last capture edge, and we sample them with
-  // four more cycles of margin before bist_en falls.
+  // four more cycles of margin before bist_en falls. sweep_busy falls one edge after
+  // sweep_result, on the edge that the remap table, the fault registers and the loader's
+  // marks take the result.
   localparam int CAPTURE_END = BIST_WARMUP + BIST_LENGTH;
   localparam int SAMPLE_STEP = CAPTURE_END + 8;
   localparam int LAST_STEP = SAMPLE_STEP + 1;
@@ -61,10 +63,11 @@ module dentil_bist_sequencer
         end
         if (step == 9'(RESULT_STEP)) begin
           running      <= 1'b0;
-          sweep_busy   <= 1'b0;
           sweep_result <= 1'b1;
           sweep_done   <= 1'b1;
         end
+      end else if (sweep_result) begin
+        sweep_busy <= 1'b0;
       end
     end
   end

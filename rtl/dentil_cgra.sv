@@ -93,7 +93,7 @@ module dentil_cgra
   logic [5:0]  column_active;
   logic        untested;
   logic        fatal;
-  logic        remap_changed;
+  logic        remap_change;
 
   // stage 1 of the array plan and the sweep
   logic        plan_stall;
@@ -293,7 +293,7 @@ module dentil_cgra
     .load_address         (load_address),
     .load_count           (load_count),
     .retired              (retired),
-    .remap_changed        (remap_changed),
+    .remap_change         (remap_change),
     .config_write         (config_write),
     .config_write_address (config_write_address),
     .config_write_data    (config_write_data),
@@ -322,7 +322,7 @@ module dentil_cgra
     .column_active   (column_active),
     .untested        (untested),
     .fatal           (fatal),
-    .remap_changed   (remap_changed)
+    .remap_change    (remap_change)
   );
 
   dentil_bist_sequencer u_bist_sequencer (

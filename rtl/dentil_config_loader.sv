@@ -14,7 +14,7 @@ module dentil_config_loader
   input  logic [8:0]  load_address,
   input  logic [9:0]  load_count,
   input  logic [2:0]  retired,
-  input  logic        remap_changed,
+  input  logic        remap_change,
 
   input  logic        config_write,
   input  logic [8:0]  config_write_address,
@@ -71,6 +71,8 @@ module dentil_config_loader
   assign ram_write_data = config_write_data;
 
   // read sequence
+  // load_busy falls one edge after load_done rises, on the edge that sets the marks, so that
+  // no start or STATUS read sees the load ended with the old marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address <= '0;
@@ -93,9 +95,10 @@ module dentil_config_loader
       end else if (flushing) begin
         flush <= flush - 3'd1;
         if (flush == 3'd1) begin
-          load_busy <= 1'b0;
           load_done <= 1'b1;
         end
+      end else if (load_done) begin
+        load_busy <= 1'b0;
       end
     end
   end
@@ -150,7 +153,7 @@ module dentil_config_loader
         failed[word.context_index]  <= failed[word.context_index] || word_bad;
       end
 
-      if (remap_changed) begin
+      if (remap_change) begin
         context_loaded <= '0;
         context_error  <= '0;
       end else if (load_done) begin

@@ -13,7 +13,7 @@ module dentil_remap_table #(
   output logic [5:0]  column_active,
   output logic        untested,
   output logic        fatal,
-  output logic        remap_changed
+  output logic        remap_change
 );
 
   localparam logic [2:0] SPARE_COLUMN = 3'd5;
@@ -22,6 +22,7 @@ module dentil_remap_table #(
   logic       none_failed;
   logic       several_failed;
   logic [2:0] failed_column;
+  logic [2:0] retired_next;
 
   // failed columns of the new map
   always_comb begin
@@ -49,26 +50,26 @@ module dentil_remap_table #(
   end
 
   assign none_failed = column_failed == 6'b000000;
+  assign retired_next = none_failed ? SPARE_COLUMN : failed_column;
+
+  // The loader clears its marks on the edge that changes the retired column, which is also
+  // the edge that STATUS.sweep_busy falls on.
+  assign remap_change = sweep_result && !several_failed && retired_next != retired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fault_map     <= '0;
-      retired       <= SPARE_COLUMN;
-      untested      <= 1'b1;
-      fatal         <= 1'b0;
-      remap_changed <= 1'b0;
-    end else begin
-      remap_changed <= 1'b0;
-      if (sweep_result) begin
-        fault_map <= sweep_fault_map;
-        if (several_failed) begin
-          fatal <= 1'b1;
-        end else begin
-          fatal         <= 1'b0;
-          untested      <= 1'b0;
-          retired       <= none_failed ? SPARE_COLUMN : failed_column;
-          remap_changed <= (none_failed ? SPARE_COLUMN : failed_column) != retired;
-        end
+      fault_map <= '0;
+      retired   <= SPARE_COLUMN;
+      untested  <= 1'b1;
+      fatal     <= 1'b0;
+    end else if (sweep_result) begin
+      fault_map <= sweep_fault_map;
+      if (several_failed) begin
+        fatal <= 1'b1;
+      end else begin
+        fatal    <= 1'b0;
+        untested <= 1'b0;
+        retired  <= retired_next;
       end
     end
   end
