@@ -608,8 +608,8 @@ those of tb/README.rst), or says that none does.
      - low
      - Nothing said that the 24 bits change on one edge, or how that edge relates to
        ``STATUS.sweep_busy``.
-     - Both registers are written on the edge that sets ``IRQ_STATUS.sweep_done``, one edge
-       after ``sweep_busy`` falls.
+     - Both registers are written on the edge that sets ``IRQ_STATUS.sweep_done`` and lowers
+       ``sweep_busy``.
      - ``bist`` run: reads across the sweep with new failures in columns 0 and 5 at once, each
        all old or all new, and the update edge found by placed reads
    * - H6

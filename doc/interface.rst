@@ -368,6 +368,13 @@ bits   field            meaning
 15:12  ``failed``       bit c: context c received an error word in its last load
 ====== ================ ===================================================
 
+A busy bit falls on the edge that sets the operation's bit in ``IRQ_STATUS``,
+and the operation's changes to ``STATUS`` are made on that edge too (the marks
+of the contexts that a load reached, and a sweep's changes listed in `FAULT_MAP,
+FAULT_HISTORY and BIST_INJECT`_). A ``STATUS`` read with a busy bit at 0 shows
+the operation's results, and a start that the core performs in the same cycle is
+checked against them.
+
 COMMAND
 -------
 
@@ -432,9 +439,10 @@ above ``PE_ROWS`` read 0 in ``FAULT_MAP`` and ``FAULT_HISTORY``, since no sweep
 fails a PE that does not exist.
 
 A sweep writes all 24 bits of ``FAULT_MAP`` and ``FAULT_HISTORY`` on one ``clk``
-edge. That is the edge that sets ``IRQ_STATUS.sweep_done``, one edge after
-``STATUS.sweep_busy`` falls, so every read that follows a ``STATUS`` read with
-``sweep_busy`` at 0 shows the sweep.
+edge. That edge also sets ``IRQ_STATUS.sweep_done``, lowers ``STATUS.sweep_busy``
+and updates ``retired``, ``untested`` and ``fatal``, and if ``retired`` changes,
+it clears the loaded and failed marks of every context. A ``STATUS`` read with
+``sweep_busy`` at 0 therefore shows the sweep, and so does every read after it.
 
 Read together, the two registers tell what the last sweep alone can't. A bit set
 in ``FAULT_HISTORY`` with ``FAULT_MAP`` clear marks a PE that failed at least

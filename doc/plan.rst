@@ -477,11 +477,12 @@ edge register
 ==== ==============================================================
 
 A word whose SRAM read starts at edge e is in its context register after edge
-e+5. The load ends, and ``load_done`` is raised, one edge after the last context
-write. When the load ends, each context that received at least one word in it is
-marked *loaded*, and marked *failed* if any of its words was an error word. A
-change of the retired column clears both marks of all contexts, and so does
-``rst_n``.
+e+5. The loader raises ``load_done`` one edge after the last context write, and
+the load ends on the next edge. There ``STATUS.load_busy`` falls,
+``IRQ_STATUS.load_done`` is set, and each context that received at least one
+word in the load is marked *loaded*, and marked *failed* if any of its words was
+an error word. A change of the retired column clears both marks of all contexts
+on the edge that the remap table changes the column, and so does ``rst_n``.
 
 While a load runs, an APB write of a configuration word is refused (see
 "Dentil-CGRA interface", section "Where requests meet"), so the loader owns the
