@@ -175,15 +175,16 @@ endef
 
 # Timing read-back: each level's hand-off netlist with its parasitics and the hand-off constraints of
 # every grade, mode and corner, timed with the kit's own cell libraries as a chip team times the block.
-# Negative slack fails unless signoff/pending lists it.
+# Negative slack fails unless signoff/pending lists it for the grade's period, at that figure or better.
 define handoff_level_timing
-	for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
+	for pair in $(HANDOFF_GRADE_PERIODS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
+	    grade=$${pair%:*}; period=$${pair#*:}; \
 	    log=$(HANDOFF_TIMING)/$(1)_$${grade}_$${mode}_$${corner}.log; \
-	    LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode \
-	    HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) \
+	    LIB_SLOW=$(KIT_LIB_SLOW) LIB_FAST=$(KIT_LIB_FAST) HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$$grade HANDOFF_PERIOD=$$period \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_TILE_FOLDER=$(HANDOFF_TILE) \
 	    $(HANDOFF_STA) scripts/handoff_netlist.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(Warning|Error)" $$log && status=1; \
-	    grep -E " registers, |^FAIL|^pending|no row" $$log || { echo "$(1) $$grade $$mode $$corner: no result"; status=1; }; \
+	    grep -E " registers, |^FAIL|^pending|no row|worse than|^signoff/pending" $$log || { echo "$(1) $$grade $$mode $$corner: no result"; status=1; }; \
 	done; done; done;
 endef
 

@@ -8,6 +8,10 @@ set hops {0-2 1-3 2-4 3-5}
 
 if {![info exists ::env(FLAT_SUMMARY)] || $::env(FLAT_SUMMARY) ne "1"} {
     source [file join [file dirname [info script]] flat_design.tcl]
+    source [file join [file dirname [info script]] pending.tcl]
+    if {![info exists ::env(CLOCK_PERIOD)] || [catch {pending_period $::env(CLOCK_PERIOD)} period]} {
+        fail "CLOCK_PERIOD names no grade period"
+    }
     if {[info exists ::env(LIBRARY_RELEASE)] && $::env(LIBRARY_RELEASE) eq "kit"} {
         set corner kit_$corner
     } elseif {[info exists ::env(LIBRARY_RELEASE)] && $::env(LIBRARY_RELEASE) ne "signoff"} {
@@ -88,12 +92,13 @@ if {![info exists ::env(FLAT_SUMMARY)] || $::env(FLAT_SUMMARY) ne "1"} {
     }
 
     set output [open $checks_dir/flat/${mode}_${corner}.txt w]
+    puts $output [list period $period]
     puts $output [list notes $flat_notes]
     puts $output [list figures $figures]
     puts $output [list links $links]
     close $output
 
-    puts [format "flat timing %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner \
+    puts [format "flat timing %s %s at %s ns: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner $period \
         [dict get $figures setup_wns] [dict get $figures setup_tns] \
         [dict get $figures hold_wns] [dict get $figures hold_tns]]
     exit 0
@@ -109,8 +114,8 @@ if {![info exists ::env(CHECKS_DIR)] || $::env(CHECKS_DIR) eq ""} {
 }
 set checks_dir $::env(CHECKS_DIR)
 
-# Pending misses: a row name, then the figure and cause
-set pending {}
+# Pending misses: flat_CHECK_PERIOD and its narrower rows, each with its figure
+source [file join [file dirname [info script]] pending.tcl]
 set pending_file signoff/pending
 if {[info exists ::env(FLAT_PENDING)] && $::env(FLAT_PENDING) ne ""} {
     set pending_file $::env(FLAT_PENDING)
@@ -118,15 +123,10 @@ if {[info exists ::env(FLAT_PENDING)] && $::env(FLAT_PENDING) ne ""} {
 if {![file readable $pending_file]} {
     fail "missing $pending_file"
 }
-set input [open $pending_file]
-foreach line [split [read $input] \n] {
-    if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
-    if {![regexp {^(\S+)\s+(\S.*)$} $line -> row text]} {
-        fail "unparsed line of $pending_file: $line"
-    }
-    dict set pending $row $text
+if {[catch {pending_rows $pending_file} pending]} {
+    fail $pending
 }
-close $input
+set row_faults [pending_row_faults $pending {^flat_}]
 
 set results {}
 foreach mode $modes {
@@ -138,16 +138,21 @@ foreach mode $modes {
         set input [open $file]
         set content [read $input]
         close $input
-        if {[catch {dict size $content}] || ![dict exists $content notes] || ![dict exists $content figures]
-            || ![dict exists $content links]} {
+        if {[catch {dict size $content}] || ![dict exists $content period] || ![dict exists $content notes]
+            || ![dict exists $content figures] || ![dict exists $content links]} {
             fail "unparsed result $file"
+        }
+        if {![info exists period]} {
+            set period [dict get $content period]
+        } elseif {[dict get $content period] ne $period} {
+            fail "$file is timed at [dict get $content period] ns, the other sessions at $period ns"
         }
         dict set results $mode $corner $content
     }
 }
 
 set report {}
-lappend report "Flat setup and hold of dentil_cgra, the six tiles by their own netlists and parasitics"
+lappend report "Flat setup and hold of dentil_cgra at $period ns, the six tiles by their own netlists and parasitics"
 set first [dict get $results func slow]
 foreach note [dict get $first notes] {
     if {![string match constraints:* $note]} {
@@ -247,10 +252,14 @@ foreach pair [concat $pairs $hops] {
 lappend report ""
 
 # Misses
-# A miss is covered by the most specific pending row of flat_CHECK_MODE_CORNER, flat_CHECK_MODE,
-# flat_CHECK and flat_timing.
+# A miss is held to the most specific pending row of flat_CHECK_MODE_CORNER, flat_CHECK_MODE,
+# flat_CHECK and flat_timing, each keyed by the period (flat_setup_6.06), and fails if it is worse
+# than that row's figure.
 set open_misses 0
 set lines {}
+foreach fault $row_faults {
+    lappend lines "  $pending_file: $fault"
+}
 foreach mode $modes {
     foreach corner $corners {
         set figures [dict get $results $mode $corner figures]
@@ -259,40 +268,49 @@ foreach mode $modes {
             if {$wns >= 0} continue
             set covered ""
             foreach row [list flat_${check}_${mode}_${corner} flat_${check}_${mode} flat_${check} flat_timing] {
-                if {[dict exists $pending $row]} {
-                    set covered $row
+                if {[dict exists $pending ${row}_$period]} {
+                    set covered ${row}_$period
                     break
                 }
             }
-            if {$covered eq ""} {
-                incr open_misses
-                lappend lines [format "  %-5s %-6s %-8s %9.3f  not in %s" $check $mode $corner $wns $pending_file]
-            } else {
-                lappend lines [format "  %-5s %-6s %-8s %9.3f  pending as %s: %s" $check $mode $corner $wns \
-                    $covered [dict get $pending $covered]]
+            set verdict [expr {$covered eq "" ? "unlisted" : [pending_verdict $pending $covered $wns]}]
+            set line [format "  %-5s %-6s %-8s %9.3f" $check $mode $corner $wns]
+            switch $verdict {
+                listed {
+                    lappend lines "$line  pending as $covered: [dict get $pending $covered]"
+                }
+                worse {
+                    incr open_misses
+                    lappend lines "$line  worse than the [pending_figure [dict get $pending $covered]] ns of $covered"
+                }
+                unlisted {
+                    incr open_misses
+                    lappend lines "$line  no row for $period ns in $pending_file"
+                }
             }
         }
     }
 }
 if {[llength $lines]} {
-    lappend report "Negative slack"
+    lappend report "Negative slack and pending rows"
     set report [concat $report $lines]
 } else {
     lappend report "No negative slack in any mode or corner."
 }
 lappend report ""
 lappend report "Worst paths of each session: $checks_dir/flat/MODE_CORNER_paths.txt"
-set listed [expr {[llength $lines] - $open_misses}]
-if {$open_misses} {
-    lappend report "flat timing: FAIL ($open_misses misses not in $pending_file, $listed listed there)"
+set listed [expr {[llength $lines] - $open_misses - [llength $row_faults]}]
+if {$open_misses || [llength $row_faults]} {
+    lappend report [format "flat timing at %s ns: FAIL (%d misses not covered by %s, %d faulty rows, %d misses listed)" \
+        $period $open_misses $pending_file [llength $row_faults] $listed]
 } elseif {$listed} {
-    lappend report "flat timing: PASS with $listed misses listed in $pending_file"
+    lappend report "flat timing at $period ns: PASS with $listed misses listed in $pending_file"
 } else {
-    lappend report "flat timing: PASS"
+    lappend report "flat timing at $period ns: PASS"
 }
 
 set output [open $checks_dir/flat_timing.txt w]
 puts $output [join $report \n]
 close $output
 puts [join $report \n]
-exit [expr {$open_misses ? 1 : 0}]
+exit [expr {$open_misses || [llength $row_faults] ? 1 : 0}]

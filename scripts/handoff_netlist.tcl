@@ -51,24 +51,34 @@ if {$unannotated > 0 || [string trim $setup] ne "" || $registers == 0} {
     exit 1
 }
 
-# Negative slack fails unless the pending list names it (handoff_setup_tile, handoff_hold_top)
-set pending {}
-set file [open signoff/pending]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+\S} $line -> row]} { dict set pending $row 1 }
-}
-close $file
+# Negative slack fails unless the pending list holds its row for the grade's period, and is no
+# worse than the row's figure (handoff_setup_top_6.06)
+source [file join [file dirname [info script]] pending.tcl]
+set rows [pending_rows signoff/pending]
+set period [pending_period $::env(HANDOFF_PERIOD)]
 set short [dict get {dentil_tile tile dentil_cgra top} $level]
 set missed 0
+foreach fault [pending_row_faults $rows {^handoff_}] {
+    puts "signoff/pending: $fault"
+    incr missed
+}
 foreach check {setup hold} {
     set slack [dict get $slacks $check]
     if {$slack >= 0} continue
-    set row handoff_${check}_$short
-    if {[dict exists $pending $row]} {
-        puts [format "pending: %s %s %s %s %s slack %.3f ns is listed as %s" $level $grade $mode $corner $check $slack $row]
-    } else {
-        puts [format "%s %s %s %s: %s slack %.3f ns, and signoff/pending has no row %s" $level $grade $mode $corner $check $slack $row]
-        incr missed
+    set row handoff_${check}_${short}_$period
+    set where [format "%s %s %s %s at %s ns: %s slack %.3f ns" $level $grade $mode $corner $period $check $slack]
+    switch [pending_verdict $rows $row $slack] {
+        listed {
+            puts "pending: $where is listed as $row"
+        }
+        worse {
+            puts "$where, worse than the [pending_figure [dict get $rows $row]] ns of $row"
+            incr missed
+        }
+        unlisted {
+            puts "$where, and signoff/pending has no row $row"
+            incr missed
+        }
     }
 }
 if {$missed} {

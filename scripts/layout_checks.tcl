@@ -1,26 +1,12 @@
 # Checks of a routed level, shared by the tile's and the top's check stages
 
+source [file join [file dirname [info script]] pending.tcl]
+
 set ::layout_faults {}
 
 proc layout_fault {text} {
     lappend ::layout_faults $text
     puts "FAULT: $text"
-}
-
-# Rows of the pending list: name, then the reason
-proc pending_rows {path} {
-    set rows {}
-    set file [open $path]
-    foreach line [split [read $file] "\n"] {
-        if {[string trim $line] eq ""} continue
-        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
-            close $file
-            error "$path: unreadable row '$line'"
-        }
-        dict set rows $name $reason
-    }
-    close $file
-    return $rows
 }
 
 # Timing gaps: unconstrained endpoints, unclocked registers, ports without budgets, loops
@@ -147,25 +133,46 @@ proc check_rules {report} {
     }
 }
 
-# Negative slack fails unless the pending list holds the level's row for it
-# The kit's cell library release has rows of its own (setup_tile_kit).
+# Negative slack fails unless the pending list holds the row of its check, level and grade period,
+# and the slack is no worse than the row's figure (setup_top_6.06, setup_top_kit_6.06 for the kit's
+# cell library release).
 proc check_slack {level pending scenes} {
     set rows [pending_rows $pending]
     set release [expr {[info exists ::env(LIBRARY_RELEASE)] ? $::env(LIBRARY_RELEASE) : "signoff"}]
     if {$release ni {signoff kit}} {
         error "LIBRARY_RELEASE is signoff or kit, not $release"
     }
+    # The constraints would fall back to 6.06 ns, so a run without the period could be held to
+    # the wrong grade's rows.
+    if {![info exists ::env(CLOCK_PERIOD)] || [catch {pending_period $::env(CLOCK_PERIOD)} period]} {
+        layout_fault "CLOCK_PERIOD names no grade period, so no pending row can be chosen"
+        return
+    }
+    foreach fault [pending_row_faults $rows "^(setup|hold)_${level}(_|\$)"] {
+        layout_fault "$pending: $fault"
+    }
     foreach scene $scenes {
         foreach {kind delay} {setup max hold min} {
             set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
-            if {$slack eq ""} continue
-            puts "worst $kind slack [format %.3f $slack] ns at $scene with the $release libraries"
+            if {$slack eq ""} {
+                layout_fault "no timed $kind path at $scene"
+                continue
+            }
+            set where "at $scene with the $release libraries at $period ns"
+            puts "worst $kind slack [format %.3f $slack] ns $where"
             if {$slack >= 0} continue
-            set row [expr {$release eq "kit" ? "${kind}_${level}_kit" : "${kind}_$level"}]
-            if {[dict exists $rows $row]} {
-                puts "pending: $kind slack [format %.3f $slack] ns at $scene ($release libraries) is listed as $row"
-            } else {
-                layout_fault "$kind slack [format %.3f $slack] ns at $scene with the $release libraries, and signoff/pending has no row $row"
+            set row [expr {$release eq "kit" ? "${kind}_${level}_kit_$period" : "${kind}_${level}_$period"}]
+            switch [pending_verdict $rows $row $slack] {
+                listed {
+                    puts "pending: $kind slack [format %.3f $slack] ns $where is listed as $row"
+                }
+                worse {
+                    layout_fault "$kind slack [format %.3f $slack] ns $where is worse than the\
+                        [pending_figure [dict get $rows $row]] ns of $row in $pending"
+                }
+                unlisted {
+                    layout_fault "$kind slack [format %.3f $slack] ns $where, and $pending has no row $row"
+                }
             }
         }
     }

@@ -71,7 +71,10 @@ with the kit's libraries) on the read captures of one input buffer SRAM, whose r
 room for its lead, and on three stream inputs, with hold met and every mode met at 6.45 ns (top
 attempt 6). On that layout the clock report gives 2.506 ns of insertion and 0.384 ns of skew at the
 slow corner, and the top's cells fill 62.8% of its free rows (clean build of commit `3a38dd6`,
-runs/speed_grade_165.rst). The misses stand in signoff/pending. Release 1.5 has not been signed off, handed off or
+runs/speed_grade_165.rst). The misses stand in signoff/pending, where each timing row is keyed by
+the clock period and begins with the worst slack it allows (`setup_top_6.06  -0.160 ns`). Our
+layout checks, flat timing and the hand-off read-back fail on a slack that is worse or unlisted,
+and no row is keyed 6.45, so any negative slack at 6.45 ns fails. Release 1.5 has not been signed off, handed off or
 antenna-checked; the 165 MHz budget and its review are in doc/plan.rst (165 MHz budget) and
 doc/design_review.rst (Review of the 165 MHz budget).
 
@@ -129,7 +132,7 @@ Listed with their figures in [signoff/pending](signoff/pending), none of them a 
 release 1.4:
 
 - The 165 MHz grade: the top misses 6.06 ns by 0.160 ns (0.188 ns with the kit's libraries) in
-  our layout checks and flat timing (`setup_top`, `setup_top_kit`, `flat_setup`;
+  our layout checks and flat timing (`setup_top_6.06`, `setup_top_kit_6.06`, `flat_setup_6.06`;
   runs/speed_grade_165.rst). Release 1.5's sign-off, hand-off and antenna runs have not been made.
 - 120 of the top's 288 pins (the stream ports and four scan outputs) stand elsewhere on their
   edges than in release 1.4, since the floorplan places pins from the freshly synthesized netlist;
@@ -242,7 +245,7 @@ and runs our own
 checks of the routed levels (`make layout-checks`): each level's layout check in every mode, with
 sign-off's copies of the cell libraries and with the kit's own release (timing
 gaps, constraints that match nothing, macros, supplies, unrouted nets, router violations, and negative
-slack that `signoff/pending` does not list), the slice-site check of the routed tile, the scan shift
+slack beyond what `signoff/pending` lists for the run's clock period), the slice-site check of the routed tile, the scan shift
 through every chain of the routed netlists, the clock measurement, flat timing with both library
 releases and the top's
 utilization of its free rows (`make utilization-check`). Last come the
