@@ -39,7 +39,8 @@ $(EQUIV_DIR)/top/pass: $(TOP_FINAL).v $(TOP_FINAL_SYNTH) $(TILE_LIB) designs/$(T
 # 1.4's RTL as the reference, which git fetches from the release commit. Registers pair one to one by name.
 # Mapped netlists would not do: synthesis stores a register that resets to 1 as the complement, and the
 # checker pairs a complement only where every clear is plain, which the top's test-mode reset bypass is not.
-# At the top the tiles are black boxes compared at their pins, as are the SRAMs.
+# At the top the tiles are black boxes compared at their pins, as are the SRAMs. The top's RTL carries
+# release 1.5's repairs, so make test compares the tile alone; rtl-equiv-top shows where the top differs.
 RTL_EQUIV_DIR     = $(BUILD)/rtl_equiv
 RTL_EQUIV_RELEASE = 3306c13
 RTL_EQUIV_SYNTH   = SYNTH_THREADS=$(EQUIV_THREADS) $(SYNTH_RUN) tools/synth_gates.tcl
@@ -47,7 +48,7 @@ RTL_EQUIV_JOB     = $(EQUIV_JOB) --reference $(RTL_EQUIV_RELEASE) --paired --gen
 
 .PHONY: rtl-equiv rtl-equiv-tile rtl-equiv-top
 
-rtl-equiv: rtl-equiv-tile rtl-equiv-top
+rtl-equiv: rtl-equiv-tile
 rtl-equiv-tile: $(RTL_EQUIV_DIR)/tile/pass
 rtl-equiv-top: $(RTL_EQUIV_DIR)/top/pass
 
