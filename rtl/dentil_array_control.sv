@@ -29,6 +29,7 @@ module dentil_array_control #(
   input  logic        input_beat,
   input  logic        input_end,
   input  logic [3:0]  output_room,
+  input  logic        output_overrun,
   input  logic        output_drained,
 
   // unit starts and events
@@ -148,6 +149,7 @@ module dentil_array_control #(
   assign buffered_less_one = buffered_kept - 10'd1;
   assign buffered_less_two = buffered_kept - 10'd2;
 
+  // After an output overrun the array runs on and the collectors keep nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall       <= 1'b1;
@@ -158,7 +160,7 @@ module dentil_array_control #(
       input_claim <= '0;
     end else begin
       stall       <= !go;
-      collect_go  <= go;
+      collect_go  <= go && !output_overrun;
       feed_read   <= read;
       feed_load   <= go || prime;
       feed_kind   <= kind;

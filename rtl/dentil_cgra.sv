@@ -132,6 +132,7 @@ module dentil_cgra
   logic [7:0]  out_read_address;
   logic [31:0] out_read_data [4];
   logic [3:0]  output_room;
+  logic        output_overrun;
   logic        output_drained;
 
   // configuration SRAMs
@@ -264,6 +265,7 @@ module dentil_cgra
     .input_beat      (input_beat),
     .input_end       (input_end),
     .output_room     (output_room),
+    .output_overrun  (output_overrun),
     .output_drained  (output_drained),
     .kernel_start    (kernel_start),
     .load_start      (load_start),
@@ -419,6 +421,7 @@ module dentil_cgra
     .m_axis_tready   (m_axis_tready),
     .m_axis_tlast    (m_axis_tlast),
     .output_room     (output_room),
+    .output_overrun  (output_overrun),
     .output_drained  (output_drained)
   );
 

@@ -22,6 +22,7 @@ module dentil_stream_out (
   output logic        m_axis_tlast,
 
   output logic [3:0]  output_room,
+  output logic        output_overrun,
   output logic        output_drained
 );
 
@@ -38,6 +39,8 @@ module dentil_stream_out (
   logic        word_ready;
   logic        word_single;
   logic        word_final;
+  logic [3:0]  row_room;
+  logic        overrun_next;
   logic        checks_fresh;
   logic        ready_checked;
   logic        single_checked;
@@ -69,6 +72,7 @@ module dentil_stream_out (
                                                              : occupancy[row] >= 10'd3);
     assign row_single[row] = row_mask[row] && occupancy[row] == 10'd1;
     assign row_final[row] = row_mask[row] && occupancy[row] <= 10'd2;
+    assign row_room[row] = !row_mask[row] || occupancy[row] <= 10'(BUFFER_SAMPLES - ROOM_MARGIN);
   end
 
   assign word_ready = (|row_mask) && (&row_ready);
@@ -184,14 +188,19 @@ module dentil_stream_out (
   end
 
   // room and end of stream for array control
+  // A masked row without room while another can't complete a word would stall the array for
+  // good, because only array cycles can fill the short row. The kernel then keeps no further
+  // results, and every row reports room so that the array runs to the end of the kernel.
+  assign overrun_next = !kernel_start && (output_overrun || (!(&row_room) && !word_ready));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_room    <= '0;
+      output_overrun <= 1'b0;
       output_drained <= 1'b0;
     end else begin
-      for (int row = 0; row < 4; row++) begin
-        output_room[row] <= !row_mask[row] || occupancy[row] <= 10'(BUFFER_SAMPLES - ROOM_MARGIN);
-      end
+      output_room    <= row_room | {4{overrun_next}};
+      output_overrun <= overrun_next;
       output_drained <= complete_checked && checks_fresh && !ready_checked && flight_valid == 3'b000
                         && queue_count == 4'd0 && !m_axis_tvalid;
     end
