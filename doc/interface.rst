@@ -484,7 +484,7 @@ an untested array with an unloaded context sets bits 1 and 3.
 bit    ``IRQ_STATUS``     set when
 ====== ================== ====================================================
 0      ``kernel_done``    the kernel's last beat is accepted, or the kernel
-                          completes without results
+                          completes without a beat
 1      ``load_done``      the last word of a load has reached its context
 2      ``sweep_done``     a sweep has updated the fault map and remap table
 3      ``error``          an event sets an ``ERROR`` bit, whether or not the
@@ -498,7 +498,7 @@ while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. That term is registered in the
 core and passed through a ``pclk`` synchronizer, so ``apb_irq`` follows an
 ``IRQ_STATUS`` change one ``clk`` edge and two or three ``pclk`` edges late.
 ``kernel_done`` is set on the third ``clk`` edge after the edge that accepts the
-kernel's last beat, or after completion for a kernel without results.
+kernel's last beat, or after completion for a kernel without beats.
 
 Transfers
 =========
@@ -547,6 +547,12 @@ or resource, the outcome is one of those below.
        sealed by end of input, and the writer writes only words the reader has
        finished with. An assertion in the buffer wrapper checks this in each
        simulation.
+   * - selected rows that produce different numbers of results, on the
+       output buffers
+     - Stream out sends as many beats as the shortest row fills and drops the
+       rest, within the bound that "Dentil-CGRA plan", Buffers, gives. A kernel
+       beyond it completes too, and sends the beats of the results that every
+       row had filled when its output overran.
    * - ``KERNEL_START`` while a sweep runs, ``BIST_START`` while a kernel or load
        runs
      - Refused, ``ERROR.busy`` set, the running operation goes on.

@@ -362,6 +362,17 @@ one as a single beat. Software must make the selected rows produce the same
 number of results. If they differ, stream out sends as many beats as the shortest
 row fills and drops the rest.
 
+The buffers keep that outcome while the selected rows never differ by more than
+503 results. A row that runs further ahead can lose its room (see `Stall`_) while
+another row still holds fewer than three unread samples, and since only array
+cycles can fill that row, the array would stall for good. Stream out marks this
+as an output overrun, which lasts until the next kernel start. Array control then
+runs the rest of the kernel without waiting for room and keeps no result of a
+later array cycle, and stream out sends as many beats as the shortest row had
+filled by then, with ``m_axis_tlast`` on the last, and drops the rest. The kernel
+completes and raises ``kernel_done`` as usual. For example, a kernel whose row 0
+passes every sample east while row 1 gives nothing sends no beat.
+
 Kernel
 ======
 
@@ -447,7 +458,8 @@ no margin beyond one word. The output side needs seven: a result planned at
 stage 1 shows in the collector's write pointer five edges later, stream out
 registers the level one edge after that, and array control decides one edge
 later again, so up to seven planned results can be missing from the level it
-sees. The array is also stalled while no kernel runs.
+sees. The array is also stalled while no kernel runs. After an output overrun
+(see `Buffers`_) stream out reports room in every row.
 
 With these rules results stay bit-exact under any pattern of gaps on
 ``s_axis_tvalid`` and any backpressure on ``m_axis_tready``.
