@@ -371,7 +371,9 @@ runs the rest of the kernel without waiting for room and keeps no result of a
 later array cycle, and stream out sends as many beats as the shortest row had
 filled by then, with ``m_axis_tlast`` on the last, and drops the rest. The kernel
 completes and raises ``kernel_done`` as usual. For example, a kernel whose row 0
-passes every sample east while row 1 gives nothing sends no beat.
+passes every sample east while row 1 gives nothing sends no beat. The overrun is
+seen only once stream out has read up to the short row, so with backpressure on
+``m_axis_tready`` it can fall a few results later.
 
 Kernel
 ======

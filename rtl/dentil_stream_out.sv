@@ -191,6 +191,8 @@ module dentil_stream_out (
   // A masked row without room while another can't complete a word would stall the array for
   // good, because only array cycles can fill the short row. The kernel then keeps no further
   // results, and every row reports room so that the array runs to the end of the kernel.
+  // The mark holds until the next start, because collecting again after dropped array
+  // cycles would pair results of different indices.
   assign overrun_next = !kernel_start
                      && (output_overrun || (checks_fresh && !ready_checked && !(&output_room)));
 
