@@ -887,6 +887,13 @@ held address, data, write ``pclk`` ``clk`` stable while the request is high
 read data                 ``clk`` ``pclk`` stable while the acknowledge is high
 ========================= ================ ========================================
 
+The core marks a request as served in a flop without reset, which falls only after the
+synchronized request has been seen low, and raises the acknowledge, which ``rst_n`` clears, one
+edge after the access. The held read data and error flag have no reset and load only on an
+access. A reset that reaches these flops in any order therefore never starts a request twice or
+changes the held data, and an access on an edge that the reset may already have reached is
+never acknowledged.
+
 A crossing, or an asynchronous input, must settle within one core period (6.45 ns).
 
 Test

@@ -72,6 +72,7 @@ module dentil_core_regs (
   localparam logic [9:0] ADDRESS_FAULT_HISTORY    = 10'h010;
 
   logic        request_sync;
+  logic        served;
   logic        access;
   logic        write_access;
   logic [9:0]  word_address;
@@ -101,7 +102,7 @@ module dentil_core_regs (
 
   // The held address and data are stable while the request is high, so one access is
   // executed on the first cycle that the synchronized request is seen.
-  assign access = request_sync && !acknowledge;
+  assign access = request_sync && !served;
   assign write_access = access && hold_write;
   assign word_address = hold_address;
   assign mapped = word_address <= ADDRESS_FAULT_HISTORY;
@@ -131,17 +132,33 @@ module dentil_core_regs (
   end
 
   // handshake
+  // The served flag has no reset and falls only after the synchronized request, which rst_n
+  // clears, has been seen low. A reset that reaches the flops in any order therefore never
+  // starts a request twice. The acknowledge is cleared by rst_n and rises one edge after the
+  // access, so an access taken on an edge that rst_n may already have reached is never
+  // acknowledged.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      served <= 1'b1;
+    end else if (!request_sync) begin
+      served <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acknowledge    <= 1'b0;
-      read_data_hold <= '0;
-      error_hold     <= 1'b0;
-    end else if (access) begin
-      acknowledge    <= 1'b1;
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= served && request_sync;
+    end
+  end
+
+  // Held read data and error have no reset and change only with an access, so they stay put
+  // until the APB side has taken them, also across rst_n.
+  always_ff @(posedge clk) begin
+    if (access) begin
       read_data_hold <= hold_write ? 32'h0000_0000 : read_value;
       error_hold     <= !mapped || config_refused;
-    end else if (!request_sync) begin
-      acknowledge    <= 1'b0;
     end
   end
 
