@@ -597,6 +597,20 @@ has no asynchronous reset. An asynchronous ``rst_n`` therefore never moves an SR
 pin between clock edges, and the configuration SRAMs keep their contents across
 ``rst_n``.
 
+The reset reaches each flop at some time within one core period, so a
+configuration write must also survive a clear that arrives in parts. The address
+and data pins of ``dentil_sram_1p`` load on every edge, and the write address and
+data that feed them, and the loader's choice between read and write address,
+have no reset. The write request that the core raises passes one more flop in
+the loader, which ``rst_n`` clears, before it reaches the enables, and every
+enable can only be lowered by a clear. If the reset arrives around the edge on
+which the core takes a ``CONFIG_DATA_HIGH`` write, that flop is already held clear
+on the next edge, and a write taken with partly cleared values is dropped. A
+later reset can only drop the write, whose address and data it cannot reach. A
+write cut by ``rst_n`` therefore leaves its word old or new, and no other word
+changes. The software write reaches the SRAM on the third edge after the core
+takes it.
+
 ========================== ==========================================================
 reset                      effect
 ========================== ==========================================================

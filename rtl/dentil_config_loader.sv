@@ -41,6 +41,8 @@ module dentil_config_loader
   logic [8:0]  read_address;
   logic [9:0]  remaining;
   logic        reading;
+  logic        read_select;
+  logic        write_request;
   logic [2:0]  flush;
   logic        flushing;
 
@@ -56,18 +58,35 @@ module dentil_config_loader
   assign reading = remaining != 10'd0;
   assign flushing = flush != 3'd0;
 
+  // Software writes pass one more flop that rst_n clears. A reset that arrives around the edge
+  // on which the core takes a write holds this flop clear by the next edge, which drops a write
+  // taken with partly cleared values. A later reset can only drop the write, since its address
+  // and data have no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+    end else begin
+      write_request <= config_write;
+    end
+  end
+
+  // address select, without reset and 0 throughout any write
+  always_ff @(posedge clk) begin
+    read_select <= load_start || reading;
+  end
+
   // SRAM requests: the loader owns the pins while it reads
   always_comb begin
     ram_request = '0;
     if (reading) begin
       ram_request[read_address[8]] = 1'b1;
-    end else if (config_write) begin
+    end else if (write_request) begin
       ram_request[config_write_address[8]] = 1'b1;
     end
   end
 
-  assign ram_write = !reading;
-  assign ram_address = reading ? read_address[7:0] : config_write_address[7:0];
+  assign ram_write = write_request;
+  assign ram_address = read_select ? read_address[7:0] : config_write_address[7:0];
   assign ram_write_data = config_write_data;
 
   // read sequence

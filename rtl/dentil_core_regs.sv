@@ -78,6 +78,7 @@ module dentil_core_regs (
   logic [9:0]  word_address;
   logic        mapped;
   logic        config_refused;
+  logic        config_store;
 
   logic [8:0]  config_address;
   logic [31:0] config_data_low;
@@ -107,6 +108,7 @@ module dentil_core_regs (
   assign word_address = hold_address;
   assign mapped = word_address <= ADDRESS_FAULT_HISTORY;
   assign config_refused = write_access && word_address == ADDRESS_CONFIG_DATA_HIGH && load_busy;
+  assign config_store = write_access && word_address == ADDRESS_CONFIG_DATA_HIGH && !load_busy;
 
   // read multiplexer
   always_comb begin
@@ -187,8 +189,6 @@ module dentil_core_regs (
       bist_inject          <= '0;
       irq_enable           <= '0;
       config_write         <= 1'b0;
-      config_write_address <= '0;
-      config_write_data    <= '0;
     end else begin
       command_valid <= 1'b0;
       config_write  <= 1'b0;
@@ -210,10 +210,8 @@ module dentil_core_regs (
           ADDRESS_CONFIG_DATA_LOW: config_data_low <= hold_write_data;
           ADDRESS_CONFIG_DATA_HIGH: begin
             if (!load_busy) begin
-              config_write         <= 1'b1;
-              config_write_address <= config_address;
-              config_write_data    <= {hold_write_data, config_data_low};
-              config_address       <= config_address + 9'd1;
+              config_write   <= 1'b1;
+              config_address <= config_address + 9'd1;
             end
           end
           ADDRESS_BIST_INJECT:    bist_inject <= hold_write_data[23:0];
@@ -222,6 +220,16 @@ module dentil_core_regs (
           end
         endcase
       end
+    end
+  end
+
+  // SRAM write word
+  // No reset, so that rst_n can never change the address or data of a write on its way to the
+  // SRAM pins.
+  always_ff @(posedge clk) begin
+    if (config_store) begin
+      config_write_address <= config_address;
+      config_write_data    <= {hold_write_data, config_data_low};
     end
   end
 

@@ -23,15 +23,10 @@ module dentil_sram_1p (
     read_pin   <= request && !write;
   end
 
+  // Address and data load on every edge, so the requests drive the enables alone.
   always_ff @(posedge clk) begin
-    if (request) begin
-      address_pin <= address;
-    end
-  end
-
-  // The write data only changes with a software write, so it needs no enable.
-  always_ff @(posedge clk) begin
-    data_pin <= write_data;
+    address_pin <= address;
+    data_pin    <= write_data;
   end
 
   // read capture, straight from the pins
