@@ -73,6 +73,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
+include tools/config_write.mk
 include flow/handoff.mk
 include mk/antenna.mk
 
@@ -167,7 +168,7 @@ outline-pins-check: $(HANDOFF_TILE)/$(TILE).lef $(HANDOFF_TOP)/$(TOP).lef script
 # Our own checks of the routed levels, the top's utilization of its free rows among them
 layout-checks: check-tile check-top slice-check scan-shift-tile scan-shift flat-checks utilization-check
 
-test: tools-check model-test cases-check rtl-equiv bench coverage mutants fault-test four-state flow layout-checks \
+test: tools-check model-test cases-check rtl-equiv bench coverage mutants fault-test four-state config-write-check flow layout-checks \
       outline-pins-check equiv early floorplan-check other-outline
 
 # The top's sign-off feed points and tile power for this outline, from the routed top and the tile's

@@ -140,6 +140,10 @@ release 1.4:
   `make outline-pins-check`). The flow must place every top pin from the release 1.4 table.
 - The design review of the 165 MHz budget (G1 to G8) has findings that no run covers yet, among
   them the reading of the skew cap with OCV (G3) and the SRAM lead's size (G2).
+- A configuration SRAM write cut by `rst_n` can store a torn word, at its address or another:
+  `make config-write-check` fails 16 of 112 placements across a CONFIG_DATA_HIGH write, each in
+  the period before the pin registers capture it, and 96 of 224 across a load, its whole read
+  phase, because registers that `rst_n` clears feed the SRAM pin registers in the same cycle.
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
@@ -239,7 +243,10 @@ The test command is
 which `.ci/run` calls after installing what it uses. It runs the model's self-test, checks that the
 generated golden signature and test vectors equal what their generators write, runs
 `signoff run --only lock,design,bench` at both levels, sign-off's coverage group and the mutants at
-both levels, the stuck-fault test and the four-state reset runs. It then builds both levels at full
+both levels, the stuck-fault test, the four-state reset runs and the configuration write check
+(`make config-write-check`, tests/config_write/), which places `rst_n` across configuration SRAM
+writes and loads on the top's synthesized netlist with reset flops that clear anywhere within one
+core period. It then builds both levels at full
 size through detailed routing and the ECO stage, with their GDS and the tile's views (`make flow`),
 and runs our own
 checks of the routed levels (`make layout-checks`): each level's layout check in every mode, with
