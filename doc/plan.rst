@@ -1754,9 +1754,10 @@ each configuration SRAM's captures about 0.1 ns after it. Leading the SRAM's clo
 than delaying the captures, since the SRAM's inputs have nanoseconds to spare for setup and gain the
 same 0.25 ns for hold, so fewer delay cells are needed in front of them (see SRAM hold). The clock
 report's check of a capture's spread against its SRAM (0.3 ns) must then count from the planned
-offset. The flow leads only the read port's clock (``B_CLK`` of the two-port SRAMs), by one buffer
-level of the tree, which gives 0.16 to 0.19 ns at the slow corner rather than 0.25 ns; the write
-ports and the configuration SRAMs keep a leaf beside their captures' leaves.
+offset, 0.25 ns for a buffer and 0.1 ns for a configuration SRAM. The flow leads the read port's
+clock (``B_CLK`` of the two-port SRAMs and the one port of each configuration SRAM) by one buffer
+level of the tree, which gives 0.16 to 0.19 ns at the slow corner rather than 0.25 ns, and the
+write ports of the buffers keep a leaf beside their captures' leaves.
 
 Crossings
 ---------

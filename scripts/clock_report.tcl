@@ -14,9 +14,9 @@ set limits {
     sram_capture 0.3
 }
 
-# Planned lead of an SRAM's read clock over its read captures (doc/plan.rst, 165 MHz budget), from
-# which a capture's spread is counted
-set sram_lead 0.25
+# Planned lead of an SRAM's read clock over its read captures (doc/plan.rst, SRAM read capture),
+# from which a capture's spread is counted: 0.25 ns for a buffer, 0.1 ns for a configuration SRAM
+set sram_lead {2P 0.25 1P 0.1}
 foreach {name value} $limits {
     set variable CLOCK_LIMIT_[string toupper $name]
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
@@ -195,15 +195,17 @@ lappend report ""
 
 # SRAMs and their read capture registers
 # The capture registers are found by tracing the read data pins forward to register data pins.
-lappend report "Read captures are counted from the planned lead of the SRAM's read clock, $sram_lead ns."
+lappend report "Read captures are counted from the planned lead of the SRAM's read clock, [dict get $sram_lead 2P] ns for a buffer and [dict get $sram_lead 1P] ns for a configuration SRAM."
 lappend report [format "%-28s %-6s %9s %8s %9s %9s %9s" sram clock arrival capture low high spread]
 foreach instance [lsort [lmap cell [get_cells -hier -filter "is_memory==1"] {get_full_name $cell}]] {
     set cell [get_cells $instance]
     set master [get_property $cell ref_name]
     if {[string match *_2P_* $master]} {
         set port B
+        set lead [dict get $sram_lead 2P]
     } elseif {[string match *_1P_* $master]} {
         set port A
+        set lead [dict get $sram_lead 1P]
     } else {
         fail "unknown memory $master at $instance"
     }
@@ -236,7 +238,7 @@ foreach instance [lsort [lmap cell [get_cells -hier -filter "is_memory==1"] {get
     set offsets [dict values $capture]
     set low [tcl::mathfunc::min {*}$offsets]
     set high [tcl::mathfunc::max {*}$offsets]
-    set worst [expr {max(abs($low - $sram_lead), abs($high - $sram_lead))}]
+    set worst [expr {max(abs($low - $lead), abs($high - $lead))}]
     lappend report [format "%-28s %-6s %9.3f %8d %9.3f %9.3f %9.3f" $instance ${port}_CLK $sram_arrival \
         [dict size $capture] $low $high $worst]
     judge "$instance read capture spread" $worst [dict get $limits sram_capture]
