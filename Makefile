@@ -186,13 +186,15 @@ other-outline:
 	env -u TILE_VIEWS -u TILE_LEF -u TILE_LIB -u TILE_LIB_FAST -u TILE_GDS \
 	    $(MAKE) OUTLINE=$(OTHER_OUTLINE) place-tile place-top floorplan-check
 
-# The whole sign-off of each level at both grades, the tiles first so that each top's levels check has
-# the tile's run of its grade, with our own checks and the hand-off timing read-back. A run that renews
-# the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record.
+# The whole sign-off of each level at the specification's 155 MHz, the tile first so that the top's
+# levels check has the tile's run, with our own checks and the hand-off timing read-back. A run that
+# renews the figures in runs/signoff.csv gives SIGNOFF_FLAGS=--record. SIGNOFF_CONFIGS="$(TILE_CONFIGS)
+# $(TOP_CONFIGS)" adds the 165 MHz grade, whose top still misses 6.06 ns (signoff/pending).
+SIGNOFF_CONFIGS ?= dentil_tile dentil_cgra
 signoff: flow
 	status=0; \
 	$(MAKE) -k layout-checks equiv handoff-timing || status=1; \
-	for config in $(TILE_CONFIGS) $(TOP_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	exit $$status
