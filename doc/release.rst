@@ -382,106 +382,129 @@ DRC runs the kit's deck with its extra rules. The stricter antenna deck was run 
 layout after the release, with no marker at either level (runs/antenna_strict.rst). Detailed lists are in the
 integration notes (What was not checked) and each run record.
 
-Figures of releases 1.0 and 1.1
--------------------------------
+Figures of releases 1.0 to 1.2
+------------------------------
 
-The README status table gives releases 1.2 to 1.4. These are the columns of the two older
+The README status table gives releases 1.3 to 1.5. These are the columns of the three older
 releases that it no longer holds, as each release run measured them (runs/release_1_0.rst,
-runs/release_1_1.rst).
+runs/release_1_1.rst, runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 24 14 20 21 21
 
    * - target (specification)
      - limit
      - release 1.0
      - release 1.1
+     - release 1.2
    * - core clock, setup at the slow corner with OCV
      - 6.45 ns, WNS >= 0
      - tile +0.109 ns, top +0.186 ns; flat +0.113 ns
      - tile +0.009 ns, top +0.167 ns; flat +0.117 ns
+     - tile +0.047 ns, top +0.180 ns; flat +0.039 ns
    * - setup with the kit's cell libraries (0.1.4), slow corner
      - WNS >= 0
      - ..
      - tile -0.043 ns (hand-off read-back)
+     - tile -0.179 ns, top +0.158 ns; flat -0.179 ns (missed)
    * - hold, every corner
      - >= 0
      - tile +0.055 ns, top +0.060 ns; flat +0.063 ns; links +0.77 ns or more
      - tile +0.071 ns, top +0.004 ns; flat +0.010 ns; links +0.68 ns or more
+     - tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more
    * - APB clock
      - 20 ns
+     - met in every mode
      - met in every mode
      - met in every mode
    * - insertion delay, block pin to any flop or SRAM
      - 5.1 ns
      - 2.37 ns slow, 1.01 ns fast
      - 2.88 ns slow, 1.23 ns fast
+     - 2.50 ns slow, 1.08 ns fast
    * - skew across the block
      - 0.7 ns
      - 0.27 ns slow, 0.13 ns fast
      - 0.43 ns slow, 0.15 ns fast
+     - 0.37 ns slow, 0.14 ns fast
    * - tile tree, skew inside a tile
      - 1.8 ns, 0.2 ns
      - 1.46 ns, 0.13 ns (slow)
      - 1.46 ns, 0.15 ns (slow)
+     - 1.65 ns, 0.16 ns (slow)
    * - block pin to tile pins, adjacent tile pins
      - 2.8 ns, 0.15 ns
      - 0.81 ns, 0.04 ns (slow)
      - 1.27 ns, 0.11 ns (slow)
+     - 0.70 ns, 0.06 ns (slow)
    * - SRAM read capture against its SRAM's clock
      - 0.3 ns
      - 0.09 ns (slow)
      - 0.08 ns (slow)
+     - 0.13 ns (slow)
    * - port budgets (stream in 2.9, stream out 2.6, APB 9 ns)
      - as stated
+     - sign-off passes at both levels
      - sign-off passes at both levels
      - sign-off passes at both levels
    * - throughput
      - 20 MACs a cycle
      - 20.00
      - 20.00
+     - 20.00
    * - scripted registers after routing
      - within two rows of their sites, in slice and bit order
+     - all 1,008 at 0 rows
      - all 1,008 at 0 rows
      - all 1,008 at 0 rows
    * - utilization
      - tile 68%, top 62%
      - tile 68.4%; top 37% of its free rows (open)
      - tile 69.1%; top 59.1% of its free rows (open)
+     - tile 68.3%; top 62.6% of its free rows
    * - die area (outline goal of the locked limits)
      - tile 538,000 um2, top 5,270,000 um2
      - tile 537,701 um2; top 5,545,539 um2 (missed)
      - tile 537,585 um2; top 5,127,806 um2
+     - tile 537,788 um2; top 5,090,880 um2
    * - channels between tiles
      - at most 25 um
+     - 20.16 um
      - 20.16 um
      - 20.16 um
    * - routing layers
      - tile Metal1-4, top Metal1-5
      - as set; router and sign-off DRC clean
      - as set; router and sign-off DRC clean
+     - as set; router and sign-off DRC clean
    * - static IR drop
      - 3% per rail (1% tile, 2% top)
      - tile 0.04%, top 0.42%
      - tile 0.07%, top 0.41%
+     - tile 0.09%, top 0.42%
    * - antennas on the merged GDS, nets across tile and SRAM edges included
      - kit's ratio of 200 (220 accepted on the stricter deck)
+     - no marker at the tile or the top
      - no marker at the tile or the top
      - no marker at the tile or the top
    * - outline cap
      - 7 mm2
      - 5.55 mm2
      - 5.13 mm2
+     - 5.09 mm2
    * - coverage
      - 90% of lines and branches
+     - 100% and 100% at both levels
      - 100% and 100% at both levels
      - 100% and 100% at both levels
    * - mutants caught
      - 85% of all, 70% in control logic
      - tile 100% and 100%, top 100% and 95%
      - tile 100% and 100%, top 100% and 95%
+     - tile 100% and 100%, top 100% and 95%
    * - cells
      - tile 17,000, top 25,000, block 127,000
      - 19,167, 8,973, 123,975 (open)
      - 19,167, 8,935, 123,937 (open)
+     - 19,167, 8,870, 123,872 (open)

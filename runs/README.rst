@@ -121,6 +121,7 @@ speed_grade_165, top 4                    top       ECO         -0.853 ns  -9.29
 speed_grade_165, top 6                    top       ECO         -0.188 ns  -3.59 ns   +0.054 f   ..        0      ..        cf52174
 speed_grade_165, top 7                    top       glob. rte   -1.855 gr  -24.7 gr   ..         ..        ..     ..        cf52174
 speed_grade_165, top 8                    top       ECO         -0.176 ns  -3.29 ns   +0.014 f   ..        0      ..        ..
+repairs_1_5                               top       ECO         -0.114 ns  -1.38 ns   +0.042 f   ..        0      408,260   a66373a
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -171,6 +172,8 @@ reading with the kit's libraries, the global route's estimate ("gr") where a run
 synthesis estimate for the restructured RTL, and in top 1's DRC column the violations of its first
 detailed route. A commit names the flow that the run used, with its tile rebuilt from release 1.4's
 RTL.
+The repairs_1_5 row is the ECO stage's own reading at 6.06 ns with the kit's libraries of the top
+laid out with the repaired RTL (runs/repairs_1_5.rst); at 6.45 ns it meets in every mode.
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

@@ -20,21 +20,26 @@ the block is in [doc/integration.rst](doc/integration.rst).
 
 The RTL was frozen at commit `07dee3e` (the SRAM wrapper's two-port assertion moved onto the
 requests). From there on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. One change has been made since: the FAULT_HISTORY register (commit `09f5160`),
-for the change request of the interface's section "FAULT_MAP, FAULT_HISTORY and BIST_INJECT". It
-stands in `rtl/` and as one patch, [eco/fault_history.patch](eco/fault_history.patch), which make
-reverses on a copy to rebuild release 1.3's RTL, the base of the ECO.
+named in its commit. Two changes have been made since. Release 1.4 added the FAULT_HISTORY register
+(commit `09f5160`) for the change request of the interface's section "FAULT_MAP, FAULT_HISTORY and
+BIST_INJECT", placed and routed as an ECO on release 1.3's routed top. Release 1.5 repairs four
+faults of the top, each shown first by a bench run or check of its own: a register read cut by
+`rst_n` that ended normally with data 0, starts checked against a load or sweep that was still
+ending, a configuration write cut by `rst_n` that could store a torn word, and a kernel that hung
+when its selected rows filled very different numbers of results (runs/repairs_1_5.rst). The ECO's
+patch ([eco/fault_history.patch](eco/fault_history.patch)) and stages (`TOP_ECO = 1`,
+`make patch-top`, `make change-top`) stay in the tree outside the build and CI; they run at
+commit `3306c13`, since release 1.5's RTL no longer reverses to release 1.3's.
 
 Three outlines are built by the same scripts, and `make OUTLINE=1.0`, `1.1` or `1.2` selects one.
 Each has its own build folder (`build/outline-1.0/` and `build/outline-1.1/` for the older ones),
 sign-off names (`dentil_tile-1.0`, `dentil_cgra-1.5` and so on, set by `RELEASE`) and pictures
-(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2 to 1.4 share outline 1.2, and
-main now builds the release 1.5 work on it: both levels laid out afresh at 6.06 ns for a 165 MHz
-grade, the top synthesized from `rtl/` with FAULT_HISTORY and no ECO (`TOP_ECO = 0`), and the same
-layout checked at 6.45 ns (155 MHz). The period is a setting of the constraints (`CLOCK_PERIOD`,
-`constraints/dentil_grade.sdc`). Since release 1.5 the stream-out output register takes its load
-choice in a kept two-way select (`rtl/dentil_output_select.sv`), with the same registers and next
-values; `make rtl-equiv` proves each level's RTL equal to release 1.4's.
+(`doc/images/outline-1.0/`, `doc/images/outline-1.1/`). Releases 1.2 to 1.5 share outline 1.2.
+Release 1.5 lays both levels out afresh from `rtl/` (`TOP_ECO = 0`) at 6.06 ns, the period of a
+165 MHz grade, and signs them off at the specification's 6.45 ns. The period is a setting of the
+constraints (`CLOCK_PERIOD`, `constraints/dentil_grade.sdc`). The stream-out output register takes
+its load choice in a kept two-way select (`rtl/dentil_output_select.sv`), and `make rtl-equiv`
+proves the tile's RTL equal to release 1.4's; the top's differs by the repairs.
 
 | release | outline | tile | top | commit | record |
 |---|---|---|---|---|---|
@@ -43,12 +48,13 @@ values; `make rtl-equiv` proves each level's RTL equal to release 1.4's.
 | 1.2 | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
 | 1.3 | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
 | 1.4 | as 1.3, with FAULT_HISTORY as an ECO on 1.3's routed top | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3306c13` | runs/release_1_4.rst |
-| 1.5 (main, not released) | as 1.4, both levels laid out at 6.06 ns (165 MHz) and checked at 6.45 ns | 748.80 x 718.20 um | 6,352.80 x 801.36 um | .. | runs/speed_grade_165.rst |
+| 1.5 | as 1.4, with the top's repairs; both levels laid out at 6.06 ns and signed off at 6.45 ns | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `RELEASE_COMMIT` | runs/release_1_5.rst |
 
-Release 1.4 is the release. Its tile is release 1.3's, rebuilt unchanged. Its top is release 1.3's
-routed top with the FAULT_HISTORY change placed and routed as an ECO: every cell of 1.3's top keeps
-its place, and the clock tree keeps its cells and sinks, with 24 new flops on 3 new leaf buffers
-(runs/functional_eco.rst, runs/release_1_4.rst). Release 1.3 kept 1.2's RTL, constraints, outline
+Release 1.5 is the release. Its tile has release 1.4's RTL, synthesized for speed and laid out at
+6.06 ns; its top has the repaired RTL and is laid out afresh around that tile, on release 1.4's
+outline, with 120 of its 288 pins elsewhere on their edges (see Open). Release 1.4's top was release
+1.3's routed top with the FAULT_HISTORY change placed and routed as an ECO (runs/functional_eco.rst,
+runs/release_1_4.rst). Release 1.3 kept 1.2's RTL, constraints, outline
 and synthesis settings, and its flow repairs both levels with the kit's own cell libraries (0.1.4)
 beside sign-off's copies (0.1.3). Since release 1.2 the flow keeps the tile's scan port buffers,
 adds antenna diodes to the top and routes the top's clock trunks on the upper layers, so a rebuilt
@@ -57,68 +63,63 @@ release is rebuilt by checking out that commit.
 
 Each release is one `make signoff` run on a clean checkout with `build/` empty, then `make handoff`
 and `make handoff-check` on it ([doc/release.rst](doc/release.rst)). A release is rebuilt from its
-own commit (`git checkout 3306c13` for release 1.4, then `make signoff`); main's `make signoff`
-builds the 1.5 work and signs it off at both grades (`dentil_tile_165`, `dentil_cgra_165`,
-`dentil_tile`, `dentil_cgra`).
+own commit (`git checkout 3306c13` for release 1.4, then `make signoff`). Main's `make signoff`
+signs both levels off at 155 MHz (`dentil_tile`, `dentil_cgra`);
+`make signoff SIGNOFF_CONFIGS="dentil_tile_165 dentil_tile dentil_cgra_165 dentil_cgra"` adds the
+165 MHz grade.
 
-### Release 1.5 work (165 MHz)
+### The 165 MHz grade
 
-The tile closes at 6.06 ns on both cell library releases with release 1.4's RTL: +0.031 ns setup
-with the kit's libraries, +0.035 ns with sign-off's, hold +0.032 ns (the ECO stage's reading,
-runs/speed_grade_165.rst, tile 1b); sign-off's own slack group gave +0.034 ns and +0.021 ns on the
-first such tile. The top does not close yet: its best layout reads -0.160 ns at 6.06 ns (-0.188 ns
-with the kit's libraries) on the read captures of one input buffer SRAM, whose read clock found no
-room for its lead, and on three stream inputs, with hold met and every mode met at 6.45 ns (top
-attempt 6). On that layout the clock report gives 2.506 ns of insertion and 0.384 ns of skew at the
-slow corner, and the top's cells fill 62.8% of its free rows (clean build of commit `3a38dd6`,
-runs/speed_grade_165.rst). The misses stand in signoff/pending, where each timing row is keyed by
-the clock period and begins with the worst slack it allows (`setup_top_6.06  -0.160 ns`). Our
-layout checks, flat timing and the hand-off read-back fail on a slack that is worse or unlisted,
-and no row is keyed 6.45, so any negative slack at 6.45 ns fails. Release 1.5 has not been signed off, handed off or
-antenna-checked; the 165 MHz budget and its review are in doc/plan.rst (165 MHz budget) and
-doc/design_review.rst (Review of the 165 MHz budget).
+The 165 MHz grade is deferred. Both levels are laid out at its period, 6.06 ns: the tile closes
+there on both cell library releases (+0.035 ns setup with sign-off's libraries, +0.031 ns with the
+kit's, hold +0.032 ns), and the top reads -0.066 ns (-0.114 ns with the kit's libraries) on 18
+endpoints, the staged core reset into `u_tile_5`, a configuration word bit, the held APB address and
+15 SRAM read captures (runs/repairs_1_5.rst). The misses stand in signoff/pending, where each timing
+row is keyed by the clock period and begins with the worst slack it allows
+(`setup_top_6.06  -0.066 ns`). Our layout checks, flat timing and the hand-off read-back fail on a
+slack that is worse or unlisted, and no row is keyed 6.45, so any negative slack at 6.45 ns fails.
+The grade's budget and its review are in doc/plan.rst (165 MHz budget) and doc/design_review.rst
+(Review of the 165 MHz budget), and its earlier attempts in runs/speed_grade_165.rst.
 
 ## Status
 
-Release 1.4 gives `SIGNOFF PASS dentil_tile-1.4` and `SIGNOFF PASS dentil_cgra-1.4` with the locked
-limits, the die-area goals of both levels included, and the top's sign-off configuration holds the
-`[frozen]` table: against release 1.3's routed top as main rebuilds it, ports, pins, pin order,
-outline and placement are unchanged, and the clock tree gains only the 24 FAULT_HISTORY flops and
-their 3 leaf buffers; 244 cells were added and none removed, resized or moved
-(runs/release_1_4.rst). Its top's cells fill 62.7% of its free rows (`make utilization-check`).
-Our layout checks and flat timing time both levels with sign-off's copies of the cell libraries
-(0.1.3) and with the kit's own (0.1.4), the hand-off read-back times the hand-off views with the
-kit's, and every one reads setup and hold of at least zero. Release 1.3 passed sign-off at both
-levels on both library releases, release 1.2 passed but missed setup by 0.179 ns on the kit's
-libraries; the columns of releases 1.0 and 1.1 are in [doc/release.rst](doc/release.rst) (Figures
-of releases 1.0 and 1.1). Every figure below is from the release runs unless the last column names
-another run; the 1.4 figures come from the build of commit `3306c13`, the 1.3 figures from that of
-`38fc7dd`.
+Release 1.5 gives `SIGNOFF PASS dentil_tile-1.5` and `SIGNOFF PASS dentil_cgra-1.5` with the locked
+155 MHz limits, the die-area goals of both levels included (runs/release_1_5.rst). At 6.45 ns our
+layout checks, flat timing and the hand-off read-back time both levels with sign-off's copies of
+the cell libraries (0.1.3) and with the kit's own (0.1.4), and every one reads setup and hold of at
+least zero. Two of the specification's targets are missed and listed in signoff/pending: the top's
+cells fill 61.0% of its free rows against 62%, and its pins are not all where release 1.4 put them
+(see Open). Release 1.4 passed sign-off at both levels, its top as an ECO held to release 1.3's
+routed top by the `[frozen]` table, release 1.3 passed on both library releases, and release 1.2
+passed but missed setup by 0.179 ns on the kit's libraries. The columns of releases 1.0 to 1.2 are
+in [doc/release.rst](doc/release.rst). Every figure below is from the release runs unless the last
+column names another run; the 1.5 figures come from the build of commit `RELEASE_COMMIT`, the 1.4
+figures from that of `3306c13`, the 1.3 figures from that of `38fc7dd`.
 
-| target (specification) | limit | release 1.2 | release 1.3 | release 1.4 | run |
+| target (specification) | limit | release 1.3 | release 1.4 | release 1.5 | run |
 |---|---|---|---|---|---|
-| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.047 ns, top +0.180 ns; flat +0.039 ns | tile +0.065 ns, top +0.156 ns; flat +0.193 ns | tile +0.065 ns, top +0.154 ns; flat +0.123 ns | release runs, `make flat-timing` |
-| setup with the kit's cell libraries (0.1.4), slow corner | WNS >= 0 | tile -0.179 ns, top +0.158 ns; flat -0.179 ns (missed) | tile +0.013 ns, top +0.118 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.120 ns | tile +0.013 ns, top +0.046 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.046 ns | `make check-tile`, `make check-top`, `make flat-timing`, `make handoff-timing` |
-| hold, every corner | >= 0 | tile +0.070 ns, top +0.046 ns; flat +0.046 ns; links +0.69 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries); links +0.70 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries) | release runs, `make flat-timing` |
+| core clock, setup at the slow corner with OCV | 6.45 ns, WNS >= 0 | tile +0.065 ns, top +0.156 ns; flat +0.193 ns | tile +0.065 ns, top +0.154 ns; flat +0.123 ns | tile +0.077 ns, top +0.348 ns; flat +0.322 ns | release runs, `make flat-timing` |
+| setup with the kit's cell libraries (0.1.4), slow corner | WNS >= 0 | tile +0.013 ns, top +0.118 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.120 ns | tile +0.013 ns, top +0.046 ns; flat +0.013 ns; hand-off read-back tile +0.013 ns, top +0.046 ns | tile +0.053 ns, top +0.276 ns; flat +0.243 ns; hand-off read-back tile +0.054 ns, top +0.278 ns | `make check-tile`, `make check-top`, `make flat-timing`, `make handoff-timing` |
+| hold, every corner | >= 0 | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries); links +0.70 ns or more | tile +0.071 ns, top +0.061 ns; flat +0.064 ns (+0.054 ns with the kit's libraries) | tile +0.034 ns, top +0.062 ns; flat +0.063 ns (+0.050 ns with the kit's libraries) | release runs, `make flat-timing` |
 | APB clock | 20 ns | met in every mode | met in every mode | met in every mode | release runs (sign-off slack group) |
-| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.50 ns slow, 1.08 ns fast | 2.58 ns slow, 1.17 ns fast | 2.70 ns slow, 1.22 ns fast | `make clock-report` |
-| skew across the block | 0.7 ns | 0.37 ns slow, 0.14 ns fast | 0.33 ns slow, 0.19 ns fast | 0.45 ns slow, 0.24 ns fast | `make clock-report` |
-| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.65 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | `make clock-report` |
-| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.70 ns, 0.06 ns (slow) | 0.86 ns, 0.09 ns (slow) | 0.86 ns, 0.09 ns (slow) | `make clock-report` |
-| SRAM read capture against its SRAM's clock | 0.3 ns | 0.13 ns (slow) | 0.14 ns (slow) | 0.14 ns (slow) | `make clock-report` |
+| insertion delay, block pin to any flop or SRAM | 5.1 ns | 2.58 ns slow, 1.17 ns fast | 2.70 ns slow, 1.22 ns fast | 2.74 ns slow, 1.17 ns fast | `make clock-report` |
+| skew across the block | 0.7 ns | 0.33 ns slow, 0.19 ns fast | 0.45 ns slow, 0.24 ns fast | 0.44 ns slow, 0.18 ns fast | `make clock-report` |
+| tile tree, skew inside a tile | 1.8 ns, 0.2 ns | 1.66 ns, 0.16 ns (slow) | 1.66 ns, 0.16 ns (slow) | 1.57 ns, 0.17 ns (slow) | `make clock-report` |
+| block pin to tile pins, adjacent tile pins | 2.8 ns, 0.15 ns | 0.86 ns, 0.09 ns (slow) | 0.86 ns, 0.09 ns (slow) | 1.05 ns, 0.11 ns (slow) | `make clock-report` |
+| SRAM read capture against its SRAM's clock | 0.3 ns | 0.14 ns (slow) | 0.14 ns (slow) | 0.18 ns (slow), counted from the planned lead | `make clock-report` |
 | port budgets (stream in 2.9, stream out 2.6, APB 9 ns) | as stated | sign-off passes at both levels | sign-off passes at both levels | sign-off passes at both levels | release runs |
 | throughput | 20 MACs a cycle | 20.00 | 20.00 | 20.00 | release runs (`bench_macs_per_cycle`) |
 | scripted registers after routing | within two rows of their sites, in slice and bit order | all 1,008 at 0 rows | all 1,008 at 0 rows | all 1,008 at 0 rows | `make slice-check` |
-| utilization | tile 68%, top 62% | tile 68.3%; top 62.6% of its free rows | tile 68.4%; top 62.1% of its free rows | tile 68.4%; top 62.7% of its free rows | release runs, `make utilization-check` |
+| utilization | tile 68%, top 62% | tile 68.4%; top 62.1% of its free rows | tile 68.4%; top 62.7% of its free rows | tile 70.1%; top 61.0% of its free rows (missed) | release runs, `make utilization-check` |
 | die area (outline goal of the locked limits) | tile 538,000 um2, top 5,270,000 um2 | tile 537,788 um2; top 5,090,880 um2 | tile 537,788 um2; top 5,090,880 um2 | tile 537,788 um2; top 5,090,880 um2 | release runs (sign-off goals) |
 | channels between tiles | at most 25 um | 20.16 um | 20.16 um | 20.16 um | `make floorplan-check` |
 | routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.09%, top 0.42% | tile 0.09%, top 0.41% | tile 0.09%, top 0.41% | release runs, runs/top_ir.rst |
-| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.09%, top 0.41% | tile 0.09%, top 0.41% | tile 0.13%, top 0.42% | release runs, runs/top_ir.rst |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | ANTENNA_15 | `make antenna-strict`, runs/antenna_strict.rst |
 | outline cap | 7 mm2 | 5.09 mm2 | 5.09 mm2 | 5.09 mm2 | doc/plan.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
-| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 100% | release runs |
-| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,870, 123,872 (open) | 19,167, 8,873, 123,875 (open) | 19,167, 9,068, 124,070 (open) | release runs (size group) |
+| mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 100% | tile 100% and 100%, top 100% and 100% | release runs |
+| cells | tile 17,000, top 25,000, block 127,000 | 19,167, 8,873, 123,875 (open) | 19,167, 9,068, 124,070 (open) | 18,749, 9,085, 121,579 (open) | release runs (size group) |
 
 The stricter antenna deck stands in where sign-off's antenna check cannot see: sign-off does not
 follow a net across a tile's or an SRAM's edge, so `make antenna-strict` runs the kit's antenna
@@ -129,21 +130,21 @@ the release builds of commits `85d0d4a` (1.1), `273143d` (1.2), `38fc7dd` (1.3) 
 ## Open
 
 Listed with their figures in [signoff/pending](signoff/pending), none of them a sign-off check of
-release 1.4:
+release 1.5:
 
-- The 165 MHz grade: the top misses 6.06 ns by 0.160 ns (0.188 ns with the kit's libraries) in
-  our layout checks and flat timing (`setup_top_6.06`, `setup_top_kit_6.06`, `flat_setup_6.06`;
-  runs/speed_grade_165.rst). Release 1.5's sign-off, hand-off and antenna runs have not been made.
+- The top's cells fill 61.0% of its free rows against the specification's 62%
+  (`utilization_top_1.2`). The repairs add about 480 um2; the drop from 62.8% comes from the timing
+  buffers of global placement, which the repaired netlist sizes smaller (runs/repairs_1_5.rst,
+  Utilization). The outline is the frozen one, and no cells are added to fill it.
 - 120 of the top's 288 pins (the stream ports and four scan outputs) stand elsewhere on their
   edges than in release 1.4, since the floorplan places pins from the freshly synthesized netlist;
   the outline, the layers and the tile's pins are release 1.4's (`outline_pins_dentil_cgra`,
   `make outline-pins-check`). The flow must place every top pin from the release 1.4 table.
+- The 165 MHz grade: the top misses 6.06 ns by 0.066 ns (0.114 ns with the kit's libraries) in
+  our layout checks, 0.147 ns in flat timing and 0.112 ns in the hand-off read-back
+  (`setup_top_6.06`, `setup_top_kit_6.06`, `flat_setup_6.06`, `handoff_setup_top_6.06`).
 - The design review of the 165 MHz budget (G1 to G8) has findings that no run covers yet, among
   them the reading of the skew cap with OCV (G3) and the SRAM lead's size (G2).
-- A configuration SRAM write cut by `rst_n` can store a torn word, at its address or another:
-  `make config-write-check` fails 16 of 112 placements across a CONFIG_DATA_HIGH write, each in
-  the period before the pin registers capture it, and 96 of 224 across a load, its whole read
-  phase, because registers that `rst_n` clears feed the SRAM pin registers in the same cycle.
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
 - The top's equivalence proof leaves the whole scan output port out; the scan shift simulation
   covers it.
@@ -156,6 +157,11 @@ release 1.4:
 Not run: the design review's case H7 of failures in sweeps 1 and 3 of three, and every
 `PE_ROWS` other than 4 (H6); doc/design_review.rst, Review of the FAULT_HISTORY change.
 
+Closed in release 1.5 (runs/repairs_1_5.rst, runs/release_1_5.rst): a register read cut by `rst_n`
+that ended normally with data 0 (`reset_read`), starts and STATUS reads on the edge after a load or
+sweep ended (`load_end`, `sweep_end`), configuration writes cut by `rst_n` (`make
+config-write-check`), kernels whose selected rows fill very different numbers of results
+(`uneven_rows`), and layout checks that let a miss at 6.45 ns pass under a 165 MHz row.
 Closed in release 1.4 (runs/release_1_4.rst, runs/functional_eco.rst): the FAULT_HISTORY register,
 in the RTL, the model and the bench (its directed tests, the random register traffic, and a port
 level test that catches `column_active` held at 1 in a retired column's strip stage, the mutant that
@@ -174,9 +180,22 @@ Weak points that no check fails on, listed so they are not lost:
   repair's 0.05 ns margin by 0.004 ns, and cost 0.94 ns of its setup at the slow corner
   (+0.031 ns left). The signature outputs carry 1.3 to 1.5 ns of delay cells between the register
   and the output buffer. Neither shares its cells with another capture (`make delay-cells-report`).
-- The top's ECO at 6.06 ns reads worst after its first round (-3.0 ns) and wins it back over the
-  next rounds; the cause, hold repair padding paths whose wires it has just removed, is inferred
-  and not traced.
+- The top's ECO stage at 6.06 ns reads worst after its first round (-0.723 ns with the kit's
+  libraries in release 1.5, -3.0 ns in the attempts before it) and wins it back over the next
+  rounds; the cause, hold repair padding paths whose wires it has just removed, is inferred and not
+  traced.
+- The repairs' parts that only a reset arriving between clock edges can show (the acknowledge's
+  reset, the configuration write request's reset) are invisible to the zero-delay bench, so a
+  mutant there would survive. `make config-write-check` covers the configuration SRAM path on the
+  synthesized top at 6.45 ns with every reset-cleared flop unknown for one period; a slower reset
+  tree, the routed netlist and the stream buffers are not covered, and a write whose enable is
+  unknown but whose address and data are the expected word is accepted.
+- The loader's read address keeps its reset, so a path from a reset-cleared register into the
+  configuration SRAM's address pin remains during a load; a read changes no word.
+- A core register transfer takes about one `pclk` cycle more since the read repair (6.9 against
+  6.0 cycles a transfer in the `registers` run).
+- Beyond the 503-result bound between selected rows, the point of the output overrun, and with it
+  the number of beats, can move by a result with backpressure on `m_axis_tready`.
 - The restructured PE datapath (prefix adders, a Booth multiplier) stands in the history
   (commits `ce9c025` to `f544968`) and was never laid out; two mutants survived it.
 
@@ -194,10 +213,8 @@ Weak points that no check fails on, listed so they are not lost:
   multiplier holds +0.036 ns). It is what in-place sizing and buffering give on the balanced
   synthesis: asked for more, the ECO ended at -0.002 ns (runs/tile_kit_libraries.rst). Synthesis
   for speed gave the multiplier +0.176 ns (attempt C), but its top was not carried through.
-- The top's utilization stands 0.7 points over 62% (0.1 points in release 1.3, before the ECO's
-  244 cells), and the cells are mostly repair buffers that follow the layout, so a change that takes
-  buffers out of the top can bring it under 62% again. `make utilization-check` runs in CI and
-  fails then.
+- The top's utilization rests on repair buffers that follow the layout: one buffering pass of
+  global placement swings it by about 1.35 points between two states (runs/repairs_1_5.rst).
 - The top's routability is sensitive to the tile's views: of two tiles whose views differ by a few
   hundredths of a nanosecond on most arcs, one gave a top that routed in 8 passes and the other a
   top that did not route. With the clock trunks kept off Metal1 and Metal2 both routed, but the
@@ -261,14 +278,14 @@ floorplan check, and outline 1.1 is placed at both levels and held to its floorp
 (`make other-outline`). On the build machine the whole run took 45 to 55 minutes with `JOBS=4`
 or 6 beside other runs.
 
-At outline 1.2 the top's flow ends with the FAULT_HISTORY ECO: `make patch-top` writes the
-gate-level patch and its list (`build/top/change/patch_summary.txt`), `make change-top` applies it
-to the routed base (`11_change`), and the final stage writes `12_final`, which the checks, the
-GDS, the hand-off and sign-off read.
+Release 1.4's top was the FAULT_HISTORY ECO on release 1.3's routed top (`TOP_ECO = 1`):
+`make patch-top` wrote the gate-level patch, `make change-top` applied it to the routed base and the
+final stage wrote `12_final`. Those stages run at commit `3306c13`; main's flow ends with `10_final`,
+which the checks, the GDS, the hand-off and sign-off read.
 
 `make signoff` rebuilds both levels and runs every check, the hand-off timing read-back with the
-kit's cell libraries (`make handoff-timing`) and then the whole sign-off of the tile and of the top,
-in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make patch-top`, `make change-top`, `make final-tile`, `make gds-top`, `make image-tile`,
+kit's cell libraries (`make handoff-timing`) and then the whole sign-off of the tile and of the top
+at 155 MHz, in that order (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Other targets: `make eco-tile`, `make eco-top`, `make patch-top`, `make change-top`, `make final-tile`, `make gds-top`, `make image-tile`,
 `make image-routed-top`, `make check-tile`, `make check-top`, `make clock-report`, `make flat-timing`.
 `make tile-path-classes` lists the tile's setup paths under 0.2 ns by class, with both library
 releases (runs/tile_kit_libraries.rst).
@@ -287,10 +304,10 @@ routed databases, without running sign-off again, and `make handoff-check` reads
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| eco/ | the FAULT_HISTORY change as one patch, and release 1.3's RTL checksums that its reversal must give |
+| eco/ | the FAULT_HISTORY change as one patch, and release 1.3's RTL checksums that its reversal must give (release 1.4's ECO, run at commit `3306c13`) |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the generators of the golden signature and vectors |
-| tests/ | test vectors written by the model, the stuck-fault test and the scan shift test |
+| tests/ | test vectors written by the model, the stuck-fault test, the scan shift test and the configuration write check |
 | constraints/ | SDC by level and mode, and the tile's layout SDC |
 | flow/ | the layout stages of each level |
 | scripts/ | checks of our own, the GDS merge, the abstract clip and the layout picture |
