@@ -215,6 +215,6 @@ HANDOFF_RUN ?= make handoff and make clock-report on the routed build of commit 
 
 .PHONY: integration-tables
 integration-tables: $(HANDOFF_TOP_FILES) clock-report
-	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF_TOP) \
+	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF_TOP) --grade 155 \
 	    --clock-report $(CHECKS_DIR)/clock_slow.txt $(CHECKS_DIR)/clock_fast.txt --run "$(HANDOFF_RUN)" \
 	    --output doc/generated

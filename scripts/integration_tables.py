@@ -196,7 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="the block's hand-off folder")
     parser.add_argument("--top", default="dentil_cgra")
-    parser.add_argument("--grade", default="165", help="speed grade whose constraints give the port tables")
+    parser.add_argument("--grade", default="155", help="speed grade whose constraints give the port tables")
     parser.add_argument("--clock-report", nargs=2, metavar=("SLOW", "FAST"), required=True)
     parser.add_argument("--run", required=True, help="the run that made the views, as the notes name it")
     parser.add_argument("--output", required=True, help="folder of the generated includes")
