@@ -2,6 +2,102 @@
 Dentil-CGRA releases
 ====================
 
+Release 1.5
+===========
+
+Release 1.5 repairs four faults of the top's RTL, each shown first by a bench run or check of its
+own (runs/repairs_1_5.rst). Both levels are laid out afresh from ``rtl/`` at 6.06 ns, the period of
+the deferred 165 MHz grade, and signed off at the specification's 6.45 ns (155 MHz). The tile's RTL
+is release 1.4's, now synthesized for speed. The top carries no ECO (``TOP_ECO`` = 0), and its flow
+ends with ``10_final``. The release comes from one ``make signoff SIGNOFF_FLAGS=--record`` run on a
+clean checkout of commit ``RELEASE_COMMIT`` with ``build/`` empty, followed on that build by
+``make handoff``, ``make handoff-check`` and ``make integration-tables`` (runs/release_1_5.rst). It
+is the default, and release 1.4 is rebuilt from commit ``3306c13``.
+
+The repairs, as the interface sees them:
+
+* A core register read cut by ``rst_n`` ends with ``apb_pslverr`` and read data 0, where it could
+  end normally with data 0. The held read data and error load only on an access, and the
+  acknowledge rises one edge after them, so a core register transfer takes about one ``pclk``
+  cycle longer.
+* ``STATUS.load_busy``, ``sweep_busy`` and ``kernel_busy`` fall on the edge that sets the
+  operation's bit in ``IRQ_STATUS``, together with the state they guard (the loaded marks, the
+  remap table and FAULT_MAP), so a start or a ``STATUS`` read right after a busy bit falls sees the
+  finished operation. ``sweep_busy`` falls one edge later than in 1.4.
+* A configuration write cut by ``rst_n`` stores its word whole, at its own address, or not at all.
+  The SRAM's write enable comes from a register one cycle after the write, so the word reaches the
+  SRAM one ``clk`` edge later than in 1.4.
+* A kernel whose selected rows fill very different numbers of results no longer hangs. Beyond a
+  lag of 503 results between selected rows, stream out marks an output overrun, sends the beats
+  that every selected row had filled and drops the rest, and the kernel completes with
+  ``kernel_done`` (plan, Buffers).
+
+For the chip, the outline, pin layers, supplies, port budgets and register map are those of 1.4. The
+pin placer put 113 of the top's 288 pins elsewhere on their edges: 50 ``s_axis_tdata`` pins, 57
+``m_axis_tdata`` pins, ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out[24]``,
+``scan_out[26]`` and ``scan_out[27]``, each within 21.84 um of its 1.4 position and each bus within
+its 1.4 span. ``make outline-pins-check`` compares the views with 1.4's tables in ``views/`` and
+lists these pins as ``outline_pins_dentil_cgra``. The tile's pins equal 1.4's. The top's own scan
+chains are 399 to 596 flops long, and the chains hold 17,811 flops in all (integration notes, Scan
+chains). At the slow corner ``clk`` reaches the block's registers with 2.74 ns of insertion and
+0.44 ns of skew (2.70 ns and 0.45 ns in 1.4).
+
+Sign-off
+--------
+
+The release run renews runs/signoff.csv and ends with::
+
+    SIGNOFF PASS dentil_tile-1.5: RELEASE_COUNTS_TILE
+    SIGNOFF PASS dentil_cgra-1.5: RELEASE_COUNTS_TOP
+
+================================== ==================== ==================== ==========
+figure                             ``dentil_tile-1.5``  ``dentil_cgra-1.5``  limit
+================================== ==================== ==================== ==========
+verdict                            PASS                 PASS                 every group
+setup slack, slow corner           +0.077 ns            +0.348 ns            >= 0
+hold slack, fast corner            +0.034 ns            +0.062 ns            >= 0
+insertion and skew, slow           ..                   2.74 ns, 0.44 ns     5.1, 0.7
+static IR drop                     0.13%                0.42%                1%, 2%
+utilization                        70.1% of the core    61.0% of the free    68%, 62%
+                                                        rows
+power, typical corner              25.20 mW             186.1 mW (block)     ..
+================================== ==================== ==================== ==========
+
+The tile's worst setup path is the ``bist_signature[6]`` output port, and the top's a
+configuration word bit into column 5's strip stage. With the kit's libraries our layout checks read
+the tile at +0.053 ns and the top at +0.276 ns of setup, and +0.032 ns and +0.050 ns of hold at the
+fast corner. Flat timing reads +0.243 ns of setup, on the staged core reset into ``u_tile_5``, and
++0.050 ns of hold, and the hand-off read-back gives +0.054 ns for the tile and +0.278 ns for the top.
+Every tile-to-tile link holds by +0.57 ns or more (+0.52 ns with the kit's libraries).
+
+Listed misses
+-------------
+
+================== ================================== ============================================
+item               best figure                        cause
+================== ================================== ============================================
+top utilization    61.0% of the free rows against     The global placement's timing buffers come
+                   62% (``utilization_top_1.2``)      out smaller for the repaired netlist
+                                                      (runs/repairs_1_5.rst, Utilization). The
+                                                      outline is frozen, and no cells are added
+                                                      to fill it.
+top pins           113 of 288 elsewhere on their      The pin placer works from the netlist, which
+                   edges than in 1.4                  1.5 synthesizes afresh.
+                   (``outline_pins_dentil_cgra``)
+165 MHz grade      at 6.06 ns the top's setup         The grade is deferred. Every mode meets
+                   -0.066 ns (-0.114 ns with the      6.45 ns (runs/repairs_1_5.rst).
+                   kit's libraries), flat timing
+                   -0.147 ns, hand-off read-back
+                   -0.112 ns (the ``*_6.06`` rows)
+tile cells         18,749 against the planned 17,000  As in 1.0.
+top cells          9,085 against the planned 25,000   As in 1.0.
+top equivalence    ``scan_out`` left out              As in 1.0.
+================== ================================== ============================================
+
+The thinnest figures are the tile's setup with the kit's libraries (+0.053 ns) and the tile's hold
+at the fast corner (+0.034 ns in sign-off); both pass.
+
+
 Release 1.4
 ===========
 
@@ -16,7 +112,7 @@ synthesis of ``rtl/`` against it, and ``flow/top/change.tcl`` places and routes 
 every cell of the base in its place (runs/functional_eco.rst). It comes from one ``make signoff``
 run on a clean checkout of commit ``3306c13`` with ``build/`` empty, followed on that build by
 ``make antenna-strict``, ``make handoff``, ``make handoff-check`` and ``make integration-tables``
-(runs/release_1_4.rst). It is the default; ``make OUTLINE=1.1`` and ``OUTLINE=1.0`` still build the
+(runs/release_1_4.rst). It was the default until release 1.5; ``make OUTLINE=1.1`` and ``OUTLINE=1.0`` still build the
 earlier outlines (without the change), and releases 1.2 and 1.3 are rebuilt from their commits.
 
 For the chip, the block's outline, pins, pin order, supplies and port budgets are those of 1.3, and
