@@ -12,10 +12,11 @@ resets, supply and test pins, and what we did not check. The ports and registers
 are specified in "Dentil-CGRA interface", and the design behind them in
 "Dentil-CGRA plan".
 
-These notes describe release 1.4, built on the default outline
-(``make OUTLINE=1.2``), whose outline, ports, pins and pin layers are those of
-release 1.3: its top is release 1.3's routed top with the FAULT_HISTORY register
-added as an ECO that kept every pin and cell in place (runs/release_1_4.rst).
+These notes describe release 1.5, built on the default outline
+(``make OUTLINE=1.2``). Both levels are laid out afresh at 6.06 ns and signed
+off at 6.45 ns (runs/release_1_5.rst). The outline, ports, pin layers and
+supplies are those of release 1.4, and some stream and scan pins stand
+elsewhere on their edges than in 1.4 (see "What was not checked").
 Releases 1.1 and 1.0 have the same ports, clocks and supplies on wider outlines,
 and their views come from ``make OUTLINE=1.1`` and ``OUTLINE=1.0``. Tables
 marked as generated are written by ``scripts/integration_tables.py`` from the
@@ -30,9 +31,9 @@ Views
 sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
-and timing views in OpenSTA. On the build of the release 1.4 run (commit
-``3306c13``, runs/release_1_4.rst) every read-back passed. The block's files are in
-``build/handoff/dentil_cgra``:
+and timing views in OpenSTA. On the build of the release 1.5 run (commit
+``RELEASE_COMMIT``, runs/release_1_5.rst) every read-back passed. The block's
+files are in ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================
 file                                     contents
@@ -49,8 +50,11 @@ file                                     contents
 ``dentil_cgra_lvs.v``,                   the same with fill cells and supply
 ``dentil_tile_lvs.v``                    connections, for LVS
 ``dentil_cgra_{slow,fast}.spef``         parasitics of the top's own nets
-``dentil_cgra_{func,bist,shift}_*.sdc``  constraints of each mode at the slow and fast
-                                         corners
+``dentil_cgra_155_*.sdc``                constraints of the ``func``, ``bist`` and
+                                         ``shift`` modes at the slow and fast corners
+                                         at 155 MHz (6.45 ns); the
+                                         ``dentil_cgra_165_*.sdc`` files hold the
+                                         deferred 165 MHz grade (6.06 ns)
 ``scan_chains.tsv``                      chain, ``scan_in`` and ``scan_out`` port, clock
                                          and length
 ======================================== ================================================
@@ -111,19 +115,22 @@ would drop about 24 mV (2%) at the block's middle with its whole current (plan,
 Power). Sign-off's IR check of the top is fed at exactly the ends and the middle
 of each stripe. See "What was not checked" for the current it leaves out.
 
-The release 1.4 run gives 24.99 mW for a tile and 186.7 mW for the block, the six
+The release 1.5 run gives 25.20 mW for a tile and 186.1 mW for the block, the six
 tiles' own power included, both from a simulation without cell delays, so glitch
-power is left out. The top's IR drop in that run is 0.41% and a tile's 0.09%.
+power is left out. The top's IR drop in that run is 0.42% and a tile's 0.13%.
 
 Clocks
 ======
 
 ``clk`` runs at 6.45 ns (155 MHz) in operation and ``pclk`` at 20 ns (50 MHz). The
 two are asynchronous, and every crossing between them inside the block is
-synchronized, so the chip owes no phase relation between them. In the ``shift``
-mode both run at 40 ns (25 MHz). Every register uses the rising edge, and the
-clock gates (``sg13g2_slgcp_1``) take their enable while the clock is low, so the
-block was timed with a 50% duty cycle.
+synchronized, so the chip owes no phase relation between them. A core register
+transfer crosses into the ``clk`` domain and back, so it has several wait states
+("Dentil-CGRA interface", section "Transfers"), and in release 1.5 it takes about
+one ``pclk`` cycle more than in 1.4. In the ``shift`` mode both run at 40 ns
+(25 MHz). Every register uses the rising edge, and the clock gates
+(``sg13g2_slgcp_1``) take their enable while the clock is low, so the block was
+timed with a 50% duty cycle.
 
 Sign-off timed the block with a setup uncertainty of 0.2 ns on ``clk`` and 0.6 ns
 on ``pclk``, a hold uncertainty of 50 ps, and an ``sg13g2_buf_4`` driving each
@@ -146,9 +153,9 @@ the chip's registers that it exchanges data with, the chip's tree delivers ``clk
 to the block's pin earlier than to those registers by about the budget reference.
 The timing views carry the top's own tree as the Liberty clock tree delay of ``clk`` and
 ``pclk``, and each tile's tree inside its arcs. The clock figures are from ``make
-clock-report`` on the build of the release 1.4 run. Its 24 FAULT_HISTORY flops
-come up to 0.12 ns after the top's other registers, through leaf buffers of their
-own, which sets the block's skew.
+clock-report`` on the build of the release 1.5 run. At the slow corner the skew
+across the block lies between the earliest SRAM and tile registers (2.30 ns) and
+the top's own latest registers (2.74 ns).
 
 Resets
 ======
@@ -209,7 +216,7 @@ sign-off. For example, stream-in data launched on a
 no later than 2.9 ns after it, both counted from the moment that edge reaches the
 block's clock pin, and the SDC states the two as ``set_input_delay -min`` and
 ``-max``. The budgets and the SDC's ``-max`` and ``-min`` values, in ns, from the
-``func`` and ``shift`` files:
+155 MHz ``func`` and ``shift`` files:
 
 .. include:: generated/budgets.rst
 
@@ -221,13 +228,12 @@ budget.
 The hand-off SDC holds the constraints that sign-off read, written out by the timer
 on the routed database. Read back on the hand-off netlist in OpenSTA with the hand-off
 SPEF and the kit's cell libraries (release 0.1.4), it gives the block a worst setup
-slack of +0.046 ns at the slow corner and a worst hold slack of +0.054 ns at the
-fast corner in the ``func`` mode, and the tile +0.013 ns and +0.046 ns (``make
-handoff-timing`` on the build of the release 1.4 run). The top's setup with the
-kit's libraries is on the core registers' read data paths, which the ECO
-lengthened (+0.120 ns in release 1.3). That run's sign-off, with the flow
-platform's copies of the libraries (0.1.3) and its own extraction, gave the top
-+0.154 ns and +0.061 ns and the tile +0.065 ns and +0.071 ns.
+slack of +0.278 ns at the slow corner and a worst hold slack of +0.050 ns at the
+fast corner in the ``func`` mode at 6.45 ns, and the tile +0.054 ns and
++0.032 ns (``make handoff-timing`` on the build of the release 1.5 run). That
+run's sign-off, with the flow platform's copies of the libraries (0.1.3) and its
+own extraction, gave the top +0.348 ns and +0.062 ns and the tile +0.077 ns and
++0.034 ns.
 
 Modes and test pins
 ===================
@@ -256,8 +262,8 @@ data.
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
 high, runs ``clk`` and ``pclk`` at 40 ns, and changes each ``scan_in`` bit within a
 quarter period (10 ns) after the rising edge. Each ``scan_out`` bit is valid from a
-quarter period before the next rising edge. The longest chain is 594 flops, so a
-full load takes 594 cycles, about 24 us. The project's scan shift test (``make
+quarter period before the next rising edge. The longest chain is 596 flops, so a
+full load takes 596 cycles, about 24 us. The project's scan shift test (``make
 scan-shift``) shifts random data through every chain of the routed netlists in
 this way.
 
@@ -299,12 +305,12 @@ slow tables and an estimate, which the routed timing replaces.
 The top's sign-off timing reads each tile through its timing view, which is an
 abstract model, so the top's setup and hold figures are estimates in that sense.
 Flat timing across both levels, which reads both netlists, confirms them: setup
-+0.123 ns at the slow corner and hold +0.064 ns at the fast one with sign-off's
-libraries, +0.013 ns and +0.054 ns with the kit's, and every hold path between
-tiles has +0.70 ns or more (``make flat-timing`` in the release 1.4 run). The timing views in this hand-off are abstract models
-too. The view writer leaves out path exceptions that use ``-through`` or ``-to``,
-so the chip's timer may see a view arc tighter than the block's own constraints
-allow.
++0.322 ns at the slow corner and hold +0.063 ns at the fast one with sign-off's
+libraries, +0.243 ns and +0.050 ns with the kit's, and every hold path between
+tiles has +0.57 ns or more (``make flat-timing`` at 6.45 ns in the release 1.5
+run). The timing views in this hand-off are abstract models too. The view
+writer leaves out path exceptions that use ``-through`` or ``-to``, so the
+chip's timer may see a view arc tighter than the block's own constraints allow.
 
 What was not checked
 ====================
@@ -329,15 +335,23 @@ What was not checked
   tiles' ``scan_out`` to ``scan_out[23:0]`` connections are covered by the scan
   shift test only.
 * Sign-off's antenna check does not follow a net across a tile's or an SRAM's
-  edge. The kit's antenna deck, made stricter, was run on the merged GDS of both
-  levels (``make antenna-strict``, runs/antenna_strict.rst) and found no marker.
-  The nets closest to the limit cross those edges (199.2 inside a configuration
-  SRAM).
-* The thinnest margins are the tile's setup with the kit's own cell libraries
-  (release 0.1.4), +0.013 ns on an ALU path of tile 3 in our layout check, flat
-  timing and the hand-off read-back, and the tile's setup in sign-off,
-  +0.065 ns on a feedthrough port, with the flow platform's copies (0.1.3),
-  which sign-off reads. Release 1.2's tile missed by 0.179 ns with the kit's
-  libraries; the cause and the attempts are in runs/tile_kit_libraries.rst.
-  A chip team that times with either library release sees the block meet
-  155 MHz, with little in hand on the kit's.
+  edge. The kit's antenna deck, made stricter, runs on the merged GDS of both
+  levels (``make antenna-strict``, runs/antenna_strict.rst), and on release
+  1.5's tile it found no marker. The nets closest to the limit cross those
+  edges (199.2 inside a configuration SRAM in release 1.1).
+* The thinnest margins are the tile's. Its setup with the kit's own cell
+  libraries (release 0.1.4) is +0.053 ns at 6.45 ns in our layout check
+  (+0.054 ns in the hand-off read-back), and in sign-off, with the flow
+  platform's copies (0.1.3), +0.077 ns on the ``bist_signature[6]`` output
+  port. Its hold at the fast corner is +0.034 ns in sign-off (+0.032 ns with
+  the kit's libraries). A chip team that times with either library release
+  sees the block meet 155 MHz, with little in hand at the tile.
+* A chip that placed release 1.4 must connect again to 113 of the top's 288
+  pins, which stand elsewhere on the same edges: 50 ``s_axis_tdata`` pins,
+  57 ``m_axis_tdata`` pins, ``m_axis_tready``, ``m_axis_tvalid``,
+  ``m_axis_tlast`` and ``scan_out[24]``, ``scan_out[26]`` and ``scan_out[27]``.
+  Each moved by at most 21.84 um, and each bus keeps its span. The pin placer
+  works from the netlist, which release 1.5 synthesized afresh.
+  ``make outline-pins-check`` holds every other pin, the outline and the
+  layers to release 1.4's tables in ``views/``, and lists these pins as
+  ``outline_pins_dentil_cgra`` in signoff/pending.
