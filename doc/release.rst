@@ -67,8 +67,8 @@ The tile's worst setup path is the ``bist_signature[6]`` output port, and the to
 configuration word bit into column 5's strip stage. With the kit's libraries our layout checks read
 the tile at +0.053 ns and the top at +0.276 ns of setup, and +0.032 ns and +0.050 ns of hold at the
 fast corner. Flat timing reads +0.243 ns of setup, on the staged core reset into ``u_tile_5``, and
-+0.050 ns of hold, and the hand-off read-back gives +0.054 ns for the tile and +0.278 ns for the top.
-Every tile-to-tile link holds by +0.57 ns or more (+0.52 ns with the kit's libraries).
++0.050 ns of hold, and the hand-off read-back gives +0.054 ns for the tile and +0.278 ns for the
+top. Every tile-to-tile link holds by +0.57 ns or more (+0.52 ns with the kit's libraries).
 
 Listed misses
 -------------
