@@ -38,8 +38,8 @@ pin placer put 113 of the top's 288 pins elsewhere on their edges: 50 ``s_axis_t
 ``scan_out[26]`` and ``scan_out[27]``, each within 21.84 um of its 1.4 position and each bus within
 its 1.4 span. ``make outline-pins-check`` compares the views with 1.4's tables in ``views/`` and
 lists these pins as ``outline_pins_dentil_cgra``. The tile's pins equal 1.4's. The top's own scan
-chains are 399 to 596 flops long, and the chains hold 17,811 flops in all (integration notes, Scan
-chains). At the slow corner ``clk`` reaches the block's registers with 2.74 ns of insertion and
+chains on ``clk`` are 399 to 596 flops long, and the chains hold 17,811 flops in all (integration
+notes, Scan chains). At the slow corner ``clk`` reaches the block's registers with 2.74 ns of insertion and
 0.44 ns of skew (2.70 ns and 0.45 ns in 1.4).
 
 Sign-off
