@@ -52,7 +52,7 @@ proves the tile's RTL equal to release 1.4's; the top's differs by the repairs.
 
 Release 1.5 is the release. Its tile has release 1.4's RTL, synthesized for speed and laid out at
 6.06 ns; its top has the repaired RTL and is laid out afresh around that tile, on release 1.4's
-outline, with 120 of its 288 pins elsewhere on their edges (see Open). Release 1.4's top was release
+outline, with 113 of its 288 pins elsewhere on their edges (see Open). Release 1.4's top was release
 1.3's routed top with the FAULT_HISTORY change placed and routed as an ECO (runs/functional_eco.rst,
 runs/release_1_4.rst). Release 1.3 kept 1.2's RTL, constraints, outline
 and synthesis settings, and its flow repairs both levels with the kit's own cell libraries (0.1.4)
@@ -136,7 +136,7 @@ release 1.5:
   (`utilization_top_1.2`). The repairs add about 480 um2; the drop from 62.8% comes from the timing
   buffers of global placement, which the repaired netlist sizes smaller (runs/repairs_1_5.rst,
   Utilization). The outline is the frozen one, and no cells are added to fill it.
-- 120 of the top's 288 pins (the stream ports and four scan outputs) stand elsewhere on their
+- 113 of the top's 288 pins (the stream ports and three scan outputs) stand elsewhere on their
   edges than in release 1.4, since the floorplan places pins from the freshly synthesized netlist;
   the outline, the layers and the tile's pins are release 1.4's (`outline_pins_dentil_cgra`,
   `make outline-pins-check`). The flow must place every top pin from the release 1.4 table.
