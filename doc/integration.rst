@@ -337,7 +337,7 @@ What was not checked
 * Sign-off's antenna check does not follow a net across a tile's or an SRAM's
   edge. The kit's antenna deck, made stricter, runs on the merged GDS of both
   levels (``make antenna-strict``, runs/antenna_strict.rst), and on release
-  1.5's tile it found no marker. The nets closest to the limit cross those
+  1.5 it found no marker at either level. The nets closest to the limit cross those
   edges (199.2 inside a configuration SRAM in release 1.1).
 * The thinnest margins are the tile's. Its setup with the kit's own cell
   libraries (release 0.1.4) is +0.053 ns at 6.45 ns in our layout check
@@ -350,7 +350,7 @@ What was not checked
   pins, which stand elsewhere on the same edges: 50 ``s_axis_tdata`` pins,
   57 ``m_axis_tdata`` pins, ``m_axis_tready``, ``m_axis_tvalid``,
   ``m_axis_tlast`` and ``scan_out[24]``, ``scan_out[26]`` and ``scan_out[27]``.
-  Each moved by at most 21.84 um, and each bus keeps its span. The pin placer
+  Each moved by at most 21.84 um, and the data buses keep their spans. The pin placer
   works from the netlist, which release 1.5 synthesized afresh.
   ``make outline-pins-check`` holds every other pin, the outline and the
   layers to release 1.4's tables in ``views/``, and lists these pins as

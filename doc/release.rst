@@ -9,17 +9,18 @@ Release 1.5 repairs four faults of the top's RTL, each shown first by a bench ru
 own (runs/repairs_1_5.rst). Both levels are laid out afresh from ``rtl/`` at 6.06 ns, the period of
 the deferred 165 MHz grade, and signed off at the specification's 6.45 ns (155 MHz). The tile's RTL
 is release 1.4's, now synthesized for speed. The top carries no ECO (``TOP_ECO`` = 0), and its flow
-ends with ``10_final``. The release comes from one ``make signoff SIGNOFF_FLAGS=--record`` run on a
-clean checkout of commit ``RELEASE_COMMIT`` with ``build/`` empty, followed on that build by
-``make handoff``, ``make handoff-check`` and ``make integration-tables`` (runs/release_1_5.rst). It
+ends with ``10_final``. The release comes from a clean checkout of commit ``RELEASE_COMMIT`` with
+``build/`` empty and an empty HOME: ``.ci/run`` (``make test``), then ``make signoff
+SIGNOFF_FLAGS=--record`` on the same build, followed by ``make antenna-strict``, ``make handoff``,
+``make handoff-check`` and ``make integration-tables`` (runs/release_1_5.rst). It
 is the default, and release 1.4 is rebuilt from commit ``3306c13``.
 
 The repairs, as the interface sees them:
 
-* A core register read cut by ``rst_n`` ends with ``apb_pslverr`` and read data 0, where it could
-  end normally with data 0. The held read data and error load only on an access, and the
-  acknowledge rises one edge after them, so a core register transfer takes about one ``pclk``
-  cycle longer.
+* A core register read cut by ``rst_n`` ends either with ``apb_pslverr`` and read data 0 or
+  normally with the register's value, where in 1.4 it could end normally with data 0. The held
+  read data and error load only on an access, and the acknowledge rises one edge after them, so a
+  core register transfer takes about one ``pclk`` cycle longer.
 * ``STATUS.load_busy``, ``sweep_busy`` and ``kernel_busy`` fall on the edge that sets the
   operation's bit in ``IRQ_STATUS``, together with the state they guard (the loaded marks, the
   remap table and FAULT_MAP), so a start or a ``STATUS`` read right after a busy bit falls sees the
@@ -35,8 +36,8 @@ The repairs, as the interface sees them:
 For the chip, the outline, pin layers, supplies, port budgets and register map are those of 1.4. The
 pin placer put 113 of the top's 288 pins elsewhere on their edges: 50 ``s_axis_tdata`` pins, 57
 ``m_axis_tdata`` pins, ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out[24]``,
-``scan_out[26]`` and ``scan_out[27]``, each within 21.84 um of its 1.4 position and each bus within
-its 1.4 span. ``make outline-pins-check`` compares the views with 1.4's tables in ``views/`` and
+``scan_out[26]`` and ``scan_out[27]``, each within 21.84 um of its 1.4 position along its edge, and
+the two data buses within their 1.4 spans. ``make outline-pins-check`` compares the views with 1.4's tables in ``views/`` and
 lists these pins as ``outline_pins_dentil_cgra``. The tile's pins equal 1.4's. The top's own scan
 chains on ``clk`` are 399 to 596 flops long, and the chains hold 17,811 flops in all (integration
 notes, Scan chains). At the slow corner ``clk`` reaches the block's registers with 2.74 ns of insertion and
