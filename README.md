@@ -140,9 +140,9 @@ release 1.5:
   edges than in release 1.4, since the floorplan places pins from the freshly synthesized netlist;
   the outline, the layers and the tile's pins are release 1.4's (`outline_pins_dentil_cgra`,
   `make outline-pins-check`). The flow must place every top pin from the release 1.4 table.
-- The 165 MHz grade: the top misses 6.06 ns by 0.066 ns (0.114 ns with the kit's libraries) in
-  our layout checks, 0.147 ns in flat timing and 0.112 ns in the hand-off read-back
-  (`setup_top_6.06`, `setup_top_kit_6.06`, `flat_setup_6.06`, `handoff_setup_top_6.06`).
+- The 165 MHz grade, deferred: the top misses 6.06 ns (see The 165 MHz grade; `setup_top_6.06`,
+  `setup_top_kit_6.06`, `flat_setup_6.06` and `handoff_setup_top_6.06`, 0.147 ns in flat timing
+  and 0.112 ns in the hand-off read-back).
 - The design review of the 165 MHz budget (G1 to G8) has findings that no run covers yet, among
   them the reading of the skew cap with OCV (G3) and the SRAM lead's size (G2).
 - The cell counts differ from the plan's estimates (doc/plan.rst, Measured synthesis counts).
