@@ -32,7 +32,7 @@ sign-off judged, and ``make handoff-check`` reads each of them back: the LEF and
 GDS in KLayout against the outline, the pins and the netlist's ports, the LVS
 netlist against the simulation netlist, and the netlists, parasitics, constraints
 and timing views in OpenSTA. On the build of the release 1.5 run (commit
-``RELEASE_COMMIT``, runs/release_1_5.rst) every read-back passed. The block's
+``2f67602``, runs/release_1_5.rst) every read-back passed. The block's
 files are in ``build/handoff/dentil_cgra``:
 
 ======================================== ================================================

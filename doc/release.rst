@@ -9,7 +9,7 @@ Release 1.5 repairs four faults of the top's RTL, each shown first by a bench ru
 own (runs/repairs_1_5.rst). Both levels are laid out afresh from ``rtl/`` at 6.06 ns, the period of
 the deferred 165 MHz grade, and signed off at the specification's 6.45 ns (155 MHz). The tile's RTL
 is release 1.4's, now synthesized for speed. The top carries no ECO (``TOP_ECO`` = 0), and its flow
-ends with ``10_final``. The release comes from a clean checkout of commit ``RELEASE_COMMIT`` with
+ends with ``10_final``. The release comes from a clean checkout of commit ``2f67602`` with
 ``build/`` empty and an empty HOME: ``.ci/run`` (``make test``), then ``make signoff
 SIGNOFF_FLAGS=--record`` on the same build, followed by ``make antenna-strict``, ``make handoff``,
 ``make handoff-check`` and ``make integration-tables`` (runs/release_1_5.rst). It
@@ -48,8 +48,8 @@ Sign-off
 
 The release run renews runs/signoff.csv and ends with::
 
-    SIGNOFF PASS dentil_tile-1.5: RELEASE_COUNTS_TILE
-    SIGNOFF PASS dentil_cgra-1.5: RELEASE_COUNTS_TOP
+    SIGNOFF PASS dentil_tile-1.5: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS dentil_cgra-1.5: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
 ================================== ==================== ==================== ==========
 figure                             ``dentil_tile-1.5``  ``dentil_cgra-1.5``  limit

@@ -84,6 +84,23 @@ dentil_cgra-1.4,setup_slack_ns,0.154345
 dentil_cgra-1.4,synth_cells,9700
 dentil_cgra-1.4,timed_endpoints,33862
 dentil_cgra-1.4,wire_length_um,3.067e+06
+dentil_cgra-1.5,bench_cycles,3977
+dentil_cgra-1.5,bench_macs_per_cycle,20
+dentil_cgra-1.5,bench_steady_end_ns,24674.5
+dentil_cgra-1.5,bench_steady_start_ns,22358.9
+dentil_cgra-1.5,cell_area_um2,408260
+dentil_cgra-1.5,core_area_um2,5.03485e+06
+dentil_cgra-1.5,die_area_um2,5.09088e+06
+dentil_cgra-1.5,excepted_endpoints,3998
+dentil_cgra-1.5,exceptions,14
+dentil_cgra-1.5,hold_slack_ns,0.061562
+dentil_cgra-1.5,max_delays_ns,6.45
+dentil_cgra-1.5,period_ns,6.45
+dentil_cgra-1.5,power_mw,186.082
+dentil_cgra-1.5,setup_slack_ns,0.347944
+dentil_cgra-1.5,synth_cells,9809
+dentil_cgra-1.5,timed_endpoints,33558
+dentil_cgra-1.5,wire_length_um,2.98668e+06
 dentil_tile-1.0,bench_cycles,3611
 dentil_tile-1.0,bench_macs_per_cycle,20
 dentil_tile-1.0,bench_steady_end_ns,22378.3
@@ -164,3 +181,19 @@ dentil_tile-1.4,setup_slack_ns,0.064798
 dentil_tile-1.4,synth_cells,20364
 dentil_tile-1.4,timed_endpoints,22415
 dentil_tile-1.4,wire_length_um,1.43945e+06
+dentil_tile-1.5,bench_cycles,3977
+dentil_tile-1.5,bench_macs_per_cycle,20
+dentil_tile-1.5,bench_steady_end_ns,24674.5
+dentil_tile-1.5,bench_steady_start_ns,22358.9
+dentil_tile-1.5,cell_area_um2,377114
+dentil_tile-1.5,core_area_um2,537788
+dentil_tile-1.5,die_area_um2,537788
+dentil_tile-1.5,excepted_endpoints,0
+dentil_tile-1.5,exceptions,7
+dentil_tile-1.5,hold_slack_ns,0.033673
+dentil_tile-1.5,period_ns,6.45
+dentil_tile-1.5,power_mw,25.2014
+dentil_tile-1.5,setup_slack_ns,0.07721
+dentil_tile-1.5,synth_cells,20558
+dentil_tile-1.5,timed_endpoints,22415
+dentil_tile-1.5,wire_length_um,1.46678e+06

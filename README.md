@@ -48,7 +48,7 @@ proves the tile's RTL equal to release 1.4's; the top's differs by the repairs.
 | 1.2 | area recovery, 20-row south strip (plan, Area recovery outline) | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `273143d` | runs/release_1_2.rst |
 | 1.3 | as 1.2, tile and top closed on both cell library releases | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `38fc7dd` | runs/release_1_3.rst |
 | 1.4 | as 1.3, with FAULT_HISTORY as an ECO on 1.3's routed top | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `3306c13` | runs/release_1_4.rst |
-| 1.5 | as 1.4, with the top's repairs; both levels laid out at 6.06 ns and signed off at 6.45 ns | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `RELEASE_COMMIT` | runs/release_1_5.rst |
+| 1.5 | as 1.4, with the top's repairs; both levels laid out at 6.06 ns and signed off at 6.45 ns | 748.80 x 718.20 um | 6,352.80 x 801.36 um | `2f67602` | runs/release_1_5.rst |
 
 Release 1.5 is the release. Its tile has release 1.4's RTL, synthesized for speed and laid out at
 6.06 ns; its top has the repaired RTL and is laid out afresh around that tile, on release 1.4's
@@ -93,7 +93,7 @@ cells fill 61.0% of its free rows against 62%, and its pins are not all where re
 routed top by the `[frozen]` table, release 1.3 passed on both library releases, and release 1.2
 passed but missed setup by 0.179 ns on the kit's libraries. The columns of releases 1.0 to 1.2 are
 in [doc/release.rst](doc/release.rst). Every figure below is from the release runs unless the last
-column names another run; the 1.5 figures come from the build of commit `RELEASE_COMMIT`, the 1.4
+column names another run; the 1.5 figures come from the build of commit `2f67602`, the 1.4
 figures from that of `3306c13`, the 1.3 figures from that of `38fc7dd`.
 
 | target (specification) | limit | release 1.3 | release 1.4 | release 1.5 | run |
