@@ -122,6 +122,10 @@ speed_grade_165, top 6                    top       ECO         -0.188 ns  -3.59
 speed_grade_165, top 7                    top       glob. rte   -1.855 gr  -24.7 gr   ..         ..        ..     ..        cf52174
 speed_grade_165, top 8                    top       ECO         -0.176 ns  -3.29 ns   +0.014 f   ..        0      ..        ..
 repairs_1_5                               top       ECO         -0.114 ns  -1.38 ns   +0.042 f   ..        0      408,260   a66373a
+release_1_5                               tile      sign-off    +0.077 ns  0          +0.034 f   ..        0      377,114   2f67602
+release_1_5                               top       sign-off    +0.348 ns  0          +0.062 f   ..        0      408,260   2f67602
+antenna_strict, 1.5 release               tile      GDS         ..         ..         ..         ..        0      ..        2f67602
+antenna_strict, 1.5 release               top       GDS         ..         ..         ..         ..        0      ..        2f67602
 ========================================  ========  ==========  =========  =========  =========  ========  =====  ========  ==========
 
 ".." is a figure that the stage does not give, and "f" marks hold at the fast corner. The
@@ -173,7 +177,8 @@ synthesis estimate for the restructured RTL, and in top 1's DRC column the viola
 detailed route. A commit names the flow that the run used, with its tile rebuilt from release 1.4's
 RTL.
 The repairs_1_5 row is the ECO stage's own reading at 6.06 ns with the kit's libraries of the top
-laid out with the repaired RTL (runs/repairs_1_5.rst); at 6.45 ns it meets in every mode.
+laid out with the repaired RTL (runs/repairs_1_5.rst); at 6.45 ns it meets in every mode. The
+release_1_5 rows are the release run's sign-off (runs/release_1_5.rst).
 The antenna_strict rows give in the DRC column the markers of the stricter copy of the kit's
 antenna deck on the merged GDS of each release, and the commit whose layout was checked.
 

@@ -75,8 +75,8 @@ hand-off timing read-back              pass at 6.45 ns: tile +0.054 ns, top +0.2
                                        +0.032 and +0.050 ns (kit's libraries); at 6.06 ns the
                                        listed ``handoff_setup_top_6.06`` (-0.112 ns)
 outline and pins against release 1.4   the listed 113 moved top pins, the tile's pins equal
-stricter antenna deck                  RELEASE_ANTENNA
-hand-off read-back                     RELEASE_HANDOFF_CHECK
+stricter antenna deck                  pass, no marker at the tile or the top
+hand-off views read back               pass (``HANDOFF CHECK PASS``)
 =====================================  ==========================================================
 
 Not run: the 165 MHz sign-off configurations (``dentil_tile_165``, ``dentil_cgra_165``), since

@@ -115,7 +115,7 @@ figures from that of `3306c13`, the 1.3 figures from that of `38fc7dd`.
 | channels between tiles | at most 25 um | 20.16 um | 20.16 um | 20.16 um | `make floorplan-check` |
 | routing layers | tile Metal1-4, top Metal1-5 | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | as set; router and sign-off DRC clean | release runs |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.09%, top 0.41% | tile 0.09%, top 0.41% | tile 0.13%, top 0.42% | release runs, runs/top_ir.rst |
-| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | ANTENNA_15 | `make antenna-strict`, runs/antenna_strict.rst |
+| antennas on the merged GDS, nets across tile and SRAM edges included | kit's ratio of 200 (220 accepted on the stricter deck) | no marker at the tile or the top | no marker at the tile or the top | no marker at the tile or the top | `make antenna-strict`, runs/antenna_strict.rst |
 | outline cap | 7 mm2 | 5.09 mm2 | 5.09 mm2 | 5.09 mm2 | doc/plan.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | release runs |
 | mutants caught | 85% of all, 70% in control logic | tile 100% and 100%, top 100% and 95% | tile 100% and 100%, top 100% and 100% | tile 100% and 100%, top 100% and 100% | release runs |
