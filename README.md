@@ -87,9 +87,9 @@ Release 1.5 gives `SIGNOFF PASS dentil_tile-1.5` and `SIGNOFF PASS dentil_cgra-1
 155 MHz limits, the die-area goals of both levels included (runs/release_1_5.rst). At 6.45 ns our
 layout checks, flat timing and the hand-off read-back time both levels with sign-off's copies of
 the cell libraries (0.1.3) and with the kit's own (0.1.4), and every one reads setup and hold of at
-least zero. Two of the specification's targets are missed and listed in signoff/pending: the top's
-cells fill 61.0% of its free rows against 62%, and its pins are not all where release 1.4 put them
-(see Open). Release 1.4 passed sign-off at both levels, its top as an ECO held to release 1.3's
+least zero. Two misses are listed in signoff/pending: the top's cells fill 61.0% of its free rows
+against the specification's 62%, and 113 of its pins stand elsewhere on their edges than release
+1.4 put them (see Open). Release 1.4 passed sign-off at both levels, its top as an ECO held to release 1.3's
 routed top by the `[frozen]` table, release 1.3 passed on both library releases, and release 1.2
 passed but missed setup by 0.179 ns on the kit's libraries. The columns of releases 1.0 to 1.2 are
 in [doc/release.rst](doc/release.rst). Every figure below is from the release runs unless the last
