@@ -9,7 +9,8 @@ ran our own checks of both levels again, the equivalence proofs and the hand-off
 and then the whole sign-off of the tile and of the top (40.2 minutes).
 ``make antenna-strict``, ``make handoff``, ``make handoff-check``, ``make integration-tables``,
 ``make image-tile`` and ``make image-routed-top`` followed on that build. Later commits change
-documents, run records and the pending list only, and ``.ci/run`` on a fresh clone of ``88d76e6``,
+documents, run records, the pending list and the grade whose constraints the integration tables
+read (155 MHz, pulled into the release clone before ``make integration-tables``), and ``.ci/run`` on a fresh clone of ``88d76e6``,
 which holds them all but the generated tables and pictures, passed in 28.9 minutes.
 
 The routed databases are those of the development build of the same RTL and flow: the DEF of the
